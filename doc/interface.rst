@@ -1,0 +1,379 @@
+.. ===========================================================================
+.. interface.rst : SCRX ports, registers and port behaviour
+.. ===========================================================================
+
+=====================================
+SCRX Interface Specification
+=====================================
+
+SCRX receives eight DP-16QAM subcarriers from the front end, one per lane,
+and delivers 4-bit LLRs to the FEC. This document gives every port of the
+top ``scrx`` and of the lane partition ``scrx_lane``, the register map, and
+the behaviour seen at the ports, to the level that a testbench needs. The
+signal processing inside a lane is defined in the plan (doc/plan.rst,
+section 4).
+
+1 Clocks and Resets
+===================
+
+1.1 Clocks
+----------
+
+The block uses the four clocks in the following table.
+
+=========  ============  ==========================================  ==========
+Clock      Period (ps)   Source                                      Relation
+=========  ============  ==========================================  ==========
+clk_core   888.889       port ``clk_core``                           master
+clk_h      1777.778      divide-by-2 of clk_core inside the block    synchronous
+clk_q      3555.556      divide-by-4 of clk_core inside the block    synchronous
+clk_reg    10000         port ``clk_reg``                            asynchronous
+=========  ============  ==========================================  ==========
+
+clk_h and clk_q are not ports of the top. Every rising edge of clk_q
+coincides with a rising edge of clk_h, and every rising edge of clk_h with
+a rising edge of clk_core. In scan shift (``test_mode`` = 1) the dividers are
+bypassed and clk_h and clk_q are copies of clk_core.
+
+1.2 Reset release and the first divided edges
+---------------------------------------------
+
+``rst_n`` is active low and synchronous to clk_core. Let edge R be the first
+rising edge of clk_core at which ``rst_n`` is sampled high after a reset.
+The following table gives the edges that follow, counted in clk_core rising
+edges. The same figures hold when ``test_mode`` falls with ``rst_n`` high,
+with R the first clk_core rising edge after the fall.
+
+==============================================  =================
+Event                                           clk_core edge
+==============================================  =================
+``rst_n`` sampled high                          R
+First rising edge of clk_h and clk_q            R + 3
+Last clk_q edge that sees the domain resets     R + 15
+First clk_q edge with every domain running      R + 19
+First ``fe_data`` word captured (symbol 0)      R + 19
+==============================================  =================
+
+All nine copies of clk_h and clk_q start on the same edge. Before R + 3
+both divided clocks are low. After R + 3, clk_h rises on R + 3 + 2i and
+clk_q on R + 3 + 4i. The front end and the FEC must release their own
+dividers so that their clk_h and clk_q rise on these edges.
+
+The minimum ``rst_n`` pulse is 4 clk_core cycles. The minimum
+``rst_reg_n`` pulse is 4 clk_reg cycles.
+
+1.3 What each reset does
+------------------------
+
+``rst_n`` alone resets every register on clk_core, clk_h and clk_q. It
+stops clk_h and clk_q low from the third clk_core edge after it is sampled
+low until R + 3. It does not touch the pilot memory contents, the delay
+buffer contents or the clk_reg side of the register port.
+``fec_valid`` and ``fec_sof`` fall on the first clk_core edge at which
+``rst_n`` is sampled low and stay low until the clk_h domain has left reset
+and a valid word is read. ``fe_offset`` is reset to 0 on the clk_q edges
+at R + 3 to R + 15.
+
+``rst_reg_n`` alone resets the clk_reg side of the register port. It does
+not touch the DSP side, the configuration registers or the counters.
+
+1.4 Modes
+---------
+
+The block has two modes, given in the following table.
+
+=======  ===========  ==================================================
+Mode     test_mode    Clocks
+=======  ===========  ==================================================
+func     0            clk_core 1.125 GHz, clk_h and clk_q divided
+shift    1            every clock at 100 MHz, dividers held and bypassed
+=======  ===========  ==================================================
+
+``test_mode`` may change only while clk_core is stopped low. While
+``test_mode`` is 1 the reset sequencer, the start pipelines and the
+``sync_phase`` counter are held in their reset state and are not on any
+scan chain, so that leaving shift runs the start sequence of section 1.2.
+Every domain is therefore reset again when shift ends.
+
+2 Top Ports
+===========
+
+2.1 Port list
+-------------
+
+The top ``scrx`` has the ports in the following table. Lane k of a bus
+holds the bits given in the width column.
+
+==============  =====  ======  ========  =========================================  =====
+Port            Dir    Width   Clock     Function                                   Edge
+==============  =====  ======  ========  =========================================  =====
+clk_core        in     1       --        main clock, 1.125 GHz                      west
+rst_n           in     1       clk_core  reset, active low                          west
+clk_reg         in     1       --        register port clock, 100 MHz               west
+rst_reg_n       in     1       clk_reg   register port reset, active low            west
+fe_data         in     1280    clk_q     samples, lane k on 160k+159 to 160k        south
+fe_offset       out    24      clk_q     coarse frequency correction                south
+fec_data        out    512     clk_h     LLRs, lane k on 64k+63 to 64k              north
+fec_valid       out    8       clk_h     word valid, bit k for lane k               north
+fec_sof         out    1       clk_h     frame start in bits 31:0 of every lane     north
+reg_req         in     1       clk_reg   access request                             west
+reg_we          in     1       clk_reg   1 for a write                              west
+reg_addr        in     16      clk_reg   word address                               west
+reg_wdata       in     32      clk_reg   write data                                 west
+reg_ack         out    1       clk_reg   access acknowledge                         west
+reg_rdata       out    32      clk_reg   read data, valid while reg_ack is 1        west
+test_mode       in     1       static    1 in scan shift                            west
+scan_en         in     1       static    scan enable                                west
+scan_in         in     264     shift     chain inputs                               west
+scan_out        out    264     shift     chain outputs                              west
+==============  =====  ======  ========  =========================================  =====
+
+Scan chains 32k to 32k+31 belong to lane k, chains 256 to 263 to the top.
+Each chain holds at most 300 flops of one clock domain.
+
+2.2 Timing at the ports
+-----------------------
+
+Port delays count from the mean arrival of the port's clock at the
+registers that launch or capture it. The following table gives the
+budgets. The neighbour's own clock must reach its registers at that same
+mean arrival, measured from the ``clk_core`` port. The figures are
+measured on the routed block and given in doc/integration.rst.
+
+============  ========  ================  ================
+Ports         Clock     Input delay (ns)  Output delay (ns)
+============  ========  ================  ================
+fe_data       clk_q     0.0 to 1.6        --
+fe_offset     clk_q     --                0.0 to 1.6
+fec_*         clk_h     --                0.0 to 0.9
+reg_*         clk_reg   0.0 to 4.0        0.0 to 4.0
+============  ========  ================  ================
+
+Every port is driven by a BUFx2 and loaded with 5 fF in the constraints.
+
+3 Front-End Interface
+=====================
+
+``fe_data`` carries four symbols per clk_q cycle for each lane. Symbol j
+(0 to 3) of lane k is on bits 160k+40j+39 to 160k+40j, and symbol 0 is the
+earliest. Each 40-bit symbol holds two T/2-spaced samples per polarization,
+each a complex number with 5-bit two's complement I and Q, as the
+following table gives.
+
+=======  ======================================
+Bits     Field
+=======  ======================================
+4:0      X polarization, on-time sample, I
+9:5      X polarization, on-time sample, Q
+14:10    X polarization, half-symbol sample, I
+19:15    X polarization, half-symbol sample, Q
+24:20    Y polarization, on-time sample, I
+29:25    Y polarization, on-time sample, Q
+34:30    Y polarization, half-symbol sample, I
+39:35    Y polarization, half-symbol sample, Q
+=======  ======================================
+
+The nominal 16QAM levels at the input are -12, -4, 4 and 12. ``fe_data``
+is sampled on every clk_q edge from R + 19 on. Words sampled earlier are
+discarded.
+
+``fe_offset`` is the absolute coarse frequency correction that the front
+end applies, in two's complement units of 2^-24 turn per symbol. A value C
+means that the front end multiplies lane samples by exp(-j 2 pi C n / 2^24)
+at symbol n. It changes at most once per pilot block (32 symbols, 8 clk_q
+cycles). The update rule is in doc/plan.rst, section 5.4.
+
+4 FEC Interface
+===============
+
+Each clk_h cycle carries one 64-bit word per lane: two symbols, the earlier
+in bits 31:0. A symbol holds 32 bits of LLRs, given in the following table.
+A positive LLR favours the bit value 0.
+
+=======  ==========================================
+Bits     Field
+=======  ==========================================
+3:0      X, I, sign bit (1 for a negative level)
+7:4      X, I, magnitude bit (1 for an outer level)
+11:8     X, Q, sign bit
+15:12    X, Q, magnitude bit
+19:16    Y, I, sign bit
+23:20    Y, I, magnitude bit
+27:24    Y, Q, sign bit
+31:28    Y, Q, magnitude bit
+=======  ==========================================
+
+A frame is 256 symbols, 128 words, and starts with pilot 0 of a pilot word
+(doc/plan.rst, section 4.6). ``fec_sof`` is 1 on the word that holds the
+frame start of every lane in its bits 31:0. The alignment reference is
+free-running from reset and never moves, so all valid lanes leave their
+frame starts on the same clk_h cycle. ``fec_valid[k]`` is 1 on words of
+lane k that were written while lane k was locked. A lane that loses lock
+drops its ``fec_valid`` bit after the last word it wrote while locked, and
+a lane that relocks raises it with the first word of its next frame. Other
+lanes are not disturbed.
+
+A lane's word at frame position a is read when the reference reaches a.
+Its delay through the delay buffer therefore lies between 1 and 128 clk_h
+cycles. A lane whose write and read of one address would fall on the same
+clk_h cycle is out of range: its ``fec_valid`` bit stays low and its
+out-of-range status bit is set until it writes at another phase.
+
+5 Register Port
+===============
+
+5.1 Handshake
+-------------
+
+The register port is a four-phase request and acknowledge interface on
+clk_reg. The master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
+from raising ``reg_req`` until it sees ``reg_ack``. The block raises
+``reg_ack`` when the access is done, with ``reg_rdata`` valid for a read.
+The master then lowers ``reg_req``, and the block lowers ``reg_ack``. The
+master raises the next request only after ``reg_ack`` is low. For a write,
+``reg_rdata`` is 0.
+
+The DSP side runs on clk_q, behind two-flop synchronizers in both
+directions. It takes an access on the first clk_q edge at which it sees the
+request, and performs it exactly once.
+
+5.2 Resets during an access
+---------------------------
+
+After ``rst_reg_n`` the port refuses requests until the synchronized
+acknowledge has been low for two clk_reg cycles. A request raised earlier
+is held by the master and taken once the port is ready. ``reg_ack`` is
+low during and after ``rst_reg_n`` until a new access completes.
+
+An access cut by ``rst_reg_n`` is lost, except that a write the DSP side
+has already taken still completes. The master must issue it again.
+
+An access cut by ``rst_n`` waits: the DSP side takes no request while it is
+in reset, and takes the held request after the clk_q domain leaves reset.
+A write that the DSP side had taken before ``rst_n`` may then be performed
+twice, which leaves the same result.
+
+5.3 Register map
+----------------
+
+Addresses are word addresses. Unmapped addresses read as 0 and ignore
+writes. The following table gives the map.
+
+==============  =========  ====  ===========================================
+Address         Name       Type  Contents
+==============  =========  ====  ===========================================
+0x0000          ID         RO    0x5C580001
+0x0001          COMB_CTRL  RW    3:0 comb_shift (4), 8 comb_hold (0)
+0x0002          COARSE     RO    23:0 current ``fe_offset``
+0x0003          ALIGN      RO    7:0 ``fec_valid`` by lane, 15:8 out of range
+0x0004          CLEAR      WO    7:0 clear lock counter k, 15:8 clear slip
+                                 counter k; reads as 0
+0x0100 + 16k    LANE_CTRL  RW    lane k configuration, table below
+0x0101 + 16k    LANE_STAT  RO    lane k status, table below
+0x0102 + 16k    LANE_FREQ  RO    15:0 lane k frequency word, signed
+0x0103 + 16k    LOCK_CNT   RO    15:0 lane k lock acquisitions, saturating
+0x0104 + 16k    SLIP_CNT   RO    15:0 lane k corrected slips, saturating
+0x1000 + a      PILOT      RW    pilot memory word a, a = 0 to 255
+==============  =========  ====  ===========================================
+
+The fields of LANE_CTRL are given in the following table, with reset
+values.
+
+=======  ==============  =======  ==========================================
+Bits     Field           Reset    Meaning
+=======  ==============  =======  ==========================================
+3:0      kp_shift        7        phase loop proportional shift
+8:4      ki_shift        20       phase loop integral shift
+11:9     --              0        reserved, reads 0
+15:12    mu_shift        6        LMS step shift
+19:16    kf_shift        1        frequency estimator step shift
+24       lms_enable      1        adapt taps while locked
+=======  ==============  =======  ==========================================
+
+The fields of LANE_STAT are given in the following table.
+
+=======  ==============  ==========================================
+Bits     Field           Meaning
+=======  ==============  ==========================================
+1:0      state           0 position search, 1 sequence search,
+                         2 locked
+2        valid           ``fec_valid[k]`` of the last word read
+3        out_of_range    lane k is out of the delay buffer's range
+12:8     pilot_position  symbol position of pilots in a block
+23:16    pilot_index     sequence index of the next pilot
+=======  ==============  ==========================================
+
+5.4 Requests that meet
+----------------------
+
+Where two requests meet on one address or resource, the outcome is as
+the following table gives.
+
+==========================================  ====================================
+Case                                        Outcome
+==========================================  ====================================
+Register access to PILOT and a lane         The prefetch is served first. The
+prefetch in the same clk_q cycle            register access waits for the first
+                                            clk_q cycle with no prefetch.
+Prefetch of word a in the cycle before a    The prefetch returns the old word;
+register write to a                         every later prefetch the new one.
+Read of LOCK_CNT or SLIP_CNT in the cycle   The read returns the value before
+of an increment                             the increment.
+CLEAR and an increment of one counter in    The counter becomes 1.
+the same clk_q cycle
+Write to LANE_CTRL while the lane runs      The new value acts from the next
+                                            clk_q edge. The order against the
+                                            lane's own updates is free.
+Write to COMB_CTRL during a combiner step   The step uses the old value.
+==========================================  ====================================
+
+A lane requests at most one pilot word per 8 clk_q cycles, so every
+prefetch is served within 8 clk_q cycles, and a register access to PILOT
+within 9.
+
+6 Lane Partition Ports
+======================
+
+The lane ``scrx_lane`` has the ports in the following table. The top
+connects every lane alike.
+
+=================  =====  =====  ========  ====================================
+Port               Dir    Width  Clock     Function
+=================  =====  =====  ========  ====================================
+clk_core           in     1      --        lane clk_core
+clk_h              in     1      --        lane clk_h
+clk_q              in     1      --        lane clk_q
+rst_core_n         in     1      clk_core  clk_core domain reset
+rst_h_n            in     1      clk_h     clk_h domain reset
+rst_q_n            in     1      clk_q     clk_q domain reset
+sync_phase         in     2      clk_core  clk_core cycle within clk_q cycle
+fe_data            in     160    clk_q     four symbols
+out_data           out    64     clk_h     two symbols of LLRs
+out_valid          out    1      clk_h     lane locked for both symbols
+out_sof            out    1      clk_h     frame start in bits 31:0
+pilot_req          out    1      clk_q     pilot word request
+pilot_word         out    5      clk_q     word of the lane's sequence
+pilot_ack          in     1      clk_q     one-cycle acknowledge with data
+pilot_data         in     32     clk_q     pilot word
+freq_word          out    16     clk_q     frequency word, signed
+lock_state         out    2      clk_q     acquisition state
+locked             out    1      clk_q     lane locked
+lock_event         out    1      clk_q     one-cycle pulse on lock
+slip_event         out    1      clk_q     one-cycle pulse on a slip
+pilot_position     out    5      clk_q     pilot position in a block
+pilot_index        out    8      clk_q     sequence index of the next pilot
+cfg_kp_shift       in     4      clk_q     LANE_CTRL field
+cfg_ki_shift       in     5      clk_q     LANE_CTRL field
+cfg_mu_shift       in     4      clk_q     LANE_CTRL field
+cfg_kf_shift       in     4      clk_q     LANE_CTRL field
+cfg_lms_enable     in     1      clk_q     LANE_CTRL field
+test_mode          in     1      static    scan shift mode
+scan_en            in     1      static    scan enable
+scan_in            in     32     shift     chain inputs
+scan_out           out    32     shift     chain outputs
+=================  =====  =====  ========  ====================================
+
+``sync_phase`` is k in the clk_core cycle that begins k clk_core edges
+after a clk_q rising edge. The pilot request is held until acknowledged.
+``pilot_ack`` is 1 for one clk_q cycle, with the word of address
+32 x lane + ``pilot_word`` on ``pilot_data``.
