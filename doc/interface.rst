@@ -54,25 +54,29 @@ First clk_q edge with every domain running      R + 19
 First ``fe_data`` word captured (symbol 0)      R + 19
 ==============================================  =================
 
-All nine copies of clk_h and clk_q start on the same edge. Before R + 3
-both divided clocks are low. After R + 3, clk_h rises on R + 3 + 2i and
-clk_q on R + 3 + 4i. The front end and the FEC must release their own
-dividers so that their clk_h and clk_q rise on these edges.
+All nine copies of clk_h and clk_q start on the same edge. The
+dividers run while ``rst_n`` is low, are held low on R + 2, and restart
+on R + 3. From then on clk_h rises on R + 3 + 2i and clk_q on
+R + 3 + 4i. The front end and the FEC must release their own dividers so
+that their clk_h and clk_q rise on these edges.
 
-The minimum ``rst_n`` pulse is 4 clk_core cycles. The minimum
-``rst_reg_n`` pulse is 4 clk_reg cycles.
+The minimum ``rst_n`` pulse is 8 clk_core cycles, so that every register on
+clk_h and clk_q sees its reset before release. The minimum ``rst_reg_n``
+pulse is 4 clk_reg cycles.
 
 1.3 What each reset does
 ------------------------
 
-``rst_n`` alone resets every register on clk_core, clk_h and clk_q. It
-stops clk_h and clk_q low from the third clk_core edge after it is sampled
-low until R + 3. It does not touch the pilot memory contents, the delay
-buffer contents or the clk_reg side of the register port.
-``fec_valid`` and ``fec_sof`` fall on the first clk_core edge at which
-``rst_n`` is sampled low and stay low until the clk_h domain has left reset
-and a valid word is read. ``fe_offset`` is reset to 0 on the clk_q edges
-at R + 3 to R + 15.
+``rst_n`` alone resets every register on clk_core, clk_h and clk_q. Let E
+be the first clk_core edge at which ``rst_n`` is sampled low. The domain
+resets reach the lanes and the top's own logic on E + 3, and the divided
+clocks keep running, so every register on clk_h and clk_q is reset on
+its first edge from E + 4 on, after power-up too. ``fec_valid`` and
+``fec_sof`` therefore fall on the first clk_h edge from E + 4 on, before
+``rst_n`` can be released, and stay low until a valid word is read after
+R + 19. ``fe_offset`` is 0 from the first clk_q edge after E + 3 until its
+first update. ``rst_n`` does not touch the pilot memory contents, the
+delay buffer contents or the clk_reg side of the register port.
 
 ``rst_reg_n`` alone resets the clk_reg side of the register port. It does
 not touch the DSP side, the configuration registers or the counters.
@@ -89,7 +93,8 @@ func     0            clk_core 1.125 GHz, clk_h and clk_q divided
 shift    1            every clock at 100 MHz, dividers held and bypassed
 =======  ===========  ==================================================
 
-``test_mode`` may change only while clk_core is stopped low. While
+``test_mode`` may change only while clk_core is stopped low, and at
+least one clk_core edge must occur while it is 1. While
 ``test_mode`` is 1 the reset sequencer, the start pipelines and the
 ``sync_phase`` counter are held in their reset state and are not on any
 scan chain, so that leaving shift runs the start sequence of section 1.2.
@@ -181,7 +186,9 @@ discarded.
 end applies, in two's complement units of 2^-24 turn per symbol. A value C
 means that the front end multiplies lane samples by exp(-j 2 pi C n / 2^24)
 at symbol n. It changes at most once per pilot block (32 symbols, 8 clk_q
-cycles). The update rule is in doc/plan.rst, section 5.4.
+cycles). The combiner samples the lanes on the clk_q edges R + 19 + 32j,
+and ``fe_offset`` takes the result three clk_q edges later, on
+R + 31 + 32j. The update rule is in doc/plan.rst, section 5.4.
 
 4 FEC Interface
 ===============
@@ -204,8 +211,9 @@ Bits     Field
 =======  ==========================================
 
 A frame is 256 symbols, 128 words, and starts with pilot 0 of a pilot word
-(doc/plan.rst, section 4.6). ``fec_sof`` is 1 on the word that holds the
-frame start of every lane in its bits 31:0. The alignment reference is
+(doc/plan.rst, section 4.8). ``fec_sof`` is 1 on the word that holds the
+frame start of every valid lane in its bits 31:0, and only when at least
+one lane is valid. The alignment reference is
 free-running from reset and never moves, so all valid lanes leave their
 frame starts on the same clk_h cycle. ``fec_valid[k]`` is 1 on words of
 lane k that were written while lane k was locked. A lane that loses lock
@@ -240,8 +248,15 @@ request, and performs it exactly once.
 5.2 Resets during an access
 ---------------------------
 
-After ``rst_reg_n`` the port refuses requests until the synchronized
-acknowledge has been low for two clk_reg cycles. A request raised earlier
+The DSP side also drives a busy level, high from the clk_q edge at which
+it takes an access until it lowers its acknowledge. After ``rst_reg_n``
+the port refuses requests until the synchronized busy level and the
+synchronized acknowledge have both been low for six consecutive clk_reg
+cycles. Six cycles cover the synchronizer round trip, from a request that
+the DSP side took just before the reset to its busy level reaching
+clk_reg, for clk_reg at 100 MHz or slower. A low acknowledge alone does
+not show that the DSP side is idle, because an access taken before the
+reset may still be waiting for the pilot memory. A request raised earlier
 is held by the master and taken once the port is ready. ``reg_ack`` is
 low during and after ``rst_reg_n`` until a new access completes.
 

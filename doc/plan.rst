@@ -85,8 +85,10 @@ population.
 -------------------
 
 The reset sequencer runs on clk_core at the generator. It registers
-``rst_n`` once, drives one start signal through one register stage beside
-each divider, and holds every divider while reset is asserted. The clk_h
+``rst_n`` once and drives one start signal through one register stage
+beside each divider. The dividers run while reset is asserted, so that
+every register on clk_h and clk_q sees its reset, and are held for one
+clk_core cycle after release, so that all nine restart on one edge. The clk_h
 and clk_q domain resets stay asserted for four clk_q cycles after the
 dividers start, and the clk_core domain reset is released on the same
 edge as theirs, so every domain leaves reset on clk_core edge R + 19

@@ -1,0 +1,102 @@
+{
+  "top": "scrx",
+  "files": [
+    "rtl/common/scrx_clock_gate.v",
+    "rtl/common/scrx_clock_mux.v",
+    "rtl/common/scrx_delay_buffer.v",
+    "rtl/common/scrx_pilot_ram.v",
+    "rtl/common/scrx_sync2.v",
+    "rtl/lane/scrx_lane.v",
+    "rtl/lane/scrx_lane_acquisition.v",
+    "rtl/lane/scrx_lane_block_estimator.v",
+    "rtl/lane/scrx_lane_config.v",
+    "rtl/lane/scrx_lane_cordic.v",
+    "rtl/lane/scrx_lane_derotator.v",
+    "rtl/lane/scrx_lane_equalizer.v",
+    "rtl/lane/scrx_lane_input_gearbox.v",
+    "rtl/lane/scrx_lane_lms_capture.v",
+    "rtl/lane/scrx_lane_lms_update.v",
+    "rtl/lane/scrx_lane_loop_filter.v",
+    "rtl/lane/scrx_lane_nco.v",
+    "rtl/lane/scrx_lane_output_gearbox.v",
+    "rtl/lane/scrx_lane_phase_detector.v",
+    "rtl/lane/scrx_lane_pilot_fetch.v",
+    "rtl/lane/scrx_lane_sine_table.v",
+    "rtl/lane/scrx_lane_slicer.v",
+    "rtl/lane/scrx_lane_status.v",
+    "rtl/top/scrx.v",
+    "rtl/top/scrx_clock_cell.v",
+    "rtl/top/scrx_clock_generator.v",
+    "rtl/top/scrx_divider.v",
+    "rtl/top/scrx_event_counter.v",
+    "rtl/top/scrx_lane_buffer.v",
+    "rtl/top/scrx_offset_combiner.v",
+    "rtl/top/scrx_output_alignment.v",
+    "rtl/top/scrx_pilot_memory.v",
+    "rtl/top/scrx_register_file.v",
+    "rtl/top/scrx_register_port.v",
+    "rtl/top/scrx_reset_sequencer.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "scrx_tb",
+    "files": [
+      "tb/scrx_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "model"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/scrx_lane_model_pkg.sv",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/scrx_func.sdc",
+      "constraints/scrx_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_gbd",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,176 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+=====================================
+SCRX Design Review
+=====================================
+
+1 Method
+========
+
+The plan was reviewed before design work by readers who had no part in
+it and had only the requirements and the plan. Each worked concrete cases
+through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the
+design's own hazards. A second review of the same kind followed on the
+specification. Only faults shown by a failing case are listed.
+
+2 Findings
+==========
+
+The following table lists each fault with its failing case, severity, fix
+and the test or run that covers it. Severity is high where the block
+would fail in use or at sign-off, and medium where a limit or a corner
+case would be missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The divider counter was reset with the clk_core reset. During reset
+       clk_h and clk_q stopped after at most one edge, so the LMS taps,
+       pilot handshake, combiner, counters, buffer pointers and
+       ``fec_valid`` never saw a reset edge and stayed unknown.
+     - high
+     - A reset sequencer runs the dividers with the domain resets asserted
+       while ``rst_n`` is low, restarts them together on R + 3, and keeps
+       the divided domains in reset for four clk_q cycles after the restart
+       (doc/plan.rst, section 2.3).
+     - tests/reset_x_tb.sv (``make reset-x``); bench run ``test=reset_core``
+   * - R2
+     - With ``rst_n`` asynchronous, the divided clocks' phase against the
+       front end and the FEC was arbitrary. Two clk_core cycles of offset
+       at the front end left 71 ps of the 1.85 ns setup budget, and one
+       cycle at the FEC left -11 ps.
+     - high
+     - ``rst_n`` is synchronous to clk_core, and the first clk_h and clk_q
+       edges are fixed at R + 3 (doc/interface.rst, section 1.2).
+     - tests/clock_start_tb.sv (``make clock-start``) on RTL and netlist
+   * - R3
+     - Leaving shift with the divider in three of its four states raised
+       a divided clock with no clk_core edge, or one without the other,
+       and the lanes fell out of step with ``sync_phase``.
+     - high
+     - Divider flops are not scanned, ``test_mode`` holds them at (0, 0),
+       and clk_core is stopped low while ``test_mode`` changes.
+     - tests/clock_start_tb.sv, from each divider state
+   * - R4
+     - The divider's clock-to-output (55 to 86 ps at SS) lies between
+       clk_core and the divided clocks at every lane flop. A lane hardened
+       with aligned port clocks repaired hold to 0 ps on crossing paths,
+       which then failed by 30 to 55 ps in flat timing.
+     - high
+     - The lane is hardened with the clock-to-output as source latency on
+       clk_h and clk_q per corner, and its divided trees are built shorter
+       by that delay.
+     - Crossing report and flat timing (first full pass)
+   * - R5
+     - A trunk running east along the strip reached lane 0 after 81 um and
+       lane 7 after 410 um, giving at least 170 ps of block-wide skew.
+     - high
+     - The trunk runs to the middle of the south strip and splits in
+       equal-length binary branches.
+     - Skew script on flat timing (first full pass)
+   * - R6
+     - A lane sized at synthesized area over 0.58 reaches 65% after the scan
+       swap and 70 to 81% after repair and the tree.
+     - high
+     - The outline is sized for 58% of the routed lane, first estimated as
+       synthesized area x 1.3 / 0.58, and fixed at RTL freeze.
+     - ``make check-floorplan`` on the placed and routed lane
+   * - R7
+     - Pairing symbols by clk_h phase let a frame start land in bits
+       63:32, so a lane stayed one symbol off the others.
+     - medium
+     - The output gearbox starts every word pairing on the frame start's
+       parity (doc/plan.rst, section 4.11).
+     - Bench run ``test=align``
+   * - R8
+     - Setting the coarse correction to the mean residual gives a loop
+       gain of -1: from 100 MHz it alternates 100, 0, 100 MHz, and with no
+       lane locked the mean divides by zero.
+     - medium
+     - The combiner integrates a scaled step once per pilot block and
+       holds with no lane locked (doc/plan.rst, section 5.4).
+     - Bench run ``test=offset``
+   * - R9
+     - fakeram7_256x32 is 42.0 um tall against a 30 um north band, and
+       turned, its pins lie on one line.
+     - medium
+     - The pilot memory stands at the top of the west column, MY, pins
+       east. The delay buffers are fakeregfile_128x64.
+     - ``make check-floorplan`` (macro rules)
+   * - R10
+     - Clocked at the root, the divider flops gave 450 ps of clk_core skew.
+       Balanced with the other registers, the divided insertion reached
+       1,020 ps, and ``sync_phase`` from the counter missed hold by 430 ps.
+     - medium
+     - Divider flops are clock-generation cells outside the skew
+       population, and ``sync_phase`` comes from the sequencer's own
+       counter.
+     - Skew script exclusion list; flat hold at FF
+   * - R11
+     - After ``rst_reg_n`` with the DSP side still holding a request, the
+       next access saw the old acknowledge and completed without data,
+       and the pending write was lost or used the new address.
+     - high
+     - The DSP side takes an access when it first sees the request, and
+       the port refuses requests until the synchronized acknowledge has
+       been low for two clk_reg cycles (doc/interface.rst, section 5.2).
+     - Bench run ``test=reset_reg``
+   * - S1
+     - The sequencer, start registers and ``sync_phase`` counter were
+       scanned. Shift could end with one lane's start stage at 1 and
+       another's at 0, so their divided clocks started apart, and
+       ``sync_phase`` kept a wrong offset until the next reset.
+     - high
+     - These registers are left off the chains and held in their reset
+       state while ``test_mode`` is 1, so leaving shift runs the normal
+       start sequence (doc/interface.rst, section 1.4).
+     - tests/clock_start_tb.sv
+   * - S2
+     - One ``fec_valid`` for eight lanes either dropped seven good lanes
+       when one lost lock or passed its invalid LLRs. A relocking lane
+       moved the other read pointers and repeated 20 words in mid-frame.
+     - high
+     - ``fec_valid`` is per lane, the frame reference never moves, and a
+       lane out of the buffer's range is flagged (doc/interface.rst,
+       section 4).
+     - Bench run ``test=align``
+   * - S3
+     - Port delays counted on the propagated divided clock add its source
+       latency to the launch, so hold at ``fe_data`` could be short by up
+       to 355 ps after a clean sign-off.
+     - high
+     - Port delays count from the mean clock arrival at the port
+       registers, and that arrival is stated for the neighbours
+       (doc/interface.rst, section 2.2).
+     - Sign-off ``sdc`` and ``clocks`` checks
+   * - S4
+     - ``fec_valid`` kept its last value through reset, because clk_h stops
+       while reset holds the dividers, so the FEC could take a stale word
+       after release.
+     - high
+     - The dividers keep running while ``rst_n`` is low, so the clk_h
+       domain reset clears ``fec_valid`` and ``fec_sof`` from E + 4, within
+       the 8-cycle minimum reset. A clk_core gate on the outputs was tried
+       first and dropped, because a clk_core launch against the 0.9 ns
+       clk_h output budget misses setup by 385 ps.
+     - Bench run ``test=reset_core``
+   * - S5
+     - A pilot read taken by the DSP side waited 28 ns behind eight lane
+       prefetches. A one-cycle ``rst_reg_n`` at 10 ns let the port accept a
+       write at 30 ns, because the acknowledge was still low. The read's
+       acknowledge then completed the write, which was never performed.
+     - high
+     - The DSP side drives a busy level, and after ``rst_reg_n`` the port
+       accepts requests only when busy and acknowledge have both been low
+       for six clk_reg cycles (doc/interface.rst, section 5.2).
+     - Bench run ``test=reset_reg``

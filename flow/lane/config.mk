@@ -1,0 +1,57 @@
+# ============================================================================
+# config.mk : lane partition settings for the OpenROAD flow
+# ============================================================================
+#
+# Outline
+#   Synthesized area A             4096.3 um2 (first synthesis of the lane RTL)
+#   Routed area, 1.3 A             5325.2 um2 (scan, repair and clock tree)
+#   Core area, routed / 0.58       9181.4 um2
+#   Core, aspect 3.67 as planned   50.058 x 183.600 um (927 sites x 680 rows)
+#   Die, margins 0.54 E and W,     51.138 x 185.760 um
+#     1.08 N and S
+#
+# The core is a whole number of sites (0.054 um) and rows (0.27 um), rounded
+# up, which gives 57.9% for the routed estimate. The margins keep the rails
+# and straps clear of the pins on the die edge.
+
+LANE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export LANE_ROOT
+export LANE_BUILD ?= $(LANE_ROOT)/build/lane
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME         = scrx_lane
+export PLATFORM            = asap7
+
+# The netlist comes from the project's own synthesis at the slow corner.
+export SYNTH_NETLIST_FILES = $(LANE_BUILD)/synth/scrx_lane.v
+export SDC_FILE            = $(LANE_ROOT)/constraints/scrx_lane_func.sdc
+export CORNER              = WC
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA            = 0 0 51.138 185.76
+export CORE_AREA           = 0.54 1.08 50.598 184.68
+
+export PRE_FLOORPLAN_TCL   = $(LANE_ROOT)/flow/lane/cell_rules.tcl
+export POST_FLOORPLAN_TCL  = $(LANE_ROOT)/flow/lane/floorplan.tcl
+export PDN_TCL             = $(LANE_ROOT)/flow/lane/pdn.tcl
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Cells are spread to a little above the routed target of 58%, so that the
+# clock tree and repair buffers find room beside their loads.
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,97 @@
+# ============================================================================
+# config.mk : top-level flow settings for scrx
+# ============================================================================
+
+SCRX_ROOT          := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_BUILD          ?= $(SCRX_ROOT)/build/top
+LANE_ABSTRACT      ?= $(SCRX_ROOT)/build/lane/abstract
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN_NAME          = scrx
+export DESIGN_NICKNAME      = scrx
+export PLATFORM             = asap7
+
+export SYNTH_NETLIST_FILES  = $(TOP_BUILD)/synth/scrx.v
+export SDC_FILE             = $(SCRX_ROOT)/constraints/scrx_func.sdc
+
+# Slow corner, LVT first so that flops and clock buffers are LVT
+export CORNER               = WC
+export ASAP7_USE_VT         = LVT RVT
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+export LANE_LEF            ?= $(LANE_ABSTRACT)/scrx_lane.lef
+export LANE_LIB            ?= $(LANE_ABSTRACT)/scrx_lane_slow.lib
+
+export ADDITIONAL_LEFS      = $(LANE_LEF) \
+                              $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS      = $(LANE_LIB) \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Regions in um, x east and y north from the south-west corner
+export FLOORPLAN_WEST_COLUMN  = 50
+export FLOORPLAN_SOUTH_STRIP  = 10.8
+export FLOORPLAN_CHANNEL      = 5
+export FLOORPLAN_NORTH_MARGIN = 3.78
+export FLOORPLAN_PLL_KEEPOUT  = 45 40
+export FLOORPLAN_PLL_HALO     = 5
+
+# The lane outline comes from the hardened lane's LEF, or from the lane's own
+# settings until that exists.
+lef_size            = $(shell awk '/^MACRO $(1)$$/ { found = 1 } found && $$1 == "SIZE" { print $$2 " " $$4; exit }' $(2) 2>/dev/null)
+LANE_PLAN_SIZE     := $(shell awk '/^export DIE_AREA/ { print $$(NF - 1) - $$(NF - 3) " " $$NF - $$(NF - 2) }' $(SCRX_ROOT)/flow/lane/config.mk 2>/dev/null)
+LANE_SIZE          := $(or $(call lef_size,scrx_lane,$(LANE_LEF)),$(LANE_PLAN_SIZE))
+BUFFER_SIZE        := $(call lef_size,fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef)
+
+# West column and channel, eight lanes at equal pitch, and the east channel;
+# strip, lane row and the north band of delay buffers. Widths snap to
+# 0.432 um (sites and M5 tracks) and heights to 2.16 um (rows and M4 tracks).
+DIE_WIDTH          := $(shell echo $(LANE_SIZE) | awk '{ \
+                        left = int(($(FLOORPLAN_WEST_COLUMN) + $(FLOORPLAN_CHANNEL)) / 0.432 + 0.999) * 0.432; \
+                        pitch = int(($$1 + $(FLOORPLAN_CHANNEL)) / 0.432 + 0.999) * 0.432; \
+                        w = left + 7 * pitch + $$1 + $(FLOORPLAN_CHANNEL); \
+                        printf "%.3f", int(w / 0.432 + 0.999) * 0.432 }')
+DIE_HEIGHT         := $(shell echo $(LANE_SIZE) $(BUFFER_SIZE) | awk '{ \
+                        h = $(FLOORPLAN_SOUTH_STRIP) + $$2 + 2 * $(FLOORPLAN_NORTH_MARGIN) + $$4; \
+                        printf "%.3f", int(h / 2.16 + 0.999) * 2.16 }')
+
+export DIE_AREA             = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA            = 0.864 1.08 $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - 0.864, $(DIE_HEIGHT) - 1.08 }')
+
+export FOOTPRINT_TCL        = $(SCRX_ROOT)/flow/top/floorplan.tcl
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.08
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+export PDN_TCL              = $(SCRX_ROOT)/flow/top/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# The placement hook adds the port buffers itself, so that the front-end
+# ones can join the south strip.
+export DONT_BUFFER_PORTS    = 1
+export PRE_GLOBAL_PLACE_TCL = $(SCRX_ROOT)/flow/top/place.tcl
+export PLACE_DENSITY        = 0.45
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7

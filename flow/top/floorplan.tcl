@@ -1,0 +1,318 @@
+# ============================================================================
+# floorplan.tcl : top macros, PLL keep-out and placement regions
+# ============================================================================
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# The flow sources this file inside a procedure, so the procedures below
+# take the block from the database rather than from variables.
+proc to_um {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc to_dbu {value} {
+  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Round to a grid, in um
+proc snap {value grid} {
+  expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-6) * $grid}
+}
+
+# Instance that drives a net, if any
+proc net_driver {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Instances within depth cells of a port, following signal direction
+proc near_port {bterm depth} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          lappend found $inst
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} { lappend next [$out getNet] }
+          }
+        }
+      } else {
+        set inst [net_driver $net]
+        if {$inst eq ""} continue
+        lappend found $inst
+        foreach in [$inst getITerms] {
+          if {[$in isInputSignal]} { lappend next [$in getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc master_name {inst} {
+  [$inst getMaster] getName
+}
+
+# ============================================================================
+# Plan
+# ============================================================================
+
+set die          [$block getDieArea]
+set die_width    [to_um [$die xMax]]
+set die_height   [to_um [$die yMax]]
+set core         [$block getCoreArea]
+set core_bottom  [to_um [$core yMin]]
+set core_left    [to_um [$core xMin]]
+
+set west_column  $::env(FLOORPLAN_WEST_COLUMN)
+set south_strip  $::env(FLOORPLAN_SOUTH_STRIP)
+set channel      $::env(FLOORPLAN_CHANNEL)
+set north_margin $::env(FLOORPLAN_NORTH_MARGIN)
+lassign $::env(FLOORPLAN_PLL_KEEPOUT) pll_width pll_height
+set pll_halo     $::env(FLOORPLAN_PLL_HALO)
+
+# ============================================================================
+# Lanes
+# ============================================================================
+
+# Lane k is the instance that port fe_data[160k] feeds.
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[master_name $inst] ne "scrx_lane"} continue
+  set index ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ne "fe_data\[0\]"} continue
+    foreach port [[$iterm getNet] getBTerms] {
+      regexp {^fe_data\[(\d+)\]$} [$port getName] -> bit
+      set index [expr {$bit / 160}]
+    }
+  }
+  if {$index eq ""} { utl::error FLW 101 "[$inst getName] has no fe_data port" }
+  dict set lanes $index $inst
+}
+if {[dict size $lanes] != 8} { utl::error FLW 102 "found [dict size $lanes] lanes, not 8" }
+
+set lane_master [[dict get $lanes 0] getMaster]
+set lane_width  [to_um [$lane_master getWidth]]
+set lane_height [to_um [$lane_master getHeight]]
+
+# One row, R0, at equal pitch with the spare width shared by the channels
+set lane_left   [snap_up [expr {$west_column + $channel}] 0.432]
+set lane_pitch  [snap [expr {($die_width - $channel - $lane_left - $lane_width) / 7}] 0.432]
+set lane_bottom $south_strip
+utl::info FLW 103 [format "lanes %.3f x %.3f um at pitch %.3f um, channels %.3f um" \
+  $lane_width $lane_height $lane_pitch [expr {$lane_pitch - $lane_width}]]
+
+dict for {index inst} $lanes {
+  set x [expr {$lane_left + $index * $lane_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $lane_bottom] -orientation R0
+}
+
+# ============================================================================
+# Delay buffers
+# ============================================================================
+
+# The buffer of lane k is the one whose read data reach fec_data[64k]. It
+# stands at the west end of the band above its lane, mirrored so that its
+# pins face east toward the alignment logic.
+set buffer_bottom [snap_up [expr {$lane_bottom + $lane_height + $north_margin}] 2.16]
+for {set index 0} {$index < 8} {incr index} {
+  set port [$block findBTerm "fec_data\[[expr {64 * $index}]\]"]
+  set buffer ""
+  foreach inst [near_port $port 6] {
+    if {[master_name $inst] eq "fakeregfile_128x64"} { set buffer $inst; break }
+  }
+  if {$buffer eq ""} { utl::error FLW 104 "no delay buffer reaches fec_data of lane $index" }
+  set x [expr {$lane_left + $index * $lane_pitch}]
+  place_macro -macro_name [$buffer getName] -location [list $x $buffer_bottom] -orientation MY
+}
+
+# ============================================================================
+# Pilot memory
+# ============================================================================
+
+# Top of the west column, mirrored so that its pins face east
+set memory ""
+foreach inst [$block getInsts] {
+  if {[master_name $inst] eq "fakeram7_256x32"} { set memory $inst }
+}
+set memory_height [to_um [[$memory getMaster] getHeight]]
+set memory_bottom [snap [expr {$die_height - $north_margin - $memory_height}] 2.16]
+set memory_left   [snap $channel 0.432]
+place_macro -macro_name [$memory getName] -location [list $memory_left $memory_bottom] -orientation MY
+
+# ============================================================================
+# PLL keep-out
+# ============================================================================
+
+# Nothing is placed and no signal is routed over the PLL and its halo.
+set keepout_right [expr {$pll_width + $pll_halo}]
+set keepout_top   [expr {$pll_height + $pll_halo}]
+create_blockage -region [list 0 0 $keepout_right $keepout_top]
+
+# The rows start east of the keep-out, so that no tap or end cap lands in it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [to_dbu $keepout_top] || [$box xMin] >= [to_dbu $keepout_right]} continue
+  set site  [$row getSite]
+  set step  [$site getWidth]
+  set left  [expr {int(ceil(double([to_dbu $keepout_right]) / $step)) * $step}]
+  set sites [expr {([$box xMax] - $left) / $step}]
+  set name  [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $left [$box yMin] $orient HORIZONTAL $sites $step
+}
+
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  if {[$layer getRoutingLevel] > 7} continue
+  set obstruction [odb::dbObstruction_create $block $layer 0 0 [to_dbu $keepout_right] [to_dbu $keepout_top]]
+  $obstruction setExceptPGNetsObstruction
+}
+
+# ============================================================================
+# Placement regions
+# ============================================================================
+
+proc fence {name left bottom right top insts} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region [to_dbu $left] [to_dbu $bottom] [to_dbu $right] [to_dbu $top]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts { $group addInst $inst }
+  utl::info FLW 105 [format "region %s: %d cells in %.1f x %.1f um" $name \
+    [llength [$group getInsts]] [expr {$right - $left}] [expr {$top - $bottom}]]
+}
+
+# Cells of one module instance share the leading levels of their flat names.
+proc module_path {inst levels} {
+  lrange [split [$inst getName] "./"] 0 end-$levels
+}
+
+proc common_path {paths} {
+  set common [lindex $paths 0]
+  foreach path $paths {
+    set length 0
+    while {$length < [llength $common] && [lindex $common $length] eq [lindex $path $length]} { incr length }
+    set common [lrange $common 0 [expr {$length - 1}]]
+  }
+  return $common
+}
+
+proc inside {inst path} {
+  set name [lrange [split [$inst getName] "./"] 0 [expr {[llength $path] - 1}]]
+  expr {[llength $path] > 0 && $name eq $path}
+}
+
+proc with_path {path} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[inside $inst $path]} { lappend found $inst }
+  }
+  return $found
+}
+
+# Gates whose every load lies in a group join it: the logic in front of the
+# group's registers, which carries no module path in the flat netlist.
+proc absorb {insts} {
+  set members {}
+  foreach inst $insts { dict set members [$inst getName] 1 }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [$master isSequential]} continue
+      if {[dict exists $members [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+      set loads 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [[$iterm getNet] getBTerms]]} { set inside 0 }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isOutputSignal]} continue
+          incr loads
+          if {![dict exists $members [[$load getInst] getName]]} { set inside 0 }
+        }
+      }
+      if {$inside && $loads} {
+        dict set members [$inst getName] 1
+        lappend insts $inst
+        incr added
+      }
+    }
+    if {!$added} break
+  }
+  return $insts
+}
+
+# Lane clock cells: each divider with its bypass muxes, found from the lane's
+# clock pins, and the reset, start and sync_phase registers that drive the
+# lane or the divider.
+set strip_cells {}
+set divider_paths {}
+dict for {index lane} $lanes {
+  foreach iterm [$lane getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} continue
+    if {$pin in {clk_h clk_q}} {
+      set divider [module_path $driver 2]
+      lappend divider_paths $divider
+      lappend strip_cells {*}[with_path $divider]
+    } elseif {[regexp {^(rst_core_n|rst_h_n|rst_q_n|sync_phase)} $pin]} {
+      lappend strip_cells $driver
+    }
+  }
+}
+set generator_path [common_path $divider_paths]
+foreach inst $strip_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [[$driver getMaster] isSequential] && [inside $driver $generator_path]} {
+      lappend strip_cells $driver
+    }
+  }
+}
+
+# The front-end port buffers join the strip once they exist (place.tcl).
+set strip_right [expr {$die_width - $core_left}]
+fence south_strip $keepout_right $core_bottom $strip_right $south_strip [absorb $strip_cells]
+
+# The rest of the clock generator sits at the clk_core pin above the halo.
+set generator_cells {}
+foreach inst [with_path $generator_path] {
+  if {$inst ni $strip_cells} { lappend generator_cells $inst }
+}
+set generator_top [expr {$keepout_top + 20}]
+fence clock_generator $core_left $keepout_top $west_column $generator_top [absorb $generator_cells]
+
+# Register port: the module of the register that drives reg_ack. The test
+# control buffers and the west port buffers join it before placement.
+foreach inst [near_port [$block findBTerm reg_ack] 4] {
+  if {[[$inst getMaster] isSequential]} { set acknowledge $inst; break }
+}
+set port_cells [with_path [module_path $acknowledge 1]]
+set port_top [expr {$memory_bottom - 2 * $channel}]
+fence register_port $core_left $generator_top $west_column $port_top [absorb $port_cells]
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+source [file join [file dirname [info script]] pins.tcl]

@@ -1,0 +1,46 @@
+# ============================================================================
+# place.tcl : port buffers joined to their regions before placement
+# ============================================================================
+
+# Buffers on every port. The flow strips the netlist's buffers before timing
+# driven placement, so these are kept by dont_touch.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
+# Each buffer joins the region beside its pin: front end in the south strip,
+# rst_n at the clock generator, and the rest of the west edge (register port
+# and test) in the west column.
+set block     [ord::get_db_block]
+set strip     [$block findGroup south_strip]
+set generator [$block findGroup clock_generator]
+set west      [$block findGroup register_port]
+
+foreach port [$block getBTerms] {
+  set iterms [[$port getNet] getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_R"} continue
+  $inst setDoNotTouch 1
+
+  set name [$port getName]
+  if {[string match fe_* $name]} {
+    $strip addInst $inst
+  } elseif {$name eq "rst_n"} {
+    $generator addInst $inst
+  } elseif {[[[lindex [$port getBPins] 0] getBBox] xMin] == 0} {
+    $west addInst $inst
+  }
+}
+
+# test_mode and scan_en are under case analysis, which buffer_ports passes
+# over. Their first buffers stand in the west column as the test control.
+foreach name {test_mode scan_en} {
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $name] \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setDoNotTouch 1
+  $west addInst $inst
+}
+
+foreach group [list $strip $generator $west] {
+  utl::info FLW 106 "region [$group getName]: [llength [$group getInsts]] cells with the port buffers"
+}

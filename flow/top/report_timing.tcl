@@ -1,0 +1,43 @@
+# ============================================================================
+# report_timing.tcl : top slack by clock at the slow corner
+# ============================================================================
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(TOP_DB)
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Slack by clock
+set clocks {clk_core clk_h clk_q clk_reg}
+puts [format "%-10s %10s %12s %9s" Clock "WNS (ps)" "TNS (ps)" Failing]
+foreach clock $clocks {
+  set worst [find_timing_paths -path_group $clock -group_path_count 1]
+  set wns   [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+  set tns   0.0
+  set count 0
+  foreach path [find_timing_paths -path_group $clock -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set tns [expr {$tns + [get_property $path slack]}]
+    incr count
+  }
+  puts [format "%-10s %10s %12.1f %9d" $clock $wns $tns $count]
+}
+
+# Hold before the tree, for reference only
+puts ""
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Cells and utilization
+puts ""
+puts "cells [llength [get_cells *]]"
+report_design_area
+
+# Worst paths of each clock
+foreach clock $clocks {
+  puts ""
+  report_checks -path_group $clock -group_path_count 3 -format end -digits 1
+  report_checks -path_group $clock -format full_clock_expanded -fields {fanout capacitance slew} -digits 1
+}

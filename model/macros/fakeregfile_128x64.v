@@ -1,0 +1,32 @@
+// ============================================================================
+// fakeregfile_128x64.v : simulation model of the 128 x 64 two-port SRAM
+// ============================================================================
+
+module fakeregfile_128x64 (
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [6:0]  raddr_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:127];
+
+  // Write port, masked bit by bit
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // Read port. A read of the address written on the same edge returns the
+  // old word.
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+endmodule

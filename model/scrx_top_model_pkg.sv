@@ -1,0 +1,118 @@
+// ============================================================================
+// scrx_top_model_pkg.sv : register map, counters and offset combiner
+// ============================================================================
+
+package scrx_top_model_pkg;
+
+  import scrx_arith_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam bit [15:0] ADDRESS_ID        = 16'h0000;
+  localparam bit [15:0] ADDRESS_COMB_CTRL = 16'h0001;
+  localparam bit [15:0] ADDRESS_COARSE    = 16'h0002;
+  localparam bit [15:0] ADDRESS_ALIGN     = 16'h0003;
+  localparam bit [15:0] ADDRESS_CLEAR     = 16'h0004;
+  localparam bit [15:0] ADDRESS_LANE      = 16'h0100;
+  localparam bit [15:0] ADDRESS_PILOT     = 16'h1000;
+
+  localparam int LANE_CTRL = 0;
+  localparam int LANE_STAT = 1;
+  localparam int LANE_FREQ = 2;
+  localparam int LOCK_CNT  = 3;
+  localparam int SLIP_CNT  = 4;
+
+  localparam bit [31:0] ID_VALUE = 32'h5C58_0001;
+
+  // fields that a read returns; other bits are not defined
+  localparam bit [31:0] COMB_CTRL_MASK  = 32'h0000_010F;
+  localparam bit [31:0] COMB_CTRL_RESET = 32'h0000_0004;
+  localparam bit [31:0] COARSE_MASK     = 32'h00FF_FFFF;
+  localparam bit [31:0] ALIGN_MASK      = 32'h0000_FFFF;
+  localparam bit [31:0] LANE_CTRL_MASK  = 32'h010F_FFFF;
+  localparam bit [31:0] LANE_CTRL_WRITE = 32'h010F_F1FF;
+  localparam bit [31:0] LANE_CTRL_RESET = 32'h0101_6147;
+  localparam bit [31:0] LANE_STAT_MASK  = 32'h00FF_1F0F;
+  localparam bit [31:0] LANE_FREQ_MASK  = 32'h0000_FFFF;
+  localparam bit [31:0] COUNTER_MASK    = 32'h0000_FFFF;
+
+  function automatic bit [15:0] lane_address(int lane, int register);
+    return ADDRESS_LANE + 16'(16 * lane + register);
+  endfunction
+
+  function automatic bit mapped(bit [15:0] address);
+    if (address <= ADDRESS_CLEAR)
+      return 1'b1;
+    if (address >= ADDRESS_PILOT && address < ADDRESS_PILOT + 256)
+      return 1'b1;
+    if (address >= ADDRESS_LANE && address < ADDRESS_LANE + 128 && address[3:0] <= 4'd4)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Lane configuration fields
+  // --------------------------------------------------------------------------
+
+  function automatic int field_kp_shift(bit [31:0] value);
+    return int'(value[3:0]);
+  endfunction
+
+  function automatic int field_ki_shift(bit [31:0] value);
+    return int'(value[8:4]);
+  endfunction
+
+  function automatic int field_mu_shift(bit [31:0] value);
+    return int'(value[15:12]);
+  endfunction
+
+  function automatic int field_kf_shift(bit [31:0] value);
+    return int'(value[19:16]);
+  endfunction
+
+  function automatic bit field_lms_enable(bit [31:0] value);
+    return value[24];
+  endfunction
+
+  function automatic bit [31:0] lane_status_word(int state, bit valid, bit out_of_range,
+                                                 int position, int index);
+    bit [31:0] word;
+    word = '0;
+    word[1:0] = 2'(state);
+    word[2] = valid;
+    word[3] = out_of_range;
+    word[12:8] = 5'(position);
+    word[23:16] = 8'(index);
+    return word;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Saturating counter with clear
+  // --------------------------------------------------------------------------
+
+  function automatic int counter_next(int count, bit increment, bit clear);
+    if (clear)
+      return increment ? 1 : 0;
+    if (increment && count < 65535)
+      return count + 1;
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Laser-offset combiner
+  // --------------------------------------------------------------------------
+
+  localparam int MEAN_RECIPROCAL [9] = '{0, 256, 128, 85, 64, 51, 43, 37, 32};
+
+  function automatic longint combiner_step(longint correction, longint frequency_sum,
+                                           int lane_count, int shift, bit hold);
+    longint mean;
+    if (lane_count == 0 || hold)
+      return correction;
+    mean = (frequency_sum * MEAN_RECIPROCAL[lane_count]) >>> 8;
+    return saturate(correction + ((mean * 256) >>> shift), 24);
+  endfunction
+
+endpackage

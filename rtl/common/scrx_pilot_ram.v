@@ -1,0 +1,23 @@
+// ============================================================================
+// scrx_pilot_ram.v : 256 x 32 single-port pilot memory
+// ============================================================================
+
+module scrx_pilot_ram (
+  input  wire        clk,
+  input  wire        enable,
+  input  wire        write,
+  input  wire [7:0]  address,
+  input  wire [31:0] write_data,
+  output wire [31:0] read_data
+);
+
+  fakeram7_256x32 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

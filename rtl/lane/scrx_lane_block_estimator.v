@@ -1,0 +1,247 @@
+// ============================================================================
+// scrx_lane_block_estimator.v : fourth-power phase and frequency estimates
+// ============================================================================
+
+module scrx_lane_block_estimator (
+  input  wire        clk_core,
+  input  wire        rst_core_n,
+  input  wire        d_valid,
+  input  wire [39:0] d,
+  input  wire        locked_now,
+  output reg  [15:0] phase_step,
+  output reg         phase_step_apply,
+  output reg  [15:0] freq_step,
+  output reg         estimate_ready
+);
+
+  reg  [4:0]  position;
+  reg  [4:0]  valid_pipe;
+  reg  [4:0]  first_pipe;
+  reg  [4:0]  last_pipe;
+  reg         unlocked_at_end;
+  reg  [27:0] previous_a;
+  reg  [37:0] square;
+  reg  [71:0] fourth;
+  reg  [18:0] fourth_sum_i;
+  reg  [18:0] fourth_sum_q;
+  reg  [23:0] fourth_total_i;
+  reg  [23:0] fourth_total_q;
+  reg  [43:0] difference;
+  reg  [67:0] difference_square;
+  reg  [47:0] difference_clamped;
+  reg  [97:0] difference_fourth;
+  reg  [24:0] difference_sum_i;
+  reg  [25:0] difference_sum_q;
+  reg  [29:0] difference_total_i;
+  reg  [30:0] difference_total_q;
+  reg         phase_start;
+  reg         freq_start;
+  wire [27:0] a_next;
+  wire [37:0] square_next;
+  wire [71:0] fourth_next;
+  wire [43:0] difference_next;
+  wire [67:0] difference_square_next;
+  wire [47:0] difference_clamped_next;
+  wire [97:0] difference_fourth_next;
+  wire [15:0] phase_angle;
+  wire [15:0] freq_angle;
+  wire        phase_done;
+  wire        freq_done;
+
+  function [11:0] saturate12;
+    input [16:0] value;
+    begin
+      if (value[16:11] == 6'b000000 || value[16:11] == 6'b111111)
+        saturate12 = value[11:0];
+      else
+        saturate12 = {value[16], {11{~value[16]}}};
+    end
+  endfunction
+
+  // Block position and stage flags
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      position   <= 5'd0;
+      valid_pipe <= 5'd0;
+      first_pipe <= 5'd0;
+      last_pipe  <= 5'd0;
+    end else begin
+      if (d_valid)
+        position <= position + 5'd1;
+      valid_pipe <= {valid_pipe[3:0], d_valid};
+      first_pipe <= {first_pipe[3:0], d_valid && position == 5'd0};
+      last_pipe  <= {last_pipe[3:0], d_valid && position == 5'd31};
+    end
+  end
+
+  genvar p;
+  generate
+    for (p = 0; p < 2; p = p + 1) begin : polarization
+      wire signed [6:0]  a_i;
+      wire signed [6:0]  a_q;
+      wire signed [6:0]  b_i;
+      wire signed [6:0]  b_q;
+      wire signed [13:0] s_i;
+      wire signed [13:0] s_half_q;
+      wire signed [8:0]  t_i;
+      wire signed [9:0]  t_q;
+      wire signed [17:0] v_i;
+      wire signed [16:0] v_half_q;
+      wire signed [14:0] p_i;
+      wire signed [14:0] p_q;
+      wire signed [10:0] q_i;
+      wire signed [10:0] q_q;
+      wire signed [20:0] q2_i;
+      wire signed [19:0] q2_half_q;
+      wire signed [11:0] r_i;
+      wire signed [11:0] r_q;
+      wire signed [23:0] w_i;
+      wire signed [23:0] w_half_q;
+
+      // a = d >>> 3, and the previous symbol of this polarization
+      assign a_i = d[20 * p + 3 +: 7];
+      assign a_q = d[20 * p + 13 +: 7];
+      assign b_i = previous_a[14 * p +: 7];
+      assign b_q = previous_a[14 * p + 7 +: 7];
+
+      assign a_next[14 * p +: 14] = d_valid ? {a_q, a_i} : 14'd0;
+
+      // s = a^2, t = s >>> 5
+      assign s_i      = a_i * a_i - a_q * a_q;
+      assign s_half_q = a_i * a_q;
+
+      assign square_next[19 * p +: 19] = {s_half_q[13:4], s_i[13:5]};
+
+      // v = t^2
+      assign t_i      = square[19 * p +: 9];
+      assign t_q      = square[19 * p + 9 +: 10];
+      assign v_i      = t_i * t_i - t_q * t_q;
+      assign v_half_q = t_i * t_q;
+
+      assign fourth_next[36 * p +: 36] = {v_half_q, 1'b0, v_i};
+
+      // p = a conj(a_prev), q = p >>> 4
+      assign p_i = a_i * b_i + a_q * b_q;
+      assign p_q = a_q * b_i - a_i * b_q;
+
+      assign difference_next[22 * p +: 22] = {p_q[14:4], p_i[14:4]};
+
+      // q^2
+      assign q_i       = difference[22 * p +: 11];
+      assign q_q       = difference[22 * p + 11 +: 11];
+      assign q2_i      = q_i * q_i - q_q * q_q;
+      assign q2_half_q = q_i * q_q;
+
+      assign difference_square_next[34 * p +: 34] = {q2_half_q[19:3], q2_i[20:4]};
+
+      // r = sat12(q^2 >>> 4)
+      assign difference_clamped_next[24 * p +: 12]      = saturate12(difference_square[34 * p +: 17]);
+      assign difference_clamped_next[24 * p + 12 +: 12] = saturate12(difference_square[34 * p + 17 +: 17]);
+
+      // w = r^2
+      assign r_i      = difference_clamped[24 * p +: 12];
+      assign r_q      = difference_clamped[24 * p + 12 +: 12];
+      assign w_i      = r_i * r_i - r_q * r_q;
+      assign w_half_q = r_i * r_q;
+
+      assign difference_fourth_next[49 * p +: 49] = {w_half_q, 1'b0, w_i};
+    end
+  endgenerate
+
+  // Stage registers
+  always @(posedge clk_core) begin
+    previous_a         <= a_next;
+    square             <= square_next;
+    fourth             <= fourth_next;
+    difference         <= difference_next;
+    difference_square  <= difference_square_next;
+    difference_clamped <= difference_clamped_next;
+    difference_fourth  <= difference_fourth_next;
+  end
+
+  // Sums over both polarizations
+  always @(posedge clk_core) begin
+    fourth_sum_i     <= $signed(fourth[17:0]) + $signed(fourth[53:36]);
+    fourth_sum_q     <= $signed(fourth[35:18]) + $signed(fourth[71:54]);
+    difference_sum_i <= $signed(difference_fourth[23:0]) + $signed(difference_fourth[72:49]);
+    difference_sum_q <= $signed(difference_fourth[48:24]) + $signed(difference_fourth[97:73]);
+  end
+
+  // Block sums
+  always @(posedge clk_core) begin
+    if (valid_pipe[2]) begin
+      if (first_pipe[2]) begin
+        fourth_total_i <= {{5{fourth_sum_i[18]}}, fourth_sum_i};
+        fourth_total_q <= {{5{fourth_sum_q[18]}}, fourth_sum_q};
+      end else begin
+        fourth_total_i <= fourth_total_i + {{5{fourth_sum_i[18]}}, fourth_sum_i};
+        fourth_total_q <= fourth_total_q + {{5{fourth_sum_q[18]}}, fourth_sum_q};
+      end
+    end
+    if (valid_pipe[4]) begin
+      if (first_pipe[4]) begin
+        difference_total_i <= {{5{difference_sum_i[24]}}, difference_sum_i};
+        difference_total_q <= {{5{difference_sum_q[25]}}, difference_sum_q};
+      end else begin
+        difference_total_i <= difference_total_i + {{5{difference_sum_i[24]}}, difference_sum_i};
+        difference_total_q <= difference_total_q + {{5{difference_sum_q[25]}}, difference_sum_q};
+      end
+    end
+  end
+
+  // A block total is held for one cycle only, so each angle starts in that
+  // cycle
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      phase_start <= 1'b0;
+      freq_start  <= 1'b0;
+    end else begin
+      phase_start <= valid_pipe[2] && last_pipe[2];
+      freq_start  <= valid_pipe[4] && last_pipe[4];
+    end
+  end
+
+  scrx_lane_cordic u_phase_cordic (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .start      (phase_start),
+    .x_in       ({{8{fourth_total_i[23]}}, fourth_total_i}),
+    .y_in       ({{8{fourth_total_q[23]}}, fourth_total_q}),
+    .angle      (phase_angle),
+    .done       (phase_done)
+  );
+
+  scrx_lane_cordic u_freq_cordic (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .start      (freq_start),
+    .x_in       ({{2{difference_total_i[29]}}, difference_total_i}),
+    .y_in       ({difference_total_q[30], difference_total_q}),
+    .angle      (freq_angle),
+    .done       (freq_done)
+  );
+
+  // Steps. The fourth moment of 16QAM is negative, so the phase angle is
+  // taken half a turn round before the quarter.
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      unlocked_at_end  <= 1'b0;
+      phase_step       <= 16'd0;
+      phase_step_apply <= 1'b0;
+      freq_step        <= 16'd0;
+      estimate_ready   <= 1'b0;
+    end else begin
+      if (d_valid && position == 5'd31)
+        unlocked_at_end <= !locked_now;
+      if (phase_done) begin
+        phase_step       <= $signed(phase_angle ^ 16'h8000) >>> 2;
+        phase_step_apply <= unlocked_at_end;
+      end
+      if (freq_done) begin
+        freq_step      <= $signed(freq_angle) >>> 2;
+        estimate_ready <= 1'b1;
+      end
+    end
+  end
+
+endmodule

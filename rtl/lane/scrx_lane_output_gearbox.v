@@ -1,0 +1,67 @@
+// ============================================================================
+// scrx_lane_output_gearbox.v : symbol pairing onto the clk_h output
+// ============================================================================
+
+module scrx_lane_output_gearbox (
+  input  wire        clk_core,
+  input  wire        clk_h,
+  input  wire        rst_core_n,
+  input  wire        rst_h_n,
+  input  wire [31:0] llr,
+  input  wire        symbol_valid,
+  input  wire        symbol_frame_start,
+  input  wire        pairing_odd,
+  output reg  [63:0] out_data,
+  output reg         out_valid,
+  output reg         out_sof
+);
+
+  reg  [31:0] llr_delay1;
+  reg  [31:0] llr_delay2;
+  reg  [1:0]  valid_delay;
+  reg  [1:0]  frame_start_delay;
+  wire        even_valid;
+  wire        odd_valid;
+
+  // Two older symbols
+  always @(posedge clk_core) begin
+    llr_delay1 <= llr;
+    llr_delay2 <= llr_delay1;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      valid_delay       <= 2'd0;
+      frame_start_delay <= 2'd0;
+    end else begin
+      valid_delay       <= {valid_delay[0], symbol_valid};
+      frame_start_delay <= {frame_start_delay[0], symbol_frame_start};
+    end
+  end
+
+  // At each clk_h edge the newest symbol is odd. Even pairing takes it with
+  // the one before; odd pairing takes the two before it.
+  assign even_valid = valid_delay[0] & symbol_valid;
+  assign odd_valid  = valid_delay[1] & valid_delay[0];
+
+  always @(posedge clk_h) begin
+    if (pairing_odd)
+      out_data <= {llr_delay1, llr_delay2};
+    else
+      out_data <= {llr, llr_delay1};
+  end
+
+  always @(posedge clk_h) begin
+    if (!rst_h_n) begin
+      out_valid <= 1'b0;
+      out_sof   <= 1'b0;
+    end else if (pairing_odd) begin
+      out_valid <= odd_valid;
+      out_sof   <= odd_valid & frame_start_delay[1];
+    end else begin
+      out_valid <= even_valid;
+      out_sof   <= even_valid & frame_start_delay[0];
+    end
+  end
+
+endmodule

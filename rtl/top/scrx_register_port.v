@@ -1,0 +1,179 @@
+// ============================================================================
+// scrx_register_port.v : clk_reg request port and its clk_q side
+// ============================================================================
+
+module scrx_register_port (
+  input  wire        clk_reg,
+  input  wire        rst_reg_n,
+  input  wire        reg_req,
+  input  wire        reg_we,
+  input  wire [15:0] reg_addr,
+  input  wire [31:0] reg_wdata,
+  output reg         reg_ack,
+  output reg  [31:0] reg_rdata,
+  input  wire        clk_q,
+  input  wire        rst_q_n,
+  output reg         access_valid,
+  output reg         access_write,
+  output reg  [15:0] access_address,
+  output reg  [31:0] access_wdata,
+  input  wire        access_done,
+  input  wire [31:0] access_rdata
+);
+
+  localparam [1:0] PORT_IDLE    = 2'd0;
+  localparam [1:0] PORT_REQUEST = 2'd1;
+  localparam [1:0] PORT_DONE    = 2'd2;
+
+  reg  [1:0]  port_state;
+  reg         ready;
+  reg  [2:0]  quiet_cycles;
+  reg         request;
+  reg         request_write;
+  reg  [15:0] request_address;
+  reg  [31:0] request_wdata;
+  wire        request_sync;
+  wire        acknowledge_sync;
+  wire        busy_sync;
+  wire        dsp_quiet;
+  wire        accept;
+
+  reg         busy;
+  reg         acknowledge;
+  reg  [31:0] read_data;
+
+  // ==========================================================================
+  // clk_reg side
+  // ==========================================================================
+
+  // Synchronizers from the clk_q side
+  scrx_sync2 u_acknowledge_sync (
+    .clk      (clk_reg),
+    .rst_n    (rst_reg_n),
+    .async_in (acknowledge),
+    .sync_out (acknowledge_sync)
+  );
+
+  scrx_sync2 u_busy_sync (
+    .clk      (clk_reg),
+    .rst_n    (rst_reg_n),
+    .async_in (busy),
+    .sync_out (busy_sync)
+  );
+
+  assign dsp_quiet = !acknowledge_sync && !busy_sync;
+  assign accept    = port_state == PORT_IDLE && ready && reg_req && dsp_quiet;
+
+  // Readiness after rst_reg_n
+  // Six quiet cycles in a row, counted from the reset, cover an access that
+  // the clk_q side took just before the reset and is still finishing.
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      ready        <= 1'b0;
+      quiet_cycles <= 3'd0;
+    end else if (!ready) begin
+      if (dsp_quiet)
+        quiet_cycles <= quiet_cycles + 3'd1;
+      else
+        quiet_cycles <= 3'd0;
+      if (dsp_quiet && quiet_cycles == 3'd5)
+        ready <= 1'b1;
+    end
+  end
+
+  // Handshake
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      port_state <= PORT_IDLE;
+      request    <= 1'b0;
+      reg_ack    <= 1'b0;
+      reg_rdata  <= 32'd0;
+    end else begin
+      case (port_state)
+        PORT_IDLE: begin
+          if (accept) begin
+            request    <= 1'b1;
+            port_state <= PORT_REQUEST;
+          end
+        end
+        PORT_REQUEST: begin
+          if (acknowledge_sync) begin
+            request    <= 1'b0;
+            reg_ack    <= 1'b1;
+            reg_rdata  <= read_data;
+            port_state <= PORT_DONE;
+          end
+        end
+        PORT_DONE: begin
+          if (!reg_req) begin
+            reg_ack    <= 1'b0;
+            port_state <= PORT_IDLE;
+          end
+        end
+        default: begin
+          port_state <= PORT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Access held under the request
+  always @(posedge clk_reg) begin
+    if (accept) begin
+      request_write   <= reg_we;
+      request_address <= reg_addr;
+      request_wdata   <= reg_wdata;
+    end
+  end
+
+  // ==========================================================================
+  // clk_q side
+  // ==========================================================================
+
+  scrx_sync2 u_request_sync (
+    .clk      (clk_q),
+    .rst_n    (rst_q_n),
+    .async_in (request),
+    .sync_out (request_sync)
+  );
+
+  // Take, perform and acknowledge
+  // busy rises on the edge that takes the access and falls with the
+  // acknowledge. access_valid starts the access exactly once.
+  always @(posedge clk_q) begin
+    if (!rst_q_n) begin
+      busy         <= 1'b0;
+      acknowledge  <= 1'b0;
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= 1'b0;
+      if (!busy) begin
+        if (request_sync) begin
+          busy         <= 1'b1;
+          access_valid <= 1'b1;
+        end
+      end else if (!acknowledge) begin
+        if (access_done)
+          acknowledge <= 1'b1;
+      end else if (!request_sync) begin
+        acknowledge <= 1'b0;
+        busy        <= 1'b0;
+      end
+    end
+  end
+
+  // Access fields and read data, held until the next access
+  always @(posedge clk_q) begin
+    if (!busy && request_sync) begin
+      access_write   <= request_write;
+      access_address <= request_address;
+      access_wdata   <= request_wdata;
+    end
+  end
+
+  always @(posedge clk_q) begin
+    if (busy && !acknowledge && access_done)
+      read_data <= access_rdata;
+  end
+
+endmodule

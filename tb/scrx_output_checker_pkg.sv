@@ -1,0 +1,229 @@
+// ============================================================================
+// scrx_output_checker_pkg.sv : FEC port scoreboard for all lanes
+// ============================================================================
+
+package scrx_output_checker_pkg;
+
+  import scrx_lane_model_pkg::*;
+  import scrx_channel_pkg::*;
+
+  // A lane word leaves 1 to 128 clk_h cycles after the lane writes it, and the
+  // lane itself adds its pipeline, so the slot-to-cycle offset is bounded.
+  localparam longint OFFSET_MIN = 9;
+  localparam longint OFFSET_MAX = 9 + 128 + 64;
+
+  class scrx_output_checker;
+
+    scrx_lane_model models [8];
+    scrx_channel    channels [8];
+
+    int     errors;
+    int     reported;
+
+    // per lane
+    bit     in_stretch [8];
+    bit     offset_known [8];
+    longint offset [8];
+    int     frame_phase [8];
+    longint delivered [8];
+    longint stretches [8];
+
+    // alignment reference
+    bit     reference_known;
+    int     reference_phase;
+
+    // decisions against the transmitter
+    bit     check_decisions;
+    longint decisions_checked [8];
+    longint decision_errors [8];
+    longint quiet_from [8][$];
+    longint quiet_to [8][$];
+
+    // throughput window
+    longint window_words;
+
+    function new();
+      errors = 0;
+      reported = 0;
+      check_decisions = 1'b1;
+      restart();
+      for (int k = 0; k < 8; k++) begin
+        delivered[k] = 0;
+        stretches[k] = 0;
+        decisions_checked[k] = 0;
+        decision_errors[k] = 0;
+      end
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (reported < 20)
+        $display("BENCH FAIL fec: %s", message);
+      reported++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // New epoch after a core reset
+    // ------------------------------------------------------------------------
+
+    function void restart();
+      for (int k = 0; k < 8; k++) begin
+        in_stretch[k] = 1'b0;
+        offset_known[k] = 1'b0;
+        offset[k] = 0;
+        frame_phase[k] = 0;
+        quiet_from[k].delete();
+        quiet_to[k].delete();
+      end
+      reference_known = 1'b0;
+      reference_phase = 0;
+      window_words = 0;
+    endfunction
+
+    // symbols of lane k in [from, to] are not held to the transmitted data
+    function void exclude(int lane, longint from, longint to);
+      quiet_from[lane].push_back(from);
+      quiet_to[lane].push_back(to);
+    endfunction
+
+    function bit excluded(int lane, longint symbol);
+      for (int i = 0; i < quiet_from[lane].size(); i++)
+        if (symbol >= quiet_from[lane][i] && symbol <= quiet_to[lane][i])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Hard decisions of a delivered word against the transmitter
+    // ------------------------------------------------------------------------
+
+    function int level(bit [3:0] sign_llr, bit [3:0] magnitude_llr);
+      int magnitude;
+      magnitude = ($signed(magnitude_llr) < 0) ? 3 : 1;
+      return ($signed(sign_llr) < 0) ? -magnitude : magnitude;
+    endfunction
+
+    function void check_symbols(int lane, lane_word_t word);
+      if (!check_decisions || channels[lane] == null)
+        return;
+      for (int j = 0; j < 2; j++) begin
+        longint     symbol;
+        tx_symbol_t sent;
+        bit [31:0]  llrs;
+        symbol = word.first_symbol + j;
+        if (excluded(lane, symbol) || symbol >= channels[lane].symbol
+            || symbol < channels[lane].symbol - TX_HISTORY)
+          continue;
+        sent = channels[lane].history[symbol % TX_HISTORY];
+        llrs = word.data[32 * j +: 32];
+        decisions_checked[lane]++;
+        if (level(llrs[3:0], llrs[7:4]) != sent.x_i || level(llrs[11:8], llrs[15:12]) != sent.x_q
+            || level(llrs[19:16], llrs[23:20]) != sent.y_i || level(llrs[27:24], llrs[31:28]) != sent.y_q)
+          decision_errors[lane]++;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // One clk_h cycle at the FEC port
+    // ------------------------------------------------------------------------
+
+    function void sample(longint cycle, bit [7:0] valid, bit [511:0] data, bit start, bit in_window);
+      bit any_valid;
+      any_valid = |valid;
+
+      // fec_sof against the alignment reference
+      if (!reference_known) begin
+        if (start && !any_valid)
+          fail($sformatf("cycle %0d: fec_sof before any valid word", cycle));
+      end else if (int'(cycle % 128) == reference_phase) begin
+        if (any_valid && !start)
+          fail($sformatf("cycle %0d: fec_sof low at frame position 0", cycle));
+      end else if (start) begin
+        fail($sformatf("cycle %0d: fec_sof away from frame position 0", cycle));
+      end
+
+      for (int k = 0; k < 8; k++)
+        sample_lane(k, cycle, valid[k], data[64 * k +: 64], start, in_window);
+
+      if (start && any_valid && !reference_known) begin
+        reference_known = 1'b1;
+        reference_phase = int'(cycle % 128);
+      end
+    endfunction
+
+    function void sample_lane(int k, longint cycle, bit valid, bit [63:0] data, bit start, bit in_window);
+      lane_word_t front;
+      bit         have_front;
+      have_front = (models[k].words.size() > 0);
+      if (have_front)
+        front = models[k].words[0];
+
+      if (!in_stretch[k]) begin
+        if (valid) begin
+          longint candidate;
+          if (!have_front) begin
+            fail($sformatf("cycle %0d lane %0d: valid word where the model has none", cycle, k));
+            return;
+          end
+          candidate = cycle - front.slot;
+          if (!front.start)
+            fail($sformatf("cycle %0d lane %0d: valid run begins without a frame start", cycle, k));
+          if (candidate < OFFSET_MIN || candidate > OFFSET_MAX)
+            fail($sformatf("cycle %0d lane %0d: first word of slot %0d arrives %0d cycles late",
+                           cycle, k, front.slot, candidate));
+          if (offset_known[k] && int'(front.slot % 128) == frame_phase[k] && candidate != offset[k])
+            fail($sformatf("cycle %0d lane %0d: delay changed from %0d to %0d at the same frame phase",
+                           cycle, k, offset[k], candidate));
+          offset[k] = candidate;
+          offset_known[k] = 1'b1;
+          frame_phase[k] = int'(front.slot % 128);
+          in_stretch[k] = 1'b1;
+          stretches[k]++;
+          compare(k, cycle, data, start, front, in_window);
+        end else if (have_front) begin
+          if (offset_known[k] && int'(front.slot % 128) == frame_phase[k] && cycle == front.slot + offset[k])
+            fail($sformatf("cycle %0d lane %0d: frame start of slot %0d not delivered", cycle, k, front.slot));
+          if (cycle > front.slot + OFFSET_MAX) begin
+            fail($sformatf("cycle %0d lane %0d: model word of slot %0d never delivered", cycle, k, front.slot));
+            void'(models[k].words.pop_front());
+          end
+        end
+        return;
+      end
+
+      // inside a valid run the slot of every cycle is known
+      if (have_front && front.slot == cycle - offset[k]) begin
+        if (!valid) begin
+          fail($sformatf("cycle %0d lane %0d: word of slot %0d missing", cycle, k, front.slot));
+          void'(models[k].words.pop_front());
+          in_stretch[k] = 1'b0;
+          return;
+        end
+        compare(k, cycle, data, start, front, in_window);
+      end else begin
+        if (have_front && front.slot < cycle - offset[k]) begin
+          fail($sformatf("cycle %0d lane %0d: model word of slot %0d skipped", cycle, k, front.slot));
+          void'(models[k].words.pop_front());
+        end
+        if (valid)
+          fail($sformatf("cycle %0d lane %0d: valid word after the lane's last valid slot", cycle, k));
+        in_stretch[k] = 1'b0;
+      end
+    endfunction
+
+    function void compare(int k, longint cycle, bit [63:0] data, bit start, lane_word_t front, bit in_window);
+      if (data !== front.data)
+        fail($sformatf("cycle %0d lane %0d slot %0d: data %h, model %h", cycle, k, front.slot, data, front.data));
+      if (start !== front.start)
+        fail($sformatf("cycle %0d lane %0d slot %0d: fec_sof %0d, model frame start %0d",
+                       cycle, k, front.slot, start, front.start));
+      check_symbols(k, front);
+      void'(models[k].words.pop_front());
+      delivered[k]++;
+      if (in_window)
+        window_words++;
+    endfunction
+
+  endclass
+
+endpackage

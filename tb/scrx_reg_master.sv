@@ -1,0 +1,159 @@
+// ============================================================================
+// scrx_reg_master.sv : four-phase register port master and monitor
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module scrx_reg_master (
+  input  logic        clk_reg,
+  input  logic        rst_reg_n,
+  output logic        reg_req,
+  output logic        reg_we,
+  output logic [15:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_ack,
+  input  logic [31:0] reg_rdata
+);
+
+  bit          busy;
+  int          waiting;
+  bit          cut;
+  int          errors;
+  longint      accesses;
+  bit          last_write;
+
+  logic        sampled_ack;
+  logic        sampled_req;
+  logic        reset_seen;
+
+  initial begin
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    busy = 1'b0;
+    waiting = 0;
+    cut = 1'b0;
+    errors = 0;
+    accesses = 0;
+    sampled_ack = 1'b0;
+    sampled_req = 1'b0;
+    reset_seen = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Port ownership, test accesses ahead of background traffic
+  // --------------------------------------------------------------------------
+
+  task automatic claim(input bit urgent);
+    if (urgent)
+      waiting++;
+    while (busy || (!urgent && waiting > 0))
+      @(negedge clk_reg);
+    busy = 1'b1;
+    if (urgent)
+      waiting--;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One access: request, wait for acknowledge, release
+  // --------------------------------------------------------------------------
+
+  task automatic access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                        input bit urgent, output bit [31:0] read_data, output bit done);
+    claim(urgent);
+    while (reg_ack !== 1'b0 && !cut)
+      @(negedge clk_reg);
+    done = 1'b0;
+    read_data = '0;
+    if (!cut) begin
+      @(posedge clk_reg);
+      #1;
+      reg_we = write;
+      reg_addr = address;
+      reg_wdata = write ? data : '0;
+      reg_req = 1'b1;
+      last_write = write;
+      forever begin
+        @(negedge clk_reg);
+        if (cut)
+          break;
+        if (reg_ack === 1'b1) begin
+          done = 1'b1;
+          break;
+        end
+      end
+      read_data = reg_rdata;
+      if (done && write && reg_rdata !== 32'd0) begin
+        errors++;
+        $display("BENCH FAIL reg: write to %h acknowledged with reg_rdata %h", address, reg_rdata);
+      end
+      @(posedge clk_reg);
+      #1;
+      reg_req = 1'b0;
+      while (done && reg_ack !== 1'b0 && !cut)
+        @(negedge clk_reg);
+      if (done)
+        accesses++;
+    end
+    busy = 1'b0;
+  endtask
+
+  // first clk_reg cycle after rst_reg_n ends: raise the request at once
+  task automatic access_now(input bit write, input bit [15:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit done);
+    busy = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : '0;
+    reg_req = 1'b1;
+    last_write = write;
+    done = 1'b0;
+    forever begin
+      @(negedge clk_reg);
+      if (reg_ack === 1'b1) begin
+        done = 1'b1;
+        break;
+      end
+    end
+    read_data = reg_rdata;
+    @(posedge clk_reg);
+    #1;
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0)
+      @(negedge clk_reg);
+    accesses++;
+    busy = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Handshake monitor
+  // --------------------------------------------------------------------------
+
+  always @(negedge clk_reg) begin
+    if (!reset_seen && reg_ack === 1'b1 && rst_reg_n === 1'b1) begin
+      if (sampled_ack === 1'b0 && sampled_req !== 1'b1) begin
+        errors++;
+        $display("BENCH FAIL reg: reg_ack rose without a request at %0t", $realtime);
+      end
+    end
+    if (reg_ack === 1'b0 && sampled_ack === 1'b1 && sampled_req === 1'b1 && rst_reg_n === 1'b1 && !reset_seen) begin
+      errors++;
+      $display("BENCH FAIL reg: reg_ack fell while the request was held at %0t", $realtime);
+    end
+    if (reset_seen && reg_ack !== 1'b0) begin
+      errors++;
+      $display("BENCH FAIL reg: reg_ack %b during rst_reg_n at %0t", reg_ack, $realtime);
+    end
+    if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && !reset_seen) begin
+      errors++;
+      $display("BENCH FAIL reg: reg_ack unknown at %0t", $realtime);
+    end
+    sampled_ack = reg_ack;
+    sampled_req = reg_req;
+  end
+
+  always @(posedge clk_reg)
+    reset_seen <= !rst_reg_n;
+
+endmodule
