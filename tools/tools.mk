@@ -1,0 +1,85 @@
+# ============================================================================
+# tools.mk : tool commands, options and platform libraries
+# ============================================================================
+
+comma            := ,
+space            := $() $()
+
+# ----------------------------------------------------------------------------
+# Threads
+# ----------------------------------------------------------------------------
+
+# Every run uses the same thread count, so that results repeat exactly.
+THREADS          ?= 4
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+FLOW_HOME        ?= /opt/orfs/flow
+PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_LIB     := $(PLATFORM_DIR)/lib/NLDM
+PLATFORM_LEF     := $(PLATFORM_DIR)/lef
+
+# Liberty of one corner: $(call corner_libs,SS|TT|FF); LVT first
+corner_libs = $(foreach vt,LVT RVT SLVT, \
+                $(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(PLATFORM_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(PLATFORM_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(PLATFORM_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(PLATFORM_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+
+LIBS_SLOW        := $(call corner_libs,SS)
+LIBS_TYPICAL     := $(call corner_libs,TT)
+LIBS_FAST        := $(call corner_libs,FF)
+
+TECH_LEF         := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS        := $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH            := /usr/local/bin/gatesyn
+SYNTH_LANE       := $(SYNTH) tools/synth_lane.tcl
+SYNTH_VERSION    := $(shell $(SYNTH) --version 2>/dev/null)
+
+# Reference of the RTL for the equivalence check
+#   $(call synth_reference,TOP,LIBERTY FILES,OUTPUT,SOURCES)
+synth_reference   = $(SYNTH) ref --threads $(THREADS) --top $(1) $(addprefix --lib ,$(2)) \
+                    -o $(3) --findings $(3).findings $(4)
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+
+# The OpenROAD flow scripts run on this executable (OPENROAD_EXE).
+PNR              := /usr/local/bin/laypnr
+PNR_RUN          := $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+PNR_VERSION      := $(shell $(PNR) --version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM              := /usr/local/bin/poppy
+SIM_RUN          := $(SIM) sim
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV            := /usr/local/bin/eqcheck
+EQUIV_WALL_S     := 1800
+EQUIV_VERSION    := $(shell $(EQUIV) --version 2>/dev/null)
+
+# The lane's job, with the Liberty files filled in
+#   $(call equiv_lane_job,LIBERTY FILES,JOB)
+equiv_lane_job    = sed -e "s|@LIBERTY@|[$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(1),'$(lib)')))]|" \
+                        -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(THREADS)|" \
+                        tools/eqcheck_lane.yaml > $(2)
+
+# A check in its own folder; only exit 0 is a pass
+#   $(call equiv_run,FOLDER,JOB)
+equiv_run         = cd $(1) && $(EQUIV) --config $(2)
+equiv_verdict     = grep -E 'Verdict' $(1)
