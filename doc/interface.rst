@@ -297,11 +297,11 @@ values.
 =======  ==============  =======  ==========================================
 Bits     Field           Reset    Meaning
 =======  ==============  =======  ==========================================
-3:0      kp_shift        7        phase loop proportional shift
-8:4      ki_shift        20       phase loop integral shift
+3:0      kp_shift        5        phase loop proportional shift
+8:4      ki_shift        16       phase loop integral shift
 11:9     --              0        reserved, reads 0
 15:12    mu_shift        6        LMS step shift
-19:16    kf_shift        1        frequency estimator step shift
+19:16    kf_shift        2        frequency estimator step shift
 24       lms_enable      1        adapt taps while locked
 =======  ==============  =======  ==========================================
 
@@ -364,7 +364,7 @@ rst_q_n            in     1      clk_q     clk_q domain reset
 sync_phase         in     2      clk_core  clk_core cycle within clk_q cycle
 fe_data            in     160    clk_q     four symbols
 out_data           out    64     clk_h     two symbols of LLRs
-out_valid          out    1      clk_h     lane locked for both symbols
+out_valid          out    1      clk_h     both symbols valid (plan 4.11)
 out_sof            out    1      clk_h     frame start in bits 31:0
 pilot_req          out    1      clk_q     pilot word request
 pilot_word         out    5      clk_q     word of the lane's sequence

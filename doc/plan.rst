@@ -225,20 +225,27 @@ applied is therefore 8 symbols, within the limit of 9 clk_core cycles.
 
 At the end of each block b the lane computes a phase estimate and a
 frequency estimate from the derotated symbols d_n of that block. For each
-polarization and symbol, a = d >>> 3 componentwise.
+polarization and symbol, a = d >>> 3 componentwise, and the symbol is
+diagonal if m = a_I^2 + a_Q^2 is below 96 or at least 224. The diagonal
+points of 16QAM (the four inner points and the four corners) have a fourth
+power of exact phase pi, while the other eight add self-noise that no
+averaging over 32 symbols removes, so only diagonal symbols contribute.
+The test uses the magnitude alone, so it holds under any rotation.
 
 The fourth-power phase estimate squares twice:
 
     s = a^2 (complex),  t = s >>> 5,  v = t^2,  V_b = sum of v over both
-    polarizations and the 32 symbols
+    polarizations and the diagonal symbols of the block
 
 The pre-decision frequency estimate uses the product with the previous
 symbol of the same polarization, where the symbol before symbol 0 is 0:
 
     p_n = a_n * conj(a_{n-1}),  q = p >>> 4,  r = sat12(q^2 >>> 4),
-    w = r^2,  F_b = sum of w over both polarizations and the 32 symbols
+    w = r^2,  F_b = sum of w over both polarizations and the symbols n of
+    the block for which a_n and a_{n-1} are both diagonal
 
-where each shift and clamp is componentwise. The angles come from the
+where each shift and clamp is componentwise, and the symbol before symbol
+0 counts as not diagonal. The angles come from the
 vectoring CORDIC of section 4.10: A_V = angle(V_b) and A_F = angle(F_b).
 16QAM has a negative fourth moment, so
 

@@ -94,7 +94,8 @@ module scrx_lane_acquisition (
   assign locked_now      = state == LOCKED;
   assign frame_start_now = locked_now && pilot_here && pilot_index[2:0] == 3'd0;
 
-  // Position search mask
+  // A position keeps its bit only while each block of the search has an
+  // outer corner there, which after eight blocks is a count of 8.
   assign search_counting = search_started || position == 5'd0;
   assign mask_base       = (position == 5'd0 && search_block == 3'd0) ? 32'hffffffff : search_mask;
   assign mask_next       = mask_base & ~({31'd0, ~corner} << position);

@@ -21,28 +21,28 @@ module scrx_lane_block_estimator (
   reg         unlocked_at_end;
   reg  [27:0] previous_a;
   reg  [37:0] square;
-  reg  [71:0] fourth;
+  reg  [69:0] fourth;
   reg  [18:0] fourth_sum_i;
-  reg  [18:0] fourth_sum_q;
+  reg  [17:0] fourth_sum_q;
   reg  [23:0] fourth_total_i;
-  reg  [23:0] fourth_total_q;
+  reg  [22:0] fourth_total_q;
   reg  [43:0] difference;
   reg  [67:0] difference_square;
   reg  [47:0] difference_clamped;
-  reg  [97:0] difference_fourth;
+  reg  [95:0] difference_fourth;
   reg  [24:0] difference_sum_i;
-  reg  [25:0] difference_sum_q;
+  reg  [24:0] difference_sum_q;
   reg  [29:0] difference_total_i;
-  reg  [30:0] difference_total_q;
+  reg  [29:0] difference_total_q;
   reg         phase_start;
   reg         freq_start;
   wire [27:0] a_next;
   wire [37:0] square_next;
-  wire [71:0] fourth_next;
+  wire [69:0] fourth_next;
   wire [43:0] difference_next;
   wire [67:0] difference_square_next;
   wire [47:0] difference_clamped_next;
-  wire [97:0] difference_fourth_next;
+  wire [95:0] difference_fourth_next;
   wire [15:0] phase_angle;
   wire [15:0] freq_angle;
   wire        phase_done;
@@ -118,7 +118,7 @@ module scrx_lane_block_estimator (
       assign v_i      = t_i * t_i - t_q * t_q;
       assign v_half_q = t_i * t_q;
 
-      assign fourth_next[36 * p +: 36] = {v_half_q, 1'b0, v_i};
+      assign fourth_next[35 * p +: 35] = {v_half_q, v_i};
 
       // p = a conj(a_prev), q = p >>> 4
       assign p_i = a_i * b_i + a_q * b_q;
@@ -144,7 +144,7 @@ module scrx_lane_block_estimator (
       assign w_i      = r_i * r_i - r_q * r_q;
       assign w_half_q = r_i * r_q;
 
-      assign difference_fourth_next[49 * p +: 49] = {w_half_q, 1'b0, w_i};
+      assign difference_fourth_next[48 * p +: 48] = {w_half_q, w_i};
     end
   endgenerate
 
@@ -159,12 +159,13 @@ module scrx_lane_block_estimator (
     difference_fourth  <= difference_fourth_next;
   end
 
-  // Sums over both polarizations
+  // Sums over both polarizations. The imaginary parts are kept at half
+  // scale, which the angle inputs double again.
   always @(posedge clk_core) begin
-    fourth_sum_i     <= $signed(fourth[17:0]) + $signed(fourth[53:36]);
-    fourth_sum_q     <= $signed(fourth[35:18]) + $signed(fourth[71:54]);
-    difference_sum_i <= $signed(difference_fourth[23:0]) + $signed(difference_fourth[72:49]);
-    difference_sum_q <= $signed(difference_fourth[48:24]) + $signed(difference_fourth[97:73]);
+    fourth_sum_i     <= $signed(fourth[17:0]) + $signed(fourth[52:35]);
+    fourth_sum_q     <= $signed(fourth[34:18]) + $signed(fourth[69:53]);
+    difference_sum_i <= $signed(difference_fourth[23:0]) + $signed(difference_fourth[71:48]);
+    difference_sum_q <= $signed(difference_fourth[47:24]) + $signed(difference_fourth[95:72]);
   end
 
   // Block sums
@@ -172,24 +173,24 @@ module scrx_lane_block_estimator (
     if (valid_pipe[2]) begin
       if (first_pipe[2]) begin
         fourth_total_i <= {{5{fourth_sum_i[18]}}, fourth_sum_i};
-        fourth_total_q <= {{5{fourth_sum_q[18]}}, fourth_sum_q};
+        fourth_total_q <= {{5{fourth_sum_q[17]}}, fourth_sum_q};
       end else begin
         fourth_total_i <= fourth_total_i + {{5{fourth_sum_i[18]}}, fourth_sum_i};
-        fourth_total_q <= fourth_total_q + {{5{fourth_sum_q[18]}}, fourth_sum_q};
+        fourth_total_q <= fourth_total_q + {{5{fourth_sum_q[17]}}, fourth_sum_q};
       end
     end
     if (valid_pipe[4]) begin
       if (first_pipe[4]) begin
         difference_total_i <= {{5{difference_sum_i[24]}}, difference_sum_i};
-        difference_total_q <= {{5{difference_sum_q[25]}}, difference_sum_q};
+        difference_total_q <= {{5{difference_sum_q[24]}}, difference_sum_q};
       end else begin
         difference_total_i <= difference_total_i + {{5{difference_sum_i[24]}}, difference_sum_i};
-        difference_total_q <= difference_total_q + {{5{difference_sum_q[25]}}, difference_sum_q};
+        difference_total_q <= difference_total_q + {{5{difference_sum_q[24]}}, difference_sum_q};
       end
     end
   end
 
-  // A block total is held for one cycle only, so each angle starts in that
+  // A block total is held for one cycle only, so its angle starts in that
   // cycle
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -206,7 +207,7 @@ module scrx_lane_block_estimator (
     .rst_core_n (rst_core_n),
     .start      (phase_start),
     .x_in       ({{8{fourth_total_i[23]}}, fourth_total_i}),
-    .y_in       ({{8{fourth_total_q[23]}}, fourth_total_q}),
+    .y_in       ({{8{fourth_total_q[22]}}, fourth_total_q, 1'b0}),
     .angle      (phase_angle),
     .done       (phase_done)
   );
@@ -216,13 +217,13 @@ module scrx_lane_block_estimator (
     .rst_core_n (rst_core_n),
     .start      (freq_start),
     .x_in       ({{2{difference_total_i[29]}}, difference_total_i}),
-    .y_in       ({difference_total_q[30], difference_total_q}),
+    .y_in       ({difference_total_q[29], difference_total_q, 1'b0}),
     .angle      (freq_angle),
     .done       (freq_done)
   );
 
-  // Steps. The fourth moment of 16QAM is negative, so the phase angle is
-  // taken half a turn round before the quarter.
+  // Steps. The fourth moment of 16QAM is negative, so half a turn is taken
+  // off the phase angle before its quarter.
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       unlocked_at_end  <= 1'b0;

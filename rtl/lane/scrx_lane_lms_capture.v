@@ -89,8 +89,8 @@ module scrx_lane_lms_capture (
     for (j = 0; j < 2; j = j + 1) begin : polarization
       wire signed [10:0] error_i;
       wire signed [10:0] error_q;
-      wire signed [19:0] back_i;
-      wire signed [19:0] back_q;
+      wire signed [18:0] back_i;
+      wire signed [18:0] back_q;
 
       assign error_i = error_captured[22 * j +: 11];
       assign error_q = error_captured[22 * j + 11 +: 11];
@@ -102,8 +102,8 @@ module scrx_lane_lms_capture (
     end
   endgenerate
 
-  // The capture of group m is written up to edge 4m+9 and overwritten from
-  // edge 4m+10, so it is held from the phase-1 edge for the clk_q edge after.
+  // The next group can overwrite a capture one cycle after its last write,
+  // so it is copied on the phase-1 edge and held there for the clk_q edge.
   always @(posedge clk_core) begin
     if (phase == 2'd1)
       error_held <= error_rotated;

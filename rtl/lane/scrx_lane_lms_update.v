@@ -34,7 +34,8 @@ module scrx_lane_lms_update #(
   wire                       update;
   wire                       accumulator_clk;
 
-  // Word position in the block
+  // Word position in the block. The count starts at 7, so that word 0,
+  // taken on the first edge out of reset, is group 0.
   always @(posedge clk_q) begin
     if (!rst_q_n) begin
       word_valid <= 1'b0;
@@ -89,9 +90,9 @@ module scrx_lane_lms_update #(
     end
   endgenerate
 
-  // Wait so that group m updates the taps at the edge where symbol 4(m+8)
-  // enters the equalizer. The samples are taken one clk_q cycle after
-  // capture and the error three.
+  // Group m must update the taps on the clk_q edge where symbol 4(m+8)
+  // enters the equalizer. Its samples are taken one edge after its word
+  // arrives and its error three edges after, so both wait here.
   always @(posedge clk_q) begin
     sample_pipe <= {sample_pipe[6*SAMPLE_BITS-1:0], sample_next};
     error_pipe  <= {error_pipe[4*48-1:0], error_held};

@@ -14,7 +14,7 @@ module scrx_lane_loop_filter (
 );
 
   reg  [31:0] integral;
-  reg  [18:0] error_delayed;
+  reg  [13:0] error_delayed;
   wire [32:0] integral_sum;
   wire [18:0] proportional_full;
   wire [31:0] integral_full;
@@ -25,9 +25,9 @@ module scrx_lane_loop_filter (
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       integral      <= 32'd0;
-      error_delayed <= 19'd0;
+      error_delayed <= 14'd0;
     end else begin
-      error_delayed <= detector_error;
+      error_delayed <= detector_error[18:5];
       if (detector_valid) begin
         if (integral_sum[32] == integral_sum[31])
           integral <= integral_sum[31:0];
@@ -38,7 +38,7 @@ module scrx_lane_loop_filter (
   end
 
   // Correction for the update seven symbols on
-  assign proportional_full = $signed(error_delayed) >>> kp_shift;
+  assign proportional_full = $signed({error_delayed, 5'd0}) >>> kp_shift;
   assign integral_full     = $signed(integral) >>> ki_shift;
 
   always @(posedge clk_core) begin
