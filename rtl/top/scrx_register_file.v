@@ -93,10 +93,10 @@ module scrx_register_file (
 
       always @(posedge clk_q) begin
         if (!rst_q_n) begin
-          cfg_kp_shift[4*k +: 4] <= 4'd7;
-          cfg_ki_shift[5*k +: 5] <= 5'd20;
+          cfg_kp_shift[4*k +: 4] <= 4'd5;
+          cfg_ki_shift[5*k +: 5] <= 5'd16;
           cfg_mu_shift[4*k +: 4] <= 4'd6;
-          cfg_kf_shift[4*k +: 4] <= 4'd1;
+          cfg_kf_shift[4*k +: 4] <= 4'd2;
           cfg_lms_enable[k]      <= 1'b1;
         end else if (write && lane_page && lane == LANE && lane_offset == 4'd0) begin
           cfg_kp_shift[4*k +: 4] <= access_wdata[3:0];
