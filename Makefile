@@ -85,9 +85,12 @@ LANE_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Session variables of the lane's own scripts
 LANE_SESSION   = LANE_SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
-# The DEF beside a stage's database
-#   $(call save_def,ODB)
-save_def = ODB_FILE=$(1) DEF_FILE=$(1:.odb=.def) $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
+# Each stage's database and its DEF, also under a stable name for sign-off
+# and the top
+#   $(call save_stage,ODB,STEM)
+save_stage = mkdir -p $(dir $(2)) && cp $(1) $(2).odb && \
+             ODB_FILE=$(1) DEF_FILE=$(1:.odb=.def) $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl && \
+             cp $(1:.odb=.def) $(2).def
 
 .PHONY: synth-lane floorplan-lane place-lane ci-lane eqcheck-lane abstract-lane clean-lane
 
@@ -110,7 +113,7 @@ $(LANE_NET): $(LANE_NET).sha256
 	  LANE_RTL='$(LANE_RTL)' LANE_SDC=$(LANE_SDC) SYNTH_LIBS='$(LIBS_SLOW)' \
 	  SYNTH_DONT_USE='$(LANE_DONT_USE)' SYNTH_THREADS=$(THREADS) \
 	  $(SYNTH_LANE) $@ $(LANE_DIR)/synth/stages $(LANE_DIR)/synth/report)
-	@grep -E '^(cells|registers|area) ' $(LANE_DIR)/synth/report/results.rpt
+	@$(call synth_summary,$(LANE_DIR)/synth/report)
 
 # ----------------------------------------------------------------------------
 # Floorplan: netlist import, outline, pins, scan swap, taps and grid
@@ -122,7 +125,7 @@ $(LANE_FP).sha256: $(LANE_NET) FORCE
 
 $(LANE_FP): $(LANE_FP).sha256
 	$(call run,$(LANE_DIR),floorplan,$(LANE_LOGS)/floorplan.log,\
-	  $(LANE_FLOW) do-yosys do-1_synth do-floorplan && $(call save_def,$@))
+	  $(LANE_FLOW) do-yosys do-1_synth do-floorplan && $(call save_stage,$@,$(LANE_DIR)/floorplan/scrx_lane))
 
 # ----------------------------------------------------------------------------
 # Placement: global, then repair and detailed
@@ -133,16 +136,19 @@ $(LANE_GP).sha256: $(LANE_FP) FORCE
 
 $(LANE_GP): $(LANE_GP).sha256
 	$(call run,$(LANE_DIR),global placement,$(LANE_LOGS)/global_placement.log,\
-	  $(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(call save_def,$@))
+	  $(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(call save_stage,$@,$(LANE_DIR)/place/scrx_lane_gpl))
 
 $(LANE_DP).sha256: $(LANE_GP) FORCE
 	$(call stamp,$@,$(LANE_GP) $(LANE_CONFIG),$(PNR_VERSION) $(LANE_DONT_USE) $(THREADS))
 
 $(LANE_DP): $(LANE_DP).sha256
 	$(call run,$(LANE_DIR),detailed placement,$(LANE_LOGS)/detailed_placement.log,\
-	  $(LANE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && $(call save_def,$@))
+	  $(LANE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && $(call save_stage,$@,$(LANE_DIR)/place/scrx_lane))
 
-$(LANE_REPORTS)/place_timing.rpt: $(LANE_DP) $(LANE_SDC) flow/lane/report_timing.tcl
+$(LANE_REPORTS)/place_timing.rpt.sha256: $(LANE_DP) FORCE
+	$(call stamp,$@,$(LANE_DP) $(LANE_SDC) flow/lane/report_timing.tcl,$(PNR_VERSION) $(LIBS_SLOW))
+
+$(LANE_REPORTS)/place_timing.rpt: $(LANE_REPORTS)/place_timing.rpt.sha256
 	$(call run,$(LANE_DIR),placed timing,$@,\
 	  LANE_DB=$(LANE_DP) LIBS='$(LIBS_SLOW)' $(LANE_SESSION) $(PNR_RUN) flow/lane/report_timing.tcl)
 	@sed -n '/^Clock /,/^$$/p' $@
@@ -199,13 +205,16 @@ LANE_VIEW_LIBS = $(foreach role,slow typical fast,$(LANE_VIEWS)/scrx_lane_$(role
 
 abstract-lane: $(LANE_VIEWS)/scrx_lane.lef $(LANE_VIEW_LIBS)
 
-$(LANE_VIEWS)/scrx_lane.lef: $(LANE_DP) flow/lane/abstract.tcl
-	@mkdir -p $(LANE_VIEWS)
+.SECONDARY: $(addsuffix .sha256,$(LANE_VIEWS)/scrx_lane.lef $(LANE_VIEW_LIBS))
+
+$(LANE_VIEWS)/%.sha256: $(LANE_DP) FORCE
+	$(call stamp,$@,$(LANE_DP) $(LANE_SDC) flow/lane/abstract.tcl,$(PNR_VERSION))
+
+$(LANE_VIEWS)/scrx_lane.lef: $(LANE_VIEWS)/scrx_lane.lef.sha256
 	$(call run,$(LANE_DIR),LEF view,$(LANE_LOGS)/abstract_lef.log,\
 	  LANE_DB=$(LANE_DP) LANE_LEF=$@ $(PNR_RUN) flow/lane/abstract.tcl)
 
-$(LANE_VIEWS)/scrx_lane_%.lib: $(LANE_DP) $(LANE_SDC) flow/lane/abstract.tcl
-	@mkdir -p $(LANE_VIEWS)
+$(LANE_VIEWS)/scrx_lane_%.lib: $(LANE_VIEWS)/scrx_lane_%.lib.sha256
 	$(call run,$(LANE_DIR),$* timing view,$(LANE_LOGS)/abstract_$*.log,\
 	  LANE_DB=$(LANE_DP) LANE_VIEW=$@ LANE_TIMING_VIEW=1 SIGNOFF_ROLE=$* \
 	  LIBS='$(LIBS_$(shell echo $* | tr a-z A-Z))' $(LANE_SESSION) $(PNR_RUN) flow/lane/abstract.tcl)
@@ -222,8 +231,9 @@ FLOORPLAN_RULES ?= flow/lane/floorplan_rules.tcl
 
 .PHONY: check-floorplan check-floorplan-selftest
 
+# A DEF needs the LEF files too, which a database carries within it.
 check-floorplan: $(FLOORPLAN_DB)
-	@FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_RULES=$(FLOORPLAN_RULES) \
+	@FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_RULES=$(FLOORPLAN_RULES) FLOORPLAN_LEFS='$(TECH_LEF) $(CELL_LEFS)' \
 	  $(PNR_RUN) scripts/check_floorplan.tcl | grep -E '^(PASS|FAIL|check_floorplan)'
 
 # The check has to fail on rules that the lane does not meet (a wrong pin
@@ -241,6 +251,15 @@ check-floorplan-selftest: $(LANE_GP)
 	@grep -q '^FAIL input FLOORPLAN_DB' $(LANE_REPORTS)/selftest_missing.log
 	@grep -E '^FAIL' $(LANE_REPORTS)/selftest_rules.log $(LANE_REPORTS)/selftest_missing.log
 	@echo "check-floorplan-selftest: both bad inputs failed as expected"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: ci
+
+ci:
+	bash scripts/ci.sh
 
 # ============================================================================
 # Top level

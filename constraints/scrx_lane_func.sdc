@@ -25,8 +25,8 @@ set_clock_uncertainty -hold  8   [get_clocks {clk_core clk_h clk_q}]
 # clk_h and clk_q leave the top's divider one clock-to-output after clk_core.
 # The figures are estimates until the divider is measured: about 75 ps at SS,
 # 50 ps at TT and 35 ps at FF. Each is widened by 5% of the divider and of the
-# clock cell's last stage, the part of the trunk that flat timing does not
-# share with the lane.
+# clock cell's last stage (about 40 ps at SS), the part of the trunk that flat
+# timing does not share with the lane.
 #
 #   Role      Early (ps)  Late (ps)
 #   slow      69          81
@@ -55,7 +55,7 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 # Scan shift is off in this mode: the top holds test_mode low.
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan enable is static and low in this mode; shift timing is in the shift SDC.
+# Scan enable is static and low in this mode. Shift paths are timed in shift.
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

@@ -86,7 +86,7 @@
     "plusargs": [
       "+test=workload"
     ],
-    "instance": "dut.gen_lane[0].u_lane"
+    "instance": "dut.g_lane[0].u_lane"
   },
   "spec": "doc/plan.rst",
   "model": "model/scrx_lane_model_pkg.sv",

@@ -21,6 +21,17 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+proc box_list {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Two boxes {x0 y0 x1 y1} that share more than an edge
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
 proc box_text {box} {
   return [format "%.3f %.3f %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]] \
                                       [microns [$box xMax]] [microns [$box yMax]]]
@@ -148,7 +159,7 @@ proc pin_side {bterm} {
   if {![llength $pins]} {
     return none
   }
-  set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
   if {[$box yMin] <= [$die yMin]} { return south }
   if {[$box yMax] >= [$die yMax]} { return north }
   if {[$box xMin] <= [$die xMin]} { return west }
@@ -215,7 +226,7 @@ if {[info exists rules(clock_pins)]} {
       lappend far "$name (missing)"
       continue
     }
-    set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set x   [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
     if {abs($x - $middle) > $rules(clock_pin_reach)} {
       lappend far [format "%s at %.2f" $name $x]
@@ -311,7 +322,7 @@ foreach inst $macros {
     lappend illegal "[$inst getName] off the manufacturing grid"
   }
   foreach other $macros {
-    if {[string compare [$inst getName] [$other getName]] < 0 && [[$box getBox] overlaps [[$other getBBox] getBox]]} {
+    if {[string compare [$inst getName] [$other getName]] < 0 && [overlap [box_list $box] [box_list [$other getBBox]]]} {
       lappend illegal "[$inst getName] overlaps [$other getName]"
     }
   }
@@ -340,26 +351,275 @@ if {[info exists rules(macro_orient)]} {
 }
 
 # ----------------------------------------------------------------------------
-# Top level: to be completed by the top's floorplan owner
+# Top level
 # ----------------------------------------------------------------------------
-# Keep-outs: rules(keepouts) {name {x0 y0 x1 y1} ..} in microns, with no
-# instance overlapping. The placement of the pilot memory at the top of the
-# west column and of a delay buffer above each lane belong here as well.
+# Each rule runs only where the rules file sets its key, in microns.
 
+# Keep-outs: rules(keepouts) {name {x0 y0 x1 y1} ..}. No instance and no row
+# in them, and every signal layer up to the top layer blocked over them.
 if {[info exists rules(keepouts)]} {
   set dbu [$block getDbUnitsPerMicron]
   foreach {name area} $rules(keepouts) {
-    lassign $area x0 y0 x1 y1
-    set keepout [odb::Rect]
-    $keepout init [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set keepout [lmap value $area {expr {round($value * $dbu)}}]
     set inside {}
     foreach inst [$block getInsts] {
-      if {[$inst isPlaced] && [[[$inst getBBox] getBox] overlaps $keepout]} {
+      if {[$inst isPlaced] && [overlap [box_list [$inst getBBox]] $keepout]} {
         lappend inside [$inst getName]
       }
     }
     rule "keep-out $name" [expr {![llength $inside]}] \
       [expr {[llength $inside] ? "[llength $inside] cells inside, first [lrange $inside 0 4]" : "empty {$area}"}]
+
+    set rows {}
+    foreach row [$block getRows] {
+      if {[overlap [box_list [$row getBBox]] $keepout]} {
+        lappend rows [$row getName]
+      }
+    }
+    rule "keep-out $name rows" [expr {![llength $rows]}] \
+      [expr {[llength $rows] ? "[llength $rows] rows reach in, first [lrange $rows 0 2]" : "no row"}]
+
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      lassign [box_list $box] ox0 oy0 ox1 oy1
+      lassign $keepout kx0 ky0 kx1 ky1
+      if {[$box getTechLayer] ne "NULL" && $ox0 <= $kx0 && $oy0 <= $ky0 && $ox1 >= $kx1 && $oy1 >= $ky1} {
+        lappend blocked [[$box getTechLayer] getName]
+      }
+    }
+    set open {}
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level && [$layer getName] ni $blocked} {
+        lappend open [$layer getName]
+      }
+    }
+    rule "keep-out $name routing" [expr {![llength $open]}] \
+      [expr {[llength $open] ? "no blockage on $open" : "blocked up to $rules(top_layer)"}]
+  }
+}
+
+# Macros of one master in one row: rules(macro_row) {master count orientation
+# lowest_bottom widest_channel}. Equal pitch, bottom edges on one line.
+if {[info exists rules(macro_row)]} {
+  lassign $rules(macro_row) master count orient lowest widest
+  set row {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend row $inst
+    }
+  }
+  set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $row]
+  set bottoms  [lsort -unique [lmap inst $row {[$inst getBBox] yMin}]]
+  set orients  [lsort -unique [lmap inst $row {$inst getOrient}]]
+  set pitches  {}
+  set channels {}
+  for {set k 1} {$k < [llength $row]} {incr k} {
+    set left  [[lindex $row [expr {$k - 1}]] getBBox]
+    set right [[lindex $row $k] getBBox]
+    lappend pitches  [format %.3f [microns [expr {[$right xMin] - [$left xMin]}]]]
+    lappend channels [format %.3f [microns [expr {[$right xMin] - [$left xMax]}]]]
+  }
+  set pitches  [lsort -unique $pitches]
+  set channels [lsort -unique -real $channels]
+  set ok [expr {[llength $row] == $count && [llength $bottoms] == 1 && $orients eq $orient
+                && [llength $pitches] == 1 && [microns [lindex $bottoms 0]] >= $lowest
+                && [lindex $channels end] <= $widest}]
+  rule "macro row $master" $ok \
+    [format "%d in %s, bottom edges {%s} um, pitches {%s} um, channels {%s} um; target %d in %s above %g um, channels at most %g um" \
+       [llength $row] $orients [lmap value $bottoms {microns $value}] $pitches $channels $count $orient $lowest $widest]
+}
+
+# Macro places: rules(macro_places) {master {x0 y0 x1 y1} ..}, each instance
+# inside its area
+if {[info exists rules(macro_places)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {master area} $rules(macro_places) {
+    lassign [lmap value $area {expr {round($value * $dbu)}}] ax0 ay0 ax1 ay1
+    set matched 0
+    set outside {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      incr matched
+      lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+      if {$x0 < $ax0 || $y0 < $ay0 || $x1 > $ax1 || $y1 > $ay1} {
+        lappend outside "[$inst getName] at {[box_text [$inst getBBox]]}"
+      }
+    }
+    rule "macro place $master" [expr {$matched && ![llength $outside]}] \
+      [expr {!$matched ? "no macro matches" : [llength $outside] ? "outside {$area}: [lrange $outside 0 1]" : "$matched within {$area}"}]
+  }
+}
+
+# Macros stacked on others: rules(macro_above) {upper lower}, each upper
+# macro within the x span of exactly one lower one and above it, and one
+# upper macro over each lower one
+if {[info exists rules(macro_above)]} {
+  lassign $rules(macro_above) upper lower
+  set uppers {}
+  set lowers {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $upper} {
+      lappend uppers $inst
+    } elseif {[[$inst getMaster] getName] eq $lower} {
+      lappend lowers $inst
+    }
+  }
+  set astray {}
+  set served {}
+  foreach inst $uppers {
+    lassign [box_list [$inst getBBox]] ux0 uy0 ux1 uy1
+    set under {}
+    foreach other $lowers {
+      lassign [box_list [$other getBBox]] lx0 ly0 lx1 ly1
+      if {$ux0 >= $lx0 && $ux1 <= $lx1 && $uy0 >= $ly1} {
+        lappend under [$other getName]
+      }
+    }
+    if {[llength $under] != 1} {
+      lappend astray [$inst getName]
+    }
+    lappend served {*}$under
+  }
+  set ok [expr {[llength $uppers] && ![llength $astray] && [llength [lsort -unique $served]] == [llength $lowers]}]
+  rule "macros $upper above $lower" $ok \
+    "[llength $uppers] above [llength [lsort -unique $served]] of [llength $lowers], [llength $astray] astray [lrange $astray 0 1]"
+}
+
+# Pins under the macro they feed: rules(pins_under) {pattern master bits}.
+# Bit b of the ports lies within the x span of the (b / bits)-th macro of
+# that master from the west.
+if {[info exists rules(pins_under)]} {
+  foreach {pattern master bits} $rules(pins_under) {
+    set row {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] eq $master} {
+        lappend row $inst
+      }
+    }
+    set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $row]
+    set astray {}
+    set matched 0
+    foreach bterm $signal_ports {
+      if {![string match $pattern [$bterm getName]] || ![regexp {\[(\d+)\]$} [$bterm getName] -> bit]} {
+        continue
+      }
+      incr matched
+      set owner [lindex $row [expr {$bit / $bits}]]
+      set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      if {$owner eq "" || [$box xMin] < [[$owner getBBox] xMin] || [$box xMax] > [[$owner getBBox] xMax]} {
+        lappend astray [$bterm getName]
+      }
+    }
+    rule "pins $pattern under $master" [expr {$matched && ![llength $astray]}] \
+      [expr {!$matched ? "no port matches" : [llength $astray] ? "[llength $astray] of $matched astray, first [lrange $astray 0 3]" : "$matched each under its own $master"}]
+  }
+}
+
+# Pin places: rules(pin_places) {port {x0 y0 x1 y1} ..}
+if {[info exists rules(pin_places)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {name area} $rules(pin_places) {
+    lassign [lmap value $area {expr {round($value * $dbu)}}] ax0 ay0 ax1 ay1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+      rule "pin place $name" 0 "no placed pin"
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    rule "pin place $name" [expr {[$box xMin] >= $ax0 && [$box yMin] >= $ay0 && [$box xMax] <= $ax1 && [$box yMax] <= $ay1}] \
+      "at {[box_text $box]}, target within {$area}"
+  }
+}
+
+# Placement regions: every cell of a region's groups inside the region
+foreach region [$block getRegions] {
+  set boxes   [$region getBoundaries]
+  set count   0
+  set outside {}
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr count
+      set within 0
+      foreach box $boxes {
+        set cell [$inst getBBox]
+        if {[$cell xMin] >= [$box xMin] && [$cell yMin] >= [$box yMin] && [$cell xMax] <= [$box xMax] && [$cell yMax] <= [$box yMax]} {
+          set within 1
+        }
+      }
+      if {!$within} {
+        lappend outside [$inst getName]
+      }
+    }
+  }
+  rule "region [$region getName]" [expr {![llength $outside]}] \
+    [expr {[llength $outside] ? "[llength $outside] of $count cells outside, first [lrange $outside 0 2]" : "$count cells inside"}]
+}
+
+# Port buffers below a macro row: rules(buffers_below) {pattern master}. The
+# cells on the nets of the matching ports lie below the lowest such macro.
+if {[info exists rules(buffers_below)]} {
+  foreach {pattern master} $rules(buffers_below) {
+    set floor {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] eq $master} {
+        lappend floor [[$inst getBBox] yMin]
+      }
+    }
+    set floor [tcl::mathfunc::min {*}$floor]
+    set count 0
+    set above {}
+    foreach bterm $signal_ports {
+      if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getInst] getMaster] isBlock]} {
+          continue
+        }
+        incr count
+        if {[[[$iterm getInst] getBBox] yMax] > $floor} {
+          lappend above [[$iterm getInst] getName]
+        }
+      }
+    }
+    rule "port buffers $pattern" [expr {$count && ![llength $above]}] \
+      [expr {!$count ? "no cell on these ports" : [llength $above] ? "[llength $above] of $count above [format %.3f [microns $floor]] um, first [lrange $above 0 2]"
+                                               : "$count below [format %.3f [microns $floor]] um"}]
+  }
+}
+
+# Clock cells under their macro: rules(clock_cells) {master pin ..}. The
+# driver of each such pin lies below the macro and within its x span.
+if {[info exists rules(clock_cells)]} {
+  foreach {master pin} $rules(clock_cells) {
+    set count 0
+    set astray {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        lappend astray "[$inst getName]/$pin (open)"
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        lappend astray "[$inst getName]/$pin (no driver)"
+        continue
+      }
+      incr count
+      set cell  [[$driver getInst] getBBox]
+      set macro [$inst getBBox]
+      if {[$cell xMin] < [$macro xMin] || [$cell xMax] > [$macro xMax] || [$cell yMax] > [$macro yMin]} {
+        lappend astray [[$driver getInst] getName]
+      }
+    }
+    rule "clock cells $master/$pin" [expr {$count && ![llength $astray]}] \
+      [expr {[llength $astray] ? "[llength $astray] away from their macro, first [lrange $astray 0 1]" : "$count drivers each under its macro"}]
   }
 }
 
@@ -483,7 +743,7 @@ if {!$rules(scan_stitched)} {
     set domains {}
     set net [$bterm getNet]
     set end ""
-    while {$net ne "NULL" && $length <= $rules(chain_max_flops) + 1} {
+    while {$net ne "NULL" && $length <= [llength $flops]} {
       set next [readers $net]
       set flop [lsearch -inline -index 0 $next flop]
       set port [lsearch -inline -index 0 $next port]
@@ -501,10 +761,10 @@ if {!$rules(scan_stitched)} {
     }
     set domains [lsort -unique $domains]
     lappend chains [list [$bterm getName] $end $length $domains]
-    if {$end eq ""} {
-      lappend faults "[$bterm getName] reaches no scan output"
-    } elseif {$length > $rules(chain_max_flops)} {
+    if {$length > $rules(chain_max_flops)} {
       lappend faults "[$bterm getName] holds $length flops"
+    } elseif {$end eq ""} {
+      lappend faults "[$bterm getName] reaches no scan output"
     } elseif {[llength $domains] != 1} {
       lappend faults "[$bterm getName] mixes $domains"
     }

@@ -27,3 +27,68 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Lane port budgets, derived from the top's budgets and the floorplan in
+# constraints/scrx_lane_func.sdc
+[[timing.port]]
+name = "fe_data*"
+modes = ["func"]
+input_ns = [0.0, 1.7]
+
+[[timing.port]]
+name = "sync_phase*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [-0.05, 0.5]
+
+[[timing.port]]
+name = "pilot_*"
+modes = ["func"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "freq_word*"
+modes = ["func"]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "lock*"
+modes = ["func"]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "slip_event"
+modes = ["func"]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

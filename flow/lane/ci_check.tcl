@@ -76,7 +76,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # The scan inputs of the flops stay open until the chains are stitched after
-# a first global placement. Those are counted apart; any other finding fails.
+# a first global placement. Those are counted apart, and any other finding
+# fails.
 set report [file join [file dirname $::env(LANE_DB)] ci_check_setup.rpt]
 check_setup -verbose > $report
 set channel [open $report]

@@ -29,6 +29,9 @@ export PLATFORM            = asap7
 # The netlist comes from the project's own synthesis at the slow corner.
 export SYNTH_NETLIST_FILES = $(LANE_BUILD)/synth/scrx_lane.v
 export SDC_FILE            = $(LANE_ROOT)/constraints/scrx_lane_func.sdc
+
+# Repair times the slow corner, as synthesis does. The platform's default is
+# the fast one. LVT comes first, so taps, ties and hold buffers are LVT.
 export CORNER              = WC
 export ASAP7_USE_VT        = LVT RVT SLVT
 

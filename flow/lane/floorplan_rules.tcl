@@ -5,7 +5,7 @@
 set rules(config)           flow/lane/config.mk
 
 # Utilization
-# The outline is sized for 58% once routed; a placed lane lies below that
+# The outline is sized for 58% once routed. A placed lane lies below that
 # until the tree and repair are in.
 set rules(utilization_min)  40.0
 set rules(utilization_max)  58.0

@@ -1,14 +1,11 @@
 # ============================================================================
 # pins.tcl : lane pins placed by data flow
 # ============================================================================
-#
-# Data enter at the south edge and leave at the north edge. The east and west
-# edges face the neighbouring lanes across 5 um channels and carry no pins.
 
 # The flow sources this file inside a procedure, so the layer is global.
 set ::pin_layer M5
 
-# Every pin is snapped to its track; the note for each one is left out.
+# Every pin is snapped to its track, and the note for each one is left out.
 suppress_message PPL 70
 
 # Ports of a pattern, in bit order
@@ -48,7 +45,8 @@ set middle  [expr {$width / 2.0}]
 # South edge
 # ----------------------------------------------------------------------------
 
-# Clocks at the middle, above the lane clock cell of the top
+# Clocks at the middle, above the lane clock cell of the top. They stand
+# 0.96 um (20 M5 tracks) apart, room for wider, double-spaced clock wires.
 place_pin -pin_name clk_h    -layer $::pin_layer -location [list [expr {$middle - 0.96}] 0] -force_to_die_boundary
 place_pin -pin_name clk_core -layer $::pin_layer -location [list $middle 0]                  -force_to_die_boundary
 place_pin -pin_name clk_q    -layer $::pin_layer -location [list [expr {$middle + 0.96}] 0] -force_to_die_boundary
@@ -87,6 +85,8 @@ place_group $status north [expr {0.82 * $width}] [expr {0.99 * $width}]
 # ----------------------------------------------------------------------------
 # Every port placed
 # ----------------------------------------------------------------------------
+# The east and west edges face the neighbouring lanes across 5 um channels
+# and carry no pins, so every port must have found a place above.
 
 set unplaced {}
 foreach bterm [[ord::get_db_block] getBTerms] {

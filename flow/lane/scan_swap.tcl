@@ -1,10 +1,6 @@
 # ============================================================================
 # scan_swap.tcl : DFFHQN flops swapped for their SDFH scan twins
 # ============================================================================
-#
-# SDFH has only QN, like DFFHQN, so the swap keeps the stored polarity. SE
-# goes to scan_en. SI stays open until the chains are stitched by location
-# after a first global placement.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -17,6 +13,9 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Swap
+# SDFH has only QN, like DFFHQN, so each flop keeps its name and its stored
+# polarity. SI stays open until the chains are stitched by location after a
+# first global placement.
 set swapped 0
 set skipped {}
 foreach inst [$block getInsts] {
