@@ -7,8 +7,8 @@ lassign $argv netlist stages_dir report_dir
 set_thread_count $::env(SYNTH_THREADS)
 
 # Libraries
-# LVT comes first, so the flops and clock buffers are LVT. DFFHQx4 is barred
-# because it has no scan twin, and the scan swap needs DFFHQN flops.
+# LVT comes first, as in the layout flow. DFFHQx4 is barred because it has no
+# scan twin: the scan swap after the floorplan needs DFFHQN flops.
 read_liberty {*}$::env(SYNTH_LIBS)
 set_dont_use [concat $::env(SYNTH_DONT_USE) {DFFHQx4_ASAP7_75t_*}]
 

@@ -21,7 +21,8 @@ PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
 PLATFORM_LIB     := $(PLATFORM_DIR)/lib/NLDM
 PLATFORM_LEF     := $(PLATFORM_DIR)/lef
 
-# Liberty of one corner: $(call corner_libs,SS|TT|FF); LVT first
+# Liberty of one corner, LVT first
+#   $(call corner_libs,SS|TT|FF)
 corner_libs = $(foreach vt,LVT RVT SLVT, \
                 $(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                 $(PLATFORM_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -43,6 +44,10 @@ CELL_LEFS        := $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_
 SYNTH            := /usr/local/bin/gatesyn
 SYNTH_LANE       := $(SYNTH) tools/synth_lane.tcl
 SYNTH_VERSION    := $(shell $(SYNTH) --version 2>/dev/null)
+
+# Cells, registers and area from a run's report folder
+#   $(call synth_summary,REPORT DIR)
+synth_summary     = grep -E '^(cells|registers|area) ' $(1)/results.rpt
 
 # Reference of the RTL for the equivalence check
 #   $(call synth_reference,TOP,LIBERTY FILES,OUTPUT,SOURCES)
@@ -79,7 +84,7 @@ equiv_lane_job    = sed -e "s|@LIBERTY@|[$(subst $(space),$(comma)$(space),$(str
                         -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(THREADS)|" \
                         tools/eqcheck_lane.yaml > $(2)
 
-# A check in its own folder; only exit 0 is a pass
+# A check run in its own folder. Only exit 0 is a pass.
 #   $(call equiv_run,FOLDER,JOB)
 equiv_run         = cd $(1) && $(EQUIV) --config $(2)
 equiv_verdict     = grep -E 'Verdict' $(1)
