@@ -92,7 +92,7 @@ save_stage = mkdir -p $(dir $(2)) && cp $(1) $(2).odb && \
              ODB_FILE=$(1) DEF_FILE=$(1:.odb=.def) $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl && \
              cp $(1:.odb=.def) $(2).def
 
-.PHONY: synth-lane floorplan-lane place-lane ci-lane eqcheck-lane abstract-lane clean-lane
+.PHONY: synth-lane floorplan-lane place-lane ci-lane equiv-lane abstract-lane clean-lane
 
 synth-lane: $(LANE_NET)
 floorplan-lane: $(LANE_FP)
@@ -186,7 +186,7 @@ $(LANE_EQ_REF): $(LANE_EQ_REF).sha256
 	$(call run,$(LANE_DIR),reference for equivalence,$(LANE_LOGS)/equivalence_reference.log,\
 	  $(call synth_reference,scrx_lane,$(LIBS_SLOW),$@,$(LANE_RTL)))
 
-eqcheck-lane: $(LANE_EQ_NET) $(LANE_EQ_REF) $(LANE_NET)
+equiv-lane: $(LANE_EQ_NET) $(LANE_EQ_REF) $(LANE_NET)
 	@rm -rf $(LANE_EQ)/in/stages
 	@cp -r $(LANE_DIR)/synth/stages $(LANE_EQ)/in/stages
 	@$(call equiv_lane_job,$(LIBS_SLOW),$(LANE_EQ)/job.yaml)

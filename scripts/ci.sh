@@ -42,7 +42,7 @@ step signoff_lane_function signoff_step build/ci/signoff_lane_function \
 
 # Lane flow through global placement, and equivalence of its netlist
 step flow_lane make ci-lane
-step eqcheck_lane make eqcheck-lane
+step equiv_lane make equiv-lane
 
 # Constraints and taps before routing, every level
 step early_lane signoff_step build/ci/early_lane \
