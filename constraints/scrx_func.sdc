@@ -29,9 +29,10 @@ set_clock_uncertainty -hold  8  [get_clocks clk_core]
 set mux_h_pins [get_pins -filter "direction == output" *u_divider*u_mux_h*/*]
 set mux_q_pins [get_pins -filter "direction == output" *u_divider*u_mux_q*/*]
 
-# Defined on the mux outputs, one name for the nine copies. A generated clock
-# on the divider flop output itself crashes the clock tree builder.
+# clk_h on the h bypass mux of every divider, one name for the nine copies.
+# A generated clock on the divider flop output crashes the tree builder.
 create_generated_clock -name clk_h -source [get_ports clk_core] -divide_by 2 $mux_h_pins
+# clk_q on the q bypass mux of every divider; it rises with clk_h.
 create_generated_clock -name clk_q -source [get_ports clk_core] -divide_by 4 $mux_q_pins
 
 set_clock_uncertainty -setup 53  [get_clocks clk_h]
@@ -47,17 +48,19 @@ create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 300 [get_clocks clk_reg]
 set_clock_uncertainty -hold  8   [get_clocks clk_reg]
 
-# Request synchronizer (scrx_sync2 on clk_q) of the register port. Address,
-# write data and direction are held under the request, so every path into
-# clk_q is bounded by one clk_q period rather than timed at the edge pair.
+# Register port, clk_reg to clk_q: the request synchronizer (u_request_sync)
+# and the address, data and direction held under the request. Every path is
+# bounded by one clk_q period, so the held fields settle before the request
+# leaves the synchronizer.
 set_max_delay -ignore_clock_latency 3555.556 -from [get_clocks clk_reg] -to [get_clocks clk_q]
-# Request synchronizer of the register port, as above.
+# Same crossing: the request synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_q]
 
-# Acknowledge synchronizer (scrx_sync2 on clk_reg) of the register port. The
-# read data are held under the acknowledge and bounded alike.
+# Register port, clk_q to clk_reg: the acknowledge and busy synchronizers
+# (u_acknowledge_sync, u_busy_sync) and the read data held under the
+# acknowledge, bounded alike.
 set_max_delay -ignore_clock_latency 3555.556 -from [get_clocks clk_q] -to [get_clocks clk_reg]
-# Acknowledge synchronizer of the register port, as above.
+# Same crossing: the acknowledge and busy synchronizers have no hold requirement.
 set_false_path -hold -from [get_clocks clk_q] -to [get_clocks clk_reg]
 
 # ============================================================================
@@ -122,7 +125,9 @@ set_output_delay {*}$reg_outside -min 0    [get_ports reg_* -filter "direction =
 # Scan ports
 # ============================================================================
 
-set_input_delay  {*}$core_outside -max 0 [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# scan_en holds the chains quiet in this mode. The ports are timed all the
+# same, with the lane's own budget of 200 ps.
+set_input_delay  {*}$core_outside -max 200 [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 200 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]

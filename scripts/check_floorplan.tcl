@@ -576,7 +576,7 @@ if {[info exists rules(buffers_below)]} {
         continue
       }
       foreach iterm [[$bterm getNet] getITerms] {
-        if {[[$iterm getInst] getMaster] isBlock]} {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
           continue
         }
         incr count

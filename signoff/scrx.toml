@@ -51,3 +51,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Budgets of the ports that the specification leaves to the project
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rst_reg_n"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.2]
+
+# The functional budgets, held in scan shift as well
+[[timing.port]]
+name = "fe_data*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "fe_offset*"
+modes = ["shift"]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "fec_*"
+modes = ["shift"]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -95,3 +95,9 @@ export PLACE_DENSITY        = 0.45
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(SCRX_ROOT)/flow/top/final_report.tcl

@@ -68,6 +68,10 @@ proc master_name {inst} {
   [$inst getMaster] getName
 }
 
+# The floorplan step repairs timing before it reads the flow's dont-use
+# list, and would otherwise move flops off LVT and gates onto SLVT.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # ============================================================================
 # Plan
 # ============================================================================
@@ -138,6 +142,7 @@ for {set index 0} {$index < 8} {incr index} {
     if {[master_name $inst] eq "fakeregfile_128x64"} { set buffer $inst; break }
   }
   if {$buffer eq ""} { utl::error FLW 104 "no delay buffer reaches fec_data of lane $index" }
+  dict set buffers $index $buffer
   set x [expr {$lane_left + $index * $lane_pitch}]
   place_macro -macro_name [$buffer getName] -location [list $x $buffer_bottom] -orientation MY
 }
@@ -179,9 +184,9 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site $left [$box yMin] $orient HORIZONTAL $sites $step
 }
 
+set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  if {[$layer getRoutingLevel] > 7} continue
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
   set obstruction [odb::dbObstruction_create $block $layer 0 0 [to_dbu $keepout_right] [to_dbu $keepout_top]]
   $obstruction setExceptPGNetsObstruction
 }
@@ -190,13 +195,40 @@ foreach layer [$tech getLayers] {
 # Placement regions
 # ============================================================================
 
-proc fence {name left bottom right top insts} {
+# A region of one or more boxes {left bottom right top}, in um, holding a
+# group of cells that must stay inside it
+proc fence {name boxes insts} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
-  odb::dbBox_create $region [to_dbu $left] [to_dbu $bottom] [to_dbu $right] [to_dbu $top]
+  set area 0.0
+  foreach box $boxes {
+    lassign $box left bottom right top
+    odb::dbBox_create $region [to_dbu $left] [to_dbu $bottom] [to_dbu $right] [to_dbu $top]
+    set area [expr {$area + ($right - $left) * ($top - $bottom)}]
+  }
   set group [odb::dbGroup_create $region $name]
-  foreach inst $insts { $group addInst $inst }
-  utl::info FLW 105 [format "region %s: %d cells in %.1f x %.1f um" $name \
-    [llength [$group getInsts]] [expr {$right - $left}] [expr {$top - $bottom}]]
+  foreach inst $insts {
+    if {[[$inst getMaster] getType] eq "CORE"} { $group addInst $inst }
+  }
+  utl::info FLW 105 [format "region %s: %d cells in %.0f um2" $name [llength [$group getInsts]] $area]
+}
+
+# The cells from a pin's driver back to the register behind it, through at
+# most a few inverters and buffers
+proc source_chain {net} {
+  set chain {}
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    lappend chain $driver
+    if {[[$driver getMaster] isSequential]} break
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $chain
 }
 
 # Cells of one module instance share the leading levels of their flat names.
@@ -261,38 +293,60 @@ proc absorb {insts} {
 }
 
 # Lane clock cells: each divider with its bypass muxes, found from the lane's
-# clock pins, and the reset, start and sync_phase registers that drive the
-# lane or the divider.
-set strip_cells {}
+# clock pins, and the module of the reset and sync_phase registers that drive
+# the lane, which also holds the start register, when it lies below the
+# generator's own module.
 set divider_paths {}
 dict for {index lane} $lanes {
-  foreach iterm [$lane getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set driver [net_driver [$iterm getNet]]
-    if {$driver eq ""} continue
-    if {$pin in {clk_h clk_q}} {
-      set divider [module_path $driver 2]
-      lappend divider_paths $divider
-      lappend strip_cells {*}[with_path $divider]
-    } elseif {[regexp {^(rst_core_n|rst_h_n|rst_q_n|sync_phase)} $pin]} {
-      lappend strip_cells $driver
-    }
-  }
+  set mux [net_driver [[$lane findITerm clk_h] getNet]]
+  dict set dividers $index [module_path $mux 2]
+  lappend divider_paths [module_path $mux 2]
 }
 set generator_path [common_path $divider_paths]
-foreach inst $strip_cells {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set driver [net_driver [$iterm getNet]]
-    if {$driver ne "" && [[$driver getMaster] isSequential] && [inside $driver $generator_path]} {
-      lappend strip_cells $driver
+
+set clock_cells {}
+dict for {index lane} $lanes {
+  set cells [with_path [dict get $dividers $index]]
+  foreach iterm [$lane getITerms] {
+    if {![regexp {^(rst_core_n|rst_h_n|rst_q_n|sync_phase)} [[$iterm getMTerm] getName]]} continue
+    set chain [source_chain [$iterm getNet]]
+    lappend cells {*}$chain
+    set module [module_path [lindex $chain end] 1]
+    if {[llength $module] > [llength $generator_path] && [inside [lindex $chain end] $generator_path]} {
+      lappend cells {*}[with_path $module]
     }
+  }
+  dict set clock_cells $index [lsort -unique $cells]
+}
+
+# The bypass muxes carry the generated clocks, so repair must not resize or
+# remove them.
+foreach clock {clk_h clk_q} {
+  foreach pin [get_property [get_clocks $clock] sources] {
+    [$block findInst [get_full_name [get_cells -of_objects $pin]]] setDoNotTouch 1
   }
 }
 
-# The front-end port buffers join the strip once they exist (place.tcl).
-set strip_right [expr {$die_width - $core_left}]
-fence south_strip $keepout_right $core_bottom $strip_right $south_strip [absorb $strip_cells]
+# Each lane's clock cells in a window of the south strip right under the
+# lane's clock pins. The rest of the strip stays open for the front-end port
+# buffers, which their pins and the lane pins above them hold in place, and
+# for the repair buffers, which join no region.
+set clock_window 8
+set strip_cells {}
+dict for {index lane} $lanes {
+  set pin    [$lane findITerm clk_h]
+  set middle [snap [to_um [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]] 0.054]
+  set cells  [absorb [dict get $clock_cells $index]]
+  lappend strip_cells {*}$cells
+  set low    [expr {$middle - $clock_window}]
+  set high   [expr {$middle + $clock_window}]
+  fence lane_clock_$index [list [list $low $core_bottom $high $south_strip]] $cells
+}
+
+# The fe_offset port buffers, which join this region before placement, in
+# the strip between the PLL halo and lane 0, above their pins.
+set lane0_left [to_um [[[dict get $lanes 0] getBBox] xMin]]
+fence offset_buffers [list [list $keepout_right $core_bottom $lane0_left $south_strip]] {}
 
 # The rest of the clock generator sits at the clk_core pin above the halo.
 set generator_cells {}
@@ -300,7 +354,16 @@ foreach inst [with_path $generator_path] {
   if {$inst ni $strip_cells} { lappend generator_cells $inst }
 }
 set generator_top [expr {$keepout_top + 20}]
-fence clock_generator $core_left $keepout_top $west_column $generator_top [absorb $generator_cells]
+fence clock_generator [list [list $core_left $keepout_top $west_column $generator_top]] [absorb $generator_cells]
+
+# The combiner, the module of the register behind fe_offset, right above
+# the generator: its clk_q reset comes from the generator in one clk_core
+# cycle, which does not reach the middle of the die.
+foreach inst [near_port [$block findBTerm "fe_offset\[0\]"] 4] {
+  if {[[$inst getMaster] isSequential]} { set offset $inst; break }
+}
+set combiner_top [expr {$generator_top + 25}]
+fence combiner [list [list $core_left $generator_top $west_column $combiner_top]] [absorb [with_path [module_path $offset 1]]]
 
 # Register port: the module of the register that drives reg_ack. The test
 # control buffers and the west port buffers join it before placement.
@@ -309,7 +372,24 @@ foreach inst [near_port [$block findBTerm reg_ack] 4] {
 }
 set port_cells [with_path [module_path $acknowledge 1]]
 set port_top [expr {$memory_bottom - 2 * $channel}]
-fence register_port $core_left $generator_top $west_column $port_top [absorb $port_cells]
+fence register_port [list [list $core_left $combiner_top $west_column $port_top]] [absorb $port_cells]
+
+# Each lane's alignment logic and FEC output registers in the band above the
+# lane, east of its delay buffer: the module two levels above the memory
+# (the memory wrapper's parent), and the registers behind the lane's
+# fec_data and fec_valid bits.
+set band_top [expr {$die_height - $north_margin}]
+dict for {index buffer} $buffers {
+  set cells [with_path [module_path $buffer 2]]
+  for {set bit [expr {64 * $index}]} {$bit < 64 * $index + 64} {incr bit} {
+    lappend cells {*}[source_chain [[$block findBTerm "fec_data\[$bit\]"] getNet]]
+  }
+  lappend cells {*}[source_chain [[$block findBTerm "fec_valid\[$index\]"] getNet]]
+  set lane  [dict get $lanes $index]
+  set left  [expr {[to_um [[$buffer getBBox] xMax]] + 1}]
+  set right [expr {[to_um [[$lane getBBox] xMax]] + $channel / 2.0}]
+  fence alignment_$index [list [list $left $buffer_bottom $right $band_top]] [absorb [lsort -unique $cells]]
+}
 
 # ============================================================================
 # Pins

@@ -71,8 +71,10 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 # Memories
 # ============================================================================
 
-# M5 straps over each memory reach its M4 supply pins.
-define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# M5 straps over each memory reach its M4 supply pins. The halo is narrow
+# above and below, so that the core straps still reach the rails of the rows
+# next to the memory, and wide at the sides, where the pins are.
+define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE -halo {1.08 0.27 1.08 0.27}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

@@ -64,7 +64,7 @@ foreach port [$block getBTerms] {
 # South edge
 # ============================================================================
 
-# Coarse offset between the halo and lane 0
+# Coarse offset between the PLL halo and lane 0
 set keepout_right [expr {[lindex $::env(FLOORPLAN_PLL_KEEPOUT) 0] + $::env(FLOORPLAN_PLL_HALO)}]
 set lane0_left    [expr {double([[[dict get $lanes 0] getBBox] xMin]) / $dbu}]
 spread [bus_bits fe_offset 24] $keepout_right $lane0_left south_pin

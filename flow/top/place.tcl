@@ -1,18 +1,19 @@
 # ============================================================================
-# place.tcl : port buffers joined to their regions before placement
+# place.tcl : port buffers and their regions before placement
 # ============================================================================
 
 # Buffers on every port. The flow strips the netlist's buffers before timing
 # driven placement, so these are kept by dont_touch.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
-# Each buffer joins the region beside its pin: front end in the south strip,
-# rst_n at the clock generator, and the rest of the west edge (register port
-# and test) in the west column.
+# Buffers join the region beside their pin: rst_n the clock generator,
+# fe_offset the strip west of lane 0, and the register port and test ports
+# the west column. The fe_data buffers need no region: each stands between
+# its pin and the lane pin right above it.
 set block     [ord::get_db_block]
-set strip     [$block findGroup south_strip]
 set generator [$block findGroup clock_generator]
 set west      [$block findGroup register_port]
+set offset    [$block findGroup offset_buffers]
 
 foreach port [$block getBTerms] {
   set iterms [[$port getNet] getITerms]
@@ -21,11 +22,10 @@ foreach port [$block getBTerms] {
   if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_R"} continue
   $inst setDoNotTouch 1
 
-  set name [$port getName]
-  if {[string match fe_* $name]} {
-    $strip addInst $inst
-  } elseif {$name eq "rst_n"} {
+  if {[$port getName] eq "rst_n"} {
     $generator addInst $inst
+  } elseif {[string match fe_offset* [$port getName]]} {
+    $offset addInst $inst
   } elseif {[[[lindex [$port getBPins] 0] getBBox] xMin] == 0} {
     $west addInst $inst
   }
@@ -41,6 +41,6 @@ foreach name {test_mode scan_en} {
   $west addInst $inst
 }
 
-foreach group [list $strip $generator $west] {
+foreach group [$block getGroups] {
   utl::info FLW 106 "region [$group getName]: [llength [$group getInsts]] cells with the port buffers"
 }

@@ -30,9 +30,24 @@ puts ""
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# Cells and utilization
+# Cells and utilization: standard cells against the rows between the macros
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set count 0
+set area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  incr count
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set rows 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set rows [expr {$rows + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
 puts ""
-puts "cells [llength [get_cells *]]"
+puts [format "standard cells %d, %.0f um2, %.1f%% of %.0f um2 of rows" $count $area [expr {100 * $area / $rows}] $rows]
 report_design_area
 
 # Worst paths of each clock
