@@ -1,0 +1,55 @@
+.. ===========================================================================
+.. index.rst : table of flow runs and their records
+.. ===========================================================================
+
+=====================================
+SCRX Runs
+=====================================
+
+1 Run Table
+===========
+
+Each row is one run of the flow on the commit named. Timing is at the SS
+corner with 5% OCV and the specified uncertainties. Hold is the worst
+hold slack. Placement rows use ideal clocks and estimated parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - lane-p1
+     - lane
+     - placement
+     - -27.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,096
+   * - lane-p2
+     - lane
+     - placement
+     - -2.3
+     - -2.3
+     - -4.7
+     - n/a
+     - n/a
+     - 4,524
+
+2 Records
+=========
+
+.. toctree::
+
+   lane_size
+   lane_placement
+   fec_valid_gate
+   frequency_estimate
