@@ -473,8 +473,25 @@ and M6.
 6.3 Sizes
 ---------
 
-The sizes derived from the first synthesis are recorded in
-runs/index.rst and in section 6.3 of this document once measured.
+The first synthesis of the lane (runs/lane_size.rst) gave 4,092 um2 of
+cells at TAPS 3. The sizes follow from it as the following table gives.
+They stand until a routed lane measures its own utilization, and are fixed
+at RTL freeze.
+
+=======================================  =============================
+Figure                                   Value
+=======================================  =============================
+Routed lane area, 1.3 x synthesized      5,325 um2
+Lane core, routed area / 0.58            50.058 x 183.6 um, 9,191 um2
+Lane die, with 0.54 and 1.08 um margins  51.138 x 185.76 um
+Lane pitch, die plus 5 um channel        56.16 um
+South strip                              10.8 um tall
+Top die                                  504.576 x 239.76 um, 2.10:1
+=======================================  =============================
+
+The lane is wider than the plan's first estimate of 48 um, so the east
+lanes stand a little further from the clock root than 450 um. The core
+is a whole number of sites (0.054 um) and rows (0.27 um).
 
 7 Clock Tree and Budgets
 ========================
