@@ -231,6 +231,7 @@ module scrx_lane #(
   scrx_lane_acquisition u_acquisition (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
+    .phase              (phase),
     .d_valid            (d_valid),
     .d                  (d),
     .pilot_entry0       (pilot_entry0),
@@ -331,6 +332,8 @@ module scrx_lane #(
     .clk_h              (clk_h),
     .rst_core_n         (rst_core_n),
     .rst_h_n            (rst_h_n),
+    .phase              (phase),
+    .running            (issue_valid),
     .llr                (llr),
     .symbol_valid       (symbol_valid),
     .symbol_frame_start (symbol_frame_start),

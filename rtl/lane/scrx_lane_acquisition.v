@@ -5,6 +5,7 @@
 module scrx_lane_acquisition (
   input  wire        clk_core,
   input  wire        rst_core_n,
+  input  wire [1:0]  phase,
   input  wire        d_valid,
   input  wire [39:0] d,
   input  wire [31:0] pilot_entry0,
@@ -37,6 +38,7 @@ module scrx_lane_acquisition (
   reg  [1:0]  rotation;
   reg  [1:0]  misses;
   reg         frame_seen;
+  reg         search_epoch;
   wire [3:0]  outer;
   wire        corner;
   wire [31:0] mask_base;
@@ -116,7 +118,7 @@ module scrx_lane_acquisition (
       misses             <= 2'd0;
       frame_seen         <= 1'b0;
       pairing_odd        <= 1'b0;
-      want_epoch         <= 1'b0;
+      search_epoch       <= 1'b0;
       symbol_valid       <= 1'b0;
       symbol_frame_start <= 1'b0;
       pilot_step         <= 2'd0;
@@ -190,7 +192,7 @@ module scrx_lane_acquisition (
                 frame_seen     <= 1'b0;
                 search_started <= 1'b0;
                 search_block   <= 3'd0;
-                want_epoch     <= ~want_epoch;
+                search_epoch   <= ~search_epoch;
               end else begin
                 misses <= misses + 2'd1;
               end
@@ -205,16 +207,22 @@ module scrx_lane_acquisition (
   assign word_now  = pilot_index[7:3];
   assign word_next = word_now + 5'd1;
 
+  // The fetch runs on clk_q, so the wanted words are updated only on the
+  // clk_core edge before each clk_q edge and hold while clk_q samples them.
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       want_word0 <= 5'd0;
       want_word1 <= 5'd1;
-    end else if (state == SEARCH) begin
-      want_word0 <= 5'd0;
-      want_word1 <= 5'd1;
-    end else begin
-      want_word0 <= word_now[0] ? word_next : word_now;
-      want_word1 <= word_now[0] ? word_now : word_next;
+      want_epoch <= 1'b0;
+    end else if (phase == 2'd2) begin
+      want_epoch <= search_epoch;
+      if (state == SEARCH) begin
+        want_word0 <= 5'd0;
+        want_word1 <= 5'd1;
+      end else begin
+        want_word0 <= word_now[0] ? word_next : word_now;
+        want_word1 <= word_now[0] ? word_now : word_next;
+      end
     end
   end
 

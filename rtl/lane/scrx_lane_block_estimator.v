@@ -15,10 +15,11 @@ module scrx_lane_block_estimator (
 );
 
   reg  [4:0]  position;
-  reg  [4:0]  valid_pipe;
-  reg  [4:0]  first_pipe;
-  reg  [4:0]  last_pipe;
+  reg  [5:0]  valid_pipe;
+  reg  [5:0]  first_pipe;
+  reg  [5:0]  last_pipe;
   reg         unlocked_at_end;
+  reg  [27:0] selected_a;
   reg  [27:0] previous_a;
   reg  [37:0] square;
   reg  [69:0] fourth;
@@ -36,7 +37,8 @@ module scrx_lane_block_estimator (
   reg  [29:0] difference_total_q;
   reg         phase_start;
   reg         freq_start;
-  wire [27:0] a_next;
+  wire [27:0] selected_next;
+  wire [1:0]  diagonal;
   wire [37:0] square_next;
   wire [69:0] fourth_next;
   wire [43:0] difference_next;
@@ -62,15 +64,15 @@ module scrx_lane_block_estimator (
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       position   <= 5'd0;
-      valid_pipe <= 5'd0;
-      first_pipe <= 5'd0;
-      last_pipe  <= 5'd0;
+      valid_pipe <= 6'd0;
+      first_pipe <= 6'd0;
+      last_pipe  <= 6'd0;
     end else begin
       if (d_valid)
         position <= position + 5'd1;
-      valid_pipe <= {valid_pipe[3:0], d_valid};
-      first_pipe <= {first_pipe[3:0], d_valid && position == 5'd0};
-      last_pipe  <= {last_pipe[3:0], d_valid && position == 5'd31};
+      valid_pipe <= {valid_pipe[4:0], d_valid};
+      first_pipe <= {first_pipe[4:0], d_valid && position == 5'd0};
+      last_pipe  <= {last_pipe[4:0], d_valid && position == 5'd31};
     end
   end
 
@@ -79,6 +81,9 @@ module scrx_lane_block_estimator (
     for (p = 0; p < 2; p = p + 1) begin : polarization
       wire signed [6:0]  a_i;
       wire signed [6:0]  a_q;
+      wire signed [14:0] energy;
+      wire signed [6:0]  c_i;
+      wire signed [6:0]  c_q;
       wire signed [6:0]  b_i;
       wire signed [6:0]  b_q;
       wire signed [13:0] s_i;
@@ -98,17 +103,24 @@ module scrx_lane_block_estimator (
       wire signed [23:0] w_i;
       wire signed [23:0] w_half_q;
 
-      // a = d >>> 3, and the previous symbol of this polarization
-      assign a_i = d[20 * p + 3 +: 7];
-      assign a_q = d[20 * p + 13 +: 7];
+      // a = d >>> 3, kept only for the diagonal points: the four inner points
+      // and the four corners
+      assign a_i         = d[20 * p + 3 +: 7];
+      assign a_q         = d[20 * p + 13 +: 7];
+      assign energy      = a_i * a_i + a_q * a_q;
+      assign diagonal[p] = energy < 15'sd96 || energy >= 15'sd224;
+
+      assign selected_next[14 * p +: 14] = (d_valid && diagonal[p]) ? {a_q, a_i} : 14'd0;
+
+      // This symbol and the one before
+      assign c_i = selected_a[14 * p +: 7];
+      assign c_q = selected_a[14 * p + 7 +: 7];
       assign b_i = previous_a[14 * p +: 7];
       assign b_q = previous_a[14 * p + 7 +: 7];
 
-      assign a_next[14 * p +: 14] = d_valid ? {a_q, a_i} : 14'd0;
-
       // s = a^2, t = s >>> 5
-      assign s_i      = a_i * a_i - a_q * a_q;
-      assign s_half_q = a_i * a_q;
+      assign s_i      = c_i * c_i - c_q * c_q;
+      assign s_half_q = c_i * c_q;
 
       assign square_next[19 * p +: 19] = {s_half_q[13:4], s_i[13:5]};
 
@@ -121,8 +133,8 @@ module scrx_lane_block_estimator (
       assign fourth_next[35 * p +: 35] = {v_half_q, v_i};
 
       // p = a conj(a_prev), q = p >>> 4
-      assign p_i = a_i * b_i + a_q * b_q;
-      assign p_q = a_q * b_i - a_i * b_q;
+      assign p_i = c_i * b_i + c_q * b_q;
+      assign p_q = c_q * b_i - c_i * b_q;
 
       assign difference_next[22 * p +: 22] = {p_q[14:4], p_i[14:4]};
 
@@ -148,9 +160,11 @@ module scrx_lane_block_estimator (
     end
   endgenerate
 
-  // Stage registers
+  // Stage registers. A point off the diagonal, and the symbol before symbol
+  // 0, enter as zero, which zeroes every term that they take part in.
   always @(posedge clk_core) begin
-    previous_a         <= a_next;
+    selected_a         <= selected_next;
+    previous_a         <= selected_a;
     square             <= square_next;
     fourth             <= fourth_next;
     difference         <= difference_next;
@@ -170,8 +184,8 @@ module scrx_lane_block_estimator (
 
   // Block sums
   always @(posedge clk_core) begin
-    if (valid_pipe[2]) begin
-      if (first_pipe[2]) begin
+    if (valid_pipe[3]) begin
+      if (first_pipe[3]) begin
         fourth_total_i <= {{5{fourth_sum_i[18]}}, fourth_sum_i};
         fourth_total_q <= {{5{fourth_sum_q[17]}}, fourth_sum_q};
       end else begin
@@ -179,8 +193,8 @@ module scrx_lane_block_estimator (
         fourth_total_q <= fourth_total_q + {{5{fourth_sum_q[17]}}, fourth_sum_q};
       end
     end
-    if (valid_pipe[4]) begin
-      if (first_pipe[4]) begin
+    if (valid_pipe[5]) begin
+      if (first_pipe[5]) begin
         difference_total_i <= {{5{difference_sum_i[24]}}, difference_sum_i};
         difference_total_q <= {{5{difference_sum_q[24]}}, difference_sum_q};
       end else begin
@@ -197,8 +211,8 @@ module scrx_lane_block_estimator (
       phase_start <= 1'b0;
       freq_start  <= 1'b0;
     end else begin
-      phase_start <= valid_pipe[2] && last_pipe[2];
-      freq_start  <= valid_pipe[4] && last_pipe[4];
+      phase_start <= valid_pipe[3] && last_pipe[3];
+      freq_start  <= valid_pipe[5] && last_pipe[5];
     end
   end
 

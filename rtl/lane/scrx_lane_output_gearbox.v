@@ -7,6 +7,8 @@ module scrx_lane_output_gearbox (
   input  wire        clk_h,
   input  wire        rst_core_n,
   input  wire        rst_h_n,
+  input  wire [1:0]  phase,
+  input  wire        running,
   input  wire [31:0] llr,
   input  wire        symbol_valid,
   input  wire        symbol_frame_start,
@@ -20,6 +22,10 @@ module scrx_lane_output_gearbox (
   reg  [31:0] llr_delay2;
   reg  [1:0]  valid_delay;
   reg  [1:0]  frame_start_delay;
+  reg  [63:0] pair_data;
+  reg         pair_valid;
+  reg         pair_sof;
+  wire        pair_load;
   wire        even_valid;
   wire        odd_valid;
 
@@ -39,28 +45,52 @@ module scrx_lane_output_gearbox (
     end
   end
 
-  // At each clk_h edge the newest symbol is odd. Even pairing takes it with
-  // the one before; odd pairing takes the two before it.
-  assign even_valid = valid_delay[0] & symbol_valid;
-  assign odd_valid  = valid_delay[1] & valid_delay[0];
+  // The pair changes only on clk_core edges where clk_h does not rise, so
+  // that zero-delay simulation and the chip both take the old value at clk_h.
+  // It holds during reset, where phase is not defined.
+  assign pair_load = running && (phase == 2'd0 || phase == 2'd2);
 
+  // On a load edge the newest symbol is even. Odd pairing takes it with the
+  // one before; even pairing takes the two before it.
+  assign odd_valid  = valid_delay[0] & symbol_valid;
+  assign even_valid = valid_delay[1] & valid_delay[0];
+
+  always @(posedge clk_core) begin
+    if (pair_load) begin
+      if (pairing_odd)
+        pair_data <= {llr, llr_delay1};
+      else
+        pair_data <= {llr_delay1, llr_delay2};
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      pair_valid <= 1'b0;
+      pair_sof   <= 1'b0;
+    end else if (pair_load) begin
+      if (pairing_odd) begin
+        pair_valid <= odd_valid;
+        pair_sof   <= odd_valid & frame_start_delay[0];
+      end else begin
+        pair_valid <= even_valid;
+        pair_sof   <= even_valid & frame_start_delay[1];
+      end
+    end
+  end
+
+  // Output word
   always @(posedge clk_h) begin
-    if (pairing_odd)
-      out_data <= {llr_delay1, llr_delay2};
-    else
-      out_data <= {llr, llr_delay1};
+    out_data <= pair_data;
   end
 
   always @(posedge clk_h) begin
     if (!rst_h_n) begin
       out_valid <= 1'b0;
       out_sof   <= 1'b0;
-    end else if (pairing_odd) begin
-      out_valid <= odd_valid;
-      out_sof   <= odd_valid & frame_start_delay[1];
     end else begin
-      out_valid <= even_valid;
-      out_sof   <= even_valid & frame_start_delay[0];
+      out_valid <= pair_valid;
+      out_sof   <= pair_sof;
     end
   end
 

@@ -23,21 +23,45 @@ module scrx_lane_status (
   output reg  [7:0]  pilot_index
 );
 
-  reg lock_held;
-  reg slip_held;
+  reg       lock_seen;
+  reg       slip_seen;
+  reg       lock_held;
+  reg       slip_held;
+  reg [1:0] state_held;
+  reg [7:0] index_held;
+  wire      snapshot;
 
-  // A clk_core pulse is held until the next clk_q edge has sampled it. The
-  // hold restarts in the phase-3 cycle, whose end is that edge.
+  // Snapshot for clk_q, taken on the last clk_core edge before each clk_q
+  // edge so that it is stable when clk_q samples it. The frequency word and
+  // the pilot position change only on the edge after a clk_q edge, so they
+  // are sampled directly.
+  assign snapshot = phase == 2'd2;
+
+  // Event pulses since the last snapshot
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      lock_held <= 1'b0;
-      slip_held <= 1'b0;
-    end else if (phase == 2'd3) begin
-      lock_held <= lock_pulse;
-      slip_held <= slip_pulse;
+      lock_seen <= 1'b0;
+      slip_seen <= 1'b0;
+    end else if (snapshot) begin
+      lock_seen <= 1'b0;
+      slip_seen <= 1'b0;
     end else begin
-      lock_held <= lock_held | lock_pulse;
-      slip_held <= slip_held | slip_pulse;
+      lock_seen <= lock_seen | lock_pulse;
+      slip_seen <= slip_seen | slip_pulse;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      lock_held  <= 1'b0;
+      slip_held  <= 1'b0;
+      state_held <= 2'd0;
+      index_held <= 8'd0;
+    end else if (snapshot) begin
+      lock_held  <= lock_seen | lock_pulse;
+      slip_held  <= slip_seen | slip_pulse;
+      state_held <= state;
+      index_held <= index_value;
     end
   end
 
@@ -53,12 +77,12 @@ module scrx_lane_status (
       pilot_index    <= 8'd0;
     end else begin
       freq_word      <= freq_value;
-      lock_state     <= state;
-      locked         <= state == 2'd2;
+      lock_state     <= state_held;
+      locked         <= state_held == 2'd2;
       lock_event     <= lock_held;
       slip_event     <= slip_held;
       pilot_position <= position_value;
-      pilot_index    <= index_value;
+      pilot_index    <= index_held;
     end
   end
 
