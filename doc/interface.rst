@@ -278,14 +278,15 @@ writes. The following table gives the map.
 Address         Name       Type  Contents
 ==============  =========  ====  ===========================================
 0x0000          ID         RO    0x5C580001
-0x0001          COMB_CTRL  RW    3:0 comb_shift (4), 8 comb_hold (0)
+0x0001          COMB_CTRL  RW    3:0 comb_shift (8), 8 comb_hold (0)
 0x0002          COARSE     RO    23:0 current ``fe_offset``
 0x0003          ALIGN      RO    7:0 ``fec_valid`` by lane, 15:8 out of range
 0x0004          CLEAR      WO    7:0 clear lock counter k, 15:8 clear slip
                                  counter k; reads as 0
 0x0100 + 16k    LANE_CTRL  RW    lane k configuration, table below
 0x0101 + 16k    LANE_STAT  RO    lane k status, table below
-0x0102 + 16k    LANE_FREQ  RO    15:0 lane k frequency word, signed
+0x0102 + 16k    LANE_FREQ  RO    15:0 lane k total frequency correction,
+                                 signed, 2^-16 turn per symbol
 0x0103 + 16k    LOCK_CNT   RO    15:0 lane k lock acquisitions, saturating
 0x0104 + 16k    SLIP_CNT   RO    15:0 lane k corrected slips, saturating
 0x1000 + a      PILOT      RW    pilot memory word a, a = 0 to 255
@@ -297,11 +298,11 @@ values.
 =======  ==============  =======  ==========================================
 Bits     Field           Reset    Meaning
 =======  ==============  =======  ==========================================
-3:0      kp_shift        5        phase loop proportional shift
-8:4      ki_shift        16       phase loop integral shift
+3:0      kp_shift        4        phase loop proportional shift
+8:4      ki_shift        11       phase loop integral shift
 11:9     --              0        reserved, reads 0
 15:12    mu_shift        6        LMS step shift
-19:16    kf_shift        2        frequency estimator step shift
+19:16    kf_shift        1        frequency estimator step shift
 24       lms_enable      1        adapt taps while locked
 =======  ==============  =======  ==========================================
 
@@ -370,7 +371,7 @@ pilot_req          out    1      clk_q     pilot word request
 pilot_word         out    5      clk_q     word of the lane's sequence
 pilot_ack          in     1      clk_q     one-cycle acknowledge with data
 pilot_data         in     32     clk_q     pilot word
-freq_word          out    16     clk_q     frequency word, signed
+freq_word          out    16     clk_q     total frequency correction
 lock_state         out    2      clk_q     acquisition state
 locked             out    1      clk_q     lane locked
 lock_event         out    1      clk_q     one-cycle pulse on lock

@@ -220,6 +220,14 @@ update n from the block estimates (section 4.7) and the pilots (section
 4.8), and is 0 otherwise. The loop from derotator input to correction
 applied is therefore 8 symbols, within the limit of 9 clk_core cycles.
 
+While the lane is locked the frequency word f holds, and the integral
+tracks what remains of the offset. The lane reports its total frequency
+correction per symbol as
+
+    freq_word = sat16(f_n + (I_{n-7} >>> ki_shift))
+
+for the latest update n, which is what the laser-offset combiner averages.
+
 4.7 Block estimates
 -------------------
 
@@ -245,17 +253,26 @@ symbol of the same polarization, where the symbol before symbol 0 is 0:
     the block for which a_n and a_{n-1} are both diagonal
 
 where each shift and clamp is componentwise, and the symbol before symbol
-0 counts as not diagonal. The angles come from the
-vectoring CORDIC of section 4.10: A_V = angle(V_b) and A_F = angle(F_b).
-16QAM has a negative fourth moment, so
+0 counts as not diagonal. One block holds too few diagonal
+symbols for a frequency estimate, so F is summed over groups of eight
+blocks, blocks 8k to 8k+7 counted from reset. The angles come from the
+vectoring CORDIC of section 4.10: A_V = angle(V_b) for every block, and
+A_F = angle(G >>> 3) at the end of each group, with G the group's sum of
+F_b and the shift applied to each component. 16QAM has a negative fourth
+moment, so
 
-    phase step  e_b = sext16((A_V - 32768) mod 65536) >>> 2
+    phase step  e_b = sext16((A_V - 32768) mod 65536) >>> 3
 
-    frequency step  g_b = sext16(A_F) >>> 2
+    frequency step  g = sext16(A_F) >>> 2
 
-Both apply at update n = 32(b+2) - 1, so that symbol 32(b+2) is the first
-to see them. From that update on, f = sat16(f + (g_b >>> kf_shift)). If the
-lane was not locked at symbol 32b+31, e_b is added to J_n.
+The phase step is half of the estimate, because a full step applied two
+blocks late oscillates. Both steps apply at update n = 32(b+2) - 1, so
+that symbol 32(b+2) is the first to see them, and only if the lane was not
+locked at symbol 32b+31. The phase step is added to J_n. The frequency
+step, due only when b ends a group, makes f = sat16(f + (g >>> kf_shift)).
+At that same update, whether the step applies or not, the lane's settled
+flag becomes 1 if |g| < 1024 and 0 otherwise. The flag is 0 after
+reset.
 
 4.8 Pilots and acquisition
 --------------------------
@@ -277,12 +294,16 @@ The lane is in one of three states. The state in effect for symbol n
 decides how symbol n is processed, and a change made at symbol n acts from
 symbol n+1.
 
-Position search (0). It starts at a block boundary and lasts eight blocks.
-For each block position i it counts the blocks in which symbol 32b+i is an
-outer corner in both polarizations (both components with mag >= 64, for X
-and for Y). After the eighth block, if any count is 8, P becomes the
-lowest such position, h becomes 0, and the lane enters sequence search.
-Otherwise the counts clear and the search repeats.
+Position search (0). It starts at a block boundary while the settled
+flag is 1, and lasts eight blocks. For each block position i it counts
+the blocks in which symbol 32b+i is an outer corner in both polarizations,
+that is m = a_I^2 + a_Q^2 >= 192 with a = d >>> 3, for X and for Y. The
+test uses the magnitude alone, so the search needs no carrier phase. The
+threshold lies below the corners' 288 because a rotated corner can reach
+the 5-bit input limit. After the eighth block, if any count is 8, P
+becomes the lowest such position, h becomes 0, and the lane enters
+sequence search. Otherwise the counts clear and the search starts again
+at the next block boundary at which the flag is 1.
 
 Sequence search (1). At each pilot, with the expected quadrants of h, the
 pilot matches if k_X = k_Y and, when the run is not empty, k_X equals the
@@ -406,7 +427,11 @@ S = sum of ``freq_word`` over L and R[n] = round(256 / n) for n = |L|,
 
 C drives ``fe_offset``. A lane measures the residual offset after the
 front end applies C, so integrating a scaled step settles without
-overshoot, and no lane locked means no division.
+overshoot, and no lane locked means no division. Each step of C is a
+frequency ramp for the locked lanes, which their phase loops must follow.
+The reset value of comb_shift, 8, keeps that ramp within what the loop's
+integral tracks. With 4, C ran away to many times the offset and every
+lane slipped (runs/frequency_estimate.rst).
 
 5.5 Output alignment
 --------------------
