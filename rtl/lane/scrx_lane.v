@@ -3,7 +3,7 @@
 // ============================================================================
 
 module scrx_lane #(
-  parameter TAPS = 3
+  parameter TAPS = 2
 ) (
   input  wire         clk_core,
   input  wire         clk_h,
@@ -75,7 +75,9 @@ module scrx_lane #(
   wire [15:0]        phase_step;
   wire               phase_step_apply;
   wire [15:0]        freq_step;
-  wire               estimate_ready;
+  wire               freq_step_apply;
+  wire               settled;
+  wire [16:0]        integral_term;
 
   wire [4:0]         position;
   wire [1:0]         state;
@@ -159,7 +161,7 @@ module scrx_lane #(
     .phase_step       (phase_step),
     .phase_step_apply (phase_step_apply),
     .freq_step        (freq_step),
-    .estimate_ready   (estimate_ready),
+    .freq_step_apply  (freq_step_apply),
     .kf_shift         (kf_shift),
     .cos_value        (cos_value),
     .sin_value        (sin_value),
@@ -209,7 +211,8 @@ module scrx_lane #(
     .loop_step      (loop_step),
     .kp_shift       (kp_shift),
     .ki_shift       (ki_shift),
-    .correction     (correction)
+    .correction     (correction),
+    .integral_term  (integral_term)
   );
 
   // ==========================================================================
@@ -225,7 +228,8 @@ module scrx_lane #(
     .phase_step       (phase_step),
     .phase_step_apply (phase_step_apply),
     .freq_step        (freq_step),
-    .estimate_ready   (estimate_ready)
+    .freq_step_apply  (freq_step_apply),
+    .settled          (settled)
   );
 
   scrx_lane_acquisition u_acquisition (
@@ -234,6 +238,7 @@ module scrx_lane #(
     .phase              (phase),
     .d_valid            (d_valid),
     .d                  (d),
+    .settled            (settled),
     .pilot_entry0       (pilot_entry0),
     .pilot_entry1       (pilot_entry1),
     .position           (position),
@@ -274,6 +279,7 @@ module scrx_lane #(
     .rst_q_n        (rst_q_n),
     .phase          (phase),
     .freq_value     (freq_value),
+    .integral_term  (integral_term),
     .state          (state),
     .position_value (position_value),
     .index_value    (index_value),

@@ -8,6 +8,7 @@ module scrx_lane_acquisition (
   input  wire [1:0]  phase,
   input  wire        d_valid,
   input  wire [39:0] d,
+  input  wire        settled,
   input  wire [31:0] pilot_entry0,
   input  wire [31:0] pilot_entry1,
   output reg  [4:0]  position,
@@ -39,11 +40,12 @@ module scrx_lane_acquisition (
   reg  [1:0]  misses;
   reg         frame_seen;
   reg         search_epoch;
-  wire [3:0]  outer;
+  wire [1:0]  outer;
   wire        corner;
   wire [31:0] mask_base;
   wire [31:0] mask_next;
   wire [4:0]  mask_lowest;
+  wire        mask_found;
   wire        search_counting;
   wire        pilot_here;
   wire        frame_start_now;
@@ -69,14 +71,19 @@ module scrx_lane_acquisition (
     end
   endfunction
 
-  // Received point
-  genvar j;
+  // Received point, an outer corner when |d >>> 3|^2 >= 192 in both
+  // polarizations
+  genvar p;
   generate
-    for (j = 0; j < 4; j = j + 1) begin : component
-      wire signed [9:0] value;
+    for (p = 0; p < 2; p = p + 1) begin : polarization
+      wire signed [6:0]  a_i;
+      wire signed [6:0]  a_q;
+      wire signed [14:0] energy;
 
-      assign value    = d[10 * j +: 10];
-      assign outer[j] = value > 10'sd63 || value < -10'sd63;
+      assign a_i      = d[20 * p + 3 +: 7];
+      assign a_q      = d[20 * p + 13 +: 7];
+      assign energy   = a_i * a_i + a_q * a_q;
+      assign outer[p] = energy >= 15'sd192;
     end
   endgenerate
 
@@ -97,11 +104,16 @@ module scrx_lane_acquisition (
   assign frame_start_now = locked_now && pilot_here && pilot_index[2:0] == 3'd0;
 
   // A position keeps its bit only while each block of the search has an
-  // outer corner there, which after eight blocks is a count of 8.
-  assign search_counting = search_started || position == 5'd0;
+  // outer corner there, which after eight blocks is a count of 8. A search
+  // starts at a block boundary, and only while the frequency loop is settled.
+  assign search_counting = search_started || (position == 5'd0 && settled);
   assign mask_base       = (position == 5'd0 && search_block == 3'd0) ? 32'hffffffff : search_mask;
   assign mask_next       = mask_base & ~({31'd0, ~corner} << position);
-  assign mask_lowest     = lowest_set(mask_next);
+
+  // The result is taken at position 31, where only bit 31 depends on this
+  // symbol. The encoder reads the held bits to keep it off the corner path.
+  assign mask_found  = search_mask[30:0] != 31'd0 || (search_mask[31] && corner);
+  assign mask_lowest = (search_mask[30:0] != 31'd0) ? lowest_set({1'b0, search_mask[30:0]}) : 5'd31;
 
   // State machine
   always @(posedge clk_core) begin
@@ -143,12 +155,13 @@ module scrx_lane_acquisition (
               search_started <= 1'b1;
               if (position == 5'd31) begin
                 search_block <= search_block + 3'd1;
-                if (search_block == 3'd7 && mask_next != 32'd0) begin
+                if (search_block == 3'd7)
+                  search_started <= 1'b0;
+                if (search_block == 3'd7 && mask_found) begin
                   state          <= SEQUENCE;
                   pilot_position <= mask_lowest;
                   pilot_index    <= 8'd0;
                   run_length     <= 2'd0;
-                  search_started <= 1'b0;
                 end
               end
             end

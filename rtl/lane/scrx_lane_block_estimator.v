@@ -11,7 +11,8 @@ module scrx_lane_block_estimator (
   output reg  [15:0] phase_step,
   output reg         phase_step_apply,
   output reg  [15:0] freq_step,
-  output reg         estimate_ready
+  output reg         freq_step_apply,
+  output reg         settled
 );
 
   reg  [4:0]  position;
@@ -33,9 +34,11 @@ module scrx_lane_block_estimator (
   reg  [95:0] difference_fourth;
   reg  [24:0] difference_sum_i;
   reg  [24:0] difference_sum_q;
-  reg  [29:0] difference_total_i;
-  reg  [29:0] difference_total_q;
+  reg  [32:0] difference_total_i;
+  reg  [32:0] difference_total_q;
+  reg  [2:0]  group_block;
   reg         phase_start;
+  reg         block_end;
   reg         freq_start;
   wire [27:0] selected_next;
   wire [1:0]  diagonal;
@@ -49,6 +52,7 @@ module scrx_lane_block_estimator (
   wire [15:0] freq_angle;
   wire        phase_done;
   wire        freq_done;
+  wire        freq_small;
 
   function [11:0] saturate12;
     input [16:0] value;
@@ -182,7 +186,7 @@ module scrx_lane_block_estimator (
     difference_sum_q <= $signed(difference_fourth[47:24]) + $signed(difference_fourth[95:72]);
   end
 
-  // Block sums
+  // Block sums, and for the frequency a sum over a group of eight blocks
   always @(posedge clk_core) begin
     if (valid_pipe[3]) begin
       if (first_pipe[3]) begin
@@ -194,27 +198,35 @@ module scrx_lane_block_estimator (
       end
     end
     if (valid_pipe[5]) begin
-      if (first_pipe[5]) begin
-        difference_total_i <= {{5{difference_sum_i[24]}}, difference_sum_i};
-        difference_total_q <= {{5{difference_sum_q[24]}}, difference_sum_q};
+      if (first_pipe[5] && group_block == 3'd0) begin
+        difference_total_i <= {{8{difference_sum_i[24]}}, difference_sum_i};
+        difference_total_q <= {{8{difference_sum_q[24]}}, difference_sum_q};
       end else begin
-        difference_total_i <= difference_total_i + {{5{difference_sum_i[24]}}, difference_sum_i};
-        difference_total_q <= difference_total_q + {{5{difference_sum_q[24]}}, difference_sum_q};
+        difference_total_i <= difference_total_i + {{8{difference_sum_i[24]}}, difference_sum_i};
+        difference_total_q <= difference_total_q + {{8{difference_sum_q[24]}}, difference_sum_q};
       end
     end
   end
 
-  // A block total is held for one cycle only, so its angle starts in that
-  // cycle
+  // A total is held for one cycle only, so its angle starts in that cycle
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       phase_start <= 1'b0;
+      block_end   <= 1'b0;
       freq_start  <= 1'b0;
+      group_block <= 3'd0;
     end else begin
       phase_start <= valid_pipe[3] && last_pipe[3];
-      freq_start  <= valid_pipe[5] && last_pipe[5];
+      block_end   <= valid_pipe[5] && last_pipe[5];
+      freq_start  <= valid_pipe[5] && last_pipe[5] && group_block == 3'd7;
+      if (valid_pipe[5] && last_pipe[5])
+        group_block <= group_block + 3'd1;
     end
   end
+
+  // Settled while the group step, angle >>> 2, is within +-1023
+  assign freq_small = freq_angle[15] ? (freq_angle[14:12] == 3'b111 && freq_angle[11:2] != 10'd0)
+                                     : freq_angle[14:12] == 3'b000;
 
   scrx_lane_cordic u_phase_cordic (
     .clk_core   (clk_core),
@@ -230,31 +242,36 @@ module scrx_lane_block_estimator (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .start      (freq_start),
-    .x_in       ({{2{difference_total_i[29]}}, difference_total_i}),
-    .y_in       ({difference_total_q[29], difference_total_q, 1'b0}),
+    .x_in       ({{2{difference_total_i[32]}}, difference_total_i[32:3]}),
+    .y_in       ({difference_total_q[32], difference_total_q[32:2]}),
     .angle      (freq_angle),
     .done       (freq_done)
   );
 
   // Steps. The fourth moment of 16QAM is negative, so half a turn is taken
-  // off the phase angle before its quarter.
+  // off the phase angle before its eighth. A frequency step is applied once,
+  // so its flag drops at every block end and rises only with a group result.
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       unlocked_at_end  <= 1'b0;
       phase_step       <= 16'd0;
       phase_step_apply <= 1'b0;
       freq_step        <= 16'd0;
-      estimate_ready   <= 1'b0;
+      freq_step_apply  <= 1'b0;
+      settled          <= 1'b0;
     end else begin
       if (d_valid && position == 5'd31)
         unlocked_at_end <= !locked_now;
       if (phase_done) begin
-        phase_step       <= $signed(phase_angle ^ 16'h8000) >>> 2;
+        phase_step       <= $signed(phase_angle ^ 16'h8000) >>> 3;
         phase_step_apply <= unlocked_at_end;
       end
+      if (block_end)
+        freq_step_apply <= 1'b0;
       if (freq_done) begin
-        freq_step      <= $signed(freq_angle) >>> 2;
-        estimate_ready <= 1'b1;
+        freq_step       <= $signed(freq_angle) >>> 2;
+        freq_step_apply <= unlocked_at_end;
+        settled         <= freq_small;
       end
     end
   end

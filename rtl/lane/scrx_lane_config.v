@@ -20,10 +20,10 @@ module scrx_lane_config (
   // Reset values are those of LANE_CTRL
   always @(posedge clk_q) begin
     if (!rst_q_n) begin
-      kp_shift   <= 4'd5;
-      ki_shift   <= 5'd16;
+      kp_shift   <= 4'd4;
+      ki_shift   <= 5'd11;
       mu_shift   <= 4'd6;
-      kf_shift   <= 4'd2;
+      kf_shift   <= 4'd1;
       lms_enable <= 1'b1;
     end else begin
       kp_shift   <= cfg_kp_shift;

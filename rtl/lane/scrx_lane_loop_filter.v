@@ -10,7 +10,8 @@ module scrx_lane_loop_filter (
   input  wire [15:0] loop_step,
   input  wire [3:0]  kp_shift,
   input  wire [4:0]  ki_shift,
-  output reg  [15:0] correction
+  output reg  [15:0] correction,
+  output reg  [16:0] integral_term
 );
 
   reg  [31:0] integral;
@@ -46,6 +47,18 @@ module scrx_lane_loop_filter (
       correction <= 16'd0;
     else
       correction <= proportional_full[15:0] + integral_full[15:0] + loop_step;
+  end
+
+  // Integral part of the same correction for the frequency report. Clamping
+  // to 17 bits loses nothing, because the sum with the 16-bit frequency word
+  // saturates at 16 bits.
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      integral_term <= 17'd0;
+    else if (integral_full[31:16] == {16{integral_full[31]}})
+      integral_term <= integral_full[16:0];
+    else
+      integral_term <= {integral_full[31], {16{~integral_full[31]}}};
   end
 
 endmodule

@@ -12,7 +12,7 @@ module scrx_lane_nco (
   input  wire [15:0] phase_step,
   input  wire        phase_step_apply,
   input  wire [15:0] freq_step,
-  input  wire        estimate_ready,
+  input  wire        freq_step_apply,
   input  wire [3:0]  kf_shift,
   output reg  [7:0]  cos_value,
   output reg  [7:0]  sin_value,
@@ -42,7 +42,7 @@ module scrx_lane_nco (
   end
 
   // Phase steps of the next update
-  assign block_step = (update_position == 5'd31 && estimate_ready && phase_step_apply) ? phase_step : 16'd0;
+  assign block_step = (update_position == 5'd31 && phase_step_apply) ? phase_step : 16'd0;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -61,7 +61,7 @@ module scrx_lane_nco (
   always @(posedge clk_core) begin
     if (!rst_core_n)
       freq_word <= 16'd0;
-    else if (issue_valid && update_position == 5'd0 && estimate_ready) begin
+    else if (issue_valid && update_position == 5'd0 && freq_step_apply) begin
       if (freq_sum[16] == freq_sum[15])
         freq_word <= freq_sum[15:0];
       else

@@ -9,6 +9,7 @@ module scrx_lane_status (
   input  wire        rst_q_n,
   input  wire [1:0]  phase,
   input  wire [15:0] freq_value,
+  input  wire [16:0] integral_term,
   input  wire [1:0]  state,
   input  wire [4:0]  position_value,
   input  wire [7:0]  index_value,
@@ -23,19 +24,23 @@ module scrx_lane_status (
   output reg  [7:0]  pilot_index
 );
 
-  reg       lock_seen;
-  reg       slip_seen;
-  reg       lock_held;
-  reg       slip_held;
-  reg [1:0] state_held;
-  reg [7:0] index_held;
-  wire      snapshot;
+  reg         lock_seen;
+  reg         slip_seen;
+  reg         lock_held;
+  reg         slip_held;
+  reg  [1:0]  state_held;
+  reg  [7:0]  index_held;
+  reg  [15:0] total_held;
+  wire [17:0] total_sum;
+  wire        snapshot;
 
   // Snapshot for clk_q, taken on the last clk_core edge before each clk_q
-  // edge so that it is stable when clk_q samples it. The frequency word and
-  // the pilot position change only on the edge after a clk_q edge, so they
-  // are sampled directly.
+  // edge so that it is stable when clk_q samples it. The pilot position
+  // changes only on the edge after a clk_q edge, so it is sampled directly.
   assign snapshot = phase == 2'd2;
+
+  // Total frequency correction, word plus loop integral
+  assign total_sum = {{2{freq_value[15]}}, freq_value} + {integral_term[16], integral_term};
 
   // Event pulses since the last snapshot
   always @(posedge clk_core) begin
@@ -57,11 +62,16 @@ module scrx_lane_status (
       slip_held  <= 1'b0;
       state_held <= 2'd0;
       index_held <= 8'd0;
+      total_held <= 16'd0;
     end else if (snapshot) begin
       lock_held  <= lock_seen | lock_pulse;
       slip_held  <= slip_seen | slip_pulse;
       state_held <= state;
       index_held <= index_value;
+      if (total_sum[17:15] == 3'b000 || total_sum[17:15] == 3'b111)
+        total_held <= total_sum[15:0];
+      else
+        total_held <= {total_sum[17], {15{~total_sum[17]}}};
     end
   end
 
@@ -76,7 +86,7 @@ module scrx_lane_status (
       pilot_position <= 5'd0;
       pilot_index    <= 8'd0;
     end else begin
-      freq_word      <= freq_value;
+      freq_word      <= total_held;
       lock_state     <= state_held;
       locked         <= state_held == 2'd2;
       lock_event     <= lock_held;

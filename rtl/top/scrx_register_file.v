@@ -77,7 +77,7 @@ module scrx_register_file (
   // COMB_CTRL
   always @(posedge clk_q) begin
     if (!rst_q_n) begin
-      comb_shift <= 4'd4;
+      comb_shift <= 4'd8;
       comb_hold  <= 1'b0;
     end else if (write && global_page && global_offset == 3'd1) begin
       comb_shift <= access_wdata[3:0];
@@ -93,10 +93,10 @@ module scrx_register_file (
 
       always @(posedge clk_q) begin
         if (!rst_q_n) begin
-          cfg_kp_shift[4*k +: 4] <= 4'd5;
-          cfg_ki_shift[5*k +: 5] <= 5'd16;
+          cfg_kp_shift[4*k +: 4] <= 4'd4;
+          cfg_ki_shift[5*k +: 5] <= 5'd11;
           cfg_mu_shift[4*k +: 4] <= 4'd6;
-          cfg_kf_shift[4*k +: 4] <= 4'd2;
+          cfg_kf_shift[4*k +: 4] <= 4'd1;
           cfg_lms_enable[k]      <= 1'b1;
         end else if (write && lane_page && lane == LANE && lane_offset == 4'd0) begin
           cfg_kp_shift[4*k +: 4] <= access_wdata[3:0];
