@@ -71,10 +71,13 @@ pulse is 4 clk_reg cycles.
 be the first clk_core edge at which ``rst_n`` is sampled low. The domain
 resets reach the lanes and the top's own logic on E + 3, and the divided
 clocks keep running, so every register on clk_h and clk_q is reset on
-its first edge from E + 4 on, after power-up too. ``fec_valid`` and
-``fec_sof`` therefore fall on the first clk_h edge from E + 4 on, before
-``rst_n`` can be released, and stay low until a valid word is read after
-R + 19. ``fe_offset`` is 0 from the first clk_q edge after E + 3 until its
+one of its edges from E + 3 to E + 7. ``fec_valid`` and ``fec_sof``
+therefore fall on a clk_h edge from E + 3 to E + 5, before ``rst_n`` can
+be released, and stay low until a valid word is read after R + 19. The
+dividers also run from whatever state they power up in, so the same holds
+after power-up. A four-state simulation cannot show that, because the
+dividers' power-up state is unknown: there the divided domains are
+unknown until the dividers are held on R + 2, and known from R + 3 on. ``fe_offset`` is 0 from the first clk_q edge after E + 3 until its
 first update. ``rst_n`` does not touch the pilot memory contents, the
 delay buffer contents or the clk_reg side of the register port.
 

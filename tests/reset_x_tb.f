@@ -1,0 +1,10 @@
+tests/cells/ICGx2_ASAP7_75t_L.v
+tests/cells/AO22x2_ASAP7_75t_L.v
+model/macros/fakeram7_256x32.v
+model/macros/fakeregfile_128x64.v
+rtl/top/scrx.v
+-y rtl/common
+-y rtl/lane
+-y rtl/top
++libext+.v
+tests/reset_x_tb.sv
