@@ -1,0 +1,174 @@
+# ============================================================================
+# checks.mk : flat timing, clocks, crossings and SLVT share
+# ============================================================================
+
+CHECKS_DIR       := $(BUILD_DIR)/checks
+CHECK_VIEWS      := $(CHECKS_DIR)/views
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The placed databases until both levels are routed, then the final ones
+# (CHECK_STAGE=final). Either database may also be named directly.
+
+CHECK_STAGE      ?= place
+ifeq ($(CHECK_STAGE),final)
+CHECK_LANE_DB    ?= $(LANE_FINAL)
+CHECK_TOP_DB     ?= $(TOP_DIR)/final/scrx.odb
+else
+CHECK_LANE_DB    ?= $(LANE_DP)
+CHECK_TOP_DB     ?= $(TOP_DP)
+endif
+
+# Netlists and parasitics of the flat sessions, by default the views of the
+# databases above. Sign-off's own netlists and SPEF files can stand in for
+# them, one SPEF file per corner.
+FLAT_LANE_NET    ?= $(CHECK_VIEWS)/scrx_lane.v
+FLAT_TOP_NET     ?= $(CHECK_VIEWS)/scrx.v
+FLAT_LANE_SPEF_ss ?= $(CHECK_VIEWS)/scrx_lane.spef
+FLAT_LANE_SPEF_ff ?= $(CHECK_VIEWS)/scrx_lane.spef
+FLAT_TOP_SPEF_ss ?= $(CHECK_VIEWS)/scrx.spef
+FLAT_TOP_SPEF_ff ?= $(CHECK_VIEWS)/scrx.spef
+
+# auto propagates the clocks once both levels have their trees. A case file
+# (FLAT_CASE) is sourced after the constraints, for the self-test.
+FLAT_CLOCKS      ?= auto
+FLAT_CASE        ?=
+
+CHECK_CORNERS    := ss ff
+CHECK_MODES      := func shift
+CHECK_SRAM_LIBS  := $(PLATFORM_LIB)/fakeram7_256x32.lib $(PLATFORM_LIB)/fakeregfile_128x64.lib
+CHECK_LIBS_ss    := $(LIBS_SLOW) $(CHECK_SRAM_LIBS)
+CHECK_LIBS_ff    := $(LIBS_FAST) $(CHECK_SRAM_LIBS)
+
+FLAT_INPUTS       = $(FLAT_LANE_NET) $(FLAT_TOP_NET) \
+                    $(sort $(foreach corner,$(CHECK_CORNERS),$(FLAT_LANE_SPEF_$(corner)) $(FLAT_TOP_SPEF_$(corner))))
+
+# Session settings of one corner and mode
+#   $(call flat_env,CORNER,MODE)
+flat_env          = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS='$(CHECK_LIBS_$(1))' \
+                    FLAT_SDC=constraints/scrx_$(2).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_CASE=$(FLAT_CASE) \
+                    FLAT_TOP_NET=$(FLAT_TOP_NET) FLAT_LANE_NET=$(FLAT_LANE_NET) \
+                    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(1))
+
+# One session into its log, with its rule lines shown. A failed session sets
+# status and the recipe goes on, so that every corner is reported.
+#   $(call check_session,LOG,SETTINGS,SCRIPT)
+check_session     = $(2) $(PNR_RUN) $(3) > $(1) 2>&1 || status=1; \
+                    grep -E '^(PASS|FAIL|[a-z_]+: )' $(1) || { echo "no result in $(1)"; status=1; };
+
+.PHONY: checks flat-timing clock-report crossing-report slvt-share checks-selftest
+
+# ----------------------------------------------------------------------------
+# Views of each level
+# ----------------------------------------------------------------------------
+
+$(CHECK_VIEWS)/scrx_lane.v $(CHECK_VIEWS)/scrx_lane.spef &: $(CHECK_LANE_DB)
+	@mkdir -p $(CHECK_VIEWS)
+	@LEVEL_DB=$(CHECK_LANE_DB) LEVEL_VIEWS=$(CHECK_VIEWS)/scrx_lane LEVEL_LIBS='$(LIBS_SLOW)' \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/level_views.tcl > $(CHECK_VIEWS)/scrx_lane.log 2>&1 || \
+	  { tail -n 20 $(CHECK_VIEWS)/scrx_lane.log; exit 1; }
+	@grep -E '^(FAIL|level_views: )' $(CHECK_VIEWS)/scrx_lane.log
+
+$(CHECK_VIEWS)/scrx.v $(CHECK_VIEWS)/scrx.spef &: $(CHECK_TOP_DB)
+	@mkdir -p $(CHECK_VIEWS)
+	@LEVEL_DB=$(CHECK_TOP_DB) LEVEL_VIEWS=$(CHECK_VIEWS)/scrx LEVEL_LIBS='$(LIBS_SLOW)' \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/level_views.tcl > $(CHECK_VIEWS)/scrx.log 2>&1 || \
+	  { tail -n 20 $(CHECK_VIEWS)/scrx.log; exit 1; }
+	@grep -E '^(FAIL|level_views: )' $(CHECK_VIEWS)/scrx.log
+
+# ----------------------------------------------------------------------------
+# Flat timing: both modes at both corners, one session each
+# ----------------------------------------------------------------------------
+
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	 $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
+	   $(call check_session,$(CHECKS_DIR)/flat_timing_$(mode)_$(corner).log,\
+	     $(call flat_env,$(corner),$(mode)),scripts/flat_timing.tcl))) \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
+# Clocks and crossings: functional mode at both corners
+# ----------------------------------------------------------------------------
+# Skew and insertion delay per domain, and the arrival difference at every
+# crossing register pair, with its list and summary under $(CHECKS_DIR)/clocks.
+
+CLOCK_REPORT_DIR := $(CHECKS_DIR)/clocks
+
+clock-report: $(FLAT_INPUTS)
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@status=0; \
+	 $(foreach corner,$(CHECK_CORNERS),\
+	   $(call check_session,$(CLOCK_REPORT_DIR)/clocks_$(corner).log,\
+	     $(call flat_env,$(corner),func) CLOCK_REPORT_PARTS=clocks,scripts/clock_report.tcl)) \
+	 exit $$status
+
+crossing-report: $(FLAT_INPUTS)
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@status=0; \
+	 $(foreach corner,$(CHECK_CORNERS),\
+	   $(call check_session,$(CLOCK_REPORT_DIR)/crossings_$(corner).log,\
+	     $(call flat_env,$(corner),func) CLOCK_REPORT_PARTS=crossings CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR),\
+	     scripts/clock_report.tcl)) \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
+# SLVT share of each level's own standard cells
+# ----------------------------------------------------------------------------
+
+SLVT_LANE_NETLIST ?= $(FLAT_LANE_NET)
+SLVT_TOP_NETLIST  ?= $(FLAT_TOP_NET)
+
+slvt-share: $(SLVT_LANE_NETLIST) $(SLVT_TOP_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	 $(call check_session,$(CHECKS_DIR)/slvt_share_scrx_lane.log,\
+	   SLVT_NETLIST=$(SLVT_LANE_NETLIST) SLVT_DESIGN=scrx_lane SLVT_LIBS='$(LIBS_SLOW)',scripts/slvt_share.tcl) \
+	 $(call check_session,$(CHECKS_DIR)/slvt_share_scrx.log,\
+	   SLVT_NETLIST=$(SLVT_TOP_NETLIST) SLVT_DESIGN=scrx SLVT_LIBS='$(LIBS_SLOW)',scripts/slvt_share.tcl) \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
+checks:
+	@status=0; \
+	 for target in flat-timing clock-report crossing-report slvt-share; do \
+	   $(MAKE) --no-print-directory $$target || status=1; \
+	 done; \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
+# Self-test: every check fails on a bad input
+# ----------------------------------------------------------------------------
+# The flat cases keep the clocks ideal, so that they hold with or without
+# clock trees.
+
+CHECK_SELFTEST   := $(CHECKS_DIR)/selftest
+
+# A run that must fail and print the given line
+#   $(call expect_failure,LOG,PATTERN,SETTINGS,SCRIPT)
+expect_failure    = if $(3) $(PNR_RUN) $(4) > $(1) 2>&1; then echo "$(notdir $(4)) passed a bad input, see $(1)"; exit 1; fi; \
+                    grep -E '$(2)' $(1) || { echo "$(notdir $(4)) printed no line '$(2)', see $(1)"; exit 1; };
+
+checks-selftest: $(FLAT_INPUTS) $(CHECK_TOP_DB)
+	@mkdir -p $(CHECK_SELFTEST)
+	@$(call expect_failure,$(CHECK_SELFTEST)/flat_timing_missing.log,^FAIL input FLAT_LANE_NET,\
+	   $(call flat_env,ss,func) FLAT_LANE_NET=$(CHECK_SELFTEST)/missing.v,scripts/flat_timing.tcl)
+	@$(call expect_failure,$(CHECK_SELFTEST)/flat_timing_late_lane.log,^FAIL hold func ss clk_q: .* at g_lane\[3\]\.u_lane/,\
+	   $(call flat_env,ss,func) FLAT_CLOCKS=ideal FLAT_CASE=tests/cases/late_lane_clock.tcl,scripts/flat_timing.tcl)
+	@$(call expect_failure,$(CHECK_SELFTEST)/clock_report_late_lane.log,^FAIL crossing lane 3 clk_q ss,\
+	   $(call flat_env,ss,func) FLAT_CLOCKS=ideal FLAT_CASE=tests/cases/late_lane_clock.tcl \
+	   CLOCK_REPORT_DIR=$(CHECK_SELFTEST),scripts/clock_report.tcl)
+	@grep -E '^FAIL skew clk_q ss' $(CHECK_SELFTEST)/clock_report_late_lane.log || \
+	 { echo "clock_report.tcl passed the clk_q skew of a late lane"; exit 1; }
+	@grep -qE '^PASS crossing lane 2 clk_q ss' $(CHECK_SELFTEST)/clock_report_late_lane.log || \
+	 { echo "clock_report.tcl failed a lane other than the late one"; exit 1; }
+	@$(call expect_failure,$(CHECK_SELFTEST)/slvt_share_heavy.log,^FAIL slvt share slvt_heavy,\
+	   SLVT_NETLIST=tests/cases/slvt_heavy.v SLVT_DESIGN=slvt_heavy SLVT_LIBS='$(LIBS_SLOW)',scripts/slvt_share.tcl)
+	@$(call expect_failure,$(CHECK_SELFTEST)/channels_tight.log,^FAIL channels scrx_lane,\
+	   FLOORPLAN_DB=$(CHECK_TOP_DB) FLOORPLAN_RULES=tests/cases/floorplan_tight_channels.tcl,scripts/check_floorplan.tcl)
+	@echo "checks-selftest: every check failed on its bad input as expected"
