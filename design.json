@@ -65,23 +65,36 @@
   "bench": {
     "top": "scrx_tb",
     "files": [
+      "model/scrx_arith_pkg.sv",
+      "model/scrx_lane_model_pkg.sv",
+      "model/scrx_top_model_pkg.sv",
+      "tb/scrx_channel_pkg.sv",
+      "tb/scrx_output_checker_pkg.sv",
+      "tb/scrx_combiner_checker_pkg.sv",
+      "tb/scrx_reg_master.sv",
       "tb/scrx_tb.sv"
     ],
-    "inc": [
-      "tb",
-      "model"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=pilot_collision",
+      "+test=slips",
+      "+test=skew_lock",
+      "+test=coarse_offset",
+      "+test=register_map",
+      "+test=sequence_search"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/scrx_lane_model_pkg.sv",
   "macros": [
     "fakeram7_256x32",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "scrx_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -75,16 +75,28 @@
       "rtl/top/scrx_register_file.v",
       "rtl/top/scrx_register_port.v",
       "rtl/top/scrx_reset_sequencer.v",
+      "model/scrx_arith_pkg.sv",
+      "model/scrx_lane_model_pkg.sv",
+      "model/scrx_top_model_pkg.sv",
+      "tb/scrx_channel_pkg.sv",
+      "tb/scrx_output_checker_pkg.sv",
+      "tb/scrx_combiner_checker_pkg.sv",
+      "tb/scrx_reg_master.sv",
       "tb/scrx_tb.sv"
     ],
-    "inc": [
-      "tb",
-      "model"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=pilot_collision",
+      "+test=slips",
+      "+test=skew_lock",
+      "+test=coarse_offset",
+      "+test=register_map",
+      "+test=sequence_search"
     ],
     "instance": "dut.g_lane[0].u_lane"
   },

@@ -25,20 +25,26 @@ package scrx_arith_pkg;
 
   function automatic longint saturate(longint value, int bits);
     longint limit;
+    longint result;
     limit = longint'(1) <<< (bits - 1);
     if (value >= limit)
-      return limit - 1;
-    if (value < -limit)
-      return -limit;
-    return value;
+      result = limit - 1;
+    else if (value < -limit)
+      result = -limit;
+    else
+      result = value;
+    return result;
   endfunction
 
   function automatic longint clamp(longint value, longint low, longint high);
+    longint result;
     if (value < low)
-      return low;
-    if (value > high)
-      return high;
-    return value;
+      result = low;
+    else if (value > high)
+      result = high;
+    else
+      result = value;
+    return result;
   endfunction
 
   function automatic int sign_extend16(longint value);
@@ -60,14 +66,16 @@ package scrx_arith_pkg;
   function automatic int sine(int index);
     int entry;
     int quadrant;
+    int result;
     entry = index % 64;
     quadrant = (index / 64) % 4;
     case (quadrant)
-      0: return SINE_TABLE[entry];
-      1: return SINE_TABLE[63 - entry];
-      2: return -SINE_TABLE[entry];
-      default: return -SINE_TABLE[63 - entry];
+      0: result = SINE_TABLE[entry];
+      1: result = SINE_TABLE[63 - entry];
+      2: result = -SINE_TABLE[entry];
+      default: result = -SINE_TABLE[63 - entry];
     endcase
+    return result;
   endfunction
 
   function automatic int cosine(int index);
@@ -128,10 +136,6 @@ package scrx_arith_pkg;
     return int'(clamp(longint'(64 - magnitude) >>> 3, -8, 7));
   endfunction
 
-  function automatic bit outer_level(int value);
-    return (value >= 64 || value <= -64);
-  endfunction
-
   // I, Q, both polarizations, as laid out at the FEC port
   function automatic bit [31:0] symbol_llrs(int x_i, int x_q, int y_i, int y_q);
     bit [31:0] word;
@@ -151,13 +155,12 @@ package scrx_arith_pkg;
   // --------------------------------------------------------------------------
 
   function automatic int quadrant(int value_i, int value_q);
-    if (value_i >= 0 && value_q >= 0)
-      return 0;
-    if (value_i < 0 && value_q >= 0)
-      return 1;
-    if (value_i < 0)
-      return 2;
-    return 3;
+    int result;
+    if (value_i >= 0)
+      result = (value_q >= 0) ? 0 : 3;
+    else
+      result = (value_q >= 0) ? 1 : 2;
+    return result;
   endfunction
 
   function automatic int corner_i(int quadrant_number);

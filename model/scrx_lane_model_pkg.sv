@@ -61,7 +61,6 @@ package scrx_lane_model_pkg;
 
     int              lane;
     int              taps;
-    bit              debug;
     scrx_pilot_image pilots;
 
     // configuration
@@ -94,14 +93,21 @@ package scrx_lane_model_pkg;
     longint step_schedule [64];
     bit     frequency_due [64];
     int     frequency_step [64];
+    bit     settled_due [64];
+    bit     settled_value [64];
+    bit     settled;
 
     // block estimates
     longint fourth_i;
     longint fourth_q;
     longint product_i;
     longint product_q;
+    longint group_i;
+    longint group_q;
+    bit     corner [2];
     int     previous_i [2];
     int     previous_q [2];
+    bit     previous_diagonal [2];
 
     // acquisition
     int        state;
@@ -111,6 +117,7 @@ package scrx_lane_model_pkg;
     int        rotation;
     int        misses;
     longint    count_start;
+    bit        searching;
     int        blocks_counted;
     int        position_count [32];
     bit [31:0] fetched_word [32];
@@ -144,8 +151,6 @@ package scrx_lane_model_pkg;
     lane_word_t   words [$];
     pilot_fetch_t fetches [$];
     lane_status_t status_history [HISTORY];
-    bit [31:0]    llr_history [HISTORY];
-    bit           valid_history [HISTORY];
 
     function new(int lane_number, int tap_count, scrx_pilot_image image);
       lane = lane_number;
@@ -159,8 +164,8 @@ package scrx_lane_model_pkg;
     // ------------------------------------------------------------------------
 
     function void reset();
-      kp_shift = 7;
-      ki_shift = 20;
+      kp_shift = 4;
+      ki_shift = 11;
       mu_shift = 6;
       kf_shift = 1;
       lms_enable = 1'b1;
@@ -182,6 +187,7 @@ package scrx_lane_model_pkg;
         end
         previous_i[p] = 0;
         previous_q[p] = 0;
+        previous_diagonal[p] = 1'b0;
       end
       phase = 0;
       frequency = 0;
@@ -194,11 +200,16 @@ package scrx_lane_model_pkg;
         step_schedule[i] = 0;
         frequency_due[i] = 1'b0;
         frequency_step[i] = 0;
+        settled_due[i] = 1'b0;
+        settled_value[i] = 1'b0;
       end
       fourth_i = 0;
       fourth_q = 0;
       product_i = 0;
       product_q = 0;
+      group_i = 0;
+      group_q = 0;
+      settled = 1'b0;
       state = STATE_POSITION;
       position = 0;
       index = 0;
@@ -206,6 +217,7 @@ package scrx_lane_model_pkg;
       rotation = 0;
       misses = 0;
       count_start = 0;
+      searching = 1'b0;
       blocks_counted = 0;
       for (int i = 0; i < 32; i++) begin
         position_count[i] = 0;
@@ -356,34 +368,52 @@ package scrx_lane_model_pkg;
         longint scaled_q;
         longint limited_i;
         longint limited_q;
+        longint magnitude;
+        bit     diagonal;
+        bit     both_diagonal;
         a_i = longint'(d_i[p]) >>> 3;
         a_q = longint'(d_q[p]) >>> 3;
+        magnitude = a_i * a_i + a_q * a_q;
+        diagonal = (magnitude < 96) || (magnitude >= 224);
+        corner[p] = (magnitude >= 192);
+        both_diagonal = diagonal && previous_diagonal[p];
         square_i = (a_i * a_i - a_q * a_q) >>> 5;
         square_q = (2 * a_i * a_q) >>> 5;
-        fourth_i += square_i * square_i - square_q * square_q;
-        fourth_q += 2 * square_i * square_q;
+        fourth_i += diagonal ? square_i * square_i - square_q * square_q : 0;
+        fourth_q += diagonal ? 2 * square_i * square_q : 0;
         product_term_i = a_i * previous_i[p] + a_q * previous_q[p];
         product_term_q = a_q * previous_i[p] - a_i * previous_q[p];
         scaled_i = product_term_i >>> 4;
         scaled_q = product_term_q >>> 4;
         limited_i = saturate((scaled_i * scaled_i - scaled_q * scaled_q) >>> 4, 12);
         limited_q = saturate((2 * scaled_i * scaled_q) >>> 4, 12);
-        product_i += limited_i * limited_i - limited_q * limited_q;
-        product_q += 2 * limited_i * limited_q;
+        product_i += both_diagonal ? limited_i * limited_i - limited_q * limited_q : 0;
+        product_q += both_diagonal ? 2 * limited_i * limited_q : 0;
         previous_i[p] = int'(a_i);
         previous_q[p] = int'(a_q);
+        previous_diagonal[p] = diagonal;
       end
 
       // acquisition
       next_state = state;
       pilot = (state != STATE_POSITION) && (int'(symbol % 32) == position);
-      frame_start = 1'b0;
+      // Decided ahead of the state machine: one simulator dropped this flag
+      // when it was set inside the locked branch below.
+      frame_start = (state == STATE_LOCKED) && pilot && (index % 8 == 0);
+      if (frame_start)
+        frame_seen = 1'b1;
       expected_x = 0;
       expected_y = 0;
       case (state)
         STATE_POSITION: begin
-          if (symbol >= count_start) begin
-            if (outer_level(d_i[0]) && outer_level(d_q[0]) && outer_level(d_i[1]) && outer_level(d_q[1]))
+          if (symbol % 32 == 0 && !searching && settled && symbol >= count_start) begin
+            searching = 1'b1;
+            blocks_counted = 0;
+            for (int i = 0; i < 32; i++)
+              position_count[i] = 0;
+          end
+          if (searching) begin
+            if (corner[0] && corner[1])
               position_count[symbol % 32]++;
             if (symbol % 32 == 31) begin
               blocks_counted++;
@@ -393,9 +423,7 @@ package scrx_lane_model_pkg;
                 for (int i = 31; i >= 0; i--)
                   if (position_count[i] == 8)
                     found = i;
-                for (int i = 0; i < 32; i++)
-                  position_count[i] = 0;
-                blocks_counted = 0;
+                searching = 1'b0;
                 if (found >= 0) begin
                   next_state = STATE_SEQUENCE;
                   position = found;
@@ -432,10 +460,6 @@ package scrx_lane_model_pkg;
         end
         default: begin
           if (pilot) begin
-            if (index % 8 == 0) begin
-              frame_start = 1'b1;
-              frame_seen = 1'b1;
-            end
             expected_x = expected_quadrant(0);
             expected_y = expected_quadrant(1);
             rotation_x = (quadrant(d_i[0], d_q[0]) - expected_x + 4) % 4;
@@ -451,9 +475,7 @@ package scrx_lane_model_pkg;
               if (misses == 4) begin
                 next_state = STATE_POSITION;
                 count_start = ((symbol + 1 + 31) / 32) * 32;
-                blocks_counted = 0;
-                for (int i = 0; i < 32; i++)
-                  position_count[i] = 0;
+                searching = 1'b0;
               end
             end
             advance_index(1);
@@ -480,7 +502,80 @@ package scrx_lane_model_pkg;
             end
       end
 
-      // output gearbox
+      pair_symbol(llrs, symbol_valid, frame_start);
+
+      // block estimates, the frequency over groups of eight blocks
+      if (symbol % 32 == 31) begin
+        int angle_fourth;
+        int angle_product;
+        int step;
+        angle_fourth = angle(fourth_i, fourth_q);
+        if (state != STATE_LOCKED)
+          step_schedule[(symbol + 32) % 64] += sign_extend16(angle_fourth - 32768) >>> 3;
+        group_i += product_i;
+        group_q += product_q;
+        if ((symbol / 32) % 8 == 7) begin
+          angle_product = angle(group_i >>> 3, group_q >>> 3);
+          step = sign_extend16(angle_product) >>> 2;
+          frequency_due[(symbol + 32) % 64] = (state != STATE_LOCKED);
+          frequency_step[(symbol + 32) % 64] = step;
+          settled_due[(symbol + 32) % 64] = 1'b1;
+          settled_value[(symbol + 32) % 64] = (step < 1024) && (step > -1024);
+          group_i = 0;
+          group_q = 0;
+        end
+        fourth_i = 0;
+        fourth_q = 0;
+        product_i = 0;
+        product_q = 0;
+      end
+
+      // phase update
+      if (frequency_due[symbol % 64]) begin
+        frequency = int'(saturate(longint'(frequency) + (frequency_step[symbol % 64] >>> kf_shift), 16));
+        frequency_due[symbol % 64] = 1'b0;
+      end
+      if (settled_due[symbol % 64]) begin
+        settled = settled_value[symbol % 64];
+        settled_due[symbol % 64] = 1'b0;
+      end
+      correction = (detector_history[(symbol + 1) % 8] >>> kp_shift)
+                 + (integral_history[(symbol + 1) % 8] >>> ki_shift)
+                 + step_schedule[symbol % 64];
+      step_schedule[symbol % 64] = 0;
+      phase = int'((longint'(phase) + frequency + correction) & 64'hFFFF);
+
+      // status of this symbol
+      status.state = state;
+      status.position = position;
+      status.index = index;
+      status.frequency = int'(saturate(longint'(frequency)
+                                       + (integral_history[(symbol + 1) % 8] >>> ki_shift), 16));
+      status.valid = symbol_valid;
+      status.lock_events = lock_events;
+      status.slip_events = slip_events;
+      status_history[symbol % HISTORY] = status;
+
+      // state change acts from the next symbol
+      if (next_state == STATE_POSITION && state != STATE_POSITION) begin
+        frame_seen = 1'b0;
+        state = next_state;
+        symbol++;
+        fetch_word(0);
+        fetch_word(1);
+      end else begin
+        if (next_state != STATE_LOCKED)
+          frame_seen = 1'b0;
+        state = next_state;
+        symbol++;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Output gearbox
+    // ------------------------------------------------------------------------
+
+    function void pair_symbol(bit [31:0] llrs, bit symbol_valid, bit frame_start);
       if (frame_start) begin
         parity = int'(symbol % 2);
         pending = 1'b0;
@@ -503,66 +598,6 @@ package scrx_lane_model_pkg;
         pending = 1'b0;
       end else begin
         pending = 1'b0;
-      end
-
-      // block estimates
-      if (symbol % 32 == 31) begin
-        int angle_fourth;
-        int angle_product;
-        angle_fourth = angle(fourth_i, fourth_q);
-        angle_product = angle(product_i, product_q);
-        if (debug) begin
-          int best;
-          best = 0;
-          for (int i = 0; i < 32; i++) if (position_count[i] > best) best = position_count[i];
-          $display("DBG n=%0d V=(%0d,%0d) A_V=%0d F=(%0d,%0d) A_F=%0d f=%0d phase=%0d state=%0d best=%0d blocks=%0d I=%0d",
-            symbol, fourth_i, fourth_q, angle_fourth, product_i, product_q, angle_product, frequency, phase, state, best, blocks_counted, integral);
-        end
-        frequency_due[(symbol + 32) % 64] = 1'b1;
-        frequency_step[(symbol + 32) % 64] = sign_extend16(angle_product) >>> 2;
-        if (state != STATE_LOCKED)
-          step_schedule[(symbol + 32) % 64] += sign_extend16(angle_fourth - 32768) >>> 2;
-        fourth_i = 0;
-        fourth_q = 0;
-        product_i = 0;
-        product_q = 0;
-      end
-
-      // phase update
-      if (frequency_due[symbol % 64]) begin
-        frequency = int'(saturate(longint'(frequency) + (frequency_step[symbol % 64] >>> kf_shift), 16));
-        frequency_due[symbol % 64] = 1'b0;
-      end
-      correction = (detector_history[(symbol + 1) % 8] >>> kp_shift)
-                 + (integral_history[(symbol + 1) % 8] >>> ki_shift)
-                 + step_schedule[symbol % 64];
-      step_schedule[symbol % 64] = 0;
-      phase = int'((longint'(phase) + frequency + correction) & 64'hFFFF);
-
-      // status of this symbol
-      status.state = state;
-      status.position = position;
-      status.index = index;
-      status.frequency = frequency;
-      status.valid = symbol_valid;
-      status.lock_events = lock_events;
-      status.slip_events = slip_events;
-      status_history[symbol % HISTORY] = status;
-      llr_history[symbol % HISTORY] = llrs;
-      valid_history[symbol % HISTORY] = symbol_valid;
-
-      // state change acts from the next symbol
-      if (next_state == STATE_POSITION && state != STATE_POSITION) begin
-        frame_seen = 1'b0;
-        state = next_state;
-        symbol++;
-        fetch_word(0);
-        fetch_word(1);
-      end else begin
-        if (next_state != STATE_LOCKED)
-          frame_seen = 1'b0;
-        state = next_state;
-        symbol++;
       end
     endfunction
 
@@ -625,9 +660,10 @@ package scrx_lane_model_pkg;
         status.valid = 1'b0;
         status.lock_events = 0;
         status.slip_events = 0;
-        return status;
+      end else begin
+        status = status_history[at_symbol % HISTORY];
       end
-      return status_history[at_symbol % HISTORY];
+      return status;
     endfunction
 
   endclass

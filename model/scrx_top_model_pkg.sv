@@ -28,12 +28,12 @@ package scrx_top_model_pkg;
 
   // fields that a read returns; other bits are not defined
   localparam bit [31:0] COMB_CTRL_MASK  = 32'h0000_010F;
-  localparam bit [31:0] COMB_CTRL_RESET = 32'h0000_0004;
+  localparam bit [31:0] COMB_CTRL_RESET = 32'h0000_0008;
   localparam bit [31:0] COARSE_MASK     = 32'h00FF_FFFF;
   localparam bit [31:0] ALIGN_MASK      = 32'h0000_FFFF;
   localparam bit [31:0] LANE_CTRL_MASK  = 32'h010F_FFFF;
   localparam bit [31:0] LANE_CTRL_WRITE = 32'h010F_F1FF;
-  localparam bit [31:0] LANE_CTRL_RESET = 32'h0101_6147;
+  localparam bit [31:0] LANE_CTRL_RESET = 32'h0101_60B4;
   localparam bit [31:0] LANE_STAT_MASK  = 32'h00FF_1F0F;
   localparam bit [31:0] LANE_FREQ_MASK  = 32'h0000_FFFF;
   localparam bit [31:0] COUNTER_MASK    = 32'h0000_FFFF;
@@ -43,13 +43,9 @@ package scrx_top_model_pkg;
   endfunction
 
   function automatic bit mapped(bit [15:0] address);
-    if (address <= ADDRESS_CLEAR)
-      return 1'b1;
-    if (address >= ADDRESS_PILOT && address < ADDRESS_PILOT + 256)
-      return 1'b1;
-    if (address >= ADDRESS_LANE && address < ADDRESS_LANE + 128 && address[3:0] <= 4'd4)
-      return 1'b1;
-    return 1'b0;
+    return (address <= ADDRESS_CLEAR)
+        || (address >= ADDRESS_PILOT && address < ADDRESS_PILOT + 256)
+        || (address >= ADDRESS_LANE && address < ADDRESS_LANE + 128 && address[3:0] <= 4'd4);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -93,11 +89,14 @@ package scrx_top_model_pkg;
   // --------------------------------------------------------------------------
 
   function automatic int counter_next(int count, bit increment, bit clear);
+    int result;
     if (clear)
-      return increment ? 1 : 0;
-    if (increment && count < 65535)
-      return count + 1;
-    return count;
+      result = increment ? 1 : 0;
+    else if (increment && count < 65535)
+      result = count + 1;
+    else
+      result = count;
+    return result;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -109,10 +108,14 @@ package scrx_top_model_pkg;
   function automatic longint combiner_step(longint correction, longint frequency_sum,
                                            int lane_count, int shift, bit hold);
     longint mean;
-    if (lane_count == 0 || hold)
-      return correction;
-    mean = (frequency_sum * MEAN_RECIPROCAL[lane_count]) >>> 8;
-    return saturate(correction + ((mean * 256) >>> shift), 24);
+    longint result;
+    if (lane_count == 0 || hold) begin
+      result = correction;
+    end else begin
+      mean = (frequency_sum * MEAN_RECIPROCAL[lane_count]) >>> 8;
+      result = saturate(correction + ((mean * 256) >>> shift), 24);
+    end
+    return result;
   endfunction
 
 endpackage

@@ -35,7 +35,6 @@ package scrx_channel_pkg;
     real isi_post;
     real crosstalk_i;
     real crosstalk_q;
-    real corner_share;
     bit  rotate_y;
     bit  silent;
 
@@ -57,7 +56,6 @@ package scrx_channel_pkg;
       first_index = 0;
       offset = 0.0;
       phase_noise = 0.0;
-      corner_share = 0.0;
       isi_pre = 0.03;
       isi_post = 0.05;
       crosstalk_i = 0.03;
@@ -89,12 +87,14 @@ package scrx_channel_pkg;
     endfunction
 
     function int random_level();
+      int level;
       case (next_random() % 4)
-        0: return -3;
-        1: return -1;
-        2: return 1;
-        default: return 3;
+        0: level = -3;
+        1: level = -1;
+        2: level = 1;
+        default: level = 3;
       endcase
+      return level;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -139,15 +139,8 @@ package scrx_channel_pkg;
         end
       end else begin
         for (int p = 0; p < 2; p++) begin
-          if (uniform() < corner_share) begin
-            int magnitude;
-            magnitude = (next_random() % 2 == 0) ? 1 : 3;
-            next_level[p][0] = (next_random() % 2 == 0) ? -magnitude : magnitude;
-            next_level[p][1] = (next_random() % 2 == 0) ? -magnitude : magnitude;
-          end else begin
-            next_level[p][0] = random_level();
-            next_level[p][1] = random_level();
-          end
+          next_level[p][0] = random_level();
+          next_level[p][1] = random_level();
         end
       end
     endfunction

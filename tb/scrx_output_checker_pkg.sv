@@ -87,10 +87,12 @@ package scrx_output_checker_pkg;
     endfunction
 
     function bit excluded(int lane, longint symbol);
+      bit covered;
+      covered = 1'b0;
       for (int i = 0; i < quiet_from[lane].size(); i++)
         if (symbol >= quiet_from[lane][i] && symbol <= quiet_to[lane][i])
-          return 1'b1;
-      return 1'b0;
+          covered = 1'b1;
+      return covered;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -104,23 +106,22 @@ package scrx_output_checker_pkg;
     endfunction
 
     function void check_symbols(int lane, lane_word_t word);
-      if (!check_decisions || channels[lane] == null)
-        return;
-      for (int j = 0; j < 2; j++) begin
-        longint     symbol;
-        tx_symbol_t sent;
-        bit [31:0]  llrs;
-        symbol = word.first_symbol + j;
-        if (excluded(lane, symbol) || symbol >= channels[lane].symbol
-            || symbol < channels[lane].symbol - TX_HISTORY)
-          continue;
-        sent = channels[lane].history[symbol % TX_HISTORY];
-        llrs = word.data[32 * j +: 32];
-        decisions_checked[lane]++;
-        if (level(llrs[3:0], llrs[7:4]) != sent.x_i || level(llrs[11:8], llrs[15:12]) != sent.x_q
-            || level(llrs[19:16], llrs[23:20]) != sent.y_i || level(llrs[27:24], llrs[31:28]) != sent.y_q)
-          decision_errors[lane]++;
-      end
+      if (check_decisions && channels[lane] != null)
+        for (int j = 0; j < 2; j++) begin
+          longint     symbol;
+          tx_symbol_t sent;
+          bit [31:0]  llrs;
+          symbol = word.first_symbol + j;
+          if (!excluded(lane, symbol) && symbol < channels[lane].symbol
+              && symbol >= channels[lane].symbol - TX_HISTORY) begin
+            sent = channels[lane].history[symbol % TX_HISTORY];
+            llrs = word.data[32 * j +: 32];
+            decisions_checked[lane]++;
+            if (level(llrs[3:0], llrs[7:4]) != sent.x_i || level(llrs[11:8], llrs[15:12]) != sent.x_q
+                || level(llrs[19:16], llrs[23:20]) != sent.y_i || level(llrs[27:24], llrs[31:28]) != sent.y_q)
+              decision_errors[lane]++;
+          end
+        end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -138,6 +139,8 @@ package scrx_output_checker_pkg;
       end else if (int'(cycle % 128) == reference_phase) begin
         if (any_valid && !start)
           fail($sformatf("cycle %0d: fec_sof low at frame position 0", cycle));
+        if (!any_valid && start)
+          fail($sformatf("cycle %0d: fec_sof with no valid lane", cycle));
       end else if (start) begin
         fail($sformatf("cycle %0d: fec_sof away from frame position 0", cycle));
       end
@@ -159,12 +162,11 @@ package scrx_output_checker_pkg;
         front = models[k].words[0];
 
       if (!in_stretch[k]) begin
-        if (valid) begin
+        // a valid run may only begin with a frame start
+        if (valid && !have_front) begin
+          fail($sformatf("cycle %0d lane %0d: valid word where the model has none", cycle, k));
+        end else if (valid) begin
           longint candidate;
-          if (!have_front) begin
-            fail($sformatf("cycle %0d lane %0d: valid word where the model has none", cycle, k));
-            return;
-          end
           candidate = cycle - front.slot;
           if (!front.start)
             fail($sformatf("cycle %0d lane %0d: valid run begins without a frame start", cycle, k));
@@ -188,18 +190,15 @@ package scrx_output_checker_pkg;
             void'(models[k].words.pop_front());
           end
         end
-        return;
-      end
-
-      // inside a valid run the slot of every cycle is known
-      if (have_front && front.slot == cycle - offset[k]) begin
-        if (!valid) begin
+      end else if (have_front && front.slot == cycle - offset[k]) begin
+        // inside a valid run the slot of every cycle is known
+        if (valid) begin
+          compare(k, cycle, data, start, front, in_window);
+        end else begin
           fail($sformatf("cycle %0d lane %0d: word of slot %0d missing", cycle, k, front.slot));
           void'(models[k].words.pop_front());
           in_stretch[k] = 1'b0;
-          return;
         end
-        compare(k, cycle, data, start, front, in_window);
       end else begin
         if (have_front && front.slot < cycle - offset[k]) begin
           fail($sformatf("cycle %0d lane %0d: model word of slot %0d skipped", cycle, k, front.slot));

@@ -20,11 +20,14 @@ module scrx_reg_master (
   bit          cut;
   int          errors;
   longint      accesses;
+  realtime     request_time;
+  realtime     latency;
   bit          last_write;
 
   logic        sampled_ack;
   logic        sampled_req;
   logic        reset_seen;
+  bit          clocked;
 
   initial begin
     reg_req = 1'b0;
@@ -39,6 +42,7 @@ module scrx_reg_master (
     sampled_ack = 1'b0;
     sampled_req = 1'b0;
     reset_seen = 1'b1;
+    clocked = 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -74,6 +78,7 @@ module scrx_reg_master (
       reg_wdata = write ? data : '0;
       reg_req = 1'b1;
       last_write = write;
+      request_time = $realtime;
       forever begin
         @(negedge clk_reg);
         if (cut)
@@ -83,6 +88,7 @@ module scrx_reg_master (
           break;
         end
       end
+      latency = $realtime - request_time;
       read_data = reg_rdata;
       if (done && write && reg_rdata !== 32'd0) begin
         errors++;
@@ -130,30 +136,37 @@ module scrx_reg_master (
   // Handshake monitor
   // --------------------------------------------------------------------------
 
+  // Checks start after the first rising clk_reg edge. reg_ack may rise only
+  // while a request is held, fall only after it is released, and stays low
+  // from the first edge of rst_reg_n.
   always @(negedge clk_reg) begin
-    if (!reset_seen && reg_ack === 1'b1 && rst_reg_n === 1'b1) begin
-      if (sampled_ack === 1'b0 && sampled_req !== 1'b1) begin
+    if (clocked) begin
+      if (reset_seen) begin
+        if (reg_ack !== 1'b0) begin
+          errors++;
+          $display("BENCH FAIL reg: reg_ack %b during rst_reg_n at %0t", reg_ack, $realtime);
+        end
+      end else if (reg_ack !== 1'b0 && reg_ack !== 1'b1) begin
         errors++;
-        $display("BENCH FAIL reg: reg_ack rose without a request at %0t", $realtime);
+        $display("BENCH FAIL reg: reg_ack unknown at %0t", $realtime);
+      end else if (rst_reg_n === 1'b1) begin
+        if (reg_ack === 1'b1 && sampled_ack === 1'b0 && sampled_req !== 1'b1) begin
+          errors++;
+          $display("BENCH FAIL reg: reg_ack rose without a request at %0t", $realtime);
+        end
+        if (reg_ack === 1'b0 && sampled_ack === 1'b1 && sampled_req === 1'b1) begin
+          errors++;
+          $display("BENCH FAIL reg: reg_ack fell while the request was held at %0t", $realtime);
+        end
       end
-    end
-    if (reg_ack === 1'b0 && sampled_ack === 1'b1 && sampled_req === 1'b1 && rst_reg_n === 1'b1 && !reset_seen) begin
-      errors++;
-      $display("BENCH FAIL reg: reg_ack fell while the request was held at %0t", $realtime);
-    end
-    if (reset_seen && reg_ack !== 1'b0) begin
-      errors++;
-      $display("BENCH FAIL reg: reg_ack %b during rst_reg_n at %0t", reg_ack, $realtime);
-    end
-    if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && !reset_seen) begin
-      errors++;
-      $display("BENCH FAIL reg: reg_ack unknown at %0t", $realtime);
     end
     sampled_ack = reg_ack;
     sampled_req = reg_req;
   end
 
-  always @(posedge clk_reg)
+  always @(posedge clk_reg) begin
     reset_seen <= !rst_reg_n;
+    clocked <= 1'b1;
+  end
 
 endmodule
