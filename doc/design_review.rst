@@ -91,7 +91,7 @@ case would be missed.
      - medium
      - The output gearbox starts every word pairing on the frame start's
        parity (doc/plan.rst, section 4.11).
-     - Bench run ``test=align``
+     - Bench run ``test=skew_lock``
    * - R8
      - Setting the coarse correction to the mean residual gives a loop
        gain of -1: from 100 MHz it alternates 100, 0, 100 MHz, and with no
@@ -99,7 +99,7 @@ case would be missed.
      - medium
      - The combiner integrates a scaled step once per pilot block and
        holds with no lane locked (doc/plan.rst, section 5.4).
-     - Bench run ``test=offset``
+     - Bench run ``test=coarse_offset``
    * - R9
      - fakeram7_256x32 is 42.0 um tall against a 30 um north band, and
        turned, its pins lie on one line.
@@ -143,7 +143,7 @@ case would be missed.
      - ``fec_valid`` is per lane, the frame reference never moves, and a
        lane out of the buffer's range is flagged (doc/interface.rst,
        section 4).
-     - Bench run ``test=align``
+     - Bench run ``test=skew_lock``
    * - S3
      - Port delays counted on the propagated divided clock add its source
        latency to the launch, so hold at ``fe_data`` could be short by up
