@@ -102,7 +102,10 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/scrx_lane_model_pkg.sv",
-  "macros": [],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/lane/config.mk",
