@@ -33,3 +33,5 @@ reset-x-selftest:
 	@tail -n 2 $(TEST_DIR)/selftest/reset_x_tb.log
 	@grep -q '^BENCH FAIL' $(TEST_DIR)/selftest/reset_x_tb.log
 	@echo "reset-x fails on the faulty copy, as it must"
+
+-include tests/scan.mk
