@@ -53,3 +53,4 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
    lane_placement
    fec_valid_gate
    frequency_estimate
+   bench
