@@ -100,8 +100,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "constraints/scrx_func.sdc",
-      "constraints/scrx_shift.sdc"
+      "constraints/scrx_func.sdc"
     ]
   },
   "goal": {

@@ -110,8 +110,7 @@
   "flow": {
     "config": "flow/lane/config.mk",
     "sdc": [
-      "constraints/scrx_lane_func.sdc",
-      "constraints/scrx_lane_shift.sdc"
+      "constraints/scrx_lane_func.sdc"
     ]
   },
   "goal": {

@@ -5,7 +5,9 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
+build="${BUILD_DIR:-build}"
+export BUILD_DIR="${build}"
+mkdir -p "${build}/ci"
 passed=0
 failed=0
 failures=()
@@ -14,7 +16,7 @@ failures=()
 step() {
   local name="$1"
   shift
-  local log="build/ci/${name}.log"
+  local log="${build}/ci/${name}.log"
   local start=$SECONDS
   if "$@" >"${log}" 2>&1; then
     passed=$((passed + 1))
@@ -35,9 +37,9 @@ signoff_step() {
 }
 
 # Function checks of the sources
-step signoff_top_function signoff_step build/ci/signoff_top_function \
+step signoff_top_function signoff_step "${build}/ci/signoff_top_function" \
   signoff/scrx.toml --only lock,design,bench,mutants
-step signoff_lane_function signoff_step build/ci/signoff_lane_function \
+step signoff_lane_function signoff_step "${build}/ci/signoff_lane_function" \
   signoff/scrx_lane.toml --only lock,design,bench
 
 # Lane flow through global placement, and equivalence of its netlist
@@ -45,14 +47,22 @@ step flow_lane make ci-lane
 step equiv_lane make equiv-lane
 
 # Constraints and taps before routing, every level
-step early_lane signoff_step build/ci/early_lane \
-  signoff/scrx_lane.toml --early build/lane/place/scrx_lane_gpl.def
-step early_top signoff_step build/ci/early_top \
-  signoff/scrx.toml --early build/top/synth/scrx.v
+step early_lane signoff_step "${build}/ci/early_lane" \
+  signoff/scrx_lane.toml --early "${build}/lane/place/scrx_lane_gpl.def"
+step synth_top make synth-top-early
+step early_top signoff_step "${build}/ci/early_top" \
+  signoff/scrx.toml --early "${build}/top/synth/scrx.v" \
+  -D lane_views="${build}/lane/abstract_placed"
 
 # Floorplan and scan targets, and the check's own failure case
 step floorplan_lane make check-floorplan
 step floorplan_selftest make check-floorplan-selftest
+
+# Clock start, four-state reset and the own checks' failure cases
+step clock_start make clock-start
+step reset_x make reset-x
+step reset_x_selftest make reset-x-selftest
+step checks_selftest make checks-selftest
 
 for name in "${failures[@]}"; do
   echo "failed: ${name}"
