@@ -86,7 +86,8 @@
       "+test=skew_lock",
       "+test=coarse_offset",
       "+test=register_map",
-      "+test=sequence_search"
+      "+test=sequence_search",
+      "+test=pilot_rewrite"
     ]
   },
   "spec": "doc/plan.rst",

@@ -96,7 +96,8 @@
       "+test=skew_lock",
       "+test=coarse_offset",
       "+test=register_map",
-      "+test=sequence_search"
+      "+test=sequence_search",
+      "+test=pilot_rewrite"
     ],
     "instance": "dut.g_lane[0].u_lane"
   },

@@ -309,7 +309,8 @@ Bits     Field           Reset    Meaning
 24       lms_enable      1        adapt taps while locked
 =======  ==============  =======  ==========================================
 
-The fields of LANE_STAT are given in the following table.
+The fields of LANE_STAT are given in the following table. Every field
+reads 0 after ``rst_n``.
 
 =======  ==============  ==========================================
 Bits     Field           Meaning

@@ -32,6 +32,11 @@ module scrx_tb;
   localparam bit [31:0] NO_LMS_CONTROL   = 32'h0001_60B4;
   localparam bit [31:0] SLOW_LMS_CONTROL = 32'h0101_70C4;
 
+  // kp 8 and ki 13: the top bit of kp_shift set, with the integral slowed to
+  // keep the loop damped. This narrow loop slips at the usual phase noise, so
+  // its lane gets half of it.
+  localparam bit [31:0] LOW_GAIN_CONTROL = 32'h0101_60D8;
+
   // coarse offset run: combiner shift and time allowed to settle
   localparam int     COARSE_SHIFT  = 8;
   localparam longint COARSE_CYCLES = 36000;
@@ -838,7 +843,7 @@ module scrx_tb;
       expect_read(lane_address(k, LOCK_CNT), 32'd0, COUNTER_MASK);
       expect_read(lane_address(k, SLIP_CNT), 32'd0, COUNTER_MASK);
       reg_read(lane_address(k, LANE_STAT), data, first, last);
-      if (data[1:0] !== 2'd0 || data[2] !== 1'b0 || data[3] !== 1'b0)
+      if ((data & LANE_STAT_MASK) !== 32'd0)
         fail($sformatf("lane %0d LANE_STAT %h after rst_n", k, data));
     end
     expect_read(ADDRESS_COARSE, 32'd0, COARSE_MASK);
@@ -966,6 +971,8 @@ module scrx_tb;
         written_words[k] = w + 1;
       end
     feed_lanes(32, 8'h11);
+    channels[4].phase_noise = 0.0005;
+    configure_lanes(LOW_GAIN_CONTROL, 8'h10);
     start_traffic(8'h11);
 
     // reads and writes of words that the running lanes fetch
@@ -1129,7 +1136,7 @@ module scrx_tb;
     expect_read(ADDRESS_CLEAR, 32'd0, 32'hFFFF_FFFF);
     for (int k = 0; k < 8; k++) begin
       expect_read(lane_address(k, LANE_CTRL), LANE_CTRL_RESET, LANE_CTRL_MASK);
-      expect_read(lane_address(k, LANE_STAT), 32'd0, 32'h0000_000F);
+      expect_read(lane_address(k, LANE_STAT), 32'd0, LANE_STAT_MASK);
       check_lane_frequency(k);
       expect_read(lane_address(k, LOCK_CNT), 32'd0, COUNTER_MASK);
       expect_read(lane_address(k, SLIP_CNT), 32'd0, COUNTER_MASK);
@@ -1211,23 +1218,33 @@ module scrx_tb;
     check_coarse();
   endtask
 
-  // A full search through 32 distinct pilot words on lane 0.
+  // Full searches through 32 distinct pilot words on lanes 0 and 3. On the
+  // way, pilots that agree in both polarizations but not with the run's
+  // rotation must break the run.
   task automatic run_sequence_search();
-    bit distinct;
+    bit       distinct;
+    bit [7:0] lanes;
+    int       searchers [2] = '{0, 3};
     setup_lane(0, 0.3, 0.001, 9);
+    setup_lane(3, 0.3, 0.001, 22);
     sequence_lead[0] = 128;
-    do begin
-      distinct = 1'b1;
-      for (int a = 0; a < 32; a++)
-        for (int b = 0; b < a; b++)
-          if (channels[0].sequence_words[a] == channels[0].sequence_words[b]) begin
-            channels[0].sequence_words[a] = 32'(channels[0].next_random());
-            distinct = 1'b0;
-          end
-    end while (!distinct);
-    feeder_limit[0] = 32;
-    for (int k = 1; k < 8; k++)
-      feeder_limit[k] = 2;
+    sequence_lead[3] = 64;
+    lanes = 8'h09;
+    foreach (searchers[i]) begin
+      int k;
+      k = searchers[i];
+      do begin
+        distinct = 1'b1;
+        for (int a = 0; a < 32; a++)
+          for (int b = 0; b < a; b++)
+            if (channels[k].sequence_words[a] == channels[k].sequence_words[b]) begin
+              channels[k].sequence_words[a] = 32'(channels[k].next_random());
+              distinct = 1'b0;
+            end
+      end while (!distinct);
+    end
+    for (int k = 0; k < 8; k++)
+      feeder_limit[k] = lanes[k] ? 32 : 2;
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
     repeat (5)
@@ -1238,14 +1255,117 @@ module scrx_tb;
     feeder_enabled = 1'b1;
     wait_feeder();
     core_reset(8);
-    start_traffic(8'h01);
-    while (models[0].state != STATE_LOCKED && cycle < release_edge + 9000) begin
+    start_traffic(lanes);
+    while ((models[0].state != STATE_LOCKED || models[3].state != STATE_LOCKED) && cycle < release_edge + 9000) begin
       wait_clk_h(400);
       check_lane_status(0);
+      check_lane_status(3);
     end
-    wait_locked(8'h01, 1200);
+    wait_locked(lanes, 1200);
     wait_clk_h(100);
-    check_all_status(8'h01);
+    check_all_status(lanes);
+  endtask
+
+  // ==========================================================================
+  // Pilot words rewritten while the lanes hold them
+  // ==========================================================================
+
+  // lane k has reached sequence index h, taken within half a turn of h
+  function automatic bit index_reached(int k, int index);
+    return models[k].state != STATE_POSITION && (models[k].index - index + 256) % 256 < 128;
+  endfunction
+
+  task automatic wait_index(input int k, input int index);
+    longint start;
+    start = cycle;
+    while (!index_reached(k, index) && cycle - start < 20000)
+      @(negedge clk_core);
+    if (!index_reached(k, index))
+      fail($sformatf("lane %0d did not reach sequence index %0d", k, index));
+  endtask
+
+  function automatic bit [15:0] pilot_address(int k, int word);
+    return ADDRESS_PILOT + 16'(32 * k + word);
+  endfunction
+
+  // A word written after the lane fetched it must not reach the lane before
+  // its next fetch. The inverted word fails every pilot of a lane that reads
+  // it. Word w + 1 is replaced while it waits, word w + 2 while it is in use,
+  // and both are restored later, long before they are fetched again.
+  task automatic rewrite_held_words(input int k, output int first_word);
+    int word;
+    word = models[k].index / 8;
+    first_word = (word + 1) % 32;
+    wait_index(k, 8 * word + 3);
+    reg_write(pilot_address(k, (word + 1) % 32), ~channels[k].sequence_words[(word + 1) % 32]);
+    wait_index(k, 8 * ((word + 2) % 32) + 1);
+    reg_write(pilot_address(k, (word + 2) % 32), ~channels[k].sequence_words[(word + 2) % 32]);
+  endtask
+
+  // The lane leaves lock with the word that it wants on entering position
+  // search already held. It must fetch that word again and find the new
+  // value, which the transmitter sends from then on.
+  task automatic relock_on_new_word(input int k, input int word);
+    bit [31:0] value;
+    longint    runs_before;
+    value = ~channels[k].sequence_words[word];
+    while (!(models[k].state == STATE_LOCKED && models[k].index >= 8 * ((word + 31) % 32) + 2
+             && models[k].index < 8 * ((word + 31) % 32) + 6) && cycle < release_edge + 60000)
+      @(negedge clk_core);
+    reg_write(pilot_address(k, word), value);
+    channels[k].rotate_y = 1'b1;
+    outputs.exclude(k, channels[k].symbol, channels[k].symbol + 512);
+    while (models[k].state == STATE_LOCKED && cycle < release_edge + 60000)
+      @(negedge clk_core);
+    channels[k].sequence_words[word] = value;
+    channels[k].rotate_y = 1'b0;
+    runs_before = outputs.stretches[k];
+    while (outputs.stretches[k] == runs_before && cycle < release_edge + 60000)
+      @(negedge clk_core);
+    if (outputs.stretches[k] == runs_before)
+      fail($sformatf("lane %0d did not return to valid output on the new pilot word", k));
+  endtask
+
+  task automatic run_pilot_rewrite();
+    bit [7:0] lanes;
+    int       replaced [8];
+    lanes = 8'hE8;
+    for (int k = 0; k < 8; k++)
+      setup_lane(k, 0.35 - 0.07 * k, 0.001, 4 + 3 * k);
+
+    // The lanes run through their whole sequence, faster than the register
+    // port can write it, so every word is loaded first.
+    bring_up(32, lanes);
+
+    // words 0 and 1 replaced after the fetch on entry to position search
+    wait_clk_h(100);
+    for (int k = 0; k < 8; k++)
+      if (lanes[k])
+        for (int w = 0; w < 2; w++)
+          reg_write(pilot_address(k, w), ~channels[k].sequence_words[w]);
+    start_traffic(lanes);
+    wait_locked(lanes, 5000);
+
+    // held words replaced while the lanes run, one lane at a time
+    for (int k = 0; k < 8; k++)
+      if (lanes[k])
+        rewrite_held_words(k, replaced[k]);
+    check_all_status(lanes);
+    for (int k = 0; k < 8; k++)
+      if (lanes[k])
+        for (int w = 0; w < 4; w++) begin
+          int word;
+          word = (w < 2) ? w : (replaced[k] + w - 2) % 32;
+          reg_write(pilot_address(k, word), channels[k].sequence_words[word]);
+        end
+
+    // lock lost while word 0, or word 1, is held
+    fork
+      relock_on_new_word(6, 0);
+      relock_on_new_word(7, 1);
+    join
+    wait_clk_h(100);
+    check_all_status(lanes);
   endtask
 
   // ==========================================================================
@@ -1343,6 +1463,7 @@ module scrx_tb;
       "coarse_offset": run_coarse_offset();
       "register_map": run_register_map();
       "sequence_search": run_sequence_search();
+      "pilot_rewrite": run_pilot_rewrite();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -1357,6 +1478,7 @@ module scrx_tb;
     case (name)
       "coarse_offset": limit_ns = 50000.0;
       "register_map":  limit_ns = 35000.0;
+      "pilot_rewrite": limit_ns = 50000.0;
       default:         limit_ns = 25000.0;
     endcase
     void'($value$plusargs("limit_ns=%f", limit_ns));
