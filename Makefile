@@ -11,6 +11,7 @@ include tools/tools.mk
 
 BUILD_DIR   ?= build
 YOSYS       ?= $(shell command -v yosys)
+KLAYOUT     ?= $(shell command -v klayout)
 
 .PHONY: FORCE
 FORCE:
@@ -69,6 +70,11 @@ LANE_RESULTS  := $(LANE_DIR)/pnr/results/asap7/scrx_lane/base
 LANE_FP       := $(LANE_RESULTS)/2_floorplan.odb
 LANE_GP       := $(LANE_RESULTS)/3_3_place_gp.odb
 LANE_DP       := $(LANE_RESULTS)/3_place.odb
+LANE_CTS      := $(LANE_RESULTS)/4_cts.odb
+LANE_GRT      := $(LANE_RESULTS)/5_1_grt.odb
+LANE_ROUTE    := $(LANE_RESULTS)/5_route.odb
+LANE_FINAL    := $(LANE_DIR)/final/scrx_lane.odb
+LANE_GDS      := $(LANE_DIR)/final/scrx_lane.gds
 LANE_LOGS     := $(LANE_DIR)/logs
 LANE_REPORTS  := $(LANE_DIR)/reports
 
@@ -80,7 +86,8 @@ LANE_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  OPENROAD_EXE=$(PNR) \
                  YOSYS_EXE=$(YOSYS) \
                  NUM_CORES=$(THREADS) \
-                 DONT_USE_CELLS='$(LANE_DONT_USE)'
+                 DONT_USE_CELLS='$(LANE_DONT_USE)' \
+                 $(PNR_LANE_SETTINGS)
 
 # Session variables of the lane's own scripts
 LANE_SESSION   = LANE_SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -92,7 +99,8 @@ save_stage = mkdir -p $(dir $(2)) && cp $(1) $(2).odb && \
              ODB_FILE=$(1) DEF_FILE=$(1:.odb=.def) $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl && \
              cp $(1:.odb=.def) $(2).def
 
-.PHONY: synth-lane floorplan-lane place-lane ci-lane equiv-lane abstract-lane clean-lane
+.PHONY: lane synth-lane floorplan-lane place-lane cts-lane route-lane final-lane ci-lane equiv-lane \
+        views-lane abstract-lane clean-lane
 
 synth-lane: $(LANE_NET)
 floorplan-lane: $(LANE_FP)
@@ -139,7 +147,7 @@ $(LANE_GP): $(LANE_GP).sha256
 	  $(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(call save_stage,$@,$(LANE_DIR)/place/scrx_lane_gpl))
 
 $(LANE_DP).sha256: $(LANE_GP) FORCE
-	$(call stamp,$@,$(LANE_GP) $(LANE_CONFIG),$(PNR_VERSION) $(LANE_DONT_USE) $(THREADS))
+	$(call stamp,$@,$(LANE_GP) $(LANE_CONFIG) flow/lane/scan_stitch.tcl,$(PNR_VERSION) $(LANE_DONT_USE) $(THREADS))
 
 $(LANE_DP): $(LANE_DP).sha256
 	$(call run,$(LANE_DIR),detailed placement,$(LANE_LOGS)/detailed_placement.log,\
@@ -152,6 +160,99 @@ $(LANE_REPORTS)/place_timing.rpt: $(LANE_REPORTS)/place_timing.rpt.sha256
 	$(call run,$(LANE_DIR),placed timing,$@,\
 	  LANE_DB=$(LANE_DP) LIBS='$(LIBS_SLOW)' $(LANE_SESSION) $(PNR_RUN) flow/lane/report_timing.tcl)
 	@sed -n '/^Clock /,/^$$/p' $@
+
+# ----------------------------------------------------------------------------
+# Clock tree: trees, root delays, then repair in both modes
+# ----------------------------------------------------------------------------
+
+cts-lane: $(LANE_CTS) $(LANE_REPORTS)/cts_timing.rpt
+
+LANE_MODES    := $(LANE_SDC) constraints/scrx_lane_shift.sdc flow/lane/scenes.tcl
+
+$(LANE_CTS).sha256: $(LANE_DP) FORCE
+	$(call stamp,$@,$(LANE_DP) $(LANE_CONFIG) $(LANE_MODES) flow/lane/post_cts.tcl tools/tools.mk,\
+	  $(PNR_VERSION) $(LANE_DONT_USE) $(THREADS))
+
+$(LANE_CTS): $(LANE_CTS).sha256
+	$(call run,$(LANE_DIR),clock tree,$(LANE_LOGS)/clock_tree.log,\
+	  $(LANE_FLOW) do-4_1_cts do-4_cts && $(call save_stage,$@,$(LANE_DIR)/cts/scrx_lane))
+
+# ----------------------------------------------------------------------------
+# Routing: global with repair, detailed, then filler cells
+# ----------------------------------------------------------------------------
+
+route-lane: $(LANE_ROUTE) $(LANE_REPORTS)/grt_timing.rpt
+
+$(LANE_GRT).sha256: $(LANE_CTS) FORCE
+	$(call stamp,$@,$(LANE_CTS) $(LANE_CONFIG) $(LANE_MODES),$(PNR_VERSION) $(LANE_DONT_USE) $(THREADS))
+
+$(LANE_GRT): $(LANE_GRT).sha256
+	$(call run,$(LANE_DIR),global route,$(LANE_LOGS)/global_route.log,\
+	  $(LANE_FLOW) do-5_1_grt && $(call save_stage,$@,$(LANE_DIR)/route/scrx_lane_grt))
+
+$(LANE_ROUTE).sha256: $(LANE_GRT) FORCE
+	$(call stamp,$@,$(LANE_GRT) $(LANE_CONFIG) $(LANE_MODES) tools/lane_post_route.tcl,$(PNR_VERSION) $(THREADS))
+
+$(LANE_ROUTE): $(LANE_ROUTE).sha256
+	$(call run,$(LANE_DIR),detailed route,$(LANE_LOGS)/detailed_route.log,\
+	  $(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(call save_stage,$@,$(LANE_DIR)/route/scrx_lane))
+
+# ----------------------------------------------------------------------------
+# Final database, DEF, netlist and GDS
+# ----------------------------------------------------------------------------
+# The flow's last step writes the database, DEF, netlist and parasitics,
+# and the GDS merge streams that DEF with the cells' layouts. The pin shapes
+# are then copied onto the drawn metal, so that the top's wires meet metal
+# in the merged GDS.
+
+final-lane: $(LANE_FINAL) $(LANE_GDS) $(LANE_REPORTS)/final_timing.rpt
+
+$(LANE_FINAL).sha256: $(LANE_ROUTE) FORCE
+	$(call stamp,$@,$(LANE_ROUTE) $(LANE_CONFIG) flow/lane/gds_pins.py,$(PNR_VERSION) $(THREADS))
+
+$(LANE_FINAL): $(LANE_FINAL).sha256
+	$(call run,$(LANE_DIR),final,$(LANE_LOGS)/final.log,\
+	  $(LANE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  mkdir -p $(dir $@) && \
+	  cp $(LANE_RESULTS)/6_final.def $(LANE_DIR)/final/scrx_lane.def && \
+	  cp $(LANE_RESULTS)/6_final.v $(LANE_DIR)/final/scrx_lane.v && \
+	  $(KLAYOUT) -b -r flow/lane/gds_pins.py -rd input=$(LANE_RESULTS)/6_final.gds -rd output=$(LANE_GDS) && \
+	  cp $(LANE_RESULTS)/6_final.odb $@)
+
+$(LANE_GDS): $(LANE_FINAL)
+
+# ----------------------------------------------------------------------------
+# Reports after the tree: slack by mode, corner and clock, clock insertion
+# and crossing offsets, cells by threshold voltage
+# ----------------------------------------------------------------------------
+
+LANE_STAGE_SESSION = LIBS_SLOW='$(LIBS_SLOW)' LIBS_FAST='$(LIBS_FAST)' PLATFORM_DIR=$(PLATFORM_DIR) \
+                     LANE_BUILD=$(LANE_ABS) LANE_FUNC_SDC=$(LANE_SDC) LANE_SHIFT_SDC=constraints/scrx_lane_shift.sdc
+
+LANE_STAGE_REPORTS := $(foreach stage,cts grt final,$(LANE_REPORTS)/$(stage)_timing.rpt)
+
+.SECONDARY: $(addsuffix .sha256,$(LANE_STAGE_REPORTS))
+
+$(LANE_REPORTS)/cts_timing.rpt.sha256: $(LANE_CTS)
+$(LANE_REPORTS)/grt_timing.rpt.sha256: $(LANE_GRT)
+$(LANE_REPORTS)/final_timing.rpt.sha256: $(LANE_FINAL)
+
+$(LANE_REPORTS)/%_timing.rpt.sha256: FORCE
+	$(call stamp,$@,$(filter %.odb,$^) $(LANE_MODES) flow/lane/report_stage.tcl,$(PNR_VERSION) $(LIBS_SLOW) $(LIBS_FAST))
+
+$(LANE_REPORTS)/cts_timing.rpt: LANE_STAGE_DB = $(LANE_CTS)
+$(LANE_REPORTS)/cts_timing.rpt: LANE_STAGE_PARASITICS = placement
+$(LANE_REPORTS)/grt_timing.rpt: LANE_STAGE_DB = $(LANE_GRT)
+$(LANE_REPORTS)/grt_timing.rpt: LANE_STAGE_PARASITICS = global_route
+$(LANE_REPORTS)/final_timing.rpt: LANE_STAGE_DB = $(LANE_FINAL)
+$(LANE_REPORTS)/final_timing.rpt: LANE_STAGE_PARASITICS = extracted
+
+$(LANE_REPORTS)/%_timing.rpt: $(LANE_REPORTS)/%_timing.rpt.sha256
+	$(call run,$(LANE_DIR),$* timing,$@,\
+	  LANE_DB=$(LANE_STAGE_DB) LANE_PARASITICS=$(LANE_STAGE_PARASITICS) LANE_GUIDES=$(LANE_RESULTS)/route.guide \
+	  $(LANE_STAGE_SESSION) $(PNR_RUN) flow/lane/report_stage.tcl)
+	@sed -n '/^Cells /,/^Worst /p' $@ | grep -v '^\[\|^read \|^wrote \|^Worst '
 
 # ----------------------------------------------------------------------------
 # Continuous integration: synthesis through global placement
@@ -195,7 +296,13 @@ equiv-lane: $(LANE_EQ_NET) $(LANE_EQ_REF) $(LANE_NET)
 	@$(call equiv_verdict,$(LANE_REPORTS)/equivalence.log)
 
 # ----------------------------------------------------------------------------
-# Views of the placed lane for the top
+# Whole lane from a clean checkout
+# ----------------------------------------------------------------------------
+
+lane: place-lane cts-lane route-lane final-lane views-lane
+
+# ----------------------------------------------------------------------------
+# Views of the routed lane for the top
 # ----------------------------------------------------------------------------
 # One session per corner: with several corners loaded, every view would take
 # the slow corner's clock-to-output. The SDC leaves the driver out for them.
@@ -203,20 +310,21 @@ equiv-lane: $(LANE_EQ_NET) $(LANE_EQ_REF) $(LANE_NET)
 LANE_VIEWS    := $(LANE_DIR)/abstract
 LANE_VIEW_LIBS = $(foreach role,slow typical fast,$(LANE_VIEWS)/scrx_lane_$(role).lib)
 
-abstract-lane: $(LANE_VIEWS)/scrx_lane.lef $(LANE_VIEW_LIBS)
+views-lane: $(LANE_VIEWS)/scrx_lane.lef $(LANE_VIEW_LIBS)
+abstract-lane: views-lane
 
 .SECONDARY: $(addsuffix .sha256,$(LANE_VIEWS)/scrx_lane.lef $(LANE_VIEW_LIBS))
 
-$(LANE_VIEWS)/%.sha256: $(LANE_DP) FORCE
-	$(call stamp,$@,$(LANE_DP) $(LANE_SDC) flow/lane/abstract.tcl,$(PNR_VERSION))
+$(LANE_VIEWS)/%.sha256: $(LANE_FINAL) FORCE
+	$(call stamp,$@,$(LANE_FINAL) $(LANE_SDC) flow/lane/abstract.tcl,$(PNR_VERSION))
 
 $(LANE_VIEWS)/scrx_lane.lef: $(LANE_VIEWS)/scrx_lane.lef.sha256
 	$(call run,$(LANE_DIR),LEF view,$(LANE_LOGS)/abstract_lef.log,\
-	  LANE_DB=$(LANE_DP) LANE_LEF=$@ $(PNR_RUN) flow/lane/abstract.tcl)
+	  LANE_DB=$(LANE_FINAL) LANE_LEF=$@ $(PNR_RUN) flow/lane/abstract.tcl)
 
 $(LANE_VIEWS)/scrx_lane_%.lib: $(LANE_VIEWS)/scrx_lane_%.lib.sha256
 	$(call run,$(LANE_DIR),$* timing view,$(LANE_LOGS)/abstract_$*.log,\
-	  LANE_DB=$(LANE_DP) LANE_VIEW=$@ LANE_TIMING_VIEW=1 SIGNOFF_ROLE=$* \
+	  LANE_DB=$(LANE_FINAL) LANE_VIEW=$@ LANE_TIMING_VIEW=1 SIGNOFF_ROLE=$* \
 	  LIBS='$(LIBS_$(shell echo $* | tr a-z A-Z))' $(LANE_SESSION) $(PNR_RUN) flow/lane/abstract.tcl)
 
 clean-lane:
@@ -229,11 +337,16 @@ clean-lane:
 FLOORPLAN_DB    ?= $(LANE_GP)
 FLOORPLAN_RULES ?= flow/lane/floorplan_rules.tcl
 
-.PHONY: check-floorplan check-floorplan-selftest
+.PHONY: check-floorplan check-floorplan-final check-floorplan-selftest
 
 # A DEF needs the LEF files too, which a database carries within it.
 check-floorplan: $(FLOORPLAN_DB)
 	@FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_RULES=$(FLOORPLAN_RULES) FLOORPLAN_LEFS='$(TECH_LEF) $(CELL_LEFS)' \
+	  $(PNR_RUN) scripts/check_floorplan.tcl | grep -E '^(PASS|FAIL|check_floorplan)'
+
+# The routed lane, with its chains
+check-floorplan-final: $(LANE_FINAL)
+	@FLOORPLAN_DB=$(LANE_FINAL) FLOORPLAN_RULES=flow/lane/floorplan_rules_final.tcl \
 	  $(PNR_RUN) scripts/check_floorplan.tcl | grep -E '^(PASS|FAIL|check_floorplan)'
 
 # The check has to fail on rules that the lane does not meet (a wrong pin
@@ -267,3 +380,6 @@ ci:
 
 -include flow/top/top.mk
 -include scripts/image.mk
+-include tests/tests.mk
+-include scripts/checks.mk
+-include scripts/ci.mk

@@ -247,12 +247,19 @@ set top_level [[$tech findLayer $rules(top_layer)] getRoutingLevel]
 rule "layer limit setting" [expr {[info exists config(MAX_ROUTING_LAYER)] && $config(MAX_ROUTING_LAYER) eq $rules(top_layer)}] \
   "MAX_ROUTING_LAYER [expr {[info exists config(MAX_ROUTING_LAYER)] ? $config(MAX_ROUTING_LAYER) : {unset}}], target $rules(top_layer)"
 
+# Supply wires may rise to rules(supply_top_layer) where the rules give one
+set supply_level $top_level
+if {[info exists rules(supply_top_layer)]} {
+  set supply_level [[$tech findLayer $rules(supply_top_layer)] getRoutingLevel]
+}
+
 set high {}
 foreach net [$block getNets] {
+  set limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       set layer [$sbox getTechLayer]
-      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} {
         lappend high "[$net getName] on [$layer getName]"
       }
     }
@@ -271,8 +278,10 @@ foreach net [$block getNets] {
   }
 }
 set high [lsort -unique $high]
+set supply_text [expr {[info exists rules(supply_top_layer)] ? ", supply above $rules(supply_top_layer)" : ""}]
 rule "layers used" [expr {![llength $high]}] \
-  [expr {[llength $high] ? "above $rules(top_layer): [lrange $high 0 5]" : "no wire above $rules(top_layer)"}]
+  [expr {[llength $high] ? "signal above $rules(top_layer)$supply_text: [lrange $high 0 5]"
+                         : "no signal wire above $rules(top_layer)$supply_text"}]
 
 # Supply pins
 set supply_pins 0
@@ -428,6 +437,38 @@ if {[info exists rules(macro_row)]} {
   rule "macro row $master" $ok \
     [format "%d in %s, bottom edges {%s} um, pitches {%s} um, channels {%s} um; target %d in %s above %g um, channels at most %g um" \
        [llength $row] $orients [lmap value $bottoms {microns $value}] $pitches $channels $count $orient $lowest $widest]
+
+  # Channels between neighbours: the gap between facing edges over their
+  # common height, with no other macro in it
+  set widest_gap  ""
+  set widest_pair ""
+  set faults      {}
+  for {set k 1} {$k < [llength $row]} {incr k} {
+    set left  [lindex $row [expr {$k - 1}]]
+    set right [lindex $row $k]
+    lassign [box_list [$left getBBox]]  lx0 ly0 lx1 ly1
+    lassign [box_list [$right getBBox]] rx0 ry0 rx1 ry1
+    set pair   "[$left getName] and [$right getName]"
+    set bottom [expr {max($ly0, $ry0)}]
+    set top    [expr {min($ly1, $ry1)}]
+    if {$top <= $bottom || $rx0 <= $lx1} {
+      lappend faults "no channel between $pair"
+      continue
+    }
+    foreach other $macros {
+      if {$other ne $left && $other ne $right && [overlap [box_list [$other getBBox]] [list $lx1 $bottom $rx0 $top]]} {
+        lappend faults "[$other getName] between $pair"
+      }
+    }
+    set gap [microns [expr {$rx0 - $lx1}]]
+    if {$widest_gap eq "" || $gap > $widest_gap} {
+      set widest_gap  $gap
+      set widest_pair $pair
+    }
+  }
+  rule "channels $master" [expr {$widest_gap ne "" && ![llength $faults] && $widest_gap <= $widest}] \
+    [expr {[llength $faults] ? [lrange $faults 0 2] : $widest_gap eq "" ? "no pair of neighbours"
+         : [format "%d plain channels, widest %.3f um between %s, limit %g um" [expr {[llength $row] - 1}] $widest_gap $widest_pair $widest]}]
 }
 
 # Macro places: rules(macro_places) {master {x0 y0 x1 y1} ..}, each instance
@@ -736,7 +777,13 @@ if {!$rules(scan_stitched)} {
   set chains {}
   set faults {}
   foreach bterm [$block getBTerms] {
-    if {![string match $rules(chain_inputs) [$bterm getName]]} {
+    set matched 0
+    foreach pattern $rules(chain_inputs) {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
       continue
     }
     set length 0

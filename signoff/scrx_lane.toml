@@ -6,6 +6,10 @@ include = "signoff/scrx_lane.limits.toml"
 design = "designs/scrx_lane.json"
 patience = 3
 
+# clk_h and clk_q come from one divider at the lane's clock entry and keep a
+# fixed phase to clk_core.
+related_clocks = [["clk_core", "clk_h", "clk_q"]]
+
 # Modes
 [[mode]]
 name = "func"
@@ -92,3 +96,12 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Memories of the top, which the lane's bench simulates around it
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.v"]

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : lane LEF or one corner's timing view
+# abstract.tcl : routed lane LEF or one corner's timing view
 # ============================================================================
 
 # LEF
@@ -10,19 +10,25 @@ if {[info exists ::env(LANE_LEF)]} {
 }
 
 # Timing view of one corner
+# Only this corner's Liberty is read: with several corners loaded, every
+# view would take the slow corner's clock-to-output.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(LANE_DB)
-read_sdc $::env(LANE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LANE_VIEW).spef
+read_spef $::env(LANE_VIEW).spef
+
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC)
+set_propagated_clock [all_clocks]
 
 # The top times its own divider and trunk, so the lane's clocks start at its
-# pins: the divider's source latency and the ideal stand-in for the trees
-# stay out of the view.
+# pins: the divider's source latency stays out of the view, and the trees
+# are in it.
 set_clock_latency -source 0 [all_clocks]
-set_clock_latency 0 [all_clocks]
 
 # The top applies its own derates to the view's arcs.
 unset_timing_derate

@@ -35,6 +35,15 @@ export SDC_FILE            = $(LANE_ROOT)/constraints/scrx_lane_func.sdc
 export CORNER              = WC
 export ASAP7_USE_VT        = LVT RVT SLVT
 
+# Repair from the tree on works on both sign-off corners.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES)
+
+# Both modes, for the hooks that read the SDC again
+export LANE_FUNC_SDC       = $(LANE_ROOT)/constraints/scrx_lane_func.sdc
+export LANE_SHIFT_SDC      = $(LANE_ROOT)/constraints/scrx_lane_shift.sdc
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -58,3 +67,25 @@ export MAX_ROUTING_LAYER   = M6
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan chains are stitched by place before the placed netlist is repaired.
+export PRE_RESIZE_TCL         = $(LANE_ROOT)/flow/lane/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers only, the largest first for the root
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Timing is repaired in the hook, after the roots are balanced and the port
+# budgets are read against the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LANE_ROOT)/flow/lane/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(LANE_ROOT)/flow/lane/scenes.tcl
