@@ -125,9 +125,27 @@ set_output_delay {*}$reg_outside -min 0    [get_ports reg_* -filter "direction =
 # Scan ports
 # ============================================================================
 
-# scan_en holds the chains quiet in this mode. The ports are timed all the
-# same, with the lane's own budget of 200 ps.
-set_input_delay  {*}$core_outside -max 200 [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 200 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+# The lanes' scan ports and the top's own share the lane's budget of 200 ps.
+# The top's last chain holds the register port's clk_reg flops and counts on
+# clk_reg, the rest on clk_core.
+set core_scan_in {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne "scan_in\[263\]"} {
+    lappend core_scan_in $port
+  }
+}
+set core_scan_out {}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne "scan_out\[263\]"} {
+    lappend core_scan_out $port
+  }
+}
+set_input_delay  {*}$core_outside -max 200 $core_scan_in
+set_input_delay  {*}$core_outside -min 0   $core_scan_in
+set_output_delay {*}$core_outside -max 200 $core_scan_out
+set_output_delay {*}$core_outside -min 0   $core_scan_out
+
+set_input_delay  {*}$reg_outside -max 200 [get_ports {scan_in[263]}]
+set_input_delay  {*}$reg_outside -min 0   [get_ports {scan_in[263]}]
+set_output_delay {*}$reg_outside -max 200 [get_ports {scan_out[263]}]
+set_output_delay {*}$reg_outside -min 0   [get_ports {scan_out[263]}]

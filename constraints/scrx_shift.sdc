@@ -85,11 +85,31 @@ set_load 5 [all_outputs]
 # Scan ports
 # ============================================================================
 
-set core_outside [at_mean_arrival clk_core]
-set_input_delay  {*}$core_outside -max 4000 [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0    [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 4000 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0    [get_ports scan_out*]
+# The top's last chain holds the register port's clk_reg flops and counts
+# on clk_reg, the rest on clk_core.
+set core_outside  [at_mean_arrival clk_core]
+set reg_outside   [at_mean_arrival clk_reg]
+set core_scan_in {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne "scan_in\[263\]"} {
+    lappend core_scan_in $port
+  }
+}
+set core_scan_out {}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne "scan_out\[263\]"} {
+    lappend core_scan_out $port
+  }
+}
+set_input_delay  {*}$core_outside -max 4000 $core_scan_in
+set_input_delay  {*}$core_outside -min 0    $core_scan_in
+set_output_delay {*}$core_outside -max 4000 $core_scan_out
+set_output_delay {*}$core_outside -min 0    $core_scan_out
+
+set_input_delay  {*}$reg_outside -max 4000 [get_ports {scan_in[263]}]
+set_input_delay  {*}$reg_outside -min 0    [get_ports {scan_in[263]}]
+set_output_delay {*}$reg_outside -max 4000 [get_ports {scan_out[263]}]
+set_output_delay {*}$reg_outside -min 0    [get_ports {scan_out[263]}]
 
 # ============================================================================
 # Functional ports
@@ -109,7 +129,6 @@ set h_outside [at_mean_arrival clk_h]
 set_output_delay {*}$h_outside -max 900 [get_ports fec_*]
 set_output_delay {*}$h_outside -min 0   [get_ports fec_*]
 
-set reg_outside [at_mean_arrival clk_reg]
 set_input_delay  {*}$reg_outside -max 4000 [get_ports {rst_reg_n reg_*} -filter "direction == input"]
 set_input_delay  {*}$reg_outside -min 0    [get_ports {rst_reg_n reg_*} -filter "direction == input"]
 set_output_delay {*}$reg_outside -max 4000 [get_ports reg_* -filter "direction == output"]

@@ -3,7 +3,7 @@
 # ============================================================================
 
 SCRX_ROOT          := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_BUILD          ?= $(SCRX_ROOT)/build/top
+export TOP_BUILD   ?= $(SCRX_ROOT)/build/top
 LANE_ABSTRACT      ?= $(SCRX_ROOT)/build/lane/abstract
 
 # ============================================================================
@@ -15,7 +15,8 @@ export DESIGN_NICKNAME      = scrx
 export PLATFORM             = asap7
 
 export SYNTH_NETLIST_FILES  = $(TOP_BUILD)/synth/scrx.v
-export SDC_FILE             = $(SCRX_ROOT)/constraints/scrx_func.sdc
+export SDC_FILE             = $(SCRX_ROOT)/constraints/scrx_flow.sdc
+export TOP_MODE_SDC         = $(SCRX_ROOT)/constraints/scrx_func.sdc
 
 # Slow corner, LVT first so that flops and clock buffers are LVT
 export CORNER               = WC
@@ -27,22 +28,40 @@ export ASAP7_USE_VT         = LVT RVT
 
 export LANE_LEF            ?= $(LANE_ABSTRACT)/scrx_lane.lef
 export LANE_LIB            ?= $(LANE_ABSTRACT)/scrx_lane_slow.lib
+export LANE_FAST_LIB       ?= $(LANE_ABSTRACT)/scrx_lane_fast.lib
+export LANE_GDS            ?= $(SCRX_ROOT)/build/lane/final/scrx_lane.gds
+
+MEMORY_LIBS                 = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The delay buffers' abstract is a run-time copy of the platform's, see
+# top.mk.
+export REGFILE_LEF         ?= $(TOP_BUILD)/views/fakeregfile_128x64.lef
 
 export ADDITIONAL_LEFS      = $(LANE_LEF) \
                               $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
-                              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS      = $(LANE_LIB) \
-                              $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
-                              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+                              $(REGFILE_LEF)
+export ADDITIONAL_LIBS      = $(LANE_LIB) $(MEMORY_LIBS)
+
+# Repair at both corners. The memories have a typical view only, which
+# serves both with the derates of the constraints.
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(LANE_LIB) $(MEMORY_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB) $(MEMORY_LIBS)
 
 # ============================================================================
 # Floorplan
 # ============================================================================
 
-# Regions in um, x east and y north from the south-west corner
+# Regions in um, x east and y north from the south-west corner. The strip and
+# the channel west of lane 0 carry the 512 lane scan nets from the west edge
+# to the lanes' south edges, beside the front-end buffers and the clock
+# trunk. At 10.8 and 5 um global routing overflowed there, and at 21.6 and
+# 10.8 um the channel was still short of tracks.
 export FLOORPLAN_WEST_COLUMN  = 50
-export FLOORPLAN_SOUTH_STRIP  = 10.8
+export FLOORPLAN_SOUTH_STRIP  = 21.6
 export FLOORPLAN_CHANNEL      = 5
+export FLOORPLAN_WEST_CHANNEL = 16.2
 export FLOORPLAN_NORTH_MARGIN = 3.78
 export FLOORPLAN_PLL_KEEPOUT  = 45 40
 export FLOORPLAN_PLL_HALO     = 5
@@ -58,7 +77,7 @@ BUFFER_SIZE        := $(call lef_size,fakeregfile_128x64,$(FLOW_HOME)/platforms/
 # strip, lane row and the north band of delay buffers. Widths snap to
 # 0.432 um (sites and M5 tracks) and heights to 2.16 um (rows and M4 tracks).
 DIE_WIDTH          := $(shell echo $(LANE_SIZE) | awk '{ \
-                        left = int(($(FLOORPLAN_WEST_COLUMN) + $(FLOORPLAN_CHANNEL)) / 0.432 + 0.999) * 0.432; \
+                        left = int(($(FLOORPLAN_WEST_COLUMN) + $(FLOORPLAN_WEST_CHANNEL)) / 0.432 + 0.999) * 0.432; \
                         pitch = int(($$1 + $(FLOORPLAN_CHANNEL)) / 0.432 + 0.999) * 0.432; \
                         w = left + 7 * pitch + $$1 + $(FLOORPLAN_CHANNEL); \
                         printf "%.3f", int(w / 0.432 + 0.999) * 0.432 }')
@@ -70,6 +89,7 @@ export DIE_AREA             = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA            = 0.864 1.08 $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - 0.864, $(DIE_HEIGHT) - 1.08 }')
 
 export FOOTPRINT_TCL        = $(SCRX_ROOT)/flow/top/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(SCRX_ROOT)/flow/top/scan_swap.tcl
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 
@@ -87,7 +107,24 @@ export PDN_TCL              = $(SCRX_ROOT)/flow/top/pdn.tcl
 # ones can join the south strip.
 export DONT_BUFFER_PORTS    = 1
 export PRE_GLOBAL_PLACE_TCL = $(SCRX_ROOT)/flow/top/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRX_ROOT)/flow/top/scan_stitch.tcl
 export PLACE_DENSITY        = 0.45
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The hooks build the clk_core trunk and the leaf delays themselves, and the
+# tree builder only the register trees. Repair waits until the constraints
+# are read again on the built tree, whose path the flow no longer gives.
+export PRE_CTS_TCL          = $(SCRX_ROOT)/flow/top/clock_trunk.tcl
+export POST_CTS_TCL         = $(SCRX_ROOT)/flow/top/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC         = $(SCRX_ROOT)/constraints/scrx_flow.sdc
+# The fe_data inputs into the lanes met hold after the tree and missed it
+# by 34 ps at the fast corner on the extracted layout, and by 28 ps with a
+# margin of 40, so repair keeps a wider margin.
+export HOLD_SLACK_MARGIN    = 80
 
 # ============================================================================
 # Routing
@@ -96,8 +133,19 @@ export PLACE_DENSITY        = 0.45
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 
+# Repair after global routing also buffered some 10,000 nets over and into
+# the lanes for sharper edges, which no limit asks for, and the reroute
+# overflowed. Timing is repaired after the tree and again on the extracted
+# routed layout instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(SCRX_ROOT)/flow/top/route_repair.tcl
+
 # ============================================================================
 # Final report
 # ============================================================================
 
 export PRE_FINAL_REPORT_TCL = $(SCRX_ROOT)/flow/top/final_report.tcl
+
+# The memories have no layout, and the lane has none until it is routed.
+export ADDITIONAL_GDS       = $(wildcard $(LANE_GDS))
+export GDS_ALLOW_EMPTY      = $(if $(wildcard $(LANE_GDS)),fake.*,(fake.*|scrx_lane))

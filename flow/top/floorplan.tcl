@@ -86,6 +86,7 @@ set core_left    [to_um [$core xMin]]
 set west_column  $::env(FLOORPLAN_WEST_COLUMN)
 set south_strip  $::env(FLOORPLAN_SOUTH_STRIP)
 set channel      $::env(FLOORPLAN_CHANNEL)
+set west_channel $::env(FLOORPLAN_WEST_CHANNEL)
 set north_margin $::env(FLOORPLAN_NORTH_MARGIN)
 lassign $::env(FLOORPLAN_PLL_KEEPOUT) pll_width pll_height
 set pll_halo     $::env(FLOORPLAN_PLL_HALO)
@@ -116,7 +117,7 @@ set lane_width  [to_um [$lane_master getWidth]]
 set lane_height [to_um [$lane_master getHeight]]
 
 # One row, R0, at equal pitch with the spare width shared by the channels
-set lane_left   [snap_up [expr {$west_column + $channel}] 0.432]
+set lane_left   [snap_up [expr {$west_column + $west_channel}] 0.432]
 set lane_pitch  [snap [expr {($die_width - $channel - $lane_left - $lane_width) / 7}] 0.432]
 set lane_bottom $south_strip
 utl::info FLW 103 [format "lanes %.3f x %.3f um at pitch %.3f um, channels %.3f um" \
@@ -132,8 +133,9 @@ dict for {index inst} $lanes {
 # ============================================================================
 
 # The buffer of lane k is the one whose read data reach fec_data[64k]. It
-# stands at the west end of the band above its lane, mirrored so that its
-# pins face east toward the alignment logic.
+# stands at the east end of the band above its lane, its pins facing west
+# toward the alignment logic. At the west end, lane 0's buffer would block
+# M2 and M4 right where the west column's nets turn east into the band.
 set buffer_bottom [snap_up [expr {$lane_bottom + $lane_height + $north_margin}] 2.16]
 for {set index 0} {$index < 8} {incr index} {
   set port [$block findBTerm "fec_data\[[expr {64 * $index}]\]"]
@@ -143,8 +145,9 @@ for {set index 0} {$index < 8} {incr index} {
   }
   if {$buffer eq ""} { utl::error FLW 104 "no delay buffer reaches fec_data of lane $index" }
   dict set buffers $index $buffer
-  set x [expr {$lane_left + $index * $lane_pitch}]
-  place_macro -macro_name [$buffer getName] -location [list $x $buffer_bottom] -orientation MY
+  set buffer_width [to_um [[$buffer getMaster] getWidth]]
+  set x [expr {$lane_left + $index * $lane_pitch + [snap [expr {$lane_width - $buffer_width}] 0.432]}]
+  place_macro -macro_name [$buffer getName] -location [list $x $buffer_bottom] -orientation R0
 }
 
 # ============================================================================
@@ -160,6 +163,21 @@ set memory_height [to_um [[$memory getMaster] getHeight]]
 set memory_bottom [snap [expr {$die_height - $north_margin - $memory_height}] 2.16]
 set memory_left   [snap $channel 0.432]
 place_macro -macro_name [$memory getName] -location [list $memory_left $memory_bottom] -orientation MY
+
+# ============================================================================
+# Lane channels
+# ============================================================================
+
+# The channels between lanes are kept for wires: logic placed there crowded
+# their mouths at the north band. The blockages are soft, so that repair
+# buffers on the nets through a channel can still stand in it.
+for {set index 1} {$index < 8} {incr index} {
+  set left [expr {$lane_left + ($index - 1) * $lane_pitch + $lane_width}]
+  set right [expr {$lane_left + $index * $lane_pitch}]
+  set blockage [odb::dbBlockage_create $block [to_dbu $left] [to_dbu $lane_bottom] \
+                  [to_dbu $right] [to_dbu [expr {$lane_bottom + $lane_height}]]]
+  $blockage setSoft
+}
 
 # ============================================================================
 # PLL keep-out
@@ -374,8 +392,52 @@ set port_cells [with_path [module_path $acknowledge 1]]
 set port_top [expr {$memory_bottom - 2 * $channel}]
 fence register_port [list [list $core_left $combiner_top $west_column $port_top]] [absorb $port_cells]
 
+# No row reaches within 6 um of a delay buffer's pin edge. With the logic
+# 1 um from it, detailed routing left some 2,700 M4 and M5 violations along
+# the pins and did not close. The rows are cut here, so that the end caps
+# stand at the new row ends.
+set pin_room 6.0
+set gaps {}
+dict for {index buffer} $buffers {
+  set box [$buffer getBBox]
+  lappend gaps [list [to_dbu [expr {[to_um [$box xMin]] - $pin_room}]] [$box xMin] [$box yMin] [$box yMax]]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set cuts {}
+  foreach gap $gaps {
+    lassign $gap left right bottom top
+    if {[$box yMax] > $bottom && [$box yMin] < $top && $right > [$box xMin] && $left < [$box xMax]} {
+      lappend cuts [list $left $right]
+    }
+  }
+  if {![llength $cuts]} continue
+  set site   [$row getSite]
+  set step   [$site getWidth]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  set start  [$box xMin]
+  set bottom [$box yMin]
+  set stop   [$box xMax]
+  odb::dbRow_destroy $row
+  set part 0
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut left right
+    set sites [expr {($left - $start) / $step}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$part $site $start $bottom $orient HORIZONTAL $sites $step
+      incr part
+    }
+    set start [expr {$start + int(ceil(double($right - $start) / $step)) * $step}]
+  }
+  set sites [expr {($stop - $start) / $step}]
+  if {$sites > 0} {
+    odb::dbRow_create $block ${name}_$part $site $start $bottom $orient HORIZONTAL $sites $step
+  }
+}
+
 # Each lane's alignment logic and FEC output registers in the band above the
-# lane, east of its delay buffer: the module two levels above the memory
+# lane, west of its delay buffer: the module two levels above the memory
 # (the memory wrapper's parent), and the registers behind the lane's
 # fec_data and fec_valid bits.
 set band_top [expr {$die_height - $north_margin}]
@@ -386,8 +448,8 @@ dict for {index buffer} $buffers {
   }
   lappend cells {*}[source_chain [[$block findBTerm "fec_valid\[$index\]"] getNet]]
   set lane  [dict get $lanes $index]
-  set left  [expr {[to_um [[$buffer getBBox] xMax]] + 1}]
-  set right [expr {[to_um [[$lane getBBox] xMax]] + $channel / 2.0}]
+  set left  [expr {[to_um [[$lane getBBox] xMin]] - $channel / 2.0}]
+  set right [expr {[to_um [[$buffer getBBox] xMin]] - $pin_room}]
   fence alignment_$index [list [list $left $buffer_bottom $right $band_top]] [absorb [lsort -unique $cells]]
 }
 

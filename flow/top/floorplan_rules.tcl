@@ -31,8 +31,9 @@ set rules(pins_under)       {fe_data* scrx_lane 160 fec_data* scrx_lane 64}
 # clk_core beside the PLL keep-out, within 5 um above its halo
 set rules(pin_places)       {clk_core {0 45 0.3 50}}
 
-# Layers: signals up to M7, the mesh and its pins on M9
+# Layers: signals up to M7, the M8 and M9 mesh and its pins on M9
 set rules(top_layer)        M7
+set rules(supply_top_layer) M9
 set rules(supply_pin_layer) M9
 
 # PLL and its halo
@@ -41,12 +42,12 @@ set rules(keepouts)         {pll {0 0 50 45}}
 # Macros
 # Eight lanes in one row above the 10 um south strip with channels of at
 # most 12 um, the pilot memory at the top of the west column with its pins
-# east, and a delay buffer above each lane with its pins east.
+# east, and a delay buffer above each lane with its pins west.
 set rules(macro_count)      17
 set rules(macro_row)        {scrx_lane 8 R0 10 12}
 set rules(macro_places)     {fakeram7_256x32 {0 150 50 1000}}
 set rules(macro_above)      {fakeregfile_128x64 scrx_lane}
-set rules(macro_orient)     {scrx_lane R0 fakeram7_256x32 MY fakeregfile_128x64 MY}
+set rules(macro_orient)     {scrx_lane R0 fakeram7_256x32 MY fakeregfile_128x64 R0}
 
 # South strip: front-end port buffers, and each lane's divider under the
 # lane's clock pins
@@ -54,10 +55,11 @@ set rules(buffers_below)    {fe_* scrx_lane}
 set rules(clock_cells)      {scrx_lane clk_h scrx_lane clk_q}
 
 # Scan
-# The clock generator (dividers, sequencer, start and sync_phase registers)
-# is never scanned. The top's eight chains are not stitched yet.
+# The clock generator (dividers, sequencer, start, domain-reset and
+# sync_phase registers) is never scanned. The top's own chains start at
+# scan_in[256] and up; the lower bits pass through to the lanes.
 set rules(unscanned)        {u_clock_generator.*}
-set rules(scan_stitched)    0
-set rules(chain_inputs)     scan_in*
+set rules(scan_stitched)    1
+set rules(chain_inputs)     [list {scan_in\[25[6-9]\]} {scan_in\[2[6-9][0-9]\]}]
 set rules(chain_count)      8
 set rules(chain_max_flops)  300

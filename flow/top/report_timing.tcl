@@ -1,14 +1,28 @@
 # ============================================================================
-# report_timing.tcl : top slack by clock at the slow corner
+# report_timing.tcl : top slack by clock at one corner
 # ============================================================================
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(TOP_DB)
+
+# Behind the tree the port budgets count from the registers' mean arrival,
+# and the clocks are propagated.
+set built [expr {[info exists ::env(TOP_TREE)] && $::env(TOP_TREE)}]
+set ::clock_tree_built $built
 read_sdc $::env(TOP_SDC)
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Extracted parasitics where the flow wrote them, else estimates
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TOP_SPEF)]} {
+  read_spef $::env(TOP_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Slack by clock
 set clocks {clk_core clk_h clk_q clk_reg}
@@ -25,10 +39,14 @@ foreach clock $clocks {
   puts [format "%-10s %10s %12.1f %9d" $clock $wns $tns $count]
 }
 
-# Hold before the tree, for reference only
+# Hold, for reference only before the tree
 puts ""
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+if {$built} {
+  puts ""
+  report_clock_latency -include_internal_latency -digits 1
+}
 
 # Cells and utilization: standard cells against the rows between the macros
 set block [ord::get_db_block]

@@ -1,30 +1,49 @@
 # ============================================================================
-# top.mk : scrx top level from RTL to placement
+# top.mk : scrx top level from RTL to GDS
 # ============================================================================
 
 TOP_DIR       := $(BUILD_DIR)/top
 TOP_ABS        = $(abspath $(TOP_DIR))
 TOP_RTL       ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
-TOP_SDC       := constraints/scrx_func.sdc
+TOP_SDC       := constraints/scrx_flow.sdc
+TOP_MODE_SDC  := constraints/scrx_func.sdc
 TOP_CONFIG    := flow/top/config.mk
-TOP_HOOKS     := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
+TOP_HOOKS     := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl
 
 # The lane's list, and SLVT nowhere: the top's paths are short enough for LVT
 # and RVT, which keeps its share of SLVT cells at zero.
 TOP_DONT_USE  := $(LANE_DONT_USE) *_ASAP7_75t_SL
 
-# The lane enters as a macro with the views of the placed lane.
-TOP_LANE_LEF  ?= $(LANE_VIEWS)/scrx_lane.lef
-TOP_LANE_LIB  ?= $(LANE_VIEWS)/scrx_lane_slow.lib
-TOP_MACRO_LIBS = $(TOP_LANE_LIB) $(PLATFORM_LIB)/fakeram7_256x32.lib $(PLATFORM_LIB)/fakeregfile_128x64.lib
+# The lane enters as a macro with the views of the hardened lane.
+TOP_LANE_VIEWS ?= $(LANE_VIEWS)
+TOP_LANE_LEF   ?= $(TOP_LANE_VIEWS)/scrx_lane.lef
+TOP_LANE_LIB   ?= $(TOP_LANE_VIEWS)/scrx_lane_slow.lib
+TOP_LANE_FAST  ?= $(TOP_LANE_VIEWS)/scrx_lane_fast.lib
+TOP_MEMORY_LIBS = $(PLATFORM_LIB)/fakeram7_256x32.lib $(PLATFORM_LIB)/fakeregfile_128x64.lib
+TOP_MACRO_LIBS  = $(TOP_LANE_LIB) $(TOP_MEMORY_LIBS)
 
 SYNTH_TOP     := $(SYNTH) tools/synth_top.tcl
+
+# The platform's fakeregfile abstract puts its M4 obstruction 0.076 um and
+# its M4 supply straps 0.024 um from its M4 signal pins. The technology LEF
+# holds obstructions to the wide-metal spacing of 0.072 um, and a wire's
+# end-of-line keep-out reaches 0.025 um past the pin, so no wire could end
+# on a pin: detailed routing left some 1,500 markers there. The flow reads a
+# copy whose obstruction starts 0.2 um and whose supply straps start 0.1 um
+# from the pin edge.
+TOP_REGFILE_LEF := $(TOP_DIR)/views/fakeregfile_128x64.lef
 
 TOP_NET       := $(TOP_DIR)/synth/scrx.v
 TOP_RESULTS   := $(TOP_DIR)/pnr/results/asap7/scrx/base
 TOP_FP        := $(TOP_RESULTS)/2_floorplan.odb
 TOP_GP        := $(TOP_RESULTS)/3_3_place_gp.odb
 TOP_DP        := $(TOP_RESULTS)/3_place.odb
+TOP_CTS       := $(TOP_RESULTS)/4_cts.odb
+TOP_GRT       := $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTE     := $(TOP_RESULTS)/5_route.odb
+TOP_FINAL     := $(TOP_RESULTS)/6_final.odb
+TOP_GDS       := $(TOP_RESULTS)/6_final.gds
+TOP_OUT       := $(TOP_DIR)/final
 TOP_LOGS      := $(TOP_DIR)/logs
 TOP_REPORTS   := $(TOP_DIR)/reports
 
@@ -36,33 +55,41 @@ TOP_FLOW       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  TOP_BUILD=$(TOP_ABS) \
                  LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
                  LANE_LIB=$(abspath $(TOP_LANE_LIB)) \
+                 LANE_FAST_LIB=$(abspath $(TOP_LANE_FAST)) \
+                 LANE_GDS=$(abspath $(LANE_GDS)) \
+                 REGFILE_LEF=$(abspath $(TOP_REGFILE_LEF)) \
                  OPENROAD_EXE=$(PNR) \
                  YOSYS_EXE=$(YOSYS) \
                  NUM_CORES=$(THREADS) \
                  DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # Session variables of the top's own scripts
-TOP_SESSION    = TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$(LIBS_SLOW) $(TOP_MACRO_LIBS)'
+TOP_SESSION    = TOP_SDC=$(TOP_SDC) TOP_MODE_SDC=$(TOP_MODE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$(LIBS_SLOW) $(TOP_MACRO_LIBS)'
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top clean-top
+.PHONY: top synth-top floorplan-top place-top cts-top grt-top route-top final-top check-floorplan-top clean-top
 
+top: final-top
 synth-top: $(TOP_NET)
 floorplan-top: $(TOP_FP)
 place-top: $(TOP_DP) $(TOP_REPORTS)/place_timing.rpt
+cts-top: $(TOP_CTS) $(TOP_REPORTS)/cts_timing.rpt
+grt-top: $(TOP_GRT)
+route-top: $(TOP_ROUTE)
+final-top: $(TOP_OUT)/scrx.gds $(TOP_REPORTS)/final_timing_slow.rpt $(TOP_REPORTS)/final_timing_fast.rpt
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
 $(TOP_NET).sha256: FORCE
-	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) tools/synth_top.tcl tools/tools.mk,\
+	$(call stamp,$@,$(TOP_RTL) $(TOP_MODE_SDC) $(TOP_MACRO_LIBS) tools/synth_top.tcl tools/tools.mk,\
 	  $(SYNTH_VERSION) $(LIBS_SLOW) $(TOP_DONT_USE) $(THREADS))
 
 $(TOP_NET): $(TOP_NET).sha256
 	@mkdir -p $(TOP_DIR)/synth/report
 	@rm -rf $(TOP_DIR)/synth/stages
 	$(call run,$(TOP_DIR),synthesis,$(TOP_LOGS)/synthesis.log,\
-	  TOP_RTL='$(TOP_RTL)' TOP_SDC=$(TOP_SDC) SYNTH_LIBS='$(LIBS_SLOW)' \
+	  TOP_RTL='$(TOP_RTL)' TOP_SDC=$(TOP_MODE_SDC) SYNTH_LIBS='$(LIBS_SLOW)' \
 	  TOP_MACRO_LIBS='$(TOP_MACRO_LIBS)' SYNTH_DONT_USE='$(TOP_DONT_USE)' SYNTH_THREADS=$(THREADS) \
 	  $(SYNTH_TOP) $@ $(TOP_DIR)/synth/stages $(TOP_DIR)/synth/report)
 	@$(call synth_summary,$(TOP_DIR)/synth/report)
@@ -71,8 +98,14 @@ $(TOP_NET): $(TOP_NET).sha256
 # Floorplan: macros, keep-out, regions, pins, taps and grid
 # ----------------------------------------------------------------------------
 
-$(TOP_FP).sha256: $(TOP_NET) FORCE
-	$(call stamp,$@,$(TOP_NET) $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_LANE_LEF) $(TOP_LANE_LIB),\
+$(TOP_REGFILE_LEF): $(PLATFORM_LEF)/fakeregfile_128x64.lef
+	@mkdir -p $(dir $@)
+	@sed -e '/^  OBS/,/^  END/ s/RECT 0.1 0 8.260 33.600/RECT 0.2 0 8.260 33.600/' \
+	     -e '/^  PIN V[DS][DS]$$/,/^  END V[DS][DS]$$/ s/RECT 0.048 /RECT 0.100 /' $< > $@
+	@grep -q 'RECT 0.2 0 8.260 33.600' $@ && ! grep -q 'RECT 0.048 ' $@
+
+$(TOP_FP).sha256: $(TOP_NET) $(TOP_REGFILE_LEF) FORCE
+	$(call stamp,$@,$(TOP_NET) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_REGFILE_LEF),\
 	  $(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
 
 $(TOP_FP): $(TOP_FP).sha256
@@ -84,7 +117,7 @@ $(TOP_FP): $(TOP_FP).sha256
 # ----------------------------------------------------------------------------
 
 $(TOP_GP).sha256: $(TOP_FP) FORCE
-	$(call stamp,$@,$(TOP_FP) $(TOP_CONFIG) flow/top/place.tcl,$(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
+	$(call stamp,$@,$(TOP_FP) $(TOP_CONFIG) flow/top/place.tcl flow/top/scan_stitch.tcl,$(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
 
 $(TOP_GP): $(TOP_GP).sha256
 	$(call run,$(TOP_DIR),global placement,$(TOP_LOGS)/global_placement.log,\
@@ -104,6 +137,74 @@ $(TOP_REPORTS)/place_timing.rpt: $(TOP_REPORTS)/place_timing.rpt.sha256
 	$(call run,$(TOP_DIR),placed timing,$@,\
 	  TOP_DB=$(TOP_DP) $(TOP_SESSION) $(PNR_RUN) flow/top/report_timing.tcl)
 	@sed -n '/^Clock /,/^standard cells/p' $@
+
+# ----------------------------------------------------------------------------
+# Clock tree: own trunk and leaf delays, register trees, repair
+# ----------------------------------------------------------------------------
+
+$(TOP_CTS).sha256: $(TOP_DP) FORCE
+	$(call stamp,$@,$(TOP_DP) $(TOP_CONFIG) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_LANE_FAST) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl,\
+	  $(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
+
+$(TOP_CTS): $(TOP_CTS).sha256
+	$(call run,$(TOP_DIR),clock tree,$(TOP_LOGS)/clock_tree.log,\
+	  $(TOP_FLOW) do-cts && $(call save_stage,$@,$(TOP_DIR)/cts/scrx))
+	@cat $(TOP_REPORTS)/clock_tree.rpt
+
+$(TOP_REPORTS)/cts_timing.rpt: $(TOP_CTS) flow/top/report_timing.tcl
+	$(call run,$(TOP_DIR),clock tree timing,$@,\
+	  TOP_DB=$(TOP_CTS) TOP_TREE=1 $(TOP_SESSION) $(PNR_RUN) flow/top/report_timing.tcl)
+	@sed -n '/^Clock /,/^standard cells/p' $@
+
+# ----------------------------------------------------------------------------
+# Routing: global, then detailed and fill
+# ----------------------------------------------------------------------------
+
+$(TOP_GRT).sha256: $(TOP_CTS) FORCE
+	$(call stamp,$@,$(TOP_CTS) $(TOP_CONFIG),$(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
+
+$(TOP_GRT): $(TOP_GRT).sha256
+	$(call run,$(TOP_DIR),global route,$(TOP_LOGS)/global_route.log,\
+	  $(TOP_FLOW) do-5_1_grt && $(call save_stage,$@,$(TOP_DIR)/route/scrx_grt))
+
+$(TOP_ROUTE).sha256: $(TOP_GRT) FORCE
+	$(call stamp,$@,$(TOP_GRT) $(TOP_CONFIG) $(TOP_SDC) $(TOP_MODE_SDC) flow/top/route_repair.tcl,$(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
+
+$(TOP_ROUTE): $(TOP_ROUTE).sha256
+	$(call run,$(TOP_DIR),detailed route,$(TOP_LOGS)/detailed_route.log,\
+	  $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(call save_stage,$@,$(TOP_DIR)/route/scrx))
+
+# ----------------------------------------------------------------------------
+# Final: extraction, grid analysis, netlist and GDS
+# ----------------------------------------------------------------------------
+# The final database, DEF, netlist, SPEF and GDS go to final/ under stable
+# names for sign-off and hand-off.
+
+$(TOP_FINAL).sha256: $(TOP_ROUTE) FORCE
+	$(call stamp,$@,$(TOP_ROUTE) $(TOP_CONFIG) flow/top/final_report.tcl $(wildcard $(LANE_GDS)),$(PNR_VERSION))
+
+$(TOP_FINAL): $(TOP_FINAL).sha256
+	$(call run,$(TOP_DIR),final report,$(TOP_LOGS)/final_report.log,\
+	  $(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(TOP_GDS): $(TOP_FINAL)
+	$(call run,$(TOP_DIR),GDS,$(TOP_LOGS)/gds.log,$(TOP_FLOW) do-gds)
+
+$(TOP_OUT)/scrx.gds: $(TOP_GDS)
+	@mkdir -p $(TOP_OUT)
+	@for type in odb def v spef sdc; do cp $(TOP_RESULTS)/6_final.$$type $(TOP_OUT)/scrx.$$type; done
+	@cp $(TOP_GDS) $@
+	@echo "top: final views in $(TOP_OUT)"
+
+# Slack of the final layout on its extracted parasitics, one corner a session
+$(TOP_REPORTS)/final_timing_%.rpt: $(TOP_OUT)/scrx.gds flow/top/report_timing.tcl
+	$(call run,$(TOP_DIR),final timing $*,$@,\
+	  TOP_DB=$(TOP_OUT)/scrx.odb TOP_SPEF=$(TOP_OUT)/scrx.spef TOP_TREE=1 TOP_SDC=$(TOP_MODE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIBS='$(LIBS_$(shell echo $* | tr a-z A-Z)) $(TOP_VIEWS_$*) $(TOP_MEMORY_LIBS)' $(PNR_RUN) flow/top/report_timing.tcl)
+	@sed -n '/^Clock /,/^standard cells/p' $@
+
+TOP_VIEWS_slow = $(TOP_LANE_LIB)
+TOP_VIEWS_fast = $(TOP_LANE_FAST)
 
 # ----------------------------------------------------------------------------
 # Floorplan rules

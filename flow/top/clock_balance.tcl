@@ -1,0 +1,222 @@
+# ============================================================================
+# clock_balance.tcl : memories on the tree, leaf delays, timing repair
+# ============================================================================
+
+# The flow sources this file inside a procedure.
+global memory_clock_pins delay_master
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set delay_master BUFx4f_ASAP7_75t_L
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Clock pins of the registers below a net, through the tree's buffers
+proc register_pins {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential]} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        lappend queue [[[$iterm getInst] getFirstOutput] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# ============================================================================
+# Memories
+# ============================================================================
+
+# Each memory clock pin joins the net that clocks the register nearest to
+# it, so that it sits at the register tree's arrival.
+foreach entry $memory_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [centre [$iterm getBBox]] x y
+  set best ""
+  foreach register [register_pins [$block findNet $net_name]] {
+    lassign [centre [$register getBBox]] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $register
+      set best_distance $distance
+    }
+  }
+  $iterm connect [$best getNet]
+  utl::info FLW 410 "$inst_name/$pin_name on [[$best getNet] getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+}
+
+# ============================================================================
+# Arrivals
+# ============================================================================
+
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Clock tree delay inside the lane behind one of its clock pins, from the
+# lane's slow Liberty at the slew that the pin sees
+proc lane_insertion {pin slew} {
+  set channel [open $::env(LANE_LIB)]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set body  [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
+  if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $body -> template values]} {
+    return 0.0
+  }
+  set values [split $values ,]
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  set at [string first "lu_table_template($template)" $text]
+  regexp {index_1\("([^"]+)"\)} [string range $text $at [string first "\}" $text $at]] -> slews
+  set slews [split $slews ,]
+  foreach low [lrange $slews 0 end-1] high [lrange $slews 1 end] a [lrange $values 0 end-1] b [lrange $values 1 end] {
+    if {$slew <= $high} {
+      return [expr {$a + ($b - $a) * max(0.0, $slew - $low) / ($high - $low)}]
+    }
+  }
+  return [lindex $values end]
+}
+
+proc arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  get_property $pin arrival_max_rise
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [arrival $iterm]}]
+  }
+  expr {$total / [llength $iterms]}
+}
+
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "scrx_lane"} {
+    lappend lanes $inst
+  }
+}
+
+foreach clock {clk_core clk_h clk_q} {
+  set pins($clock) [lmap lane $lanes {$lane findITerm $clock}]
+  set slew [get_property [get_pins [[lindex $lanes 0] getName]/$clock] slew_max_rise]
+  set inside($clock) [lane_insertion $clock $slew]
+}
+
+# ============================================================================
+# Leaf delays
+# ============================================================================
+
+# A leaf whose registers arrive early gets buffers in front of its loads
+# until its mean arrival is within half a buffer of its target.
+proc delay_leaf {net target} {
+  set block    [ord::get_db_block]
+  set dbu      [$block getDbUnitsPerMicron]
+  set tail     $net
+  set added    {}
+  set step     20.0
+  set driver   [[$net getFirstOutput] getInst]
+  lassign [centre [$driver getBBox]] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  $driver setDoNotTouch 0
+  $net setDoNotTouch 0
+  for {set round 0} {$round < 6} {incr round} {
+    set registers [register_pins $net]
+    set before [mean_arrival $registers]
+    set count [expr {min(40, int(floor(($target - $before) / $step + 0.5)))}]
+    if {$count <= 0} {
+      break
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_buffer -buffer_cell $::delay_master -net [$tail getName] -location $location \
+                    -buffer_name [$net getName]_delay -net_name [$net getName]_delayed]
+      set inst [$block findInst [get_full_name $buffer]]
+      lappend added $inst
+      set tail [[$inst findITerm Y] getNet]
+    }
+    estimate_parasitics -placement
+    set step [expr {max(5.0, ([mean_arrival $registers] - $before) / $count)}]
+  }
+  foreach inst [concat $driver $added] {
+    $inst setDoNotTouch 1
+  }
+  set registers [register_pins $net]
+  return [list [mean_arrival $registers] [llength $registers] [llength $added]]
+}
+
+set report {}
+
+# The top's own clk_core registers: the generator's, and each lane clock
+# cell's, at the arrival of the lane registers that they drive
+set core_target [expr {[mean_arrival $pins(clk_core)] + $inside(clk_core)}]
+lassign [delay_leaf [$block findNet clock_generator_registers] $core_target] mean count added
+lappend report [list generator clk_core $count $added $core_target $mean]
+
+foreach lane $lanes index [lsearch -all $lanes *] {
+  set target [expr {[arrival [$lane findITerm clk_core]] + $inside(clk_core)}]
+  lassign [delay_leaf [$block findNet clock_lane_registers_$index] $target] mean count added
+  lappend report [list "lane cell $index" clk_core $count $added $target $mean]
+}
+
+# The top's clk_h and clk_q trees, at the lanes' divided-clock registers
+foreach side {h q} {
+  set target [expr {[mean_arrival $pins(clk_$side)] + $inside(clk_$side)}]
+  lassign [delay_leaf [$block findNet clock_top_$side] $target] mean count added
+  lappend report [list "top tree" clk_$side $count $added $target $mean]
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+file mkdir $::env(TOP_BUILD)/reports
+set channel [open $::env(TOP_BUILD)/reports/clock_tree.rpt w]
+puts $channel "Lane pins at the slow corner (ps), with each pin's insertion from the lane view"
+puts $channel [format "%-6s %10s %10s %10s" Lane clk_core clk_h clk_q]
+foreach lane $lanes index [lsearch -all $lanes *] {
+  puts $channel [format "%-6d %10.1f %10.1f %10.1f" $index [arrival [$lane findITerm clk_core]] \
+    [arrival [$lane findITerm clk_h]] [arrival [$lane findITerm clk_q]]]
+}
+set core_arrivals [lmap iterm $pins(clk_core) {arrival $iterm}]
+puts $channel [format "trunk spread at the lane clk_core pins %.1f ps" \
+  [expr {[tcl::mathfunc::max {*}$core_arrivals] - [tcl::mathfunc::min {*}$core_arrivals]}]]
+puts $channel [format "insertion inside the lane: clk_core %.1f, clk_h %.1f, clk_q %.1f" \
+  $inside(clk_core) $inside(clk_h) $inside(clk_q)]
+puts $channel ""
+puts $channel "Leaves of the top's own registers"
+puts $channel [format "%-12s %-9s %9s %7s %11s %11s" Leaf Clock Registers Delays "Target (ps)" "Mean (ps)"]
+foreach row $report {
+  puts $channel [format "%-12s %-9s %9d %7d %11.1f %11.1f" {*}$row]
+}
+close $channel
+
+# ============================================================================
+# Timing repair on the built tree
+# ============================================================================
+
+# The port budgets count from the registers' mean arrival once the tree is
+# built, so the constraints are read again before repair.
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
