@@ -63,6 +63,15 @@ PNR              := /usr/local/bin/laypnr
 PNR_RUN          := $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 PNR_VERSION      := $(shell $(PNR) --version 2>/dev/null)
 
+# Lane flow settings that only laypnr takes. CTS_ARGS replaces the flow's
+# own options of the tree builder, so it repeats the configuration's buffer
+# list (expanded in the flow's make). -max_skew keeps the tree from spending
+# skew on timing, which would move the clock offsets that the lane is
+# balanced for, and the LMS clock gate is not copied. After detailed
+# routing, a hook repairs timing on extracted wires.
+PNR_LANE_SETTINGS = CTS_ARGS='-buf_list {$$(CTS_BUF_LIST)} -root_buf $$(firstword $$(CTS_BUF_LIST)) -max_skew 20 -no_gate_clones' \
+                    POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/lane_post_route.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
