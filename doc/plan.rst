@@ -498,10 +498,9 @@ and M6.
 6.3 Sizes
 ---------
 
-The first synthesis of the lane (runs/lane_size.rst) gave 4,092 um2 of
-cells at TAPS 3. The sizes follow from it as the following table gives.
-They stand until a routed lane measures its own utilization, and are fixed
-at RTL freeze.
+The first synthesis of the lane at TAPS 3 (runs/lane_size.rst) gave
+4,092 um2 of cells, and sized the outline that every run so far has used,
+as the following table gives.
 
 =======================================  =============================
 Figure                                   Value
@@ -514,9 +513,23 @@ South strip                              10.8 um tall
 Top die                                  504.576 x 239.76 um, 2.10:1
 =======================================  =============================
 
-The lane is wider than the plan's first estimate of 48 um, so the east
-lanes stand a little further from the clock root than 450 um. The core
-is a whole number of sites (0.054 um) and rows (0.27 um).
+TAPS then became 2, nearest the planned 26,000 instances, and the routed
+lane of run lane-s1 holds 4,123 um2 of cells and taps in that core, 44.9%
+of it. The outline for 58% follows from that figure and is fixed with the
+RTL freeze, as the following table gives. No run has used it yet.
+
+=======================================  =============================
+Figure                                   Value
+=======================================  =============================
+Routed cells and taps (lane-s1)          4,123 um2
+Lane core, routed area / 0.58            44.010 x 161.46 um, 7,106 um2
+                                         (815 sites x 598 rows), 58.0%
+Lane die, with 0.54 and 1.08 um margins  45.09 x 163.62 um
+Lane pitch, die plus 5 um channel        50.1 um
+Top die, same strips and bands           about 456 x 218 um, 2.1:1
+=======================================  =============================
+
+The core is a whole number of sites (0.054 um) and rows (0.27 um).
 
 7 Clock Tree and Budgets
 ========================

@@ -43,6 +43,15 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - n/a
      - n/a
      - 4,524
+   * - lane-s1
+     - lane
+     - GDS, whole sign-off
+     - +24.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 4,063
 
 2 Records
 =========
@@ -54,3 +63,4 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
    fec_valid_gate
    frequency_estimate
    bench
+   lane_signoff
