@@ -49,8 +49,7 @@ and ``ir`` with it. The flow now connects supplies after fill. It also
 failed two bench runs, which were being extended at the time, and
 passed them once the bench of commit ae60b38 was in.
 
-The clk_h and clk_q arrivals carry the divider's 75 ps of source latency,
-so the lane's own divided trees are about 70 ps shorter than its clk_core
-tree, as section 2.4 of the plan asks. Utilization is 44.9% against 58%,
+With the divider's source latency of the SDC included, clk_h and clk_q
+arrive within 5 ps of clk_core at SS, as section 2.4 of the plan asks. Utilization is 44.9% against 58%,
 because the outline was sized at TAPS 3; the outline fixed at RTL freeze
 (doc/plan.rst, section 6.3) has not been run yet.
