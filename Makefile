@@ -383,3 +383,4 @@ ci:
 -include tests/tests.mk
 -include scripts/checks.mk
 -include scripts/ci.mk
+-include scripts/signoff.mk

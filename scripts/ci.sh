@@ -38,7 +38,7 @@ signoff_step() {
 
 # Function checks of the sources
 step signoff_top_function signoff_step "${build}/ci/signoff_top_function" \
-  signoff/scrx.toml --only lock,design,bench,mutants
+  signoff/scrx.toml --only lock,design,bench,coverage,mutants
 step signoff_lane_function signoff_step "${build}/ci/signoff_lane_function" \
   signoff/scrx_lane.toml --only lock,design,bench
 

@@ -1,0 +1,22 @@
+# ============================================================================
+# signoff.mk : every level from the sources to GDS, then sign-off and checks
+# ============================================================================
+
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+
+.PHONY: signoff signoff-lane signoff-top signoff-checks
+
+# One whole sign-off runs at a time: the lane first, since the top's
+# levels check reads the lane's own report.
+signoff: signoff-lane signoff-top signoff-checks
+
+signoff-lane: lane
+	signoff run signoff/scrx_lane.toml --out $(SIGNOFF_OUT)/scrx_lane
+
+signoff-top: top signoff-lane
+	signoff run signoff/scrx.toml --out $(SIGNOFF_OUT)/scrx
+
+# The project's own checks on the final databases
+signoff-checks: signoff-top
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final
+	$(MAKE) --no-print-directory scan-shift clock-start reset-x

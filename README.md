@@ -13,28 +13,37 @@ combiner.
 
 ![Placed top: eight lanes in one row, delay buffers above them, the pilot memory at the top of the west column and the PLL keep-out at the south-west corner](doc/img/scrx.png)
 
+The RTL is frozen at commit 9a6d34c. The lane outline for 58% routed
+utilization, 44.010 x 161.46 um of core, is fixed with it (doc/plan.rst,
+section 6.3), and has not been run yet.
+
 **Status: not signed off.** The design has not yet given SIGNOFF PASS at
 either level. Open items are listed in signoff/pending.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that measured it (runs/index.rst).
+measured figure and the run that measured it (runs/index.rst). Run
+lane-s1 is the lane's whole sign-off at commit 48f3c56; the top's whole
+sign-off and the flat checks are listed in runs/index.rst as they land.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 9 GBd | not measured yet | bench `test=workload` |
-| clk_core setup at SS | 0 ps | -2.3 ps placed lane, +152 ps placed top | lane-p2, top-p1 |
-| clk_h setup at SS | 0 ps | +530 ps placed lane, -29 ps placed top | lane-p2, top-p1 |
-| clk_q setup at SS | 0 ps | +319 ps placed lane, +30 ps placed top | lane-p2, top-p1 |
-| Insertion delay clk_core | 595 ps | not measured yet (no clock tree) | |
-| Insertion delay clk_h, clk_q | 714 ps | not measured yet | |
-| Skew per domain | 100 ps | not measured yet | |
-| Crossing-pair arrival difference | 100 ps | not measured yet | |
-| SLVT share | 32% | 15.7% placed lane, 0% top synthesis | lane-p2, top-p1 |
-| Lane utilization | 58% | 49.2% placed lane | lane-p2 |
-| Static IR drop, lane and top | 1%, 2% | not measured yet | |
-| Lane size | about 26,000 instances | 30,165 cells at TAPS 3 | lane-p2 |
+| Throughput, all lanes | 9 GBd | 8.000 symbols per clk_core cycle, 9.0 GBd | lane-s1 bench |
+| Lane setup slack, func, SS | 0 ps | +24.6 ps | lane-s1 |
+| Lane hold slack, func, FF | 0 ps | +8.0 ps | lane-s1 |
+| Lane setup and hold, shift | 0 ps | +6,769 ps, +8.5 ps | lane-s1 |
+| Lane clock skew | 100 ps | 6.5 ps | lane-s1 |
+| Lane clock arrival, clk_core and divided | 595, 714 ps block-wide | 240, 245 ps inside the lane | lane-s1 |
+| Crossing-pair arrival difference | 100 ps | 40 to 49 ps at SS, 19 to 29 at FF, every lane (top not yet balanced) | checks on routed lane, top after its tree |
+| SLVT share | 32% | 15.2% lane, 0% top | checks |
+| Lane utilization | 58% | 44.9% (outline sized at TAPS 3) | lane-s1 |
+| Lane static IR drop | 1% | 0.27% | lane-s1 |
+| Lane DRC, LVS, router | 0 | 0, clean, 0 | lane-s1 |
+| Scan chains | 300 flops, one domain | lane 66 to 94; top's own 93 to 342 | scan-shift |
+| Lane size | about 26,000 instances | 26,862 cells at TAPS 2 | lane-s1 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench-m2 |
+| Coverage | 90% lines and branches | 98.6%, 97.1% | lane-s1 |
 
 ## Using the repository
 
