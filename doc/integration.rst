@@ -27,12 +27,12 @@ as a 16 um pad that lands on one M9 strap of its rail.
 =====  =====  =========================  =======================  =====
 Rail   Layer  Columns (x)                Rows (y)                 Bumps
 =====  =====  =========================  =======================  =====
-VDD    M9     8.064 + 43.2 i, i = 0..11  25 + 50 j, j = 0..4      60
-VSS    M9     26.464 + 43.2 i, i = 0..11 50 + 50 j, j = 0..3      48
+VDD    M9     8.064 + 43.2 i, i = 0..11  35 + 50 j, j = 0..4      60
+VSS    M9     26.464 + 43.2 i, i = 0..11 10 + 50 j, j = 0..4      60
 =====  =====  =========================  =======================  =====
 
-Each rail's bumps are 43.2 um apart in x and 50 um apart in y, and the two
-arrays are offset by half a pitch in both directions. The static IR-drop
+Each rail's bumps are 43.2 um apart in x and 50 um apart in y. The VSS
+array is offset from the VDD array by half a pitch in x and 25 um in y. The static IR-drop
 analysis feeds each bump at five points along its strap, 3 um apart. The
 block's share of the static drop is 2% of the supply, and the lane's own
 share of 1% comes on top of it.

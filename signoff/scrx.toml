@@ -123,114 +123,126 @@ output_ns = [0.0, 4.0]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram7_256x32 = 0.5
 sources.VDD = [
-  ["M9", 8.064, 19.0], ["M9", 8.064, 22.0], ["M9", 8.064, 25.0], ["M9", 8.064, 28.0], ["M9", 8.064, 31.0],
-  ["M9", 51.264, 19.0], ["M9", 51.264, 22.0], ["M9", 51.264, 25.0], ["M9", 51.264, 28.0], ["M9", 51.264, 31.0],
-  ["M9", 94.464, 19.0], ["M9", 94.464, 22.0], ["M9", 94.464, 25.0], ["M9", 94.464, 28.0], ["M9", 94.464, 31.0],
-  ["M9", 137.664, 19.0], ["M9", 137.664, 22.0], ["M9", 137.664, 25.0], ["M9", 137.664, 28.0], ["M9", 137.664, 31.0],
-  ["M9", 180.864, 19.0], ["M9", 180.864, 22.0], ["M9", 180.864, 25.0], ["M9", 180.864, 28.0], ["M9", 180.864, 31.0],
-  ["M9", 224.064, 19.0], ["M9", 224.064, 22.0], ["M9", 224.064, 25.0], ["M9", 224.064, 28.0], ["M9", 224.064, 31.0],
-  ["M9", 267.264, 19.0], ["M9", 267.264, 22.0], ["M9", 267.264, 25.0], ["M9", 267.264, 28.0], ["M9", 267.264, 31.0],
-  ["M9", 310.464, 19.0], ["M9", 310.464, 22.0], ["M9", 310.464, 25.0], ["M9", 310.464, 28.0], ["M9", 310.464, 31.0],
-  ["M9", 353.664, 19.0], ["M9", 353.664, 22.0], ["M9", 353.664, 25.0], ["M9", 353.664, 28.0], ["M9", 353.664, 31.0],
-  ["M9", 396.864, 19.0], ["M9", 396.864, 22.0], ["M9", 396.864, 25.0], ["M9", 396.864, 28.0], ["M9", 396.864, 31.0],
-  ["M9", 440.064, 19.0], ["M9", 440.064, 22.0], ["M9", 440.064, 25.0], ["M9", 440.064, 28.0], ["M9", 440.064, 31.0],
-  ["M9", 483.264, 19.0], ["M9", 483.264, 22.0], ["M9", 483.264, 25.0], ["M9", 483.264, 28.0], ["M9", 483.264, 31.0],
-  ["M9", 8.064, 69.0], ["M9", 8.064, 72.0], ["M9", 8.064, 75.0], ["M9", 8.064, 78.0], ["M9", 8.064, 81.0],
-  ["M9", 51.264, 69.0], ["M9", 51.264, 72.0], ["M9", 51.264, 75.0], ["M9", 51.264, 78.0], ["M9", 51.264, 81.0],
-  ["M9", 94.464, 69.0], ["M9", 94.464, 72.0], ["M9", 94.464, 75.0], ["M9", 94.464, 78.0], ["M9", 94.464, 81.0],
-  ["M9", 137.664, 69.0], ["M9", 137.664, 72.0], ["M9", 137.664, 75.0], ["M9", 137.664, 78.0], ["M9", 137.664, 81.0],
-  ["M9", 180.864, 69.0], ["M9", 180.864, 72.0], ["M9", 180.864, 75.0], ["M9", 180.864, 78.0], ["M9", 180.864, 81.0],
-  ["M9", 224.064, 69.0], ["M9", 224.064, 72.0], ["M9", 224.064, 75.0], ["M9", 224.064, 78.0], ["M9", 224.064, 81.0],
-  ["M9", 267.264, 69.0], ["M9", 267.264, 72.0], ["M9", 267.264, 75.0], ["M9", 267.264, 78.0], ["M9", 267.264, 81.0],
-  ["M9", 310.464, 69.0], ["M9", 310.464, 72.0], ["M9", 310.464, 75.0], ["M9", 310.464, 78.0], ["M9", 310.464, 81.0],
-  ["M9", 353.664, 69.0], ["M9", 353.664, 72.0], ["M9", 353.664, 75.0], ["M9", 353.664, 78.0], ["M9", 353.664, 81.0],
-  ["M9", 396.864, 69.0], ["M9", 396.864, 72.0], ["M9", 396.864, 75.0], ["M9", 396.864, 78.0], ["M9", 396.864, 81.0],
-  ["M9", 440.064, 69.0], ["M9", 440.064, 72.0], ["M9", 440.064, 75.0], ["M9", 440.064, 78.0], ["M9", 440.064, 81.0],
-  ["M9", 483.264, 69.0], ["M9", 483.264, 72.0], ["M9", 483.264, 75.0], ["M9", 483.264, 78.0], ["M9", 483.264, 81.0],
-  ["M9", 8.064, 119.0], ["M9", 8.064, 122.0], ["M9", 8.064, 125.0], ["M9", 8.064, 128.0], ["M9", 8.064, 131.0],
-  ["M9", 51.264, 119.0], ["M9", 51.264, 122.0], ["M9", 51.264, 125.0], ["M9", 51.264, 128.0], ["M9", 51.264, 131.0],
-  ["M9", 94.464, 119.0], ["M9", 94.464, 122.0], ["M9", 94.464, 125.0], ["M9", 94.464, 128.0], ["M9", 94.464, 131.0],
-  ["M9", 137.664, 119.0], ["M9", 137.664, 122.0], ["M9", 137.664, 125.0], ["M9", 137.664, 128.0], ["M9", 137.664, 131.0],
-  ["M9", 180.864, 119.0], ["M9", 180.864, 122.0], ["M9", 180.864, 125.0], ["M9", 180.864, 128.0], ["M9", 180.864, 131.0],
-  ["M9", 224.064, 119.0], ["M9", 224.064, 122.0], ["M9", 224.064, 125.0], ["M9", 224.064, 128.0], ["M9", 224.064, 131.0],
-  ["M9", 267.264, 119.0], ["M9", 267.264, 122.0], ["M9", 267.264, 125.0], ["M9", 267.264, 128.0], ["M9", 267.264, 131.0],
-  ["M9", 310.464, 119.0], ["M9", 310.464, 122.0], ["M9", 310.464, 125.0], ["M9", 310.464, 128.0], ["M9", 310.464, 131.0],
-  ["M9", 353.664, 119.0], ["M9", 353.664, 122.0], ["M9", 353.664, 125.0], ["M9", 353.664, 128.0], ["M9", 353.664, 131.0],
-  ["M9", 396.864, 119.0], ["M9", 396.864, 122.0], ["M9", 396.864, 125.0], ["M9", 396.864, 128.0], ["M9", 396.864, 131.0],
-  ["M9", 440.064, 119.0], ["M9", 440.064, 122.0], ["M9", 440.064, 125.0], ["M9", 440.064, 128.0], ["M9", 440.064, 131.0],
-  ["M9", 483.264, 119.0], ["M9", 483.264, 122.0], ["M9", 483.264, 125.0], ["M9", 483.264, 128.0], ["M9", 483.264, 131.0],
-  ["M9", 8.064, 169.0], ["M9", 8.064, 172.0], ["M9", 8.064, 175.0], ["M9", 8.064, 178.0], ["M9", 8.064, 181.0],
-  ["M9", 51.264, 169.0], ["M9", 51.264, 172.0], ["M9", 51.264, 175.0], ["M9", 51.264, 178.0], ["M9", 51.264, 181.0],
-  ["M9", 94.464, 169.0], ["M9", 94.464, 172.0], ["M9", 94.464, 175.0], ["M9", 94.464, 178.0], ["M9", 94.464, 181.0],
-  ["M9", 137.664, 169.0], ["M9", 137.664, 172.0], ["M9", 137.664, 175.0], ["M9", 137.664, 178.0], ["M9", 137.664, 181.0],
-  ["M9", 180.864, 169.0], ["M9", 180.864, 172.0], ["M9", 180.864, 175.0], ["M9", 180.864, 178.0], ["M9", 180.864, 181.0],
-  ["M9", 224.064, 169.0], ["M9", 224.064, 172.0], ["M9", 224.064, 175.0], ["M9", 224.064, 178.0], ["M9", 224.064, 181.0],
-  ["M9", 267.264, 169.0], ["M9", 267.264, 172.0], ["M9", 267.264, 175.0], ["M9", 267.264, 178.0], ["M9", 267.264, 181.0],
-  ["M9", 310.464, 169.0], ["M9", 310.464, 172.0], ["M9", 310.464, 175.0], ["M9", 310.464, 178.0], ["M9", 310.464, 181.0],
-  ["M9", 353.664, 169.0], ["M9", 353.664, 172.0], ["M9", 353.664, 175.0], ["M9", 353.664, 178.0], ["M9", 353.664, 181.0],
-  ["M9", 396.864, 169.0], ["M9", 396.864, 172.0], ["M9", 396.864, 175.0], ["M9", 396.864, 178.0], ["M9", 396.864, 181.0],
-  ["M9", 440.064, 169.0], ["M9", 440.064, 172.0], ["M9", 440.064, 175.0], ["M9", 440.064, 178.0], ["M9", 440.064, 181.0],
-  ["M9", 483.264, 169.0], ["M9", 483.264, 172.0], ["M9", 483.264, 175.0], ["M9", 483.264, 178.0], ["M9", 483.264, 181.0],
-  ["M9", 8.064, 219.0], ["M9", 8.064, 222.0], ["M9", 8.064, 225.0], ["M9", 8.064, 228.0], ["M9", 8.064, 231.0],
-  ["M9", 51.264, 219.0], ["M9", 51.264, 222.0], ["M9", 51.264, 225.0], ["M9", 51.264, 228.0], ["M9", 51.264, 231.0],
-  ["M9", 94.464, 219.0], ["M9", 94.464, 222.0], ["M9", 94.464, 225.0], ["M9", 94.464, 228.0], ["M9", 94.464, 231.0],
-  ["M9", 137.664, 219.0], ["M9", 137.664, 222.0], ["M9", 137.664, 225.0], ["M9", 137.664, 228.0], ["M9", 137.664, 231.0],
-  ["M9", 180.864, 219.0], ["M9", 180.864, 222.0], ["M9", 180.864, 225.0], ["M9", 180.864, 228.0], ["M9", 180.864, 231.0],
-  ["M9", 224.064, 219.0], ["M9", 224.064, 222.0], ["M9", 224.064, 225.0], ["M9", 224.064, 228.0], ["M9", 224.064, 231.0],
-  ["M9", 267.264, 219.0], ["M9", 267.264, 222.0], ["M9", 267.264, 225.0], ["M9", 267.264, 228.0], ["M9", 267.264, 231.0],
-  ["M9", 310.464, 219.0], ["M9", 310.464, 222.0], ["M9", 310.464, 225.0], ["M9", 310.464, 228.0], ["M9", 310.464, 231.0],
-  ["M9", 353.664, 219.0], ["M9", 353.664, 222.0], ["M9", 353.664, 225.0], ["M9", 353.664, 228.0], ["M9", 353.664, 231.0],
-  ["M9", 396.864, 219.0], ["M9", 396.864, 222.0], ["M9", 396.864, 225.0], ["M9", 396.864, 228.0], ["M9", 396.864, 231.0],
-  ["M9", 440.064, 219.0], ["M9", 440.064, 222.0], ["M9", 440.064, 225.0], ["M9", 440.064, 228.0], ["M9", 440.064, 231.0],
-  ["M9", 483.264, 219.0], ["M9", 483.264, 222.0], ["M9", 483.264, 225.0], ["M9", 483.264, 228.0], ["M9", 483.264, 231.0]
+  ["M9", 8.064, 29.0], ["M9", 8.064, 32.0], ["M9", 8.064, 35.0], ["M9", 8.064, 38.0], ["M9", 8.064, 41.0],
+  ["M9", 51.264, 29.0], ["M9", 51.264, 32.0], ["M9", 51.264, 35.0], ["M9", 51.264, 38.0], ["M9", 51.264, 41.0],
+  ["M9", 94.464, 29.0], ["M9", 94.464, 32.0], ["M9", 94.464, 35.0], ["M9", 94.464, 38.0], ["M9", 94.464, 41.0],
+  ["M9", 137.664, 29.0], ["M9", 137.664, 32.0], ["M9", 137.664, 35.0], ["M9", 137.664, 38.0], ["M9", 137.664, 41.0],
+  ["M9", 180.864, 29.0], ["M9", 180.864, 32.0], ["M9", 180.864, 35.0], ["M9", 180.864, 38.0], ["M9", 180.864, 41.0],
+  ["M9", 224.064, 29.0], ["M9", 224.064, 32.0], ["M9", 224.064, 35.0], ["M9", 224.064, 38.0], ["M9", 224.064, 41.0],
+  ["M9", 267.264, 29.0], ["M9", 267.264, 32.0], ["M9", 267.264, 35.0], ["M9", 267.264, 38.0], ["M9", 267.264, 41.0],
+  ["M9", 310.464, 29.0], ["M9", 310.464, 32.0], ["M9", 310.464, 35.0], ["M9", 310.464, 38.0], ["M9", 310.464, 41.0],
+  ["M9", 353.664, 29.0], ["M9", 353.664, 32.0], ["M9", 353.664, 35.0], ["M9", 353.664, 38.0], ["M9", 353.664, 41.0],
+  ["M9", 396.864, 29.0], ["M9", 396.864, 32.0], ["M9", 396.864, 35.0], ["M9", 396.864, 38.0], ["M9", 396.864, 41.0],
+  ["M9", 440.064, 29.0], ["M9", 440.064, 32.0], ["M9", 440.064, 35.0], ["M9", 440.064, 38.0], ["M9", 440.064, 41.0],
+  ["M9", 483.264, 29.0], ["M9", 483.264, 32.0], ["M9", 483.264, 35.0], ["M9", 483.264, 38.0], ["M9", 483.264, 41.0],
+  ["M9", 8.064, 79.0], ["M9", 8.064, 82.0], ["M9", 8.064, 85.0], ["M9", 8.064, 88.0], ["M9", 8.064, 91.0],
+  ["M9", 51.264, 79.0], ["M9", 51.264, 82.0], ["M9", 51.264, 85.0], ["M9", 51.264, 88.0], ["M9", 51.264, 91.0],
+  ["M9", 94.464, 79.0], ["M9", 94.464, 82.0], ["M9", 94.464, 85.0], ["M9", 94.464, 88.0], ["M9", 94.464, 91.0],
+  ["M9", 137.664, 79.0], ["M9", 137.664, 82.0], ["M9", 137.664, 85.0], ["M9", 137.664, 88.0], ["M9", 137.664, 91.0],
+  ["M9", 180.864, 79.0], ["M9", 180.864, 82.0], ["M9", 180.864, 85.0], ["M9", 180.864, 88.0], ["M9", 180.864, 91.0],
+  ["M9", 224.064, 79.0], ["M9", 224.064, 82.0], ["M9", 224.064, 85.0], ["M9", 224.064, 88.0], ["M9", 224.064, 91.0],
+  ["M9", 267.264, 79.0], ["M9", 267.264, 82.0], ["M9", 267.264, 85.0], ["M9", 267.264, 88.0], ["M9", 267.264, 91.0],
+  ["M9", 310.464, 79.0], ["M9", 310.464, 82.0], ["M9", 310.464, 85.0], ["M9", 310.464, 88.0], ["M9", 310.464, 91.0],
+  ["M9", 353.664, 79.0], ["M9", 353.664, 82.0], ["M9", 353.664, 85.0], ["M9", 353.664, 88.0], ["M9", 353.664, 91.0],
+  ["M9", 396.864, 79.0], ["M9", 396.864, 82.0], ["M9", 396.864, 85.0], ["M9", 396.864, 88.0], ["M9", 396.864, 91.0],
+  ["M9", 440.064, 79.0], ["M9", 440.064, 82.0], ["M9", 440.064, 85.0], ["M9", 440.064, 88.0], ["M9", 440.064, 91.0],
+  ["M9", 483.264, 79.0], ["M9", 483.264, 82.0], ["M9", 483.264, 85.0], ["M9", 483.264, 88.0], ["M9", 483.264, 91.0],
+  ["M9", 8.064, 129.0], ["M9", 8.064, 132.0], ["M9", 8.064, 135.0], ["M9", 8.064, 138.0], ["M9", 8.064, 141.0],
+  ["M9", 51.264, 129.0], ["M9", 51.264, 132.0], ["M9", 51.264, 135.0], ["M9", 51.264, 138.0], ["M9", 51.264, 141.0],
+  ["M9", 94.464, 129.0], ["M9", 94.464, 132.0], ["M9", 94.464, 135.0], ["M9", 94.464, 138.0], ["M9", 94.464, 141.0],
+  ["M9", 137.664, 129.0], ["M9", 137.664, 132.0], ["M9", 137.664, 135.0], ["M9", 137.664, 138.0], ["M9", 137.664, 141.0],
+  ["M9", 180.864, 129.0], ["M9", 180.864, 132.0], ["M9", 180.864, 135.0], ["M9", 180.864, 138.0], ["M9", 180.864, 141.0],
+  ["M9", 224.064, 129.0], ["M9", 224.064, 132.0], ["M9", 224.064, 135.0], ["M9", 224.064, 138.0], ["M9", 224.064, 141.0],
+  ["M9", 267.264, 129.0], ["M9", 267.264, 132.0], ["M9", 267.264, 135.0], ["M9", 267.264, 138.0], ["M9", 267.264, 141.0],
+  ["M9", 310.464, 129.0], ["M9", 310.464, 132.0], ["M9", 310.464, 135.0], ["M9", 310.464, 138.0], ["M9", 310.464, 141.0],
+  ["M9", 353.664, 129.0], ["M9", 353.664, 132.0], ["M9", 353.664, 135.0], ["M9", 353.664, 138.0], ["M9", 353.664, 141.0],
+  ["M9", 396.864, 129.0], ["M9", 396.864, 132.0], ["M9", 396.864, 135.0], ["M9", 396.864, 138.0], ["M9", 396.864, 141.0],
+  ["M9", 440.064, 129.0], ["M9", 440.064, 132.0], ["M9", 440.064, 135.0], ["M9", 440.064, 138.0], ["M9", 440.064, 141.0],
+  ["M9", 483.264, 129.0], ["M9", 483.264, 132.0], ["M9", 483.264, 135.0], ["M9", 483.264, 138.0], ["M9", 483.264, 141.0],
+  ["M9", 8.064, 179.0], ["M9", 8.064, 182.0], ["M9", 8.064, 185.0], ["M9", 8.064, 188.0], ["M9", 8.064, 191.0],
+  ["M9", 51.264, 179.0], ["M9", 51.264, 182.0], ["M9", 51.264, 185.0], ["M9", 51.264, 188.0], ["M9", 51.264, 191.0],
+  ["M9", 94.464, 179.0], ["M9", 94.464, 182.0], ["M9", 94.464, 185.0], ["M9", 94.464, 188.0], ["M9", 94.464, 191.0],
+  ["M9", 137.664, 179.0], ["M9", 137.664, 182.0], ["M9", 137.664, 185.0], ["M9", 137.664, 188.0], ["M9", 137.664, 191.0],
+  ["M9", 180.864, 179.0], ["M9", 180.864, 182.0], ["M9", 180.864, 185.0], ["M9", 180.864, 188.0], ["M9", 180.864, 191.0],
+  ["M9", 224.064, 179.0], ["M9", 224.064, 182.0], ["M9", 224.064, 185.0], ["M9", 224.064, 188.0], ["M9", 224.064, 191.0],
+  ["M9", 267.264, 179.0], ["M9", 267.264, 182.0], ["M9", 267.264, 185.0], ["M9", 267.264, 188.0], ["M9", 267.264, 191.0],
+  ["M9", 310.464, 179.0], ["M9", 310.464, 182.0], ["M9", 310.464, 185.0], ["M9", 310.464, 188.0], ["M9", 310.464, 191.0],
+  ["M9", 353.664, 179.0], ["M9", 353.664, 182.0], ["M9", 353.664, 185.0], ["M9", 353.664, 188.0], ["M9", 353.664, 191.0],
+  ["M9", 396.864, 179.0], ["M9", 396.864, 182.0], ["M9", 396.864, 185.0], ["M9", 396.864, 188.0], ["M9", 396.864, 191.0],
+  ["M9", 440.064, 179.0], ["M9", 440.064, 182.0], ["M9", 440.064, 185.0], ["M9", 440.064, 188.0], ["M9", 440.064, 191.0],
+  ["M9", 483.264, 179.0], ["M9", 483.264, 182.0], ["M9", 483.264, 185.0], ["M9", 483.264, 188.0], ["M9", 483.264, 191.0],
+  ["M9", 8.064, 229.0], ["M9", 8.064, 232.0], ["M9", 8.064, 235.0], ["M9", 8.064, 238.0], ["M9", 8.064, 241.0],
+  ["M9", 51.264, 229.0], ["M9", 51.264, 232.0], ["M9", 51.264, 235.0], ["M9", 51.264, 238.0], ["M9", 51.264, 241.0],
+  ["M9", 94.464, 229.0], ["M9", 94.464, 232.0], ["M9", 94.464, 235.0], ["M9", 94.464, 238.0], ["M9", 94.464, 241.0],
+  ["M9", 137.664, 229.0], ["M9", 137.664, 232.0], ["M9", 137.664, 235.0], ["M9", 137.664, 238.0], ["M9", 137.664, 241.0],
+  ["M9", 180.864, 229.0], ["M9", 180.864, 232.0], ["M9", 180.864, 235.0], ["M9", 180.864, 238.0], ["M9", 180.864, 241.0],
+  ["M9", 224.064, 229.0], ["M9", 224.064, 232.0], ["M9", 224.064, 235.0], ["M9", 224.064, 238.0], ["M9", 224.064, 241.0],
+  ["M9", 267.264, 229.0], ["M9", 267.264, 232.0], ["M9", 267.264, 235.0], ["M9", 267.264, 238.0], ["M9", 267.264, 241.0],
+  ["M9", 310.464, 229.0], ["M9", 310.464, 232.0], ["M9", 310.464, 235.0], ["M9", 310.464, 238.0], ["M9", 310.464, 241.0],
+  ["M9", 353.664, 229.0], ["M9", 353.664, 232.0], ["M9", 353.664, 235.0], ["M9", 353.664, 238.0], ["M9", 353.664, 241.0],
+  ["M9", 396.864, 229.0], ["M9", 396.864, 232.0], ["M9", 396.864, 235.0], ["M9", 396.864, 238.0], ["M9", 396.864, 241.0],
+  ["M9", 440.064, 229.0], ["M9", 440.064, 232.0], ["M9", 440.064, 235.0], ["M9", 440.064, 238.0], ["M9", 440.064, 241.0],
+  ["M9", 483.264, 229.0], ["M9", 483.264, 232.0], ["M9", 483.264, 235.0], ["M9", 483.264, 238.0], ["M9", 483.264, 241.0]
 ]
 sources.VSS = [
-  ["M9", 26.464, 44.0], ["M9", 26.464, 47.0], ["M9", 26.464, 50.0], ["M9", 26.464, 53.0], ["M9", 26.464, 56.0],
-  ["M9", 69.664, 44.0], ["M9", 69.664, 47.0], ["M9", 69.664, 50.0], ["M9", 69.664, 53.0], ["M9", 69.664, 56.0],
-  ["M9", 112.864, 44.0], ["M9", 112.864, 47.0], ["M9", 112.864, 50.0], ["M9", 112.864, 53.0], ["M9", 112.864, 56.0],
-  ["M9", 156.064, 44.0], ["M9", 156.064, 47.0], ["M9", 156.064, 50.0], ["M9", 156.064, 53.0], ["M9", 156.064, 56.0],
-  ["M9", 199.264, 44.0], ["M9", 199.264, 47.0], ["M9", 199.264, 50.0], ["M9", 199.264, 53.0], ["M9", 199.264, 56.0],
-  ["M9", 242.464, 44.0], ["M9", 242.464, 47.0], ["M9", 242.464, 50.0], ["M9", 242.464, 53.0], ["M9", 242.464, 56.0],
-  ["M9", 285.664, 44.0], ["M9", 285.664, 47.0], ["M9", 285.664, 50.0], ["M9", 285.664, 53.0], ["M9", 285.664, 56.0],
-  ["M9", 328.864, 44.0], ["M9", 328.864, 47.0], ["M9", 328.864, 50.0], ["M9", 328.864, 53.0], ["M9", 328.864, 56.0],
-  ["M9", 372.064, 44.0], ["M9", 372.064, 47.0], ["M9", 372.064, 50.0], ["M9", 372.064, 53.0], ["M9", 372.064, 56.0],
-  ["M9", 415.264, 44.0], ["M9", 415.264, 47.0], ["M9", 415.264, 50.0], ["M9", 415.264, 53.0], ["M9", 415.264, 56.0],
-  ["M9", 458.464, 44.0], ["M9", 458.464, 47.0], ["M9", 458.464, 50.0], ["M9", 458.464, 53.0], ["M9", 458.464, 56.0],
-  ["M9", 501.664, 44.0], ["M9", 501.664, 47.0], ["M9", 501.664, 50.0], ["M9", 501.664, 53.0], ["M9", 501.664, 56.0],
-  ["M9", 26.464, 94.0], ["M9", 26.464, 97.0], ["M9", 26.464, 100.0], ["M9", 26.464, 103.0], ["M9", 26.464, 106.0],
-  ["M9", 69.664, 94.0], ["M9", 69.664, 97.0], ["M9", 69.664, 100.0], ["M9", 69.664, 103.0], ["M9", 69.664, 106.0],
-  ["M9", 112.864, 94.0], ["M9", 112.864, 97.0], ["M9", 112.864, 100.0], ["M9", 112.864, 103.0], ["M9", 112.864, 106.0],
-  ["M9", 156.064, 94.0], ["M9", 156.064, 97.0], ["M9", 156.064, 100.0], ["M9", 156.064, 103.0], ["M9", 156.064, 106.0],
-  ["M9", 199.264, 94.0], ["M9", 199.264, 97.0], ["M9", 199.264, 100.0], ["M9", 199.264, 103.0], ["M9", 199.264, 106.0],
-  ["M9", 242.464, 94.0], ["M9", 242.464, 97.0], ["M9", 242.464, 100.0], ["M9", 242.464, 103.0], ["M9", 242.464, 106.0],
-  ["M9", 285.664, 94.0], ["M9", 285.664, 97.0], ["M9", 285.664, 100.0], ["M9", 285.664, 103.0], ["M9", 285.664, 106.0],
-  ["M9", 328.864, 94.0], ["M9", 328.864, 97.0], ["M9", 328.864, 100.0], ["M9", 328.864, 103.0], ["M9", 328.864, 106.0],
-  ["M9", 372.064, 94.0], ["M9", 372.064, 97.0], ["M9", 372.064, 100.0], ["M9", 372.064, 103.0], ["M9", 372.064, 106.0],
-  ["M9", 415.264, 94.0], ["M9", 415.264, 97.0], ["M9", 415.264, 100.0], ["M9", 415.264, 103.0], ["M9", 415.264, 106.0],
-  ["M9", 458.464, 94.0], ["M9", 458.464, 97.0], ["M9", 458.464, 100.0], ["M9", 458.464, 103.0], ["M9", 458.464, 106.0],
-  ["M9", 501.664, 94.0], ["M9", 501.664, 97.0], ["M9", 501.664, 100.0], ["M9", 501.664, 103.0], ["M9", 501.664, 106.0],
-  ["M9", 26.464, 144.0], ["M9", 26.464, 147.0], ["M9", 26.464, 150.0], ["M9", 26.464, 153.0], ["M9", 26.464, 156.0],
-  ["M9", 69.664, 144.0], ["M9", 69.664, 147.0], ["M9", 69.664, 150.0], ["M9", 69.664, 153.0], ["M9", 69.664, 156.0],
-  ["M9", 112.864, 144.0], ["M9", 112.864, 147.0], ["M9", 112.864, 150.0], ["M9", 112.864, 153.0], ["M9", 112.864, 156.0],
-  ["M9", 156.064, 144.0], ["M9", 156.064, 147.0], ["M9", 156.064, 150.0], ["M9", 156.064, 153.0], ["M9", 156.064, 156.0],
-  ["M9", 199.264, 144.0], ["M9", 199.264, 147.0], ["M9", 199.264, 150.0], ["M9", 199.264, 153.0], ["M9", 199.264, 156.0],
-  ["M9", 242.464, 144.0], ["M9", 242.464, 147.0], ["M9", 242.464, 150.0], ["M9", 242.464, 153.0], ["M9", 242.464, 156.0],
-  ["M9", 285.664, 144.0], ["M9", 285.664, 147.0], ["M9", 285.664, 150.0], ["M9", 285.664, 153.0], ["M9", 285.664, 156.0],
-  ["M9", 328.864, 144.0], ["M9", 328.864, 147.0], ["M9", 328.864, 150.0], ["M9", 328.864, 153.0], ["M9", 328.864, 156.0],
-  ["M9", 372.064, 144.0], ["M9", 372.064, 147.0], ["M9", 372.064, 150.0], ["M9", 372.064, 153.0], ["M9", 372.064, 156.0],
-  ["M9", 415.264, 144.0], ["M9", 415.264, 147.0], ["M9", 415.264, 150.0], ["M9", 415.264, 153.0], ["M9", 415.264, 156.0],
-  ["M9", 458.464, 144.0], ["M9", 458.464, 147.0], ["M9", 458.464, 150.0], ["M9", 458.464, 153.0], ["M9", 458.464, 156.0],
-  ["M9", 501.664, 144.0], ["M9", 501.664, 147.0], ["M9", 501.664, 150.0], ["M9", 501.664, 153.0], ["M9", 501.664, 156.0],
-  ["M9", 26.464, 194.0], ["M9", 26.464, 197.0], ["M9", 26.464, 200.0], ["M9", 26.464, 203.0], ["M9", 26.464, 206.0],
-  ["M9", 69.664, 194.0], ["M9", 69.664, 197.0], ["M9", 69.664, 200.0], ["M9", 69.664, 203.0], ["M9", 69.664, 206.0],
-  ["M9", 112.864, 194.0], ["M9", 112.864, 197.0], ["M9", 112.864, 200.0], ["M9", 112.864, 203.0], ["M9", 112.864, 206.0],
-  ["M9", 156.064, 194.0], ["M9", 156.064, 197.0], ["M9", 156.064, 200.0], ["M9", 156.064, 203.0], ["M9", 156.064, 206.0],
-  ["M9", 199.264, 194.0], ["M9", 199.264, 197.0], ["M9", 199.264, 200.0], ["M9", 199.264, 203.0], ["M9", 199.264, 206.0],
-  ["M9", 242.464, 194.0], ["M9", 242.464, 197.0], ["M9", 242.464, 200.0], ["M9", 242.464, 203.0], ["M9", 242.464, 206.0],
-  ["M9", 285.664, 194.0], ["M9", 285.664, 197.0], ["M9", 285.664, 200.0], ["M9", 285.664, 203.0], ["M9", 285.664, 206.0],
-  ["M9", 328.864, 194.0], ["M9", 328.864, 197.0], ["M9", 328.864, 200.0], ["M9", 328.864, 203.0], ["M9", 328.864, 206.0],
-  ["M9", 372.064, 194.0], ["M9", 372.064, 197.0], ["M9", 372.064, 200.0], ["M9", 372.064, 203.0], ["M9", 372.064, 206.0],
-  ["M9", 415.264, 194.0], ["M9", 415.264, 197.0], ["M9", 415.264, 200.0], ["M9", 415.264, 203.0], ["M9", 415.264, 206.0],
-  ["M9", 458.464, 194.0], ["M9", 458.464, 197.0], ["M9", 458.464, 200.0], ["M9", 458.464, 203.0], ["M9", 458.464, 206.0],
-  ["M9", 501.664, 194.0], ["M9", 501.664, 197.0], ["M9", 501.664, 200.0], ["M9", 501.664, 203.0], ["M9", 501.664, 206.0]
+  ["M9", 26.464, 4.0], ["M9", 26.464, 7.0], ["M9", 26.464, 10.0], ["M9", 26.464, 13.0], ["M9", 26.464, 16.0],
+  ["M9", 69.664, 4.0], ["M9", 69.664, 7.0], ["M9", 69.664, 10.0], ["M9", 69.664, 13.0], ["M9", 69.664, 16.0],
+  ["M9", 112.864, 4.0], ["M9", 112.864, 7.0], ["M9", 112.864, 10.0], ["M9", 112.864, 13.0], ["M9", 112.864, 16.0],
+  ["M9", 156.064, 4.0], ["M9", 156.064, 7.0], ["M9", 156.064, 10.0], ["M9", 156.064, 13.0], ["M9", 156.064, 16.0],
+  ["M9", 199.264, 4.0], ["M9", 199.264, 7.0], ["M9", 199.264, 10.0], ["M9", 199.264, 13.0], ["M9", 199.264, 16.0],
+  ["M9", 242.464, 4.0], ["M9", 242.464, 7.0], ["M9", 242.464, 10.0], ["M9", 242.464, 13.0], ["M9", 242.464, 16.0],
+  ["M9", 285.664, 4.0], ["M9", 285.664, 7.0], ["M9", 285.664, 10.0], ["M9", 285.664, 13.0], ["M9", 285.664, 16.0],
+  ["M9", 328.864, 4.0], ["M9", 328.864, 7.0], ["M9", 328.864, 10.0], ["M9", 328.864, 13.0], ["M9", 328.864, 16.0],
+  ["M9", 372.064, 4.0], ["M9", 372.064, 7.0], ["M9", 372.064, 10.0], ["M9", 372.064, 13.0], ["M9", 372.064, 16.0],
+  ["M9", 415.264, 4.0], ["M9", 415.264, 7.0], ["M9", 415.264, 10.0], ["M9", 415.264, 13.0], ["M9", 415.264, 16.0],
+  ["M9", 458.464, 4.0], ["M9", 458.464, 7.0], ["M9", 458.464, 10.0], ["M9", 458.464, 13.0], ["M9", 458.464, 16.0],
+  ["M9", 501.664, 4.0], ["M9", 501.664, 7.0], ["M9", 501.664, 10.0], ["M9", 501.664, 13.0], ["M9", 501.664, 16.0],
+  ["M9", 26.464, 54.0], ["M9", 26.464, 57.0], ["M9", 26.464, 60.0], ["M9", 26.464, 63.0], ["M9", 26.464, 66.0],
+  ["M9", 69.664, 54.0], ["M9", 69.664, 57.0], ["M9", 69.664, 60.0], ["M9", 69.664, 63.0], ["M9", 69.664, 66.0],
+  ["M9", 112.864, 54.0], ["M9", 112.864, 57.0], ["M9", 112.864, 60.0], ["M9", 112.864, 63.0], ["M9", 112.864, 66.0],
+  ["M9", 156.064, 54.0], ["M9", 156.064, 57.0], ["M9", 156.064, 60.0], ["M9", 156.064, 63.0], ["M9", 156.064, 66.0],
+  ["M9", 199.264, 54.0], ["M9", 199.264, 57.0], ["M9", 199.264, 60.0], ["M9", 199.264, 63.0], ["M9", 199.264, 66.0],
+  ["M9", 242.464, 54.0], ["M9", 242.464, 57.0], ["M9", 242.464, 60.0], ["M9", 242.464, 63.0], ["M9", 242.464, 66.0],
+  ["M9", 285.664, 54.0], ["M9", 285.664, 57.0], ["M9", 285.664, 60.0], ["M9", 285.664, 63.0], ["M9", 285.664, 66.0],
+  ["M9", 328.864, 54.0], ["M9", 328.864, 57.0], ["M9", 328.864, 60.0], ["M9", 328.864, 63.0], ["M9", 328.864, 66.0],
+  ["M9", 372.064, 54.0], ["M9", 372.064, 57.0], ["M9", 372.064, 60.0], ["M9", 372.064, 63.0], ["M9", 372.064, 66.0],
+  ["M9", 415.264, 54.0], ["M9", 415.264, 57.0], ["M9", 415.264, 60.0], ["M9", 415.264, 63.0], ["M9", 415.264, 66.0],
+  ["M9", 458.464, 54.0], ["M9", 458.464, 57.0], ["M9", 458.464, 60.0], ["M9", 458.464, 63.0], ["M9", 458.464, 66.0],
+  ["M9", 501.664, 54.0], ["M9", 501.664, 57.0], ["M9", 501.664, 60.0], ["M9", 501.664, 63.0], ["M9", 501.664, 66.0],
+  ["M9", 26.464, 104.0], ["M9", 26.464, 107.0], ["M9", 26.464, 110.0], ["M9", 26.464, 113.0], ["M9", 26.464, 116.0],
+  ["M9", 69.664, 104.0], ["M9", 69.664, 107.0], ["M9", 69.664, 110.0], ["M9", 69.664, 113.0], ["M9", 69.664, 116.0],
+  ["M9", 112.864, 104.0], ["M9", 112.864, 107.0], ["M9", 112.864, 110.0], ["M9", 112.864, 113.0], ["M9", 112.864, 116.0],
+  ["M9", 156.064, 104.0], ["M9", 156.064, 107.0], ["M9", 156.064, 110.0], ["M9", 156.064, 113.0], ["M9", 156.064, 116.0],
+  ["M9", 199.264, 104.0], ["M9", 199.264, 107.0], ["M9", 199.264, 110.0], ["M9", 199.264, 113.0], ["M9", 199.264, 116.0],
+  ["M9", 242.464, 104.0], ["M9", 242.464, 107.0], ["M9", 242.464, 110.0], ["M9", 242.464, 113.0], ["M9", 242.464, 116.0],
+  ["M9", 285.664, 104.0], ["M9", 285.664, 107.0], ["M9", 285.664, 110.0], ["M9", 285.664, 113.0], ["M9", 285.664, 116.0],
+  ["M9", 328.864, 104.0], ["M9", 328.864, 107.0], ["M9", 328.864, 110.0], ["M9", 328.864, 113.0], ["M9", 328.864, 116.0],
+  ["M9", 372.064, 104.0], ["M9", 372.064, 107.0], ["M9", 372.064, 110.0], ["M9", 372.064, 113.0], ["M9", 372.064, 116.0],
+  ["M9", 415.264, 104.0], ["M9", 415.264, 107.0], ["M9", 415.264, 110.0], ["M9", 415.264, 113.0], ["M9", 415.264, 116.0],
+  ["M9", 458.464, 104.0], ["M9", 458.464, 107.0], ["M9", 458.464, 110.0], ["M9", 458.464, 113.0], ["M9", 458.464, 116.0],
+  ["M9", 501.664, 104.0], ["M9", 501.664, 107.0], ["M9", 501.664, 110.0], ["M9", 501.664, 113.0], ["M9", 501.664, 116.0],
+  ["M9", 26.464, 154.0], ["M9", 26.464, 157.0], ["M9", 26.464, 160.0], ["M9", 26.464, 163.0], ["M9", 26.464, 166.0],
+  ["M9", 69.664, 154.0], ["M9", 69.664, 157.0], ["M9", 69.664, 160.0], ["M9", 69.664, 163.0], ["M9", 69.664, 166.0],
+  ["M9", 112.864, 154.0], ["M9", 112.864, 157.0], ["M9", 112.864, 160.0], ["M9", 112.864, 163.0], ["M9", 112.864, 166.0],
+  ["M9", 156.064, 154.0], ["M9", 156.064, 157.0], ["M9", 156.064, 160.0], ["M9", 156.064, 163.0], ["M9", 156.064, 166.0],
+  ["M9", 199.264, 154.0], ["M9", 199.264, 157.0], ["M9", 199.264, 160.0], ["M9", 199.264, 163.0], ["M9", 199.264, 166.0],
+  ["M9", 242.464, 154.0], ["M9", 242.464, 157.0], ["M9", 242.464, 160.0], ["M9", 242.464, 163.0], ["M9", 242.464, 166.0],
+  ["M9", 285.664, 154.0], ["M9", 285.664, 157.0], ["M9", 285.664, 160.0], ["M9", 285.664, 163.0], ["M9", 285.664, 166.0],
+  ["M9", 328.864, 154.0], ["M9", 328.864, 157.0], ["M9", 328.864, 160.0], ["M9", 328.864, 163.0], ["M9", 328.864, 166.0],
+  ["M9", 372.064, 154.0], ["M9", 372.064, 157.0], ["M9", 372.064, 160.0], ["M9", 372.064, 163.0], ["M9", 372.064, 166.0],
+  ["M9", 415.264, 154.0], ["M9", 415.264, 157.0], ["M9", 415.264, 160.0], ["M9", 415.264, 163.0], ["M9", 415.264, 166.0],
+  ["M9", 458.464, 154.0], ["M9", 458.464, 157.0], ["M9", 458.464, 160.0], ["M9", 458.464, 163.0], ["M9", 458.464, 166.0],
+  ["M9", 501.664, 154.0], ["M9", 501.664, 157.0], ["M9", 501.664, 160.0], ["M9", 501.664, 163.0], ["M9", 501.664, 166.0],
+  ["M9", 26.464, 204.0], ["M9", 26.464, 207.0], ["M9", 26.464, 210.0], ["M9", 26.464, 213.0], ["M9", 26.464, 216.0],
+  ["M9", 69.664, 204.0], ["M9", 69.664, 207.0], ["M9", 69.664, 210.0], ["M9", 69.664, 213.0], ["M9", 69.664, 216.0],
+  ["M9", 112.864, 204.0], ["M9", 112.864, 207.0], ["M9", 112.864, 210.0], ["M9", 112.864, 213.0], ["M9", 112.864, 216.0],
+  ["M9", 156.064, 204.0], ["M9", 156.064, 207.0], ["M9", 156.064, 210.0], ["M9", 156.064, 213.0], ["M9", 156.064, 216.0],
+  ["M9", 199.264, 204.0], ["M9", 199.264, 207.0], ["M9", 199.264, 210.0], ["M9", 199.264, 213.0], ["M9", 199.264, 216.0],
+  ["M9", 242.464, 204.0], ["M9", 242.464, 207.0], ["M9", 242.464, 210.0], ["M9", 242.464, 213.0], ["M9", 242.464, 216.0],
+  ["M9", 285.664, 204.0], ["M9", 285.664, 207.0], ["M9", 285.664, 210.0], ["M9", 285.664, 213.0], ["M9", 285.664, 216.0],
+  ["M9", 328.864, 204.0], ["M9", 328.864, 207.0], ["M9", 328.864, 210.0], ["M9", 328.864, 213.0], ["M9", 328.864, 216.0],
+  ["M9", 372.064, 204.0], ["M9", 372.064, 207.0], ["M9", 372.064, 210.0], ["M9", 372.064, 213.0], ["M9", 372.064, 216.0],
+  ["M9", 415.264, 204.0], ["M9", 415.264, 207.0], ["M9", 415.264, 210.0], ["M9", 415.264, 213.0], ["M9", 415.264, 216.0],
+  ["M9", 458.464, 204.0], ["M9", 458.464, 207.0], ["M9", 458.464, 210.0], ["M9", 458.464, 213.0], ["M9", 458.464, 216.0],
+  ["M9", 501.664, 204.0], ["M9", 501.664, 207.0], ["M9", 501.664, 210.0], ["M9", 501.664, 213.0], ["M9", 501.664, 216.0]
 ]

@@ -199,7 +199,7 @@ $(TOP_OUT)/scrx.gds: $(TOP_GDS)
 # Slack of the final layout on its extracted parasitics, one corner a session
 $(TOP_REPORTS)/final_timing_%.rpt: $(TOP_OUT)/scrx.gds flow/top/report_timing.tcl
 	$(call run,$(TOP_DIR),final timing $*,$@,\
-	  TOP_DB=$(TOP_OUT)/scrx.odb TOP_SPEF=$(TOP_OUT)/scrx.spef TOP_TREE=1 TOP_SDC=$(TOP_MODE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TOP_DB=$(TOP_OUT)/scrx.odb TOP_SPEF=$(TOP_OUT)/scrx.spef TOP_TREE=1 TOP_SDC=$(TOP_SDC) TOP_MODE_SDC=$(TOP_MODE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LIBS='$(LIBS_$(shell echo $* | tr a-z A-Z)) $(TOP_VIEWS_$*) $(TOP_MEMORY_LIBS)' $(PNR_RUN) flow/top/report_timing.tcl)
 	@sed -n '/^Clock /,/^standard cells/p' $@
 
