@@ -62,7 +62,7 @@ step floorplan_selftest make check-floorplan-selftest
 step clock_start make clock-start
 step reset_x make reset-x
 step reset_x_selftest make reset-x-selftest
-step checks_selftest make checks-selftest
+step checks_selftest make checks-selftest TOP_LANE_VIEWS="${build}/lane/abstract_placed"
 
 for name in "${failures[@]}"; do
   echo "failed: ${name}"
