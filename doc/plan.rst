@@ -516,7 +516,10 @@ Top die                                  504.576 x 239.76 um, 2.10:1
 TAPS then became 2, nearest the planned 26,000 instances, and the routed
 lane of run lane-s1 holds 4,123 um2 of cells and taps in that core, 44.9%
 of it. The outline for 58% follows from that figure and is fixed with the
-RTL freeze, as the following table gives. No run has used it yet.
+RTL freeze, as the following table gives. A trial run of the lane on it
+(run lane-o58) reached 57.5% with setup +20.1 ps at SS, hold +8.7 ps at
+FF and no overflow or routing violation; the committed flow and the top
+still use the first outline.
 
 =======================================  =============================
 Figure                                   Value

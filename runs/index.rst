@@ -52,6 +52,15 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 4,063
+   * - lane-o58
+     - lane
+     - GDS, trial outline
+     - +20.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - n/a
 
 2 Records
 =========

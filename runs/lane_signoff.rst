@@ -51,5 +51,16 @@ passed them once the bench of commit ae60b38 was in.
 
 With the divider's source latency of the SDC included, clk_h and clk_q
 arrive within 5 ps of clk_core at SS, as section 2.4 of the plan asks. Utilization is 44.9% against 58%,
-because the outline was sized at TAPS 3; the outline fixed at RTL freeze
-(doc/plan.rst, section 6.3) has not been run yet.
+because the outline was sized at TAPS 3. A trial run on the outline
+fixed at RTL freeze (run lane-o58, core 44.01 x 161.46 um, doc/plan.rst
+section 6.3) routed with no overflow and no violation, at 57.5%
+utilization, setup +20.1 ps at SS, hold +8.7 ps at FF and a clk_core tree
+of 223 ps at SS. The top's floorplan follows the lane's outline, so the
+switch waits for the next full pass of both levels.
+
+The lane's own trees are longer than the plan's lane share: 240 ps for
+clk_core and 168 ps for the divided clocks at SS, against 200 and 125.
+Flat checks on the first routed lane put the top's divider path at about
+106 ps at SS and 56 ps at FF, against the 75 and 35 ps of source latency
+that the lane is hardened with; crossing pairs still lie within 40 to
+49 ps.
