@@ -11,7 +11,7 @@ eight times under a top that holds the clock dividers, the register port,
 the pilot memory, the output alignment buffers and the laser-offset
 combiner.
 
-![Placed top: eight lanes in one row, delay buffers above them, the pilot memory at the top of the west column and the PLL keep-out at the south-west corner](doc/img/scrx.png)
+![Routed top: eight lanes in one row, delay buffers in the north band, the pilot memory at the top of the west column and the PLL keep-out at the south-west corner](doc/img/scrx.png)
 
 The RTL is frozen at commit 9a6d34c. The lane outline for 58% routed
 utilization, 44.010 x 161.46 um of core, is fixed with it (doc/plan.rst,
