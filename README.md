@@ -17,8 +17,12 @@ The RTL is frozen at commit 9a6d34c. The lane outline for 58% routed
 utilization, 44.010 x 161.46 um of core, is fixed with it (doc/plan.rst,
 section 6.3), and has not been run yet.
 
-**Status: not signed off.** The design has not yet given SIGNOFF PASS at
-either level. Open items are listed in signoff/pending.
+**Status: not signed off.** The lane's whole sign-off (run lane-s1)
+passed every check but `record`, whose reference runs/signoff.csv has
+since been written. The top's whole sign-off had not finished when this
+version landed, and the project's own block-wide checks still fail on the
+top (signoff/pending). SIGNOFF PASS at both levels, together with the
+project's own checks, is the only sign-off.
 
 ## Targets and results
 
@@ -44,6 +48,15 @@ sign-off and the flat checks are listed in runs/index.rst as they land.
 | Lane size | about 26,000 instances | 26,862 cells at TAPS 2 | lane-s1 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench-m2 |
 | Coverage | 90% lines and branches | 98.6%, 97.1% | lane-s1 |
+
+## Open items
+
+signoff/pending lists every open item with its best figure: the lane's
+utilization (44.9% against 58%, with the 58% outline fixed at RTL freeze
+and closed in a trial run), the top's own scan chains (325 to 342 flops
+against 300), block-wide skew and insertion on the top, and flat timing
+across the hierarchy. runs/ holds the record of each run that decided
+something.
 
 ## Using the repository
 
