@@ -149,3 +149,10 @@ set_input_delay  {*}$reg_outside -max 200 [get_ports {scan_in[263]}]
 set_input_delay  {*}$reg_outside -min 0   [get_ports {scan_in[263]}]
 set_output_delay {*}$reg_outside -max 200 [get_ports {scan_out[263]}]
 set_output_delay {*}$reg_outside -min 0   [get_ports {scan_out[263]}]
+
+# scan_en is held low in this mode, so no flop takes a scan input. The
+# lanes' chains run from the west edge to the lanes' south edges, which
+# only the shift mode's 10 ns has to cover.
+set_false_path -from [get_ports scan_in*]
+# Same reason: no scan output is read in this mode.
+set_false_path -to [get_ports scan_out*]

@@ -24,15 +24,16 @@ straps of the block, as the following table gives. Coordinates are the bump
 centres in um from the south-west corner of the block. Every bump is taken
 as a 16 um pad that lands on one M9 strap of its rail.
 
-=====  =====  =========================  =======================  =====
-Rail   Layer  Columns (x)                Rows (y)                 Bumps
-=====  =====  =========================  =======================  =====
-VDD    M9     8.064 + 43.2 i, i = 0..11  35 + 50 j, j = 0..4      60
-VSS    M9     26.464 + 43.2 i, i = 0..11 10 + 50 j, j = 0..4      60
-=====  =====  =========================  =======================  =====
+=====  =====  ==========================================  ====================  =====
+Rail   Layer  Columns (x)                                 Rows (y)              Bumps
+=====  =====  ==========================================  ====================  =====
+VDD    M9     8.064 + 43.2 i, i = 0..11, and 504.864      35 + 50 j, j = 0..4   65
+VSS    M9     4.864, and 26.464 + 43.2 i, i = 0..11       10 + 50 j, j = 0..4   65
+=====  =====  ==========================================  ====================  =====
 
-Each rail's bumps are 43.2 um apart in x and 50 um apart in y. The VSS
-array is offset from the VDD array by half a pitch in x and 25 um in y. The static IR-drop
+Each rail's bumps are 43.2 um apart in x and 50 um apart in y, with one
+more column at the edge that its array leaves open. The VSS array is offset
+from the VDD array by half a pitch in x and 25 um in y. The static IR-drop
 analysis feeds each bump at five points along its strap, 3 um apart. The
 block's share of the static drop is 2% of the supply, and the lane's own
 share of 1% comes on top of it.

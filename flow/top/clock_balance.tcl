@@ -42,7 +42,11 @@ proc register_pins {net} {
 # ============================================================================
 
 # Each memory clock pin joins the net that clocks the register nearest to
-# it, so that it sits at the register tree's arrival.
+# it, so that it sits at the register tree's arrival. A memory clock pin
+# loads 25 fF, as much as a dozen flops, so that net's driver becomes a
+# BUFx16f: on the tree's BUFx4f the flops beside the memory read 130 ps of
+# clock slew at the typical corner, against the limit of 60.
+set strong_master [$db findMaster BUFx16f_ASAP7_75t_L]
 foreach entry $memory_clock_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -57,6 +61,7 @@ foreach entry $memory_clock_pins {
     }
   }
   $iterm connect [$best getNet]
+  [[[$best getNet] getFirstOutput] getInst] swapMaster $strong_master
   utl::info FLW 410 "$inst_name/$pin_name on [[$best getNet] getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 

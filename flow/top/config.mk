@@ -15,8 +15,7 @@ export DESIGN_NICKNAME      = scrx
 export PLATFORM             = asap7
 
 export SYNTH_NETLIST_FILES  = $(TOP_BUILD)/synth/scrx.v
-export SDC_FILE             = $(SCRX_ROOT)/constraints/scrx_flow.sdc
-export TOP_MODE_SDC         = $(SCRX_ROOT)/constraints/scrx_func.sdc
+export SDC_FILE             = $(SCRX_ROOT)/constraints/scrx_func.sdc
 
 # Slow corner, LVT first so that flops and clock buffers are LVT
 export CORNER               = WC
@@ -120,7 +119,7 @@ export PLACE_DENSITY        = 0.45
 export PRE_CTS_TCL          = $(SCRX_ROOT)/flow/top/clock_trunk.tcl
 export POST_CTS_TCL         = $(SCRX_ROOT)/flow/top/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_FLOW_SDC         = $(SCRX_ROOT)/constraints/scrx_flow.sdc
+export TOP_FLOW_SDC         = $(SCRX_ROOT)/constraints/scrx_func.sdc
 # The fe_data inputs into the lanes met hold after the tree and missed it
 # by 34 ps at the fast corner on the extracted layout, and by 28 ps with a
 # margin of 40, so repair keeps a wider margin.

@@ -488,6 +488,17 @@ proc control_tree {net master} {
     incr level
     set reach [expr {2 * $reach}]
   }
+
+  # A strong buffer at the driver takes the long wire to the top level.
+  set driver [[$net getFirstOutput] getInst]
+  set box    [$driver getBBox]
+  set held   [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$net getName] \
+                -location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+                -buffer_name [$net getName]_root_buffer -net_name [$net getName]_root]
+  $driver setDoNotTouch $held
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
 }
 
 # The nets behind the ports' buffers, and behind every buffer and inverter

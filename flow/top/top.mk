@@ -5,8 +5,7 @@
 TOP_DIR       := $(BUILD_DIR)/top
 TOP_ABS        = $(abspath $(TOP_DIR))
 TOP_RTL       ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
-TOP_SDC       := constraints/scrx_flow.sdc
-TOP_MODE_SDC  := constraints/scrx_func.sdc
+TOP_SDC       := constraints/scrx_func.sdc
 TOP_CONFIG    := flow/top/config.mk
 TOP_HOOKS     := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl
 
@@ -64,7 +63,7 @@ TOP_FLOW       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # Session variables of the top's own scripts
-TOP_SESSION    = TOP_SDC=$(TOP_SDC) TOP_MODE_SDC=$(TOP_MODE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$(LIBS_SLOW) $(TOP_MACRO_LIBS)'
+TOP_SESSION    = TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$(LIBS_SLOW) $(TOP_MACRO_LIBS)'
 
 .PHONY: top synth-top floorplan-top place-top cts-top grt-top route-top final-top check-floorplan-top clean-top
 
@@ -82,14 +81,14 @@ final-top: $(TOP_OUT)/scrx.gds $(TOP_REPORTS)/final_timing_slow.rpt $(TOP_REPORT
 # ----------------------------------------------------------------------------
 
 $(TOP_NET).sha256: FORCE
-	$(call stamp,$@,$(TOP_RTL) $(TOP_MODE_SDC) $(TOP_MACRO_LIBS) tools/synth_top.tcl tools/tools.mk,\
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) tools/synth_top.tcl tools/tools.mk,\
 	  $(SYNTH_VERSION) $(LIBS_SLOW) $(TOP_DONT_USE) $(THREADS))
 
 $(TOP_NET): $(TOP_NET).sha256
 	@mkdir -p $(TOP_DIR)/synth/report
 	@rm -rf $(TOP_DIR)/synth/stages
 	$(call run,$(TOP_DIR),synthesis,$(TOP_LOGS)/synthesis.log,\
-	  TOP_RTL='$(TOP_RTL)' TOP_SDC=$(TOP_MODE_SDC) SYNTH_LIBS='$(LIBS_SLOW)' \
+	  TOP_RTL='$(TOP_RTL)' TOP_SDC=$(TOP_SDC) SYNTH_LIBS='$(LIBS_SLOW)' \
 	  TOP_MACRO_LIBS='$(TOP_MACRO_LIBS)' SYNTH_DONT_USE='$(TOP_DONT_USE)' SYNTH_THREADS=$(THREADS) \
 	  $(SYNTH_TOP) $@ $(TOP_DIR)/synth/stages $(TOP_DIR)/synth/report)
 	@$(call synth_summary,$(TOP_DIR)/synth/report)
@@ -105,7 +104,7 @@ $(TOP_REGFILE_LEF): $(PLATFORM_LEF)/fakeregfile_128x64.lef
 	@grep -q 'RECT 0.2 0 8.260 33.600' $@ && ! grep -q 'RECT 0.048 ' $@
 
 $(TOP_FP).sha256: $(TOP_NET) $(TOP_REGFILE_LEF) FORCE
-	$(call stamp,$@,$(TOP_NET) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_REGFILE_LEF),\
+	$(call stamp,$@,$(TOP_NET) $(TOP_SDC) $(TOP_CONFIG) $(TOP_HOOKS) $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_REGFILE_LEF),\
 	  $(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
 
 $(TOP_FP): $(TOP_FP).sha256
@@ -143,7 +142,7 @@ $(TOP_REPORTS)/place_timing.rpt: $(TOP_REPORTS)/place_timing.rpt.sha256
 # ----------------------------------------------------------------------------
 
 $(TOP_CTS).sha256: $(TOP_DP) FORCE
-	$(call stamp,$@,$(TOP_DP) $(TOP_CONFIG) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_LANE_FAST) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl,\
+	$(call stamp,$@,$(TOP_DP) $(TOP_CONFIG) $(TOP_SDC) $(TOP_LANE_FAST) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl,\
 	  $(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
 
 $(TOP_CTS): $(TOP_CTS).sha256
@@ -168,7 +167,7 @@ $(TOP_GRT): $(TOP_GRT).sha256
 	  $(TOP_FLOW) do-5_1_grt && $(call save_stage,$@,$(TOP_DIR)/route/scrx_grt))
 
 $(TOP_ROUTE).sha256: $(TOP_GRT) FORCE
-	$(call stamp,$@,$(TOP_GRT) $(TOP_CONFIG) $(TOP_SDC) $(TOP_MODE_SDC) flow/top/route_repair.tcl,$(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
+	$(call stamp,$@,$(TOP_GRT) $(TOP_CONFIG) $(TOP_SDC) flow/top/route_repair.tcl,$(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
 
 $(TOP_ROUTE): $(TOP_ROUTE).sha256
 	$(call run,$(TOP_DIR),detailed route,$(TOP_LOGS)/detailed_route.log,\
@@ -199,7 +198,7 @@ $(TOP_OUT)/scrx.gds: $(TOP_GDS)
 # Slack of the final layout on its extracted parasitics, one corner a session
 $(TOP_REPORTS)/final_timing_%.rpt: $(TOP_OUT)/scrx.gds flow/top/report_timing.tcl
 	$(call run,$(TOP_DIR),final timing $*,$@,\
-	  TOP_DB=$(TOP_OUT)/scrx.odb TOP_SPEF=$(TOP_OUT)/scrx.spef TOP_TREE=1 TOP_SDC=$(TOP_SDC) TOP_MODE_SDC=$(TOP_MODE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TOP_DB=$(TOP_OUT)/scrx.odb TOP_SPEF=$(TOP_OUT)/scrx.spef TOP_TREE=1 TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LIBS='$(LIBS_$(shell echo $* | tr a-z A-Z)) $(TOP_VIEWS_$*) $(TOP_MEMORY_LIBS)' $(PNR_RUN) flow/top/report_timing.tcl)
 	@sed -n '/^Clock /,/^standard cells/p' $@
 
