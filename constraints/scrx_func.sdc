@@ -130,13 +130,13 @@ set_output_delay {*}$reg_outside -min 0    [get_ports reg_* -filter "direction =
 # clk_reg, the rest on clk_core.
 set core_scan_in {}
 foreach port [get_ports scan_in*] {
-  if {[get_full_name $port] ne "scan_in\[263\]"} {
+  if {[get_full_name $port] ne "scan_in\[265\]"} {
     lappend core_scan_in $port
   }
 }
 set core_scan_out {}
 foreach port [get_ports scan_out*] {
-  if {[get_full_name $port] ne "scan_out\[263\]"} {
+  if {[get_full_name $port] ne "scan_out\[265\]"} {
     lappend core_scan_out $port
   }
 }
@@ -145,10 +145,10 @@ set_input_delay  {*}$core_outside -min 0   $core_scan_in
 set_output_delay {*}$core_outside -max 200 $core_scan_out
 set_output_delay {*}$core_outside -min 0   $core_scan_out
 
-set_input_delay  {*}$reg_outside -max 200 [get_ports {scan_in[263]}]
-set_input_delay  {*}$reg_outside -min 0   [get_ports {scan_in[263]}]
-set_output_delay {*}$reg_outside -max 200 [get_ports {scan_out[263]}]
-set_output_delay {*}$reg_outside -min 0   [get_ports {scan_out[263]}]
+set_input_delay  {*}$reg_outside -max 200 [get_ports {scan_in[265]}]
+set_input_delay  {*}$reg_outside -min 0   [get_ports {scan_in[265]}]
+set_output_delay {*}$reg_outside -max 200 [get_ports {scan_out[265]}]
+set_output_delay {*}$reg_outside -min 0   [get_ports {scan_out[265]}]
 
 # scan_en is held low in this mode, so no flop takes a scan input. The
 # lanes' chains run from the west edge to the lanes' south edges, which

@@ -91,13 +91,13 @@ set core_outside  [at_mean_arrival clk_core]
 set reg_outside   [at_mean_arrival clk_reg]
 set core_scan_in {}
 foreach port [get_ports scan_in*] {
-  if {[get_full_name $port] ne "scan_in\[263\]"} {
+  if {[get_full_name $port] ne "scan_in\[265\]"} {
     lappend core_scan_in $port
   }
 }
 set core_scan_out {}
 foreach port [get_ports scan_out*] {
-  if {[get_full_name $port] ne "scan_out\[263\]"} {
+  if {[get_full_name $port] ne "scan_out\[265\]"} {
     lappend core_scan_out $port
   }
 }
@@ -106,10 +106,10 @@ set_input_delay  {*}$core_outside -min 0    $core_scan_in
 set_output_delay {*}$core_outside -max 4000 $core_scan_out
 set_output_delay {*}$core_outside -min 0    $core_scan_out
 
-set_input_delay  {*}$reg_outside -max 4000 [get_ports {scan_in[263]}]
-set_input_delay  {*}$reg_outside -min 0    [get_ports {scan_in[263]}]
-set_output_delay {*}$reg_outside -max 4000 [get_ports {scan_out[263]}]
-set_output_delay {*}$reg_outside -min 0    [get_ports {scan_out[263]}]
+set_input_delay  {*}$reg_outside -max 4000 [get_ports {scan_in[265]}]
+set_input_delay  {*}$reg_outside -min 0    [get_ports {scan_in[265]}]
+set_output_delay {*}$reg_outside -max 4000 [get_ports {scan_out[265]}]
+set_output_delay {*}$reg_outside -min 0    [get_ports {scan_out[265]}]
 
 # ============================================================================
 # Functional ports

@@ -132,11 +132,11 @@ reg_ack         out    1       clk_reg   access acknowledge                     
 reg_rdata       out    32      clk_reg   read data, valid while reg_ack is 1        west
 test_mode       in     1       static    1 in scan shift                            west
 scan_en         in     1       static    scan enable                                west
-scan_in         in     264     shift     chain inputs                               west
-scan_out        out    264     shift     chain outputs                              west
+scan_in         in     266     shift     chain inputs                               west
+scan_out        out    266     shift     chain outputs                              west
 ==============  =====  ======  ========  =========================================  =====
 
-Scan chains 32k to 32k+31 belong to lane k, chains 256 to 263 to the top.
+Scan chains 32k to 32k+31 belong to lane k, chains 256 to 265 to the top.
 Each chain holds at most 300 flops of one clock domain.
 
 2.2 Timing at the ports

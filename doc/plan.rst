@@ -571,6 +571,6 @@ add. For IR analysis each delay buffer draws 1.5 mW and the pilot memory
 
 Scan shift runs every clock at 100 MHz with the dividers bypassed. Each
 chain stays within one partition and one clock domain and holds at most
-300 flops. A lane has 32 chains and the top 8. The divider flops, the
+300 flops. A lane has 32 chains and the top 10. The divider flops, the
 reset sequencer, the start registers and the ``sync_phase`` counter are not
 scanned.

@@ -71,8 +71,8 @@ module scrx_tb;
   wire  [31:0]    reg_rdata;
   logic           test_mode;
   logic           scan_en;
-  logic [263:0]   scan_in;
-  wire  [263:0]   scan_out;
+  logic [265:0]   scan_in;
+  wire  [265:0]   scan_out;
 
   scrx dut (
     .clk_core  (clk_core),

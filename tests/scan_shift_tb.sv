@@ -7,7 +7,7 @@
 module scan_shift_tb;
 
 `ifdef SCAN_TOP
-  localparam int CHAINS      = 264;
+  localparam int CHAINS      = 266;
 `else
   localparam int CHAINS      = 32;
 `endif

@@ -61,5 +61,5 @@ set rules(clock_cells)      {scrx_lane clk_h scrx_lane clk_q}
 set rules(unscanned)        {u_clock_generator.*}
 set rules(scan_stitched)    1
 set rules(chain_inputs)     [list {scan_in\[25[6-9]\]} {scan_in\[2[6-9][0-9]\]}]
-set rules(chain_count)      8
+set rules(chain_count)      10
 set rules(chain_max_flops)  300

@@ -102,5 +102,5 @@ foreach inst [$block getInsts] {
 
 set names {rst_n test_mode scan_en clk_reg rst_reg_n reg_req reg_we reg_ack}
 lappend names {*}[bus_bits reg_addr 16] {*}[bus_bits reg_wdata 32] {*}[bus_bits reg_rdata 32]
-lappend names {*}[bus_bits scan_in 264] {*}[bus_bits scan_out 264]
+lappend names {*}[bus_bits scan_in 266] {*}[bus_bits scan_out 266]
 spread $names [expr {$keepout_top + 2}] [expr {$memory_bottom - 2 * $::env(FLOORPLAN_CHANNEL)}] west_pin

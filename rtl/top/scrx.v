@@ -20,8 +20,8 @@ module scrx (
   output wire [31:0]   reg_rdata,
   input  wire          test_mode,
   input  wire          scan_en,
-  input  wire [263:0]  scan_in,
-  output wire [263:0]  scan_out
+  input  wire [265:0]  scan_in,
+  output wire [265:0]  scan_out
 );
 
   // Clocks and resets
@@ -159,7 +159,7 @@ module scrx (
   endgenerate
 
   // The top's own chains are stitched in the layout flow.
-  assign scan_out[263:256] = 8'd0;
+  assign scan_out[265:256] = 10'd0;
 
   // ==========================================================================
   // Register port and register file
