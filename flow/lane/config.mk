@@ -2,17 +2,15 @@
 # config.mk : lane partition settings for the OpenROAD flow
 # ============================================================================
 #
-# Outline
-#   Synthesized area A             4096.3 um2 (first synthesis of the lane RTL)
-#   Routed area, 1.3 A             5325.2 um2 (scan, repair and clock tree)
-#   Core area, routed / 0.58       9181.4 um2
-#   Core, aspect 3.67 as planned   50.058 x 183.600 um (927 sites x 680 rows)
-#   Die, margins 0.54 E and W,     51.138 x 185.760 um
+# Outline (doc/plan.rst section 6.3, fixed at RTL freeze)
+#   Routed cells and taps          4123 um2 (run lane-s1, TAPS 2)
+#   Core area, routed / 0.58       7106 um2
+#   Core                           44.010 x 161.460 um (815 sites x 598 rows)
+#   Die, margins 0.54 E and W,     45.090 x 163.620 um
 #     1.08 N and S
 #
-# The core is a whole number of sites (0.054 um) and rows (0.27 um), rounded
-# up, which gives 57.9% for the routed estimate. The margins keep the rails
-# and straps clear of the pins on the die edge.
+# The core is a whole number of sites (0.054 um) and rows (0.27 um). The
+# margins keep the rails and straps clear of the pins on the die edge.
 
 LANE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
@@ -48,8 +46,8 @@ export LANE_SHIFT_SDC      = $(LANE_ROOT)/constraints/scrx_lane_shift.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 51.138 185.76
-export CORE_AREA           = 0.54 1.08 50.598 184.68
+export DIE_AREA            = 0 0 45.09 163.62
+export CORE_AREA           = 0.54 1.08 44.55 162.54
 
 export PRE_FLOORPLAN_TCL   = $(LANE_ROOT)/flow/lane/cell_rules.tcl
 export POST_FLOORPLAN_TCL  = $(LANE_ROOT)/flow/lane/floorplan.tcl
