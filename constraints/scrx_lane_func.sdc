@@ -88,9 +88,8 @@ set_timing_derate -late  -net_delay  1.05
 #   fe_data             clk_q     1700   0     front end 1600, strip buffer
 #                                              and wire 60, mean-to-mean 40
 #   sync_phase,         clk_core  150    0     register beside the divider 60,
-#   rst_core_n                                 strip wire 30, margin 60
-#   rst_h_n             clk_h     150    0     as rst_core_n
-#   rst_q_n             clk_q     150    0     as rst_core_n
+#   rst_core_n,                                strip wire 30, margin 60
+#   rst_h_n, rst_q_n
 #   out_*               clk_h     500    -50   north band wire and buffer 100,
 #                                              alignment logic 350, delay
 #                                              buffer setup and hold 50
@@ -108,12 +107,12 @@ set_input_delay {*}[at_mean_arrival clk_q] -max 1700 [get_ports {fe_data[*]}]
 set_input_delay {*}[at_mean_arrival clk_q] -min 0    [get_ports {fe_data[*]}]
 
 # Clock generator
-set_input_delay {*}[at_mean_arrival clk_core] -max 150 [get_ports {sync_phase[*] rst_core_n}]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0   [get_ports {sync_phase[*] rst_core_n}]
-set_input_delay {*}[at_mean_arrival clk_h]    -max 150 [get_ports rst_h_n]
-set_input_delay {*}[at_mean_arrival clk_h]    -min 0   [get_ports rst_h_n]
-set_input_delay {*}[at_mean_arrival clk_q]    -max 150 [get_ports rst_q_n]
-set_input_delay {*}[at_mean_arrival clk_q]    -min 0   [get_ports rst_q_n]
+# The clk_h and clk_q domain resets come from clk_core registers beside the
+# divider and fall on any clk_core edge, so their trees inside the lane get
+# one clk_core period. Timed from clk_h and clk_q, they took 596 ps of the
+# lane's setup at rst_q_n, and the top missed that path by 37 ps.
+set_input_delay {*}[at_mean_arrival clk_core] -max 150 [get_ports {sync_phase[*] rst_core_n rst_h_n rst_q_n}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0   [get_ports {sync_phase[*] rst_core_n rst_h_n rst_q_n}]
 
 # Output alignment
 set_output_delay {*}[at_mean_arrival clk_h] -max 500 [get_ports {out_data[*] out_valid out_sof}]

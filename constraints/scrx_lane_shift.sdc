@@ -74,18 +74,16 @@ set_input_delay  {*}[at_mean_arrival clk_core] -min 0    [get_ports {scan_en sca
 set_output_delay {*}[at_mean_arrival clk_core] -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival clk_core] -min 0    [get_ports {scan_out[*]}]
 
-# clk_core domain
-set_input_delay {*}[at_mean_arrival clk_core] -max 2000 [get_ports {sync_phase[*] rst_core_n}]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0    [get_ports {sync_phase[*] rst_core_n}]
+# clk_core domain, with the domain resets launched beside the divider
+set_input_delay {*}[at_mean_arrival clk_core] -max 2000 [get_ports {sync_phase[*] rst_core_n rst_h_n rst_q_n}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0    [get_ports {sync_phase[*] rst_core_n rst_h_n rst_q_n}]
 
 # clk_h domain
-set_input_delay  {*}[at_mean_arrival clk_h] -max 2000 [get_ports rst_h_n]
-set_input_delay  {*}[at_mean_arrival clk_h] -min 0    [get_ports rst_h_n]
 set_output_delay {*}[at_mean_arrival clk_h] -max 2000 [get_ports {out_data[*] out_valid out_sof}]
 set_output_delay {*}[at_mean_arrival clk_h] -min 0    [get_ports {out_data[*] out_valid out_sof}]
 
 # clk_q domain
-set clk_q_inputs  [get_ports {rst_q_n fe_data[*] pilot_ack pilot_data[*] cfg_kp_shift[*] cfg_ki_shift[*] cfg_mu_shift[*] cfg_kf_shift[*] cfg_lms_enable}]
+set clk_q_inputs  [get_ports {fe_data[*] pilot_ack pilot_data[*] cfg_kp_shift[*] cfg_ki_shift[*] cfg_mu_shift[*] cfg_kf_shift[*] cfg_lms_enable}]
 set clk_q_outputs [get_ports {pilot_req pilot_word[*] freq_word[*] lock_state[*] locked lock_event slip_event pilot_position[*] pilot_index[*]}]
 set_input_delay  {*}[at_mean_arrival clk_q] -max 2000 $clk_q_inputs
 set_input_delay  {*}[at_mean_arrival clk_q] -min 0    $clk_q_inputs
