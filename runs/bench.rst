@@ -64,3 +64,95 @@ combinations (slips seed 2, skew_lock seeds 3, 4 and 6, coarse_offset
 seed 3). The cases traced were slow acquisition against the run's time
 limit or the bench's pilot feeder falling behind, not a difference
 between the model and the RTL. They stay listed as weaknesses.
+
+Delay Buffer Check and Seeds
+============================
+
+Mutant 24 holds off lane 4's clk_h domain reset. When the first clk_h edge
+after the domain resets arrive is E + 4, the lane's output register keeps
+one valid word past that edge, and the top writes it into address 0 of the
+lane's delay buffer while the reference is held there. The delay buffers
+keep their contents through ``rst_n`` and take only valid words, so an
+invalid word at the FEC port shows what the buffer held at that frame
+position. The output checker now holds every invalid word to the last valid
+word read at its position, or to the word that the model had made for that
+position and the port had not yet shown when ``rst_n`` fell. Words read in
+the first frame after a reset are placed once a frame start gives the
+reference phase. The reset_core run applies ``rst_n`` in mid-traffic at both
+clk_h phases, and the mutant fails it with the following line.
+
+::
+
+    BENCH FAIL fec: cycle 137 lane 4: invalid word at frame position 0 reads
+    324ec5caca4e5eb6, the buffer held 22b9cadac5dad5d5
+
+The other three survivors have no test. Mutants 9 and 102 shorten the
+request spacing of lanes 5 and 7, which shows only on the lane's
+``pilot_req``. The sign-off check of the bench does not let it reach inside
+the design, and the mutants run on a flattened netlist that keeps no inner
+names. A register write that lands between the early and the correct
+request would show the change, but its clk_q cycle depends on the register
+port's synchronizers and is not fixed by the specification. Mutant 110
+makes lane 2's phase CORDIC report a second result 16 cycles after the
+first. The step is applied 7 cycles after the first result, and the next
+block's result replaces the second one before the next step, so no port of
+the lane or the top changes. In the workload run, lane 2 starts at cycle
+3007, reports at 3022, applies the step at 3029, reports again at 3038
+with the change, starts at 3039, reports at 3054 and applies at 3061.
+
+The check of the sources (run bench-m3, with
+``--only lock,design,bench,coverage,mutants``) gave the following figures.
+
+=======================  ==================  ==================  ===========
+Check                    bench-m2            bench-m3            Bar
+=======================  ==================  ==================  ===========
+bench                    14 of 14 items      14 of 14 items      all
+mutants, all modules     28 of 30 caught     29 of 30 caught     26 of 30
+mutants, control logic   18 of 20 caught     18 of 20 caught     14 of 20
+coverage, lines          97.0%               97.0%               90%
+coverage, branches       96.2%               96.2%               90%
+=======================  ==================  ==================  ===========
+
+Both mutant counts also leave 1 control mutant proved equivalent and 1 set
+aside. The mutant check took 740 s with 4 cores.
+
+Seeds 1 to 8 of every run were run in the simulator and in Verilator, 80
+combinations in each. A seed does not give the same stimulus in both,
+because the channels' random streams run through the first epoch, whose
+length depends on how coincident clk_reg and clk_q edges resolve at the
+register port. On the bench of bench-m2 the combinations listed before
+(slips seed 2, skew_lock seeds 3, 4 and 6, coarse_offset seed 3) pass in
+both. The failures found instead are given in the following table.
+
+===============  ====  =========  ========  ========  ======  ==============================
+Run              Seed  Simulator  bench-m2  bench-m3  Fault   Cause
+===============  ====  =========  ========  ========  ======  ==============================
+skew_lock        2     Verilator  fail      pass      bench   23 wrong decisions around a
+                                                              natural slip of lane 1
+pilot_collision  7, 8  simulator  fail      pass      bench   lane 4's narrow loop held to
+                                                              the transmitted symbols
+sequence_search  3     Verilator  fail      fail      design  frequency step in sequence
+                                                              search
+skew_lock        5     simulator  fail      fail      design  frequency step in sequence
+                                                              search
+===============  ====  =========  ========  ========  ======  ==============================
+
+A slip is seen only at the next pilot and corrected 8 symbols later, so
+the decisions of the block on either side of that pilot are no longer held
+to the transmitter. Lane 4 of pilot_collision runs kp 8 and ki 13 for the
+model to check. It locked with a frequency word 84 counts off and slipped
+every 8 blocks, so it is now held to the model alone.
+
+In both remaining failures the RTL agrees with the model, and the lane
+loses its aligned pilots to its own frequency step. While a lane is not
+locked, every group applies half of its frequency estimate. The group
+estimates spread over several hundred counts, with single values up to
+868, against offsets of 15 and 17 counts. In sequence_search seed 3, lane
+3 reaches the transmitter's alignment at symbol 3126 (index 144). A step of
++216 applies at update 3103, and the pilot at symbol 3190 shows a quarter
+turn (k = 3 against K = 0), so the run stops at 2 of 4. In skew_lock
+seed 5, lane 5 searches again after its Y rotation ends. A step of +434
+applies at update 1823, and at the aligned pilot of symbol 1844 the X and
+Y rotations differ (k = 3 and 0). Each lane must then wait a full cycle of
+the sequence index, which is longer than the run allows. Given the time,
+lane 5 locks again at symbol 12,629. Both stay open for the design.

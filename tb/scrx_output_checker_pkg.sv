@@ -12,6 +12,11 @@ package scrx_output_checker_pkg;
   localparam longint OFFSET_MIN = 9;
   localparam longint OFFSET_MAX = 9 + 128 + 64;
 
+  // The reference runs again from R + 19, clk_h 8 of the epoch. The words of
+  // its first pass after rst_n are placed once a frame start shows its phase.
+  localparam longint EARLY_FIRST = 10;
+  localparam longint EARLY_LAST  = EARLY_FIRST + 127;
+
   class scrx_output_checker;
 
     scrx_lane_model models [8];
@@ -42,16 +47,31 @@ package scrx_output_checker_pkg;
     // throughput window
     longint window_words;
 
+    // Delay buffer contents by lane and frame position: the last valid word
+    // read, and the word that may have replaced it just before rst_n
+    bit [63:0] held_word [8][128];
+    bit        held_known [8][128];
+    bit [63:0] written_word [8][128];
+    bit        written_known [8][128];
+    longint    held_checked;
+    longint    early_cycle [8][$];
+    bit [63:0] early_data [8][$];
+
     function new();
       errors = 0;
       reported = 0;
       check_decisions = 1'b1;
+      held_checked = 0;
       restart();
       for (int k = 0; k < 8; k++) begin
         delivered[k] = 0;
         stretches[k] = 0;
         decisions_checked[k] = 0;
         decision_errors[k] = 0;
+        for (int a = 0; a < 128; a++) begin
+          held_known[k][a] = 1'b0;
+          written_known[k][a] = 1'b0;
+        end
       end
     endfunction
 
@@ -74,10 +94,90 @@ package scrx_output_checker_pkg;
         frame_phase[k] = 0;
         quiet_from[k].delete();
         quiet_to[k].delete();
+        early_cycle[k].delete();
+        early_data[k].delete();
       end
       reference_known = 1'b0;
       reference_phase = 0;
       window_words = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Delay buffer words kept through rst_n
+    // ------------------------------------------------------------------------
+
+    // Only valid words are written, at their frame position, so an invalid
+    // word shows what the buffer held there, and rst_n leaves the buffers
+    // alone (SCRX Receiver Block Specification, 5.5; SCRX Interface
+    // Specification, 1.3 and 4).
+
+    function int frame_position(longint cycle);
+      return int'(((cycle - reference_phase) % 128 + 128) % 128);
+    endfunction
+
+    // Called as rst_n falls. A word that the model has made and the port has
+    // not shown may or may not have been written, so either word may be read
+    // at its position. Two such words at one position leave it unknown.
+    function void hold_through_reset();
+      for (int k = 0; k < 8; k++) begin
+        bit unplaced;
+        unplaced = models[k].words.size() > 0 && (!in_stretch[k] || !reference_known);
+        for (int a = 0; a < 128; a++) begin
+          written_known[k][a] = 1'b0;
+          if (unplaced)
+            held_known[k][a] = 1'b0;
+        end
+        if (!unplaced)
+          foreach (models[k].words[i]) begin
+            int position;
+            position = frame_position(models[k].words[i].slot + offset[k]);
+            if (written_known[k][position])
+              held_known[k][position] = 1'b0;
+            written_word[k][position] = models[k].words[i].data;
+            written_known[k][position] = 1'b1;
+          end
+      end
+    endfunction
+
+    function void check_held(int k, longint cycle, int position, bit [63:0] data);
+      if (!held_known[k][position])
+        return;
+      held_checked++;
+      if (data !== held_word[k][position] && !(written_known[k][position] && data === written_word[k][position]))
+        fail($sformatf("cycle %0d lane %0d: invalid word at frame position %0d reads %h, the buffer held %h",
+                       cycle, k, position, data, held_word[k][position]));
+    endfunction
+
+    function void place_early_words();
+      for (int k = 0; k < 8; k++) begin
+        foreach (early_cycle[k][i])
+          check_held(k, early_cycle[k][i], frame_position(early_cycle[k][i]), early_data[k][i]);
+        early_cycle[k].delete();
+        early_data[k].delete();
+      end
+    endfunction
+
+    function int early_words_left();
+      int total;
+      total = 0;
+      for (int k = 0; k < 8; k++)
+        total += early_cycle[k].size();
+      return total;
+    endfunction
+
+    function void sample_invalid(int k, longint cycle, bit [63:0] data);
+      bit any_known;
+      if (reference_known) begin
+        check_held(k, cycle, frame_position(cycle), data);
+      end else if (cycle >= EARLY_FIRST && cycle <= EARLY_LAST) begin
+        any_known = 1'b0;
+        for (int a = 0; a < 128; a++)
+          any_known |= held_known[k][a];
+        if (any_known) begin
+          early_cycle[k].push_back(cycle);
+          early_data[k].push_back(data);
+        end
+      end
     endfunction
 
     // symbols of lane k in [from, to] are not held to the transmitted data
@@ -145,12 +245,16 @@ package scrx_output_checker_pkg;
         fail($sformatf("cycle %0d: fec_sof away from frame position 0", cycle));
       end
 
-      for (int k = 0; k < 8; k++)
-        sample_lane(k, cycle, valid[k], data[64 * k +: 64], start, in_window);
-
       if (start && any_valid && !reference_known) begin
         reference_known = 1'b1;
         reference_phase = int'(cycle % 128);
+        place_early_words();
+      end
+
+      for (int k = 0; k < 8; k++) begin
+        if (!valid[k])
+          sample_invalid(k, cycle, data[64 * k +: 64]);
+        sample_lane(k, cycle, valid[k], data[64 * k +: 64], start, in_window);
       end
     endfunction
 
@@ -217,6 +321,11 @@ package scrx_output_checker_pkg;
         fail($sformatf("cycle %0d lane %0d slot %0d: fec_sof %0d, model frame start %0d",
                        cycle, k, front.slot, start, front.start));
       check_symbols(k, front);
+      if (reference_known) begin
+        held_word[k][frame_position(cycle)] = data;
+        held_known[k][frame_position(cycle)] = 1'b1;
+        written_known[k][frame_position(cycle)] = 1'b0;
+      end
       void'(models[k].words.pop_front());
       delivered[k]++;
       if (in_window)

@@ -243,11 +243,19 @@ module scrx_tb;
         for (int j = 0; j < 4; j++) begin
           bit [39:0] samples;
           int        state_before;
+          int        slips_before;
           samples = channels[k].next_samples(int'(fe_correction));
           if (!traffic[k])
             samples = quiet_symbol();
           state_before = models[k].state;
+          slips_before = models[k].slip_events;
           models[k].process(samples);
+
+          // A slip is seen only at the next pilot and corrected 8 symbols
+          // later, so the block on either side of that pilot is not held to
+          // the transmitter (SCRX Receiver Block Specification, 4.8).
+          if (models[k].slip_events != slips_before)
+            outputs.exclude(k, models[k].symbol - 33, models[k].symbol + 31);
           if (align_sequence[k] && state_before == STATE_POSITION && models[k].state == STATE_SEQUENCE)
             align_channel(k);
           if (trace && models[k].state != state_before)
@@ -343,9 +351,13 @@ module scrx_tb;
   // ==========================================================================
 
   // rst_n low for length edges; the divided clocks keep their phase until
-  // R + 2 and restart on R + 3
-  task automatic core_reset(input int length);
+  // R + 2 and restart on R + 3. The first clk_h edge after the domain resets
+  // arrive is E + 4 for a phase of 0 and E + 3 for a phase of 1; -1 takes
+  // the next clk_core edge.
+  task automatic core_reset(input int length, input int phase = -1);
     @(posedge clk_core);
+    while (phase >= 0 && epoch > 0 && (cycle + 1 - release_edge - 3) % 2 != phase)
+      @(posedge clk_core);
     #0.1;
     resets++;
     rst_n = 1'b0;
@@ -353,6 +365,7 @@ module scrx_tb;
     previous_release = (epoch > 0) ? release_edge : -1;
     in_reset = 1'b1;
     running = 1'b0;
+    outputs.hold_through_reset();
     repeat (length)
       @(posedge clk_core);
     #0.1;
@@ -821,7 +834,7 @@ module scrx_tb;
       begin
         @(posedge clk_reg);
         #2;
-        core_reset(8);
+        core_reset(8, 0);
       end
     join
     if (!done)
@@ -857,6 +870,15 @@ module scrx_tb;
     wait_clk_h(100);
     check_all_status(8'h18);
     check_coarse();
+
+    // rst_n at the other clk_h phase. The first clk_h edge after the domain
+    // resets arrive is E + 3 here and E + 4 above, and the delay buffers keep
+    // their words through both (SCRX Interface Specification, 1.3).
+    core_reset(8, 1);
+    start_traffic(8'hFF);
+    wait_locked(8'hFF, 5000);
+    wait_clk_h(100);
+    check_all_status(8'h81);
   endtask
 
   // rst_reg_n alone, cutting a pilot write and a lane-status read
@@ -973,6 +995,11 @@ module scrx_tb;
     feed_lanes(32, 8'h11);
     channels[4].phase_noise = 0.0005;
     configure_lanes(LOW_GAIN_CONTROL, 8'h10);
+
+    // The narrow loop cannot pull in the frequency error that one noisy group
+    // estimate may leave at lock, and then slips every few blocks. Lane 4 is
+    // held to the model alone.
+    outputs.exclude(4, 0, longint'(1) << 40);
     start_traffic(8'h11);
 
     // reads and writes of words that the running lanes fetch
@@ -1400,6 +1427,11 @@ module scrx_tb;
     $display("combiner: %0d steps judged, %0d changes, %0d lag pairs left", combiner.steps, combiner.changes,
              combiner.survivors);
     $display("register port: %0d accesses", master.accesses);
+    $display("delay buffer: %0d invalid words held to the last valid word", outputs.held_checked);
+    if (outputs.early_words_left() != 0) begin
+      errors++;
+      $display("BENCH FAIL no lane returned after rst_n, so the words read before could not be placed");
+    end
     errors += outputs.errors + combiner.errors + master.errors;
     if (errors == 0)
       $display("BENCH PASS");
