@@ -22,20 +22,21 @@ set_clock_uncertainty -setup 53  [get_clocks clk_h]
 set_clock_uncertainty -setup 107 [get_clocks clk_q]
 set_clock_uncertainty -hold  8   [get_clocks {clk_core clk_h clk_q}]
 
-# clk_h and clk_q leave the top's divider one clock-to-output after clk_core.
-# The figures are estimates until the divider is measured: about 75 ps at SS,
-# 50 ps at TT and 35 ps at FF. Each is widened by 5% of the divider and of the
-# clock cell's last stage (about 40 ps at SS), the part of the trunk that flat
-# timing does not share with the lane.
+# clk_h and clk_q leave the top's divider one clock-to-output after clk_core
+# reaches the lane's clk_core pin. Measured on the routed top (divider flop,
+# inverter, bypass mux and wire to the lane's pins, all eight lanes), the
+# delay is 108 to 119 ps at SS, 75 to 82 ps at TT and 57 to 61 ps at FF.
+# The window below widens that by 5%, the share that flat timing does not
+# hold in common with the lane.
 #
 #   Role      Early (ps)  Late (ps)
-#   slow      69          81
-#   typical   46          54
-#   fast      32          38
+#   slow      103         125
+#   typical   72          86
+#   fast      54          64
 array set divider_latency {
-  slow    {69 81}
-  typical {46 54}
-  fast    {32 38}
+  slow    {103 125}
+  typical {72 86}
+  fast    {54 64}
 }
 lassign $divider_latency($role) divider_early divider_late
 set_clock_latency -source -early $divider_early [get_clocks {clk_h clk_q}]

@@ -1,9 +1,14 @@
 name,figure,value
-scrx_lane,cell_area_um2,4063.1
-scrx_lane,core_area_um2,9190.65
-scrx_lane,die_area_um2,9499.39
-scrx_lane,hold_slack_ns,0.008021
+scrx_lane,bench_symbols_per_cycle,8
+scrx_lane,cell_area_um2,4062.37
+scrx_lane,core_area_um2,7105.85
+scrx_lane,die_area_um2,7377.63
+scrx_lane,excepted_endpoints,0
+scrx_lane,exceptions,3
+scrx_lane,hold_slack_ns,0.009678
 scrx_lane,period_ns,0.888889
-scrx_lane,power_mw,6.08071
-scrx_lane,setup_slack_ns,0.024553
-scrx_lane,wire_length_um,133097
+scrx_lane,power_mw,6.02631
+scrx_lane,setup_slack_ns,0.021286
+scrx_lane,synth_cells,26425
+scrx_lane,timed_endpoints,14908
+scrx_lane,wire_length_um,126227

@@ -36,9 +36,13 @@ foreach bterm [$block getBTerms] {
 # At the top, clk_h and clk_q leave the divider one clock-to-output after
 # clk_core reaches it, and the SDC gives that as source latency. Here the
 # mean register arrival of each clock, source latency included, is brought
-# to that of the latest clock at the slow corner, by buffers between the
-# clock pin and the root of its tree. Usually clk_core gets most of them, so
-# that its tree is longer than the divided ones by the divider delay.
+# near that of the latest clock at the slow corner, by buffers between the
+# clock pin and the root of its tree. Usually clk_core gets them.
+#
+# clk_core stops 50 ps short of the divided clocks, half the crossing limit
+# of 100 ps. Brought level with them, its registers would sit about 605 ps
+# from the top's clk_core port at SS, past the insertion limit of 595 ps,
+# because the divider takes 108 to 119 ps there.
 
 proc mean_arrivals {} {
   set means {}
@@ -60,7 +64,8 @@ proc delay_buffer {clock cell_name count} {
 }
 
 set means  [mean_arrivals]
-set target [tcl::mathfunc::max {*}[dict values $means]]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set allowance [dict create clk_core 50.0 clk_h 0.0 clk_q 0.0]
 utl::info FLW 940 "Mean arrivals before root delays (ps): $means"
 
 # A buffer is added while the clock lacks more than half of the smallest
@@ -69,7 +74,8 @@ utl::info FLW 940 "Mean arrivals before root delays (ps): $means"
 set smallest_delay 20.0
 set delay_cells    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 foreach clock {clk_core clk_h clk_q} {
-  set count 0
+  set count  0
+  set target [expr {$latest - [dict get $allowance $clock]}]
   while {$target - [dict get $means $clock] > $smallest_delay / 2} {
     set cell  [delay_buffer $clock [lindex $delay_cells 0] $count]
     unset_dont_touch $cell
