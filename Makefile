@@ -8,6 +8,7 @@ SHELL       := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/top.mk
 
 BUILD_DIR   ?= build
 YOSYS       ?= $(shell command -v yosys)

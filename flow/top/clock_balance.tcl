@@ -130,7 +130,10 @@ foreach clock {clk_core clk_h clk_q} {
 # ============================================================================
 
 # A leaf whose registers arrive early gets buffers in front of its loads
-# until its mean arrival is within half a buffer of its target.
+# until its mean arrival is within one buffer below its target. Rounded to
+# the nearest buffer, the lane clock cells' leaves ended 8 ps past their
+# target, and their latest register reached 601 ps at the slow corner,
+# against the insertion limit of 595 ps.
 proc delay_leaf {net target} {
   set block    [ord::get_db_block]
   set dbu      [$block getDbUnitsPerMicron]
@@ -145,7 +148,7 @@ proc delay_leaf {net target} {
   for {set round 0} {$round < 6} {incr round} {
     set registers [register_pins $net]
     set before [mean_arrival $registers]
-    set count [expr {min(40, int(floor(($target - $before) / $step + 0.5)))}]
+    set count [expr {min(40, int(floor(($target - $before) / $step)))}]
     if {$count <= 0} {
       break
     }
@@ -222,6 +225,19 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Hold at the fast corner reads up to 66 ps worse on the extracted layout
+# than on these estimates, where the trunk's wide wires and the leaf delays
+# part ways, so paths between registers, ports and macros are repaired to a
+# hold margin of 50 ps first. The scan links are left out of that pass:
+# with them at 80 ps, hold repair spent its cap of buffers on 2,400
+# flop-to-flop links and left the fe_data inputs 23 to 36 ps short at the
+# fast corner. Without them, 80 ps still reached the cap at 19 ps. The
+# flow's own repair then takes every path to its margin of 20 ps.
+set scan_inputs [get_pins -hierarchical */SI]
+set_false_path -hold -to $scan_inputs
+repair_timing -hold -hold_margin 50
+unset_path_exceptions -hold -to $scan_inputs
 
 repair_timing_helper
 detailed_placement

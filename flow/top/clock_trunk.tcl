@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The flow sources this file inside a procedure.
-global segment trunk_master tap_xs tap_nets clock_trunk_nets memory_clock_pins
+global segment trunk_master tap_xs tap_nets clock_trunk_nets trunk_route_nets memory_clock_pins
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -264,14 +264,16 @@ lappend leaf_nets [[[$block findBTerm clk_reg] getNet] getName]
 # Trunk and branches at double width and spacing, on M6 and M5 where they
 # turn north. The leaf nets are left to the tree builder's own rules.
 create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+set trunk_route_nets {}
 foreach net $clock_trunk_nets {
   if {[regexp {^clock_(.*registers.*|top_h|top_q)$} [$net getName]]} {
     continue
   }
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers M5-M6 [get_nets [$net getName]]
   $net setDoNotTouch 1
+  lappend trunk_route_nets $net
 }
+source $::env(TOP_TRUNK_LAYERS_TCL)
 
 # The memories' clock pins are taken off before the tree is built, and
 # join the register tree next to them afterwards. Given to the tree builder,
@@ -290,11 +292,11 @@ foreach inst [$block getInsts] {
 }
 
 # The register trees are built of LVT buffers, as the flops are. The slew
-# aim and the small leaf clusters leave room for the extracted wires: with
+# aim of TOP_CTS_LIMITS and the small leaf clusters leave room for the extracted wires: with
 # clusters of up to 40 flops, the typical corner read up to 80 ps against
 # the limit of 60 at register clock pins.
 set tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set ::env(CTS_ARGS) [list -clk_nets $leaf_nets -apply_ndr none -max_skew 40 -max_slew 35 \
+set ::env(CTS_ARGS) [list -clk_nets $leaf_nets -apply_ndr none {*}$::env(TOP_CTS_LIMITS) \
                        -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
                        -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L]
 utl::info FLW 401 "clock trunk: [llength $clock_trunk_nets] nets, [dict size $tap_nets] lane taps, tree on [join $leaf_nets {, }]"

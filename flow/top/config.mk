@@ -120,10 +120,10 @@ export PRE_CTS_TCL          = $(SCRX_ROOT)/flow/top/clock_trunk.tcl
 export POST_CTS_TCL         = $(SCRX_ROOT)/flow/top/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC         = $(SCRX_ROOT)/constraints/scrx_func.sdc
-# The fe_data inputs into the lanes met hold after the tree and missed it
-# by 34 ps at the fast corner on the extracted layout, and by 28 ps with a
-# margin of 40, so repair keeps a wider margin.
-export HOLD_SLACK_MARGIN    = 80
+# The clock tree hook repairs paths between registers, ports and macros to
+# a hold margin of 80 ps first, and the scan links with the rest to this
+# one.
+export HOLD_SLACK_MARGIN    = 20
 
 # ============================================================================
 # Routing
@@ -135,9 +135,8 @@ export MAX_ROUTING_LAYER    = M7
 # Repair after global routing also buffered some 10,000 nets over and into
 # the lanes for sharper edges, which no limit asks for, and the reroute
 # overflowed. Timing is repaired after the tree and again on the extracted
-# routed layout instead.
+# routed layout instead, by the hook that tools/tools.mk names.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_DETAIL_ROUTE_TCL = $(SCRX_ROOT)/flow/top/route_repair.tcl
 
 # ============================================================================
 # Final report

@@ -268,14 +268,18 @@ proc remove_tie {port} {
 # to the lanes' late arrival, while the scan inputs count from the earlier
 # mean of clk_core in shift mode, where the flow does no repair. Ten
 # buffers behind each input buffer hold the first flop's hold time.
+#
+# At the other end, shift mode clocks the top's clk_h and clk_q registers
+# through the bypass muxes, about 115 ps before the mean of clk_core at FF,
+# and a scan output driven from one missed its hold by 47 ps in flat
+# timing. Ten buffers ahead of each output buffer hold it.
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set delay_count  10
 
-proc delay_chain {net master count} {
+proc delay_chain {net master count name} {
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
   set box [$driver getBBox]
-  set name [$net getName]
   for {set index 0} {$index < $count} {incr index} {
     set inst [odb::dbInst_create $block $master ${name}_delay_${index}_buffer]
     set next [odb::dbNet_create $block ${name}_delay_$index]
@@ -292,12 +296,13 @@ proc delay_chain {net master count} {
 set report {}
 foreach {domain order} $plan bit $ports {
   set previous [port_buffer "scan_in\[$bit\]" $buffer_master ""]
-  set previous [delay_chain $previous $delay_master $delay_count]
+  set previous [delay_chain $previous $delay_master $delay_count [$previous getName]]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
   remove_tie "scan_out\[$bit\]"
+  set previous [delay_chain $previous $delay_master $delay_count scanout${bit}_tail]
   port_buffer "scan_out\[$bit\]" $buffer_master $previous
 
   lappend report [list $bit $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]

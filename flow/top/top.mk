@@ -60,7 +60,8 @@ TOP_FLOW       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  OPENROAD_EXE=$(PNR) \
                  YOSYS_EXE=$(YOSYS) \
                  NUM_CORES=$(THREADS) \
-                 DONT_USE_CELLS='$(TOP_DONT_USE)'
+                 DONT_USE_CELLS='$(TOP_DONT_USE)' \
+                 $(PNR_TOP_SETTINGS)
 
 # Session variables of the top's own scripts
 TOP_SESSION    = TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$(LIBS_SLOW) $(TOP_MACRO_LIBS)'
@@ -142,7 +143,7 @@ $(TOP_REPORTS)/place_timing.rpt: $(TOP_REPORTS)/place_timing.rpt.sha256
 # ----------------------------------------------------------------------------
 
 $(TOP_CTS).sha256: $(TOP_DP) FORCE
-	$(call stamp,$@,$(TOP_DP) $(TOP_CONFIG) $(TOP_SDC) $(TOP_LANE_FAST) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl,\
+	$(call stamp,$@,$(TOP_DP) $(TOP_CONFIG) $(TOP_SDC) $(TOP_LANE_FAST) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl tools/top_trunk_layers.tcl tools/top.mk,\
 	  $(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
 
 $(TOP_CTS): $(TOP_CTS).sha256
@@ -167,7 +168,7 @@ $(TOP_GRT): $(TOP_GRT).sha256
 	  $(TOP_FLOW) do-5_1_grt && $(call save_stage,$@,$(TOP_DIR)/route/scrx_grt))
 
 $(TOP_ROUTE).sha256: $(TOP_GRT) FORCE
-	$(call stamp,$@,$(TOP_GRT) $(TOP_CONFIG) $(TOP_SDC) flow/top/route_repair.tcl,$(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
+	$(call stamp,$@,$(TOP_GRT) $(TOP_CONFIG) $(TOP_SDC) tools/top_post_route.tcl tools/top.mk,$(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
 
 $(TOP_ROUTE): $(TOP_ROUTE).sha256
 	$(call run,$(TOP_DIR),detailed route,$(TOP_LOGS)/detailed_route.log,\
