@@ -9,7 +9,7 @@ SCRX Integration Notes
 1 Design
 ========
 
-The top ``scrx`` is a hard block of 515.808 x 250.56 um that holds eight
+The top ``scrx`` is a hard block of 467.424 x 226.8 um that holds eight
 copies of the lane partition ``scrx_lane``, one fakeram7_256x32 pilot memory
 and eight fakeregfile_128x64 delay buffers. Signals route on M1 to M7. The
 supplies VDD and VSS form a mesh on M8 and M9 and are fed from bumps above
@@ -27,8 +27,8 @@ as a 16 um pad that lands on one M9 strap of its rail.
 =====  =====  ==========================================  ====================  =====
 Rail   Layer  Columns (x)                                 Rows (y)              Bumps
 =====  =====  ==========================================  ====================  =====
-VDD    M9     8.064 + 43.2 i, i = 0..11, and 504.864      35 + 50 j, j = 0..4   65
-VSS    M9     4.864, and 26.464 + 43.2 i, i = 0..11       10 + 50 j, j = 0..4   65
+VDD    M9     8.064 + 43.2 i, i = 0..10, and 461.664      35 + 50 j, j = 0..3   48
+VSS    M9     4.864, and 26.464 + 43.2 i, i = 0..10       10 + 50 j, j = 0..4   60
 =====  =====  ==========================================  ====================  =====
 
 Each rail's bumps are 43.2 um apart in x and 50 um apart in y, with one

@@ -474,10 +474,10 @@ Region          Place                           Contents
 ==============  ==============================  ===============================
 PLL keep-out    x 0 to 45, y 0 to 40,           no cells, no signal routing
                 5 um halo
-South strip     10 um tall, east of the halo    ``fe_data`` and ``fe_offset``
+South strip     21.6 um tall, east of the halo  ``fe_data`` and ``fe_offset``
                                                 buffers, clk_core trunk, lane
                                                 clock cells, combiner
-Lane row        above the strip                 eight lanes, R0, 5 um channels
+Lane row        above the strip, from x 66.528  eight lanes, R0, 5 um channels
 West column     x 0 to 50, above the halo       generator at the ``clk_core``
                                                 pin, register port, test
                                                 control, pilot memory (MY,
@@ -499,27 +499,12 @@ and M6.
 ---------
 
 The first synthesis of the lane at TAPS 3 (runs/lane_size.rst) gave
-4,092 um2 of cells, and sized the outline that every run so far has used,
-as the following table gives.
-
-=======================================  =============================
-Figure                                   Value
-=======================================  =============================
-Routed lane area, 1.3 x synthesized      5,325 um2
-Lane core, routed area / 0.58            50.058 x 183.6 um, 9,191 um2
-Lane die, with 0.54 and 1.08 um margins  51.138 x 185.76 um
-Lane pitch, die plus 5 um channel        56.16 um
-South strip                              10.8 um tall
-Top die                                  504.576 x 239.76 um, 2.10:1
-=======================================  =============================
-
-TAPS then became 2, nearest the planned 26,000 instances, and the routed
-lane of run lane-s1 holds 4,123 um2 of cells and taps in that core, 44.9%
-of it. The outline for 58% follows from that figure and is fixed with the
-RTL freeze, as the following table gives. A trial run of the lane on it
-(run lane-o58) reached 57.5% with setup +20.1 ps at SS, hold +8.7 ps at
-FF and no overflow or routing violation; the committed flow and the top
-still use the first outline.
+4,092 um2 of cells and sized a first outline of 50.058 x 183.6 um. TAPS
+then became 2, nearest the planned 26,000 instances, and the routed lane
+of run lane-s1 held 4,123 um2 of cells and taps in that core, 44.9% of
+it. The outline for 58% follows from that figure and was fixed with the
+RTL freeze, as the following table gives. Run lane-o58 tried it first,
+and every later run uses it.
 
 =======================================  =============================
 Figure                                   Value
@@ -528,11 +513,17 @@ Routed cells and taps (lane-s1)          4,123 um2
 Lane core, routed area / 0.58            44.010 x 161.46 um, 7,106 um2
                                          (815 sites x 598 rows), 58.0%
 Lane die, with 0.54 and 1.08 um margins  45.09 x 163.62 um
-Lane pitch, die plus 5 um channel        50.1 um
-Top die, same strips and bands           about 456 x 218 um, 2.1:1
+Lane pitch, die plus 5 um channel        50.112 um
+West column and channel                  50 + 16.2 um
+South strip                              21.6 um tall
+Top die                                  467.424 x 226.8 um, 2.06:1
 =======================================  =============================
 
-The core is a whole number of sites (0.054 um) and rows (0.27 um).
+The core is a whole number of sites (0.054 um) and rows (0.27 um). The
+top's widths snap to 0.432 um and its heights to 2.16 um. The south strip
+and the channel west of lane 0 carry the 512 lane scan nets from the west
+edge to the lanes' south edges, beside the front-end buffers and the
+clk_core trunk. At 10.8 and 5 um global routing overflowed there.
 
 7 Clock Tree and Budgets
 ========================

@@ -123,7 +123,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # Power: the bumps of doc/integration.rst, section 2, each fed as five
-# points along the M9 strap under its 16 um pad
+# points along the M9 strap under its 16 um pad. The sources are written by
+# scripts/bump_sources.tcl from the top's final DEF.
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram7_256x32 = 0.5
@@ -139,8 +140,7 @@ sources.VDD = [
   ["M9", 353.664, 29.0], ["M9", 353.664, 32.0], ["M9", 353.664, 35.0], ["M9", 353.664, 38.0], ["M9", 353.664, 41.0],
   ["M9", 396.864, 29.0], ["M9", 396.864, 32.0], ["M9", 396.864, 35.0], ["M9", 396.864, 38.0], ["M9", 396.864, 41.0],
   ["M9", 440.064, 29.0], ["M9", 440.064, 32.0], ["M9", 440.064, 35.0], ["M9", 440.064, 38.0], ["M9", 440.064, 41.0],
-  ["M9", 483.264, 29.0], ["M9", 483.264, 32.0], ["M9", 483.264, 35.0], ["M9", 483.264, 38.0], ["M9", 483.264, 41.0],
-  ["M9", 504.864, 29.0], ["M9", 504.864, 32.0], ["M9", 504.864, 35.0], ["M9", 504.864, 38.0], ["M9", 504.864, 41.0],
+  ["M9", 461.664, 29.0], ["M9", 461.664, 32.0], ["M9", 461.664, 35.0], ["M9", 461.664, 38.0], ["M9", 461.664, 41.0],
   ["M9", 8.064, 79.0], ["M9", 8.064, 82.0], ["M9", 8.064, 85.0], ["M9", 8.064, 88.0], ["M9", 8.064, 91.0],
   ["M9", 51.264, 79.0], ["M9", 51.264, 82.0], ["M9", 51.264, 85.0], ["M9", 51.264, 88.0], ["M9", 51.264, 91.0],
   ["M9", 94.464, 79.0], ["M9", 94.464, 82.0], ["M9", 94.464, 85.0], ["M9", 94.464, 88.0], ["M9", 94.464, 91.0],
@@ -152,8 +152,7 @@ sources.VDD = [
   ["M9", 353.664, 79.0], ["M9", 353.664, 82.0], ["M9", 353.664, 85.0], ["M9", 353.664, 88.0], ["M9", 353.664, 91.0],
   ["M9", 396.864, 79.0], ["M9", 396.864, 82.0], ["M9", 396.864, 85.0], ["M9", 396.864, 88.0], ["M9", 396.864, 91.0],
   ["M9", 440.064, 79.0], ["M9", 440.064, 82.0], ["M9", 440.064, 85.0], ["M9", 440.064, 88.0], ["M9", 440.064, 91.0],
-  ["M9", 483.264, 79.0], ["M9", 483.264, 82.0], ["M9", 483.264, 85.0], ["M9", 483.264, 88.0], ["M9", 483.264, 91.0],
-  ["M9", 504.864, 79.0], ["M9", 504.864, 82.0], ["M9", 504.864, 85.0], ["M9", 504.864, 88.0], ["M9", 504.864, 91.0],
+  ["M9", 461.664, 79.0], ["M9", 461.664, 82.0], ["M9", 461.664, 85.0], ["M9", 461.664, 88.0], ["M9", 461.664, 91.0],
   ["M9", 8.064, 129.0], ["M9", 8.064, 132.0], ["M9", 8.064, 135.0], ["M9", 8.064, 138.0], ["M9", 8.064, 141.0],
   ["M9", 51.264, 129.0], ["M9", 51.264, 132.0], ["M9", 51.264, 135.0], ["M9", 51.264, 138.0], ["M9", 51.264, 141.0],
   ["M9", 94.464, 129.0], ["M9", 94.464, 132.0], ["M9", 94.464, 135.0], ["M9", 94.464, 138.0], ["M9", 94.464, 141.0],
@@ -165,8 +164,7 @@ sources.VDD = [
   ["M9", 353.664, 129.0], ["M9", 353.664, 132.0], ["M9", 353.664, 135.0], ["M9", 353.664, 138.0], ["M9", 353.664, 141.0],
   ["M9", 396.864, 129.0], ["M9", 396.864, 132.0], ["M9", 396.864, 135.0], ["M9", 396.864, 138.0], ["M9", 396.864, 141.0],
   ["M9", 440.064, 129.0], ["M9", 440.064, 132.0], ["M9", 440.064, 135.0], ["M9", 440.064, 138.0], ["M9", 440.064, 141.0],
-  ["M9", 483.264, 129.0], ["M9", 483.264, 132.0], ["M9", 483.264, 135.0], ["M9", 483.264, 138.0], ["M9", 483.264, 141.0],
-  ["M9", 504.864, 129.0], ["M9", 504.864, 132.0], ["M9", 504.864, 135.0], ["M9", 504.864, 138.0], ["M9", 504.864, 141.0],
+  ["M9", 461.664, 129.0], ["M9", 461.664, 132.0], ["M9", 461.664, 135.0], ["M9", 461.664, 138.0], ["M9", 461.664, 141.0],
   ["M9", 8.064, 179.0], ["M9", 8.064, 182.0], ["M9", 8.064, 185.0], ["M9", 8.064, 188.0], ["M9", 8.064, 191.0],
   ["M9", 51.264, 179.0], ["M9", 51.264, 182.0], ["M9", 51.264, 185.0], ["M9", 51.264, 188.0], ["M9", 51.264, 191.0],
   ["M9", 94.464, 179.0], ["M9", 94.464, 182.0], ["M9", 94.464, 185.0], ["M9", 94.464, 188.0], ["M9", 94.464, 191.0],
@@ -178,21 +176,7 @@ sources.VDD = [
   ["M9", 353.664, 179.0], ["M9", 353.664, 182.0], ["M9", 353.664, 185.0], ["M9", 353.664, 188.0], ["M9", 353.664, 191.0],
   ["M9", 396.864, 179.0], ["M9", 396.864, 182.0], ["M9", 396.864, 185.0], ["M9", 396.864, 188.0], ["M9", 396.864, 191.0],
   ["M9", 440.064, 179.0], ["M9", 440.064, 182.0], ["M9", 440.064, 185.0], ["M9", 440.064, 188.0], ["M9", 440.064, 191.0],
-  ["M9", 483.264, 179.0], ["M9", 483.264, 182.0], ["M9", 483.264, 185.0], ["M9", 483.264, 188.0], ["M9", 483.264, 191.0],
-  ["M9", 504.864, 179.0], ["M9", 504.864, 182.0], ["M9", 504.864, 185.0], ["M9", 504.864, 188.0], ["M9", 504.864, 191.0],
-  ["M9", 8.064, 229.0], ["M9", 8.064, 232.0], ["M9", 8.064, 235.0], ["M9", 8.064, 238.0], ["M9", 8.064, 241.0],
-  ["M9", 51.264, 229.0], ["M9", 51.264, 232.0], ["M9", 51.264, 235.0], ["M9", 51.264, 238.0], ["M9", 51.264, 241.0],
-  ["M9", 94.464, 229.0], ["M9", 94.464, 232.0], ["M9", 94.464, 235.0], ["M9", 94.464, 238.0], ["M9", 94.464, 241.0],
-  ["M9", 137.664, 229.0], ["M9", 137.664, 232.0], ["M9", 137.664, 235.0], ["M9", 137.664, 238.0], ["M9", 137.664, 241.0],
-  ["M9", 180.864, 229.0], ["M9", 180.864, 232.0], ["M9", 180.864, 235.0], ["M9", 180.864, 238.0], ["M9", 180.864, 241.0],
-  ["M9", 224.064, 229.0], ["M9", 224.064, 232.0], ["M9", 224.064, 235.0], ["M9", 224.064, 238.0], ["M9", 224.064, 241.0],
-  ["M9", 267.264, 229.0], ["M9", 267.264, 232.0], ["M9", 267.264, 235.0], ["M9", 267.264, 238.0], ["M9", 267.264, 241.0],
-  ["M9", 310.464, 229.0], ["M9", 310.464, 232.0], ["M9", 310.464, 235.0], ["M9", 310.464, 238.0], ["M9", 310.464, 241.0],
-  ["M9", 353.664, 229.0], ["M9", 353.664, 232.0], ["M9", 353.664, 235.0], ["M9", 353.664, 238.0], ["M9", 353.664, 241.0],
-  ["M9", 396.864, 229.0], ["M9", 396.864, 232.0], ["M9", 396.864, 235.0], ["M9", 396.864, 238.0], ["M9", 396.864, 241.0],
-  ["M9", 440.064, 229.0], ["M9", 440.064, 232.0], ["M9", 440.064, 235.0], ["M9", 440.064, 238.0], ["M9", 440.064, 241.0],
-  ["M9", 483.264, 229.0], ["M9", 483.264, 232.0], ["M9", 483.264, 235.0], ["M9", 483.264, 238.0], ["M9", 483.264, 241.0],
-  ["M9", 504.864, 229.0], ["M9", 504.864, 232.0], ["M9", 504.864, 235.0], ["M9", 504.864, 238.0], ["M9", 504.864, 241.0]
+  ["M9", 461.664, 179.0], ["M9", 461.664, 182.0], ["M9", 461.664, 185.0], ["M9", 461.664, 188.0], ["M9", 461.664, 191.0]
 ]
 sources.VSS = [
   ["M9", 4.864, 4.0], ["M9", 4.864, 7.0], ["M9", 4.864, 10.0], ["M9", 4.864, 13.0], ["M9", 4.864, 16.0],
@@ -207,7 +191,6 @@ sources.VSS = [
   ["M9", 372.064, 4.0], ["M9", 372.064, 7.0], ["M9", 372.064, 10.0], ["M9", 372.064, 13.0], ["M9", 372.064, 16.0],
   ["M9", 415.264, 4.0], ["M9", 415.264, 7.0], ["M9", 415.264, 10.0], ["M9", 415.264, 13.0], ["M9", 415.264, 16.0],
   ["M9", 458.464, 4.0], ["M9", 458.464, 7.0], ["M9", 458.464, 10.0], ["M9", 458.464, 13.0], ["M9", 458.464, 16.0],
-  ["M9", 501.664, 4.0], ["M9", 501.664, 7.0], ["M9", 501.664, 10.0], ["M9", 501.664, 13.0], ["M9", 501.664, 16.0],
   ["M9", 4.864, 54.0], ["M9", 4.864, 57.0], ["M9", 4.864, 60.0], ["M9", 4.864, 63.0], ["M9", 4.864, 66.0],
   ["M9", 26.464, 54.0], ["M9", 26.464, 57.0], ["M9", 26.464, 60.0], ["M9", 26.464, 63.0], ["M9", 26.464, 66.0],
   ["M9", 69.664, 54.0], ["M9", 69.664, 57.0], ["M9", 69.664, 60.0], ["M9", 69.664, 63.0], ["M9", 69.664, 66.0],
@@ -220,7 +203,6 @@ sources.VSS = [
   ["M9", 372.064, 54.0], ["M9", 372.064, 57.0], ["M9", 372.064, 60.0], ["M9", 372.064, 63.0], ["M9", 372.064, 66.0],
   ["M9", 415.264, 54.0], ["M9", 415.264, 57.0], ["M9", 415.264, 60.0], ["M9", 415.264, 63.0], ["M9", 415.264, 66.0],
   ["M9", 458.464, 54.0], ["M9", 458.464, 57.0], ["M9", 458.464, 60.0], ["M9", 458.464, 63.0], ["M9", 458.464, 66.0],
-  ["M9", 501.664, 54.0], ["M9", 501.664, 57.0], ["M9", 501.664, 60.0], ["M9", 501.664, 63.0], ["M9", 501.664, 66.0],
   ["M9", 4.864, 104.0], ["M9", 4.864, 107.0], ["M9", 4.864, 110.0], ["M9", 4.864, 113.0], ["M9", 4.864, 116.0],
   ["M9", 26.464, 104.0], ["M9", 26.464, 107.0], ["M9", 26.464, 110.0], ["M9", 26.464, 113.0], ["M9", 26.464, 116.0],
   ["M9", 69.664, 104.0], ["M9", 69.664, 107.0], ["M9", 69.664, 110.0], ["M9", 69.664, 113.0], ["M9", 69.664, 116.0],
@@ -233,7 +215,6 @@ sources.VSS = [
   ["M9", 372.064, 104.0], ["M9", 372.064, 107.0], ["M9", 372.064, 110.0], ["M9", 372.064, 113.0], ["M9", 372.064, 116.0],
   ["M9", 415.264, 104.0], ["M9", 415.264, 107.0], ["M9", 415.264, 110.0], ["M9", 415.264, 113.0], ["M9", 415.264, 116.0],
   ["M9", 458.464, 104.0], ["M9", 458.464, 107.0], ["M9", 458.464, 110.0], ["M9", 458.464, 113.0], ["M9", 458.464, 116.0],
-  ["M9", 501.664, 104.0], ["M9", 501.664, 107.0], ["M9", 501.664, 110.0], ["M9", 501.664, 113.0], ["M9", 501.664, 116.0],
   ["M9", 4.864, 154.0], ["M9", 4.864, 157.0], ["M9", 4.864, 160.0], ["M9", 4.864, 163.0], ["M9", 4.864, 166.0],
   ["M9", 26.464, 154.0], ["M9", 26.464, 157.0], ["M9", 26.464, 160.0], ["M9", 26.464, 163.0], ["M9", 26.464, 166.0],
   ["M9", 69.664, 154.0], ["M9", 69.664, 157.0], ["M9", 69.664, 160.0], ["M9", 69.664, 163.0], ["M9", 69.664, 166.0],
@@ -246,7 +227,6 @@ sources.VSS = [
   ["M9", 372.064, 154.0], ["M9", 372.064, 157.0], ["M9", 372.064, 160.0], ["M9", 372.064, 163.0], ["M9", 372.064, 166.0],
   ["M9", 415.264, 154.0], ["M9", 415.264, 157.0], ["M9", 415.264, 160.0], ["M9", 415.264, 163.0], ["M9", 415.264, 166.0],
   ["M9", 458.464, 154.0], ["M9", 458.464, 157.0], ["M9", 458.464, 160.0], ["M9", 458.464, 163.0], ["M9", 458.464, 166.0],
-  ["M9", 501.664, 154.0], ["M9", 501.664, 157.0], ["M9", 501.664, 160.0], ["M9", 501.664, 163.0], ["M9", 501.664, 166.0],
   ["M9", 4.864, 204.0], ["M9", 4.864, 207.0], ["M9", 4.864, 210.0], ["M9", 4.864, 213.0], ["M9", 4.864, 216.0],
   ["M9", 26.464, 204.0], ["M9", 26.464, 207.0], ["M9", 26.464, 210.0], ["M9", 26.464, 213.0], ["M9", 26.464, 216.0],
   ["M9", 69.664, 204.0], ["M9", 69.664, 207.0], ["M9", 69.664, 210.0], ["M9", 69.664, 213.0], ["M9", 69.664, 216.0],
@@ -258,6 +238,5 @@ sources.VSS = [
   ["M9", 328.864, 204.0], ["M9", 328.864, 207.0], ["M9", 328.864, 210.0], ["M9", 328.864, 213.0], ["M9", 328.864, 216.0],
   ["M9", 372.064, 204.0], ["M9", 372.064, 207.0], ["M9", 372.064, 210.0], ["M9", 372.064, 213.0], ["M9", 372.064, 216.0],
   ["M9", 415.264, 204.0], ["M9", 415.264, 207.0], ["M9", 415.264, 210.0], ["M9", 415.264, 213.0], ["M9", 415.264, 216.0],
-  ["M9", 458.464, 204.0], ["M9", 458.464, 207.0], ["M9", 458.464, 210.0], ["M9", 458.464, 213.0], ["M9", 458.464, 216.0],
-  ["M9", 501.664, 204.0], ["M9", 501.664, 207.0], ["M9", 501.664, 210.0], ["M9", 501.664, 213.0], ["M9", 501.664, 216.0]
+  ["M9", 458.464, 204.0], ["M9", 458.464, 207.0], ["M9", 458.464, 210.0], ["M9", 458.464, 213.0], ["M9", 458.464, 216.0]
 ]
