@@ -64,3 +64,43 @@ Flat checks on the first routed lane put the top's divider path at about
 106 ps at SS and 56 ps at FF, against the 75 and 35 ps of source latency
 that the lane is hardened with; crossing pairs still lie within 40 to
 49 ps.
+
+Second Pass on the 58% Outline
+==============================
+
+The lane of commit 5ee45a1 was built on the outline fixed at RTL freeze
+(44.010 x 161.46 um core), with its domain resets timed from clk_core and
+the divider delay measured on the routed top (runs/top_signoff.rst,
+sections 2.1 and 2.2), and signed off whole with ``--record`` (run
+lane-s2, ``make signoff-lane``). The run ended in SIGNOFF PASS, with 26
+checks passed and frozen, macros, antenna, rebuilt, levels, goals, faults
+and record not applicable. The following table compares its main figures
+with those of lane-s1.
+
+==================================  ====================  ====================
+Figure                              lane-s1               lane-s2
+==================================  ====================  ====================
+Setup slack, func, SS / TT / FF     +24.6 / +267.5 /      +21.3 / +267.3 /
+                                    +388.5 ps             +388.0 ps
+Hold slack, func, SS / TT / FF      +25.0 / +14.6 /       +23.3 / +13.9 /
+                                    +8.0 ps               +9.7 ps
+Setup slack, shift, SS              +6,769 ps             +6,629 ps
+Clock arrival at SS, clk_core       240 ps                209 ps
+Clock arrival at SS, clk_h / clk_q  245 / 242 ps          259 / 260 ps
+Clock skew, port skew               6.5 ps, 3.6 ps        13.8 ps, 9.0 ps
+Synthesized cells, registers        26,862, 2,926         26,425, 2,926
+Cell area, utilization              4,063 um2, 44.9%      4,062 um2, 57.8%
+Power at TT on the workload         6.08 mW               6.03 mW
+Static IR drop                      0.27%                 0.21% (1.5 mV)
+DRC, router violations              0, 0                  0, 0
+Line and branch coverage            98.6%, 97.1%          98.6%, 97.1%
+Mutant check                        pass                  pass, 96.7% of all,
+                                                          85.0% of control
+==================================  ====================  ====================
+
+The clock arrivals include the divider delay that the constraints give as
+source latency on clk_h and clk_q. clk_core now reaches the registers
+about 50 ps ahead of the divided clocks, as the root delays intend, and the
+lane's crossing pairs lie within 47 to 54 ps at SS in flat timing
+(runs/crossings.rst). The run's figures replace the lane's rows of
+runs/signoff.csv.
