@@ -61,6 +61,69 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 0
      - 0
      - n/a
+   * - lane-s2
+     - lane
+     - GDS, whole sign-off, 58% outline
+     - +21.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,062
+   * - top-r1
+     - top
+     - GDS, flow report
+     - -37.4
+     - -199.3
+     - +27.0
+     - n/a
+     - n/a
+     - 5,991
+   * - top-r2
+     - top
+     - GDS, timing sign-off, flat
+     - +16.7
+     - 0
+     - +46.9
+     - n/a
+     - n/a
+     - 5,678
+   * - top-r3
+     - top
+     - GDS, flow report, flat
+     - +11.7
+     - 0
+     - +20.0
+     - n/a
+     - n/a
+     - 4,756
+   * - top-r4
+     - top
+     - GDS, flow report
+     - +22.5
+     - 0
+     - -22.9
+     - n/a
+     - n/a
+     - 4,056
+   * - top-r5
+     - top
+     - GDS, flow report
+     - +8.3
+     - 0
+     - -35.9
+     - n/a
+     - n/a
+     - 4,357
+   * - top-s1
+     - top
+     - GDS, whole sign-off (top-r6)
+     - +22.9
+     - 0
+     - +19.4
+     - 0
+     - 0
+     - 5,270
 
 2 Records
 =========
@@ -73,3 +136,5 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
    frequency_estimate
    bench
    lane_signoff
+   top_signoff
+   crossings
