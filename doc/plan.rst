@@ -188,7 +188,7 @@ with the frequency word f_n (section 4.7) and the loop correction c_n
 ----------
 
 Each component v of d_X and d_Y is sliced alone. With neg = (v < 0),
-mag = |v| and outer = (mag >= 64), the decision is
+mag = ``|v|`` and outer = (mag >= 64), the decision is
 
     dec(v) = (neg ? -1 : 1) * (outer ? 96 : 32)
 
@@ -271,7 +271,7 @@ that symbol 32(b+2) is the first to see them, and only if the lane was not
 locked at symbol 32b+31. The phase step is added to J_n. The frequency
 step, due only when b ends a group, makes f = sat16(f + (g >>> kf_shift)).
 At that same update, whether the step applies or not, the lane's settled
-flag becomes 1 if |g| < 1024 and 0 otherwise. The flag is 0 after
+flag becomes 1 if ``|g|`` < 1024 and 0 otherwise. The flag is 0 after
 reset.
 
 4.8 Pilots and acquisition
@@ -419,7 +419,7 @@ memory is read.
 
 Every 8 clk_q cycles the combiner takes the set L of locked lanes. If L is
 empty or ``comb_hold`` is 1 the correction C holds. Otherwise, with
-S = sum of ``freq_word`` over L and R[n] = round(256 / n) for n = |L|,
+S = sum of ``freq_word`` over L and R[n] = round(256 / n) for n = ``|L|``,
 
     mean = (S * R[n]) >>> 8
 
@@ -546,6 +546,16 @@ Skew is held to 100 ps in each domain across the block, and at each
 crossing register pair clk_core and the divided clock arrive within
 100 ps. The top's own registers and SRAM clock pins are balanced to the
 lanes' register arrival.
+
+The routed top measures the divider at 108 to 119 ps at SS, 75 to 82 ps at
+TT and 57 to 61 ps at FF, from a lane's clk_core pin to its clk_h and clk_q
+pins. The lane's constraints take those figures, widened by 5%, as source
+latency on clk_h and clk_q. Brought level with the divided clocks, the
+lane's clk_core registers would sit past the insertion limit, so the
+lane's clk_core tree is built to reach its registers 50 ps before the
+divided clocks reach theirs, half the crossing limit. Run top-r6 measured
+591.1 ps of clk_core insertion and 638.5 ps of divided-clock insertion at
+SS, and crossing differences of 46.5 to 54.2 ps in the lanes.
 
 8 Power
 =======
