@@ -96,6 +96,11 @@ TT      75.4 to 81.9        72 to 86
 FF      56.6 to 61.1        54 to 64
 ======  ==================  =====================
 
+The same measurement found lanes 0 to 3 receiving clk_core about 20 ps
+after lanes 4 to 7 (336 against 316 ps at SS), where the west branches of
+the trunk routed 10 to 20 um longer than the east ones. That spread stays
+within the skew limit and was not traced further.
+
 The lane now takes the measured delays, widened by 5%. Brought level with
 the divided clocks, the lane's clk_core registers would have sat about
 605 ps from the clk_core port at SS, past the insertion limit of 595 ps,
