@@ -97,3 +97,9 @@ load_ff = 5
 figure = "throughput_gbd"
 value = "bench_symbols_per_cycle * 1.125"
 min = 9.0
+
+# Outline fixed at RTL freeze: eight 45.09 x 163.62 um lanes in one row at the
+# 58% partition utilization, the west column, the south strip and the north band
+[[goal]]
+figure = "die_area_um2"
+max = 106012                      # 467.424 x 226.8 um

@@ -49,3 +49,8 @@ name = "clk_q"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline fixed at RTL freeze: 58% partition utilization on the routed lane
+[[goal]]
+figure = "die_area_um2"
+max = 7378                        # 45.09 x 163.62 um
