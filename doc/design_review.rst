@@ -52,7 +52,9 @@ case would be missed.
      - high
      - ``rst_n`` is synchronous to clk_core, and the first clk_h and clk_q
        edges are fixed at R + 3 (doc/interface.rst, section 1.2).
-     - tests/clock_start_tb.sv (``make clock-start``) on RTL and netlist
+     - tests/clock_start_tb.sv on RTL (``make clock-start``), and
+       tests/clock_phase_netlist_tb.sv on the routed top and lane netlists
+       (``make clock-phase-netlist``)
    * - R3
      - Leaving shift with the divider in three of its four states raised
        a divided clock with no clk_core edge, or one without the other,

@@ -19,4 +19,4 @@ signoff-top: top signoff-lane
 # The project's own checks on the final databases
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final
-	$(MAKE) --no-print-directory scan-shift clock-start reset-x
+	$(MAKE) --no-print-directory scan-shift clock-start reset-x clock-phase-netlist

@@ -35,3 +35,4 @@ reset-x-selftest:
 	@echo "reset-x fails on the faulty copy, as it must"
 
 -include tests/scan.mk
+-include tests/clock_phase.mk

@@ -1,0 +1,3 @@
+tests/clock_phase_netlist_tb.sv
+model/macros/fakeram7_256x32.v
+model/macros/fakeregfile_128x64.v
