@@ -385,3 +385,4 @@ ci:
 -include scripts/checks.mk
 -include scripts/ci.mk
 -include scripts/signoff.mk
+-include scripts/handoff.mk

@@ -105,6 +105,12 @@ clock-report: $(FLAT_INPUTS)
 	     $(call flat_env,$(corner),func) CLOCK_REPORT_PARTS=clocks,scripts/clock_report.tcl)) \
 	 exit $$status
 
+# On the final layouts the summary and pair lists are hand-off files, each
+# with its run record. Other stages keep them with the logs.
+CROSSING_OUT      = $(if $(filter final,$(CHECK_STAGE)),$(HANDOFF_DIR),$(CLOCK_REPORT_DIR))
+CROSSING_CORNERS  = $(foreach corner,$(CHECK_CORNERS),$(call upper,$(corner)))
+upper             = $(shell echo '$(1)' | tr a-z A-Z)
+
 crossing-report: $(FLAT_INPUTS)
 	@mkdir -p $(CLOCK_REPORT_DIR)
 	@status=0; \
@@ -112,6 +118,13 @@ crossing-report: $(FLAT_INPUTS)
 	   $(call check_session,$(CLOCK_REPORT_DIR)/crossings_$(corner).log,\
 	     $(call flat_env,$(corner),func) CLOCK_REPORT_PARTS=crossings CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR),\
 	     scripts/clock_report.tcl)) \
+	 if CROSSING_INPUT=$(CLOCK_REPORT_DIR) CROSSING_OUTPUT=$(CROSSING_OUT) CROSSING_CORNERS='$(CHECK_CORNERS)' \
+	      CROSSING_ROUTED=$(if $(filter final,$(CHECK_STAGE)),1,0) tclsh scripts/crossing_summary.tcl; then \
+	   $(if $(filter final,$(CHECK_STAGE)),\
+	     $(call handoff_record,crossings.rst,crossing-report,$(CROSSING_CORNERS),func,) && \
+	     $(foreach corner,$(CHECK_CORNERS),\
+	       $(call handoff_record,crossings_$(corner).tsv,crossing-report,$(call upper,$(corner)),func,) &&)) true; \
+	 else status=1; fi; \
 	 exit $$status
 
 # ----------------------------------------------------------------------------

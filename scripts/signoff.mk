@@ -20,3 +20,4 @@ signoff-top: top signoff-lane
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final
 	$(MAKE) --no-print-directory scan-shift clock-start reset-x clock-phase-netlist
+	$(MAKE) --no-print-directory handoff
