@@ -518,7 +518,8 @@ package scrx_lane_model_pkg;
           angle_product = angle(group_i >>> 3, group_q >>> 3);
           step = sign_extend16(angle_product) >>> 2;
           frequency_due[(symbol + 32) % 64] = (state != STATE_LOCKED);
-          frequency_step[(symbol + 32) % 64] = step;
+          // a settled estimate moves f by a quarter of its usual step
+          frequency_step[(symbol + 32) % 64] = (step < 1024 && step > -1024) ? step >>> 2 : step;
           settled_due[(symbol + 32) % 64] = 1'b1;
           settled_value[(symbol + 32) % 64] = (step < 1024) && (step > -1024);
           group_i = 0;

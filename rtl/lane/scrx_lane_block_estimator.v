@@ -251,6 +251,9 @@ module scrx_lane_block_estimator (
   // Steps. The fourth moment of 16QAM is negative, so half a turn is taken
   // off the phase angle before its eighth. A frequency step is applied once,
   // so its flag drops at every block end and rises only with a group result.
+  // Once the phase loop tracks, a group estimate within the settled bound is
+  // mostly noise, so that step is cut to a quarter to keep it from slipping
+  // the loop during sequence search.
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       unlocked_at_end  <= 1'b0;
@@ -269,7 +272,7 @@ module scrx_lane_block_estimator (
       if (block_end)
         freq_step_apply <= 1'b0;
       if (freq_done) begin
-        freq_step       <= $signed(freq_angle) >>> 2;
+        freq_step       <= freq_small ? $signed(freq_angle) >>> 4 : $signed(freq_angle) >>> 2;
         freq_step_apply <= unlocked_at_end;
         settled         <= freq_small;
       end
