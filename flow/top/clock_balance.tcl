@@ -226,18 +226,10 @@ source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hold at the fast corner reads up to 66 ps worse on the extracted layout
-# than on these estimates, where the trunk's wide wires and the leaf delays
-# part ways, so paths between registers, ports and macros are repaired to a
-# hold margin of 50 ps first. The scan links are left out of that pass:
-# with them at 80 ps, hold repair spent its cap of buffers on 2,400
-# flop-to-flop links and left the fe_data inputs 23 to 36 ps short at the
-# fast corner. Without them, 80 ps still reached the cap at 19 ps. The
-# flow's own repair then takes every path to its margin of 20 ps.
-set scan_inputs [get_pins -hierarchical */SI]
-set_false_path -hold -to $scan_inputs
-repair_timing -hold -hold_margin 50
-unset_path_exceptions -hold -to $scan_inputs
-
+# Hold is repaired once, to the flow's margin of 20 ps. On run top-r6,
+# endpoints within 90 ps of hold slack at the fast corner read at most
+# 10 ps worse once extracted than on these estimates. Margins of 50 ps here
+# and 80 ps after routing left the fe_data inputs with over 80 ps of hold
+# slack, and their 7,300 hold buffers filled the south strip.
 repair_timing_helper
 detailed_placement

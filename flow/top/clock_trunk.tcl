@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The flow sources this file inside a procedure.
-global segment trunk_master tap_xs tap_nets clock_trunk_nets trunk_route_nets memory_clock_pins
+global segment trunk_master tap_xs tap_nets clock_trunk_nets trunk_route_nets memory_clock_pins strip_y
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -182,8 +182,11 @@ move_sinks $registers $generator_leaf
 # Trunk
 # ============================================================================
 
-# From the root east to the channel west of lane 0, south to the middle of
-# the strip, and east to the middle of the lane row, with no branch.
+# From the root east to the channel west of lane 0, south into the strip,
+# and east to the middle of the lane row, with no branch. The trunk's last
+# leg runs 4.32 um north of the strip's middle, above the branches' lines.
+# On their line, as in run top-r6, the west branches detoured round it and
+# reached lanes 0 to 3 about 20 ps after lanes 4 to 7 at the slow corner.
 set lane_left   [to_um [[[lindex $lanes 0] getBBox] xMin]]
 set lane_bottom [to_um [[[lindex $lanes 0] getBBox] yMin]]
 set strip_y     [expr {([to_um [$core yMin]] + $lane_bottom) / 2}]
@@ -191,38 +194,46 @@ set channel_x   [expr {$lane_left - $::env(FLOORPLAN_CHANNEL) / 2.0}]
 set tap_xs      [lmap lane $lanes {lindex [pin_centre [$lane findITerm clk_core]] 0}]
 set middle_x    [expr {([lindex $tap_xs 0] + [lindex $tap_xs end]) / 2}]
 
+set trunk_y     [expr {$strip_y + 4.32}]
+
 set trunk_end [buffer_path clock_trunk $root_net \
-  [list [list $root_x $root_y] [list $channel_x $root_y] [list $channel_x $strip_y] [list $middle_x $strip_y]]]
+  [list [list $root_x $root_y] [list $channel_x $root_y] [list $channel_x $trunk_y] [list $middle_x $trunk_y]]]
 
 # ============================================================================
 # Branches
 # ============================================================================
 
 # Equal-length binary branches: each half of the lanes is reached at its
-# middle, down to a single lane, whose last buffer is its tap.
-proc branch {name net x y indices} {
+# middle, down to a single lane, whose last buffer is its tap. Each level
+# runs on a line of its own, 2.16 um south of the one before, and turns
+# onto it at its split. With every level on the strip's middle line, as in
+# run top-r7, the leg into a split and the inner leg out of it shared the
+# line, so one of them detoured, and lanes 0 to 3 received clk_core up to
+# 17 ps after lanes 4 to 7 at the slow corner.
+proc branch {name net x y indices depth} {
   set half [expr {[llength $indices] / 2}]
+  set line [expr {$::strip_y + 2.16 * (1 - $depth)}]
   foreach part [list [lrange $indices 0 [expr {$half - 1}]] [lrange $indices $half end]] side {west east} {
     set xs [lmap index $part {lindex $::tap_xs $index}]
     set centre [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-    set end [buffer_path ${name}_$side $net [list [list $x $y] [list $centre $y]]]
+    set end [buffer_path ${name}_$side $net [list [list $x $y] [list $x $line] [list $centre $line]]]
     if {[llength $part] == 1} {
       dict set ::tap_nets [lindex $part 0] $end
     } else {
-      branch ${name}_$side $end $centre $y $part
+      branch ${name}_$side $end $centre $line $part [expr {$depth + 1}]
     }
   }
 }
 
 set tap_nets {}
-branch clock_branch $trunk_end $middle_x $strip_y [lsearch -all $lanes *]
+branch clock_branch $trunk_end $middle_x $trunk_y [lsearch -all $lanes *] 0
 
 # Lane taps: the divider and the lane pin directly, the clock cell's
 # registers behind a buffer that starts their delay line
 dict for {index net} $tap_nets {
   move_sinks [dict get $taps $index] $net
   set x [lindex $tap_xs $index]
-  set leaf [clock_buffer clock_lane_registers_$index $delay_master $net $x [expr {$strip_y - 2.0}]]
+  set leaf [clock_buffer clock_lane_registers_$index $delay_master $net $x [expr {$strip_y - 4.32}]]
   move_sinks [dict get $lane_registers $index] $leaf
 }
 

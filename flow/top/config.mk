@@ -120,9 +120,8 @@ export PRE_CTS_TCL          = $(SCRX_ROOT)/flow/top/clock_trunk.tcl
 export POST_CTS_TCL         = $(SCRX_ROOT)/flow/top/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC         = $(SCRX_ROOT)/constraints/scrx_func.sdc
-# The clock tree hook repairs paths between registers, ports and macros to
-# a hold margin of 80 ps first, and the scan links with the rest to this
-# one.
+# Hold margin of the repair after the tree, set from run top-r6's
+# comparison of estimated and extracted hold slack (see clock_balance.tcl)
 export HOLD_SLACK_MARGIN    = 20
 
 # ============================================================================

@@ -318,8 +318,14 @@ foreach {domain order} $plan bit $ports {
 # to its lane's pin. Repeaters stand on that way at most one segment apart,
 # and the nets are held from repair, whose buffers at the shortest places
 # had pulled the routes into the north band, which they crowded.
+#
+# The segment is 75 um, so that no wire between repeaters exceeds 94 um.
+# At 150 um, wires of up to 152 um between repeaters ran on M2 to M4 at
+# 36 to 46 ohm/um and read up to 427 ps of slew at the slow corner against
+# the limit of 320 ps (run top-s1). Slew grows with the square of the
+# length, so 94 um reads about 165 ps.
 set repeater_master [$db findMaster BUFx4f_ASAP7_75t_L]
-set scan_segment    150.0
+set scan_segment    75.0
 
 proc um {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
@@ -550,3 +556,4 @@ foreach domain $domains {
 close $channel
 
 utl::info FLW 315 "scan: [llength $report] chains stitched, [join [lmap domain $domains {format "%s %d" $domain $chains($domain)}] {, }]"
+

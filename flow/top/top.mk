@@ -40,6 +40,7 @@ TOP_DP        := $(TOP_RESULTS)/3_place.odb
 TOP_CTS       := $(TOP_RESULTS)/4_cts.odb
 TOP_GRT       := $(TOP_RESULTS)/5_1_grt.odb
 TOP_ROUTE     := $(TOP_RESULTS)/5_route.odb
+TOP_ECO       := $(TOP_DIR)/eco/scrx.odb
 TOP_FINAL     := $(TOP_RESULTS)/6_final.odb
 TOP_GDS       := $(TOP_RESULTS)/6_final.gds
 TOP_OUT       := $(TOP_DIR)/final
@@ -66,7 +67,7 @@ TOP_FLOW       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Session variables of the top's own scripts
 TOP_SESSION    = TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$(LIBS_SLOW) $(TOP_MACRO_LIBS)'
 
-.PHONY: top synth-top floorplan-top place-top cts-top grt-top route-top final-top check-floorplan-top clean-top
+.PHONY: top synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top check-floorplan-top clean-top
 
 top: final-top
 synth-top: $(TOP_NET)
@@ -75,6 +76,7 @@ place-top: $(TOP_DP) $(TOP_REPORTS)/place_timing.rpt
 cts-top: $(TOP_CTS) $(TOP_REPORTS)/cts_timing.rpt
 grt-top: $(TOP_GRT)
 route-top: $(TOP_ROUTE)
+eco-top: $(TOP_ECO)
 final-top: $(TOP_OUT)/scrx.gds $(TOP_REPORTS)/final_timing_slow.rpt $(TOP_REPORTS)/final_timing_fast.rpt
 
 # ----------------------------------------------------------------------------
@@ -175,13 +177,42 @@ $(TOP_ROUTE): $(TOP_ROUTE).sha256
 	  $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(call save_stage,$@,$(TOP_DIR)/route/scrx))
 
 # ----------------------------------------------------------------------------
+# ECO: repeaters where the routed layout breaks a slew or load limit
+# ----------------------------------------------------------------------------
+# The stage reads the routed database saved under route/ and leaves its
+# result under eco/ and in place of the flow's routed database, which the
+# final stage reads. It changes nothing where no limit is broken.
+
+TOP_FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+                   $(cell)_ASAP7_75t_L $(cell)_ASAP7_75t_R)
+# Hold margin of the ECO: the flow's extraction read hold within 1 ps of
+# sign-off's at the fast corner (run top-r6), and the typical corner, which
+# neither session loads, read 10 ps better than the fast one.
+TOP_ECO_HOLD_MARGIN = 5
+TOP_LAYER      = $$(sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
+
+$(TOP_ECO).sha256: $(TOP_ROUTE) FORCE
+	$(call stamp,$@,$(TOP_DIR)/route/scrx.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_MACRO_LIBS) $(TOP_LANE_FAST) tools/top_eco.tcl,\
+	  $(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
+
+$(TOP_ECO): $(TOP_ECO).sha256
+	@mkdir -p $(dir $@)
+	$(call run,$(TOP_DIR),ECO,$(TOP_LOGS)/eco.log,\
+	  ECO_INPUT=$(TOP_DIR)/route/scrx.odb ECO_OUTPUT=$@ ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_FLOW_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_SLOW_LIBS='$(LIBS_SLOW) $(TOP_MACRO_LIBS)' ECO_FAST_LIBS='$(LIBS_FAST) $(TOP_LANE_FAST) $(TOP_MEMORY_LIBS)' \
+	  DONT_USE_CELLS='$(TOP_DONT_USE)' FILL_CELLS='$(strip $(TOP_FILL_CELLS))' \
+	  MIN_ROUTING_LAYER=$(call TOP_LAYER,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call TOP_LAYER,MAX_ROUTING_LAYER) \
+	  $(PNR_RUN) tools/top_eco.tcl && cp $@ $(TOP_ROUTE))
+	@grep -E 'FLW-060[0-9]' $(TOP_LOGS)/eco.log
+
+# ----------------------------------------------------------------------------
 # Final: extraction, grid analysis, netlist and GDS
 # ----------------------------------------------------------------------------
 # The final database, DEF, netlist, SPEF and GDS go to final/ under stable
 # names for sign-off and hand-off.
 
-$(TOP_FINAL).sha256: $(TOP_ROUTE) FORCE
-	$(call stamp,$@,$(TOP_ROUTE) $(TOP_CONFIG) flow/top/final_report.tcl $(wildcard $(LANE_GDS)),$(PNR_VERSION))
+$(TOP_FINAL).sha256: $(TOP_ECO) FORCE
+	$(call stamp,$@,$(TOP_ECO) $(TOP_CONFIG) flow/top/final_report.tcl $(wildcard $(LANE_GDS)),$(PNR_VERSION))
 
 $(TOP_FINAL): $(TOP_FINAL).sha256
 	$(call run,$(TOP_DIR),final report,$(TOP_LOGS)/final_report.log,\
