@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. integration.rst : SCRX outline, supplies and bumps for chip integration
+.. integration.rst : SCRX hand-off data for chip integration
 .. ===========================================================================
 
 =====================================
@@ -9,20 +9,338 @@ SCRX Integration Notes
 1 Design
 ========
 
-The top ``scrx`` is a hard block of 467.424 x 226.8 um that holds eight
-copies of the lane partition ``scrx_lane``, one fakeram7_256x32 pilot memory
-and eight fakeregfile_128x64 delay buffers. Signals route on M1 to M7. The
-supplies VDD and VSS form a mesh on M8 and M9 and are fed from bumps above
-the block. The chip PLL sits in the keep-out of 45 x 40 um with a 5 um halo
-at the south-west corner, where the block has no cells and no signal wires.
+The top ``scrx`` is a hard block of 467.424 x 226.8 um in ASAP7 that holds
+eight copies of the lane partition ``scrx_lane``, one fakeram7_256x32 pilot
+memory and eight fakeregfile_128x64 delay buffers, 222,699 cells over both
+levels (run top-s1). Samples enter from the front end at the south edge and
+4-bit LLRs leave for the FEC at the north edge, one symbol per clk_core cycle
+in each lane. The block runs from one clock, ``clk_core`` at 1.125 GHz from
+the chip PLL, and divides its own clk_h and clk_q. The register port runs on
+``clk_reg``. Signals route on M1 to M7, and VDD and VSS form a mesh on M8 and
+M9 fed from bumps above the block.
 
-2 Power Bumps
+Every figure below names the run that made it. Run top-r6 is the routed top
+on the lane of run lane-s2, run top-s1 is the whole sign-off of top-r6, and
+the project's own checks (flat timing, clock report, crossing report, scan
+shift) ran on the layouts of top-r6. The lane passes its whole sign-off
+(lane-s2). The top does not yet pass, because of the open item in section
+11, and the block is not signed off.
+
+2 Outline
+=========
+
+2.1 Sizes
+---------
+
+The outline is set by eight lanes at 58% utilization in one row, as the
+following table gives. Coordinates are in um from the south-west corner of
+the die, x east and y north.
+
+==================================  ===============================  ========
+Figure                              Value                            Run
+==================================  ===============================  ========
+Die                                 467.424 x 226.8 um, 106,012 um2  top-s1
+Core                                465.696 x 224.64 um, at (0.864,  top-s1
+                                    1.08)
+Utilization of the core             64.4%                            top-s1
+Standard cells of the top           47,903                           top-s1
+Lane die                            45.09 x 163.62 um                lane-s2
+Lane utilization                    57.8%                            lane-s2
+Lane pitch                          50.112 um                        top-r6
+Channels between lanes and east     5.022 um                         top-r6
+West column, channel to lane 0      x 0 to 50, x 50 to 66.528        top-r6
+South strip                         y 0 to 21.6                      top-r6
+North band                          y 185.22 to 226.8                top-r6
+==================================  ===============================  ========
+
+2.2 Macro placement
+-------------------
+
+The macros are fixed at the places in the following table. Lane k counts
+from 0 at the west end and takes ``fe_data`` bits 160k to 160k+159.
+
+==========================================  ===================  =============================  ======
+Instance                                    Master               Origin (um)                    Orient
+==========================================  ===================  =============================  ======
+``g_lane[k].u_lane``                        scrx_lane            (66.528 + 50.112k, 21.6)       R0
+``u_output_alignment.g_lane[k].u_buffer``   fakeregfile_128x64   (103.248 + 50.112k, 190.08)    R0
+``u_pilot_memory.u_ram.u_ram``              fakeram7_256x32      (4.752, 179.28)                MY
+==========================================  ===================  =============================  ======
+
+Each delay buffer (8.36 x 33.6 um) stands at the east end of the band
+above its lane with its pins toward the west. The pilot memory
+(8.36 x 42 um) stands at the top of the west column with its pins toward
+the east.
+
+2.3 PLL keep-out
+----------------
+
+The chip PLL sits in a keep-out of 45 x 40 um at the south-west corner,
+with a 5 um halo. Nothing of the block is placed in x 0 to 50, y 0 to 45.
+The rows start east of it, and routing obstructions on M1 to M7 keep every
+signal wire out. The supply mesh crosses the keep-out on M8 and M9 only.
+Three bumps lie above it (VSS at (4.864, 10) and (26.464, 10), VDD at
+(8.064, 35)).
+
+3 Pins
+======
+
+Every signal pin is placed on the edge that its neighbour faces, and the
+east edge has none. The following table gives the pins of the final DEF of
+run top-r6 by edge and layer. M4 pins are 0.24 x 0.024 um and M5 pins
+0.024 x 0.24 um, on the routing tracks.
+
+=====  =====  =====  ============================================  =======================
+Edge   Layer  Pins   Ports                                         Span (um)
+=====  =====  =====  ============================================  =======================
+West   M4     1      ``clk_core``                                  y 45.996
+West   M4     620    ``rst_n``, ``test_mode``, ``scan_en``,        y 47.196 to 169.068
+                     ``clk_reg``, ``rst_reg_n``, ``reg_*``,
+                     ``scan_in``, ``scan_out``
+South  M5     24     ``fe_offset``                                 x 50.652 to 65.868
+South  M5     1280   ``fe_data``                                   x 73.356 to 455.580
+North  M5     520    ``fec_data``, ``fec_valid``                   x 67.212 to 461.724
+North  M5     1      ``fec_sof``                                   x 233.724
+=====  =====  =====  ============================================  =======================
+
+From south to north the west pins run ``rst_n``, ``test_mode``,
+``scan_en``, ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_we``,
+``reg_ack``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``, ``scan_in`` (from
+y 64.524) and ``scan_out`` (from y 116.892), all below the pilot memory. Each
+``fe_data`` pin stands directly below the lane pin that it feeds. Each
+lane's 64 ``fec_data`` bits and its ``fec_valid`` bit are spread over the
+lane's width. ``fe_offset`` lies between the PLL halo and lane 0.
+
+The supplies are pins on M9 only. VDD and VSS each have 22 straps of
+1.6 um that run the height of the die (y 1.071 to 225.729) at a pitch of
+21.6 um, VDD from x 8.064 and VSS from x 4.864.
+
+4 Clocks
+========
+
+4.1 clk_core at the port
+------------------------
+
+``clk_core`` enters on M4 at the west edge, 1 um above the PLL halo, and
+must come straight from the PLL. The constraints assume the port as the
+following table gives.
+
+=========================  =====================================  ========
+Figure                     Value                                  Run
+=========================  =====================================  ========
+Period, func               888.889 ps (1.125 GHz)
+Period, shift              10 ns
+Duty cycle                 50%
+Setup uncertainty, func    27 ps (3% of the period)
+Hold uncertainty           8 ps
+Setup uncertainty, shift   300 ps
+Driver, load               BUFx2_ASAP7_75t_R, 7.2 to 7.7 fF
+Transition at the port     60 to 62 ps SS, 38 to 40 ps TT,        top-s1
+                           27 to 28 ps FF
+Narrowest pulse slack      362.6 ps at SS                         top-s1
+=========================  =====================================  ========
+
+Because every register of the block takes the rising edge, the duty cycle
+matters only for the pulse-width checks. The uncertainties are all that the
+timing allows for the PLL's period jitter. A slower edge than the BUFx2
+model at the port adds directly to the insertion delay, which has 3.9 ps
+left at SS (section 4.3).
+
+4.2 Dividers
+------------
+
+The block divides clk_core by 2 (clk_h, 562.5 MHz) and by 4 (clk_q,
+281.25 MHz) in nine dividers. One stands in the south strip under each
+lane's clock pins and one in the clock generator at the ``clk_core`` pin
+for the top's own logic. Each is a pair of flops followed by one bypass mux
+per output, and the generated clocks are defined on the mux outputs. clk_q
+rises only with clk_h, and all nine copies start on the same clk_core edge
+after reset and after scan shift. With ``test_mode`` at 1 the muxes pass
+clk_core, so clk_h and clk_q are copies of it. Neither divided clock leaves
+the block, so the front end and the FEC must divide their own from
+clk_core with the phase that the *SCRX Interface Specification*, section
+1.2, gives.
+
+The divider delay from a lane's clk_core pin to its clk_h and clk_q pins
+was measured on the routed top of run top-r2 at 108.3 to 118.7 ps at SS,
+75.4 to 81.9 ps at TT and 56.6 to 61.1 ps at FF. The lane is hardened with
+that delay, widened by 5%, as source latency on its divided clocks.
+
+4.3 Insertion, skew and crossings
+---------------------------------
+
+The clock figures of the block are measured from the ``clk_core`` port in
+flat timing with the parasitics of both levels, as the following table
+gives. Skew is over every register of the domain in the block.
+
+=========================================  =======  =============  =============  ========
+Figure                                     Limit    SS             FF             Run
+=========================================  =======  =============  =============  ========
+Insertion, clk_core                        595 ps   591.1 ps       373.1 ps       top-r6
+Insertion, clk_h                           714 ps   638.5 ps       392.5 ps       top-r6
+Insertion, clk_q                           714 ps   635.7 ps       390.4 ps       top-r6
+Skew, clk_core                             100 ps   73.2 ps        88.1 ps        top-r6
+Skew, clk_h                                100 ps   97.8 ps        75.4 ps        top-r6
+Skew, clk_q                                100 ps   91.5 ps        87.8 ps        top-r6
+Crossing pairs, every lane                 100 ps   46.5 to        20.6 to        top-r6
+                                                    54.2 ps        24.6 ps
+Crossing pairs, top's own registers        100 ps   60.9 ps        64.7 ps        top-r6
+=========================================  =======  =============  =============  ========
+
+A crossing pair is a clk_core register and a clk_h or clk_q register with a
+path between them. The figure is the divided clock's arrival minus
+clk_core's. The crossing report gives every pair of every lane at SS and FF.
+Insertion of clk_core and skew of clk_h pass with little margin. The
+slowest clock-pin transition at TT is 54.1 ps against 60 ps (top-s1).
+
+5 Resets
+========
+
+Both resets are active low and synchronous, and each is timed as a port of
+its own clock, as the following table gives.
+
+=============  ========  ============  ==================  =================================
+Port           Clock     Budget (ns)   Minimum pulse       Resets
+=============  ========  ============  ==================  =================================
+``rst_n``      clk_core  0.0 to 0.4    8 clk_core cycles   every register on clk_core, clk_h
+                                                           and clk_q
+``rst_reg_n``  clk_reg   0.0 to 4.0    4 clk_reg cycles    the clk_reg side of the register
+                                                           port
+=============  ========  ============  ==================  =================================
+
+``rst_n`` is registered once by the reset sequencer. The dividers keep
+running while it is low, so every divided register sees its reset. With R
+the first clk_core edge at which ``rst_n`` is sampled high, clk_h and clk_q
+rise first on R + 3, and every domain is running from R + 19, where the
+first ``fe_data`` word is captured. The *SCRX Interface Specification*,
+sections 1.2 and 1.3, gives the full sequence and what each reset leaves
+untouched. After ``rst_reg_n`` the register port refuses requests for at
+least six clk_reg cycles (same document, section 5.2).
+
+6 Port Timing
 =============
 
-Each rail is fed from its own staggered array of bumps on the vertical M9
-straps of the block, as the following table gives. Coordinates are the bump
-centres in um from the south-west corner of the block. Every bump is taken
-as a 16 um pad that lands on one M9 strap of its rail.
+6.1 Boundary reference
+----------------------
+
+Port delays count from the mean arrival of the port's clock at the
+block's registers, measured from the ``clk_core`` port (*SCRX Interface
+Specification*, section 2.2). The neighbour's own clock must reach its
+registers at that same time. The constraints take the mean over the top's
+own registers of the clock, with the lanes and memories left out, each
+register at the midpoint of its early and late arrival. The following
+table gives those means as the sign-off timing measured them (top-s1).
+
+=========  ===========  ==========  ==========  ==========
+Clock      Mode         SS (ps)     TT (ps)     FF (ps)
+=========  ===========  ==========  ==========  ==========
+clk_core   func, shift  477.7       359.6       291.0
+clk_h      func         530.8       398.2       323.3
+clk_q      func         524.4       379.7       298.0
+clk_reg    func, shift  174.9       130.7       105.8
+clk_h      shift        450.5       343.4       282.4
+clk_q      shift        445.8       326.2       258.1
+=========  ===========  ==========  ==========  ==========
+
+At SS no register behind a port lies more than 28.1 ps from its mean,
+against 5% of the period (top-s1). ``fe_data`` is captured inside the
+lanes, whose registers the clk_q mean leaves out. Flat timing (top-r6)
+counts every port from the mean over the lanes' registers as well, which
+is later, and every port meets its budget there too.
+
+6.2 Budgets by mode
+-------------------
+
+Every port is driven by a BUFx2_ASAP7_75t_R and loaded with 5 fF in the
+constraints. The following table gives the delay outside the block for
+each port in both modes. In shift every clock runs at 10 ns and the
+functional ports keep their budgets.
+
+=====================================  ========  ==============  ==============
+Ports                                  Clock     func (ns)       shift (ns)
+=====================================  ========  ==============  ==============
+``fe_data`` in                         clk_q     0.0 to 1.6      0.0 to 1.6
+``fe_offset`` out                      clk_q     0.0 to 1.6      0.0 to 1.6
+``fec_*`` out                          clk_h     0.0 to 0.9      0.0 to 0.9
+``reg_*`` in and out                   clk_reg   0.0 to 4.0      0.0 to 4.0
+``rst_n`` in                           clk_core  0.0 to 0.4      0.0 to 0.4
+``rst_reg_n`` in                       clk_reg   0.0 to 4.0      0.0 to 4.0
+``scan_in``, ``scan_out`` 0 to 264     clk_core  not timed       0.0 to 4.0
+``scan_in``, ``scan_out`` 265          clk_reg   not timed       0.0 to 4.0
+``test_mode``                          static    held at 0       held at 1
+``scan_en``                            static    held at 0       held at 1
+=====================================  ========  ==============  ==============
+
+In run top-s1 the tightest output is ``fec_data`` with 556.3 ps of setup
+slack at SS and 67.8 ps of hold slack at FF. In flat timing (top-r6) the
+tightest hold at a port is 8.1 ps at ``fe_offset`` at FF.
+
+7 Scan
+======
+
+7.1 Chains
+----------
+
+The block has 266 chains, each within one partition and one clock domain.
+Chain c of lane k runs from ``scan_in[32k+c]`` to ``scan_out[32k+c]``, and
+chains 256 to 265 are the top's own. The following table gives their
+lengths.
+
+=================  ==========  ========  ===================================  ========
+Chains             Partition   Domain    Flops                                Run
+=================  ==========  ========  ===================================  ========
+32k to 32k+18      lane k      clk_core  94 in chains 2, 4, 7, 9, 11, 14,     lane-s2
+                                         16 and 18 of the lane, 93 in the
+                                         others
+32k+19             lane k      clk_h     66                                   lane-s2
+32k+20 to 32k+31   lane k      clk_q     91 in chains 22, 24, 27, 29 and      lane-s2
+                                         31 of the lane, 90 in the others
+256                top         clk_h     270                                  top-r6
+257 to 261         top         clk_h     271                                  top-r6
+262                top         clk_q     227                                  top-r6
+263, 264           top         clk_q     228                                  top-r6
+265                top         clk_reg   93                                   top-r6
+=================  ==========  ========  ===================================  ========
+
+Each scan flop takes the inverted output of the one before it, so a chain
+of odd length delivers the complement of what entered it. The 79 flops of
+the clock generator (dividers, reset sequencer, start, domain-reset and
+``sync_phase`` registers) are on no chain.
+
+7.2 Shift procedure
+-------------------
+
+``test_mode`` and ``scan_en`` may change only while the clocks are stopped
+low, because neither is timed at the top in any mode. A scan test runs as
+follows:
+
+1. Stop ``clk_core`` and ``clk_reg`` low, with ``rst_n`` and
+   ``rst_reg_n`` high.
+2. Set ``test_mode`` and ``scan_en`` to 1.
+3. Run ``clk_core`` and ``clk_reg`` at 100 MHz. A bit applied to a chain
+   of length L before rising edge i is seen at its scan output before edge
+   i + L, inverted where L is odd.
+4. Stop both clocks low and set ``scan_en`` and ``test_mode`` to 0.
+5. Restart ``clk_core`` at 1.125 GHz. With R the first rising edge after
+   ``test_mode`` fell, the dividers restart on R + 3 and every domain is
+   reset again and running from R + 19.
+
+At least one ``clk_core`` edge must occur while ``test_mode`` is 1. The
+scan-shift simulation of the routed netlists (top-r6) shifted every chain
+of both levels with this procedure, ``clk_reg`` in phase with ``clk_core``.
+
+8 Power
+=======
+
+8.1 Supplies and bumps
+----------------------
+
+Lanes route on M1 to M6 and bring their supplies up on M6 straps. The top
+drops M7 straps onto them and carries VDD and VSS on M8 and M9. Each rail
+is fed from its own staggered array of bumps on the vertical M9 straps of
+the block, as the following table gives. Coordinates are the bump centres
+in um from the south-west corner of the block. Every bump is taken as a
+16 um pad that lands on one M9 strap of its rail.
 
 =====  =====  ==========================================  ====================  =====
 Rail   Layer  Columns (x)                                 Rows (y)              Bumps
@@ -31,15 +349,14 @@ VDD    M9     8.064 + 43.2 i, i = 0..10, and 461.664      35 + 50 j, j = 0..3   
 VSS    M9     4.864, and 26.464 + 43.2 i, i = 0..10       10 + 50 j, j = 0..4   60
 =====  =====  ==========================================  ====================  =====
 
-Each rail's bumps are 43.2 um apart in x and 50 um apart in y, with one
-more column at the edge that its array leaves open. The VSS array is offset
-from the VDD array by half a pitch in x and 25 um in y. The static IR-drop
-analysis feeds each bump at five points along its strap, 3 um apart. The
-block's share of the static drop is 2% of the supply, and the lane's own
-share of 1% comes on top of it.
+Each rail's bumps are 43.2 um apart in x and 50 um apart in y, on every
+other strap of the rail, with one more column at the edge that its array
+leaves open. The VSS array is offset from the VDD array by half a pitch in
+x and 25 um in y. The static IR-drop analysis feeds each bump at five
+points along its strap, 3 um apart.
 
-3 Macro Power
-=============
+8.2 Power figures
+-----------------
 
 For IR analysis the memories draw the figures in the following table, and
 each lane draws what its own workload gives.
@@ -50,3 +367,121 @@ Macro                Count   Power (mW)
 fakeregfile_128x64   8       1.5 each
 fakeram7_256x32      1       0.5
 ===================  ======  ==========
+
+On the testbench workload at TT the block draws 91.4 mW, of which 86.9 mW
+is in the macros and 4.5 mW in the top's own cells (top-s1). The
+sign-off counts each lane at the 6.03 mW of its own run (lane-s2). The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+8.3 IR drop
+-----------
+
+The static IR-drop budget of 3% per rail is shared between the levels,
+because their drops add. The following table gives the measured drop of
+each level at 0.7 V.
+
+=====  ====  ======  ==================  ===============================  ========
+Level  Rail  Limit   Drop                Worst place                      Run
+=====  ====  ======  ==================  ===============================  ========
+Lane   VDD   1%      0.21% (1.47 mV)     lane clock buffer                lane-s2
+Lane   VSS   1%      0.20% (1.41 mV)     lane clock buffer                lane-s2
+Top    VDD   2%      1.79% (12.5 mV)     lane 3 delay buffer              top-s1
+Top    VSS   2%      1.58% (11.1 mV)     lane 3 delay buffer              top-s1
+=====  ====  ======  ==================  ===============================  ========
+
+The sums are 2.00% on VDD and 1.78% on VSS. Each level is analysed with
+ideal supplies at its own pins, so the drop in the chip's bumps and
+package comes on top.
+
+9 Views and Corners
+===================
+
+The block is timed at the three corners of the following table, each with
+5% OCV early and late on cells and nets. ASAP7 has one set of RC rules,
+which serves every corner.
+
+======  =======  ===========  ==============================================
+Corner  Supply   Temperature  Use
+======  =======  ===========  ==============================================
+SS      0.63 V   100 C        setup, insertion, skew, crossings
+TT      0.7 V    25 C         power, IR drop, clock-pin slew
+FF      0.77 V   0 C          hold, skew, crossings
+======  =======  ===========  ==============================================
+
+``make handoff`` collects the views of the following table into
+build/handoff, with a manifest that names the stage, commit, corner and
+mode of each file. The layout views come from the layouts of top-r6 and
+lane-s2.
+
+===============  ==================================================  ===============
+View             Content                                             Corners
+===============  ==================================================  ===============
+GDS              top with the lanes merged, and the lane alone
+LEF              abstract of the top and of the lane
+Netlist          Verilog of the top and of the lane, scan stitched
+SPEF             parasitics of the top and of the lane               SS, TT, FF
+SDC              both levels, func and shift                         SS, TT, FF
+Liberty          timing view of the top and of the lane, func mode   SS, TT, FF
+Crossing report  every crossing pair of every lane                   SS, FF
+===============  ==================================================  ===============
+
+The top's timing views leave
+out the port driver and the derates, which the chip applies itself. The
+lane's constraints pick the divider delay of the corner, and every SDC
+sources the sign-off installation's procedure for the mean clock arrival.
+
+The memories have a typical view only, and the constraints derate their
+arcs by 10% either way at every corner. Every timing figure of a path that
+starts or ends at a memory, the top's timing views at all three corners,
+the power and the IR drop rest on that model and are estimates. The GDS
+holds no layout for the memories, which are abstracts to be replaced by
+the chip's own memory views.
+
+10 Limits of the Checks
+=======================
+
+The following were not checked, or checked in part:
+
+- Capture in scan mode at the top. The top's shift constraints hold
+  ``scan_en`` at 1 and time only shifting. The lane's shift
+  constraints time capture as well.
+- Equivalence with ``test_mode`` or ``scan_en`` at 1, and of the scan
+  outputs. The scan-shift simulation covers the chains.
+- Full equivalence proofs. 22 of 11,253 compare points of the top (top-s1)
+  and 824 of 8,884 of the lane (lane-s2) rest on 20,000 random cycles.
+- DRC on the whole die. The deck ran on 217 of 1,081 windows of the top
+  (top-s1) and 36 of 85 of the lane (lane-s2). Markers of the rules that
+  stock ASAP7 blocks also break are not judged.
+- Devices in LVS. ASAP7 has no LVS deck. The metal was traced to the
+  cells' pins, and the lanes to their own pins only.
+- Antennas. The kit has no antenna rules.
+- Clock-domain crossings in shift, which the crossing check does not
+  search.
+
+11 Open Items
+=============
+
+The block carries one open item against its sign-off, given in the
+following table with its figure.
+
+=========================  ===================================  ======  ========
+Item                       Figure                               Limit   Run
+=========================  ===================================  ======  ========
+Slew at lane scan inputs   3 pins over, worst 427 ps at SS      320 ps  top-s1
+                           (``net10537_repeater_0/A``)
+=========================  ===================================  ======  ========
+
+The two nets carry scan inputs 6 and 18 of lane 3 from the west edge
+through the south strip, as wires of 180 and 191 um on M2 to M7. The
+router's own extraction reads 10 ps of slew there, so its repair left
+them. They are shift-mode paths, and setup and hold pass in both modes
+with them. The fix is a scripted ECO on the routed database that buffers
+each net over the limit.
+
+Two weaknesses found by the testbench stay open and are recorded in
+*Bench and Mutants, First Pass*. Three mutants survive, two of them
+visible only at a lane's ``pilot_req`` and one equivalent at every port.
+In two stimulus seeds a lane's own frequency step during the sequence
+search costs it a full cycle of its pilot sequence before it locks, which
+is longer than the run allows.

@@ -41,7 +41,7 @@ foreach line [split [string range $text $start $stop] \n] {
   }
 }
 
-# Rows of each rail, as in doc/integration.rst section 2
+# Rows of each rail, as in the integration notes, section 8.1
 set first_row {VDD 35.0 VSS 10.0}
 set row_pitch 50.0
 set feed_span 6.0

@@ -122,7 +122,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Power: the bumps of doc/integration.rst, section 2, each fed as five
+# Power: the bumps of the integration notes, section 8.1, each fed as five
 # points along the M9 strap under its 16 um pad. The sources are written by
 # scripts/bump_sources.tcl from the top's final DEF.
 [power]
