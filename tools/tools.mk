@@ -49,6 +49,10 @@ SYNTH_VERSION    := $(shell $(SYNTH) --version 2>/dev/null)
 #   $(call synth_summary,REPORT DIR)
 synth_summary     = grep -E '^(cells|registers|area) ' $(1)/results.rpt
 
+# Plain synthesis of a copy of the lane, for a check of a changed RTL
+#   $(call synth_plain,TOP,LIBERTY FILES,OUTPUT,SOURCES)
+synth_plain       = $(SYNTH) --top $(1) $(addprefix --lib ,$(2)) --threads $(THREADS) --same-polarity -o $(3) $(4)
+
 # Reference of the RTL for the equivalence check
 #   $(call synth_reference,TOP,LIBERTY FILES,OUTPUT,SOURCES)
 synth_reference   = $(SYNTH) ref --threads $(THREADS) --top $(1) $(addprefix --lib ,$(2)) \
@@ -77,7 +81,17 @@ PNR_LANE_SETTINGS = CTS_ARGS='-buf_list {$$(CTS_BUF_LIST)} -root_buf $$(firstwor
 # ----------------------------------------------------------------------------
 
 SIM              := /usr/local/bin/poppy
-SIM_RUN          := $(SIM) sim
+SIM_THREADS      ?= 1
+SIM_RUN          := $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# Two-state build of a bench, as the sign-off bench check makes it, and its
+# run with the clock period that the check adds
+#   $(call verilate_bench,FILE LIST,TOP,OUTPUT FOLDER)
+VERILATOR        ?= verilator
+verilate_bench    = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                    --x-initial unique --x-assign unique -j $(THREADS) --Mdir $(3) -o $(2) \
+                    --top-module $(2) -f $(1)
+VERILATED_ARGS   := +period_ns=0.8889
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -92,6 +106,13 @@ EQUIV_VERSION    := $(shell $(EQUIV) --version 2>/dev/null)
 equiv_lane_job    = sed -e "s|@LIBERTY@|[$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(1),'$(lib)')))]|" \
                         -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(THREADS)|" \
                         tools/eqcheck_lane.yaml > $(2)
+
+# Sequential job of the lane against a changed copy, from the domain resets
+#   $(call equiv_mutant_job,LIBERTY FILES,JOB)
+equiv_mutant_job  = sed -e "s|@LIBERTY@|[$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(1),'$(lib)')))]|" \
+                        -e "s|@WALL@|$(EQUIV_MUTANT_WALL_S)|" -e "s|@THREADS@|$(THREADS)|" \
+                        tools/eqcheck_mutant.yaml > $(2)
+EQUIV_MUTANT_WALL_S ?= 900
 
 # A check run in its own folder. Only exit 0 is a pass.
 #   $(call equiv_run,FOLDER,JOB)
