@@ -156,3 +156,82 @@ applies at update 1823, and at the aligned pilot of symbol 1844 the X and
 Y rotations differ (k = 3 and 0). Each lane must then wait a full cycle of
 the sequence index, which is longer than the run allows. Given the time,
 lane 5 locks again at symbol 12,629. Both stay open for the design.
+
+Pilot Handshake, Loop Budgets and the CORDIC Mutant
+===================================================
+
+Mutants 9 and 102 of the top's draw make lane 5 or lane 7 request word 1
+of its sequence 7 or 4 clk_q cycles after word 0, against the interface's
+one request per 8 clk_q cycles. The sign-off bench may not reach inside the
+design, and the top's mutants run on a flattened netlist, so the handshake
+is checked in two other places. ``tb/scrx_pilot_checker.sv`` checks one
+lane's ports: the request is held with a stable word until acknowledged,
+requests start at least 8 clk_q cycles apart, only words 0 and 1 are due on
+entering position search and word w+2 when the word of h passes w, and the
+word of the next pilot has been delivered when ``pilot_index`` reaches it.
+The lane bench ``tb/scrx_lane_tb.sv`` drives one lane with a pilot memory
+whose acknowledge waits take every value from 0 to 7 cycles, and it is an
+extra bench of the lane's sign-off configuration. ``make pilot-handshake``
+runs it and binds the same check into all eight lanes of every top run.
+
+The lane bench's two runs passed with 110 and 13 requests. All ten top runs
+passed with eight lanes checked in each (25 s). ``make
+pilot-handshake-selftest`` applies each change to a copy of the RTL, and
+both fail the lane bench and the bound check, as below.
+
+::
+
+    pilot_spacing_seven:
+    BENCH FAIL pilot handshake: clk_q 14: request for word 1 starts 7 clk_q cycles after the last one
+    pilot_spacing_held:
+    BENCH FAIL pilot handshake: clk_q 10: request for word 1 starts 4 clk_q cycles after the last one
+
+Where the change sits in every lane, the top runs see it in lanes 0 to 3
+of every run, in lane 5 in skew_lock and in lane 7 in coarse_offset and
+pilot_rewrite. The lane's mutant check with the new bench (run
+so-lane-mut, ``--only design,bench,mutants -j 2``) passed its bench, 15 of
+15 items in 230 s, and left the same four survivors as before in 679 s.
+Its draw holds no early request. Survivors 104 and 107 only delay a
+request by one or two cycles, which the specification allows. In the top's
+own check, 9 and 102 stay survivors, because no top port shows them.
+
+The loop budgets are measured by ``tests/loop_budget_tb.sv`` on two lanes
+that see the same input but for one symbol. The first difference at each
+point gives the following figures (``make loop-budgets``).
+
+=================================  ===========  ========  =====
+Loop                               Measured     Pipeline  Limit
+=================================  ===========  ========  =====
+Derotator input to phase updated   8 clk_core   8         9
+NCO phase update                   1 clk_core   1         1
+Pilot in fe_data to taps in use    9 clk_q      9         10
+=================================  ===========  ========  =====
+
+``make loop-budgets-selftest`` adds one register behind the loop filter in
+a copy, and the bench fails with ``derotator input to correction takes 9
+clk_core against the pipeline's 8``. A stage of that kind stays within the
+limit of 9, and fails on the loop delay that section 4.6 of the plan
+defines.
+
+Mutant 110 (lane 2's phase CORDIC busy flag held at 1) was not proved.
+``make cordic-busy-equiv`` synthesizes the changed lane and checks it
+against the lane's RTL from the three domain resets. With a wall budget of
+900 s and 3 threads it ended as follows.
+
+::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end
+    of its wall budget; no-ticks the designs differ if the clocks do not tick
+    in step at first
+
+The check lets the three clocks tick freely against one another, while the
+reason for equivalence rests on a CORDIC start every 32 clk_core cycles.
+No bench check was written for it, since no port of the lane or the top
+shows the second result.
+
+The ten runs of the bench passed in the simulator, and ``signoff run
+signoff/scrx.toml --only lock,design,bench`` passed lock, design and
+bench (14 of 14 items, 62 s). ``make bench-seeds THREADS=3`` ran seeds 1
+to 8 of every run in both simulators in 3 min 40 s. Two of 160 failed,
+the two design failures listed above (skew_lock seed 5 in the simulator,
+sequence_search seed 3 in Verilator).

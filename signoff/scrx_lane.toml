@@ -97,6 +97,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# The lane's own bench, which sees the pilot word handshake at its ports
+[[extra_bench]]
+top = "scrx_lane_tb"
+files = ["tb/scrx_channel_pkg.sv", "tb/scrx_pilot_checker.sv", "tb/scrx_lane_tb.sv"]
+plusargs = ["+test=pilot_fetch", "+test=reset_mid_fetch"]
+
 # Memories of the top, which the lane's bench simulates around it
 [[macro]]
 name = "fakeram7_256x32"

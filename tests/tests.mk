@@ -35,3 +35,7 @@ reset-x-selftest:
 	@echo "reset-x fails on the faulty copy, as it must"
 
 -include tests/scan.mk
+-include tests/pilot.mk
+-include tests/loop_budgets.mk
+-include tests/seeds.mk
+-include tests/mutants.mk
