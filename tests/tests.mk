@@ -36,3 +36,7 @@ reset-x-selftest:
 
 -include tests/scan.mk
 -include tests/clock_phase.mk
+-include tests/pilot.mk
+-include tests/loop_budgets.mk
+-include tests/seeds.mk
+-include tests/mutants.mk
