@@ -6,7 +6,7 @@
 # is synthesized against views of the placed lane, which have no clock tree.
 LANE_EARLY_VIEWS := $(LANE_DIR)/abstract_placed
 
-.PHONY: views-lane-placed synth-top-early
+.PHONY: views-lane-placed synth-top-early check-floorplan-top-early check-floorplan-top-selftest-early
 
 views-lane-placed: $(LANE_EARLY_VIEWS)/scrx_lane.lef \
                    $(foreach role,slow typical fast,$(LANE_EARLY_VIEWS)/scrx_lane_$(role).lib)
@@ -24,3 +24,11 @@ $(LANE_EARLY_VIEWS)/scrx_lane_%.lib: $(LANE_DP)
 
 synth-top-early: views-lane-placed
 	$(MAKE) --no-print-directory synth-top TOP_LANE_VIEWS=$(LANE_EARLY_VIEWS)
+
+# The top's floorplan, pins and placement on the same views, and its
+# floorplan rules on the placed database
+check-floorplan-top-early: views-lane-placed
+	$(MAKE) --no-print-directory check-floorplan-top TOP_LANE_VIEWS=$(LANE_EARLY_VIEWS)
+
+check-floorplan-top-selftest-early: views-lane-placed
+	$(MAKE) --no-print-directory check-floorplan-top-selftest TOP_LANE_VIEWS=$(LANE_EARLY_VIEWS)

@@ -54,9 +54,11 @@ step early_top signoff_step "${build}/ci/early_top" \
   signoff/scrx.toml --early "${build}/top/synth/scrx.v" \
   -D lane_views="${build}/lane/abstract_placed"
 
-# Floorplan and scan targets, and the check's own failure case
+# Floorplan and scan targets of both levels, and the check's failure cases
 step floorplan_lane make check-floorplan
 step floorplan_selftest make check-floorplan-selftest
+step floorplan_top make check-floorplan-top-early
+step floorplan_top_selftest make check-floorplan-top-selftest-early
 
 # Clock start, four-state reset and the own checks' failure cases
 step clock_start make clock-start

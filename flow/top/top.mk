@@ -66,7 +66,7 @@ TOP_FLOW       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Session variables of the top's own scripts
 TOP_SESSION    = TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$(LIBS_SLOW) $(TOP_MACRO_LIBS)'
 
-.PHONY: top synth-top floorplan-top place-top cts-top grt-top route-top final-top check-floorplan-top clean-top
+.PHONY: top synth-top floorplan-top place-top cts-top grt-top route-top final-top check-floorplan-top check-floorplan-top-selftest clean-top
 
 top: final-top
 synth-top: $(TOP_NET)
@@ -220,10 +220,39 @@ $(TOP_SETTINGS): $(TOP_CONFIG) $(TOP_LANE_LEF) FORCE
 	@$(MAKE) --no-print-directory -s -f $(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
 	  --eval='settings: ; @$$(foreach name,$(TOP_SETTING_NAMES),echo "export $$(name) = $$($$(name))";)' settings > $@
 
-check-floorplan-top: $(TOP_DP) $(TOP_SETTINGS)
-	@mkdir -p $(TOP_REPORTS)
-	@FLOORPLAN_DB=$(TOP_DP) FLOORPLAN_RULES=flow/top/floorplan_rules.tcl TOP_SETTINGS=$(TOP_SETTINGS) \
-	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(TOP_REPORTS)/check_floorplan.log
+# The detailed placement by default. Global placement leaves some cells in
+# the PLL keep-out and outside their regions, and only legalization moves
+# them out, so the rules hold from detailed placement on.
+TOP_FLOORPLAN_DB  ?= $(TOP_DP)
+TOP_FLOORPLAN_LOG ?= $(TOP_REPORTS)/check_floorplan.log
+
+check-floorplan-top: $(TOP_FLOORPLAN_DB) $(TOP_SETTINGS)
+	@mkdir -p $(dir $(TOP_FLOORPLAN_LOG))
+	@FLOORPLAN_DB=$(TOP_FLOORPLAN_DB) FLOORPLAN_RULES=flow/top/floorplan_rules.tcl TOP_SETTINGS=$(TOP_SETTINGS) \
+	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(TOP_FLOORPLAN_LOG)
+
+# The check must fail on a copy of that database with one cell moved into
+# the PLL keep-out and one register port pin moved to the east edge. The
+# copy is written afresh on every run, and the check runs on it through the
+# target above.
+TOP_SELFTEST      := $(TOP_DIR)/selftest
+TOP_INTRUSION_DB  := $(TOP_SELFTEST)/pll_intrusion.odb
+
+check-floorplan-top-selftest: $(TOP_FLOORPLAN_DB)
+	@mkdir -p $(TOP_SELFTEST)
+	@CASE_INPUT_DB=$(TOP_FLOORPLAN_DB) CASE_OUTPUT_DB=$(TOP_INTRUSION_DB) \
+	  $(PNR_RUN) tests/cases/floorplan_pll_intrusion.tcl > $(TOP_SELFTEST)/pll_intrusion.log 2>&1 || \
+	  { tail -n 20 $(TOP_SELFTEST)/pll_intrusion.log; exit 1; }
+	@if $(MAKE) --no-print-directory check-floorplan-top TOP_FLOORPLAN_DB=$(TOP_INTRUSION_DB) \
+	      TOP_FLOORPLAN_LOG=$(TOP_SELFTEST)/check_floorplan.log > /dev/null 2>&1; then \
+	   echo "check-floorplan-top passed a cell in the PLL keep-out, see $(TOP_SELFTEST)/check_floorplan.log"; exit 1; fi
+	@for line in '^FAIL keep-out pll: 1 cells inside' '^FAIL pins reg_\*: 1 of ' '^FAIL pin-free edges: pins on east: reg_ack$$' \
+	             '^check_floorplan: 3 rule(s) failed$$'; do \
+	   grep -q "$$line" $(TOP_SELFTEST)/check_floorplan.log || \
+	   { echo "check-floorplan-top printed no line '$$line', see $(TOP_SELFTEST)/check_floorplan.log"; exit 1; }; \
+	 done
+	@grep -E '^FAIL|^check_floorplan: ' $(TOP_SELFTEST)/check_floorplan.log
+	@echo "check-floorplan-top-selftest: the moved cell and pin failed as expected"
 
 clean-top:
 	rm -rf $(TOP_DIR)

@@ -85,7 +85,7 @@ each runs. Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the sources (lock, design, bench, coverage, mutants), the lane flow through global placement, equivalence of its netlist, early sign-off of both levels, the floorplan checks, the clock-start and four-state reset simulations, and every own check's failure case |
+| `make ci` | The test command: sign-off of the sources (lock, design, bench, coverage, mutants), the lane flow through global placement, equivalence of its netlist, early sign-off of both levels, the top's floorplan and placement on views of the placed lane, the floorplan checks of both levels, the clock-start and four-state reset simulations, and every own check's failure case |
 | `make lane` | The lane from RTL to GDS and its LEF and Liberty views for the top |
 | `make top` | The top from RTL to GDS, after the lane |
 | `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
