@@ -138,3 +138,4 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
    lane_signoff
    top_signoff
    crossings
+   ci_top_floorplan
