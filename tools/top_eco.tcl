@@ -62,9 +62,9 @@ proc centre {iterm} {
 }
 
 # One buffer ahead of each input pin of the list, halfway from the net's
-# driver or where the tool chooses. The lane scan nets are held from the
-# flow's repair, so their hold is lifted for the edit. Returns the new
-# cells and the nets whose pins changed.
+# driver or where the tool chooses. The lane scan nets and the test control
+# trees are held from the flow's repair, so the hold is lifted for the
+# edit. Returns the new cells and the nets whose pins changed.
 proc buffer_inputs {names master prefix halfway} {
   set block [ord::get_db_block]
   set added {}
@@ -84,12 +84,16 @@ proc buffer_inputs {names master prefix halfway} {
       lassign [centre $iterm] x1 y1
       set place [list -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
     }
+    set load [$iterm getInst]
     set held [$net isDoNotTouch]
+    set load_held [$load isDoNotTouch]
     $net setDoNotTouch 0
+    $load setDoNotTouch 0
     set buffer [insert_buffer -buffer_cell $master -load_pins [list $pin] {*}$place \
       -buffer_name $prefix -net_name ${prefix}_net]
     set inst [$block findInst [get_full_name $buffer]]
     $net setDoNotTouch $held
+    $load setDoNotTouch $load_held
     [[$inst findITerm Y] getNet] setDoNotTouch $held
     lappend added $inst
     lappend touched $net [[$inst findITerm Y] getNet]
