@@ -21,36 +21,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact -for_timing
-}
-
-# Pins over a slew or capacitance limit, as the timer reports them
-proc limit_violations {label} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -digits 1
-  set text [sta::redirect_string_end]
-  puts $text
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  utl::info FLW 601 [format "eco %s: %d pins over a limit, setup %.1f ps, hold %.1f ps" \
-    $label [llength $pins] [sta::worst_slack -max] [sta::worst_slack -min]]
-  return [lsort -unique $pins]
-}
-
-# Endpoints under the hold margin
-proc hold_endpoints {margin} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
-    lappend pins [get_full_name [get_property $path endpoint]]
-  }
-  return [lsort -unique $pins]
-}
-
 proc centre {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -124,61 +94,65 @@ proc place_and_route {added touched} {
   detailed_route
   filler_placement $::env(FILL_CELLS)
   global_connect
-  extract
 }
 
 # ============================================================================
-# Slew and load
+# Edits from the judgement
 # ============================================================================
 
-# The flow's repair on the routed layout leaves an input over its limit
-# where the repeater would stand in a full row, or on a held scan net. A
-# repeater halfway along its wire quarters the wire's delay.
-extract
-set violations [limit_violations before]
-set round 0
-set repeaters 0
-while {[llength $violations] && $round < 3} {
-  incr round
+# The lists come from the routed layout extracted and timed as sign-off
+# does it, one corner and mode a session. On run top-r8 this tool's own
+# extraction read the clk_core trunk up to 23 ps faster at the fast corner
+# than that, and left hold at the lane clock cells 5 ps short.
+set limit_pins {}
+set hold_slack {}
+foreach list $::env(ECO_LISTS) {
+  set channel [open $list]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] != 3} {
+      continue
+    }
+    lassign $line kind name slack
+    if {$kind eq "limit"} {
+      lappend limit_pins $name
+    } elseif {$kind eq "hold"} {
+      if {![dict exists $hold_slack $name] || $slack < [dict get $hold_slack $name]} {
+        dict set hold_slack $name $slack
+      }
+    } else {
+      error "unknown line in $list: $line"
+    }
+  }
+  close $channel
+}
+set limit_pins [lsort -unique $limit_pins]
+utl::info FLW 601 "eco: [llength $limit_pins] pins over a limit, [dict size $hold_slack] endpoints under the hold margin"
+
+if {![llength $limit_pins] && ![dict size $hold_slack]} {
+  utl::info FLW 602 "eco: nothing to mend, the layout is unchanged"
+} else {
   remove_fillers
   global_route -start_incremental
-  lassign [buffer_inputs $violations BUFx4f_ASAP7_75t_L eco_repeater_$round 1] added touched
-  place_and_route $added $touched
-  incr repeaters [llength $added]
-  utl::info FLW 602 "eco round $round: [llength $added] repeaters, [llength $touched] nets rerouted"
-  set violations [limit_violations "after round $round"]
-}
-if {[llength $violations]} {
-  utl::warn FLW 606 "eco: [llength $violations] pins stay over a limit"
+
+  # A repeater halfway along the wire ahead of each input over its limit
+  # quarters the wire's delay.
+  lassign [buffer_inputs $limit_pins BUFx4f_ASAP7_75t_L eco_repeater 1] repeaters touched
+
+  # Delay buffers ahead of each hold endpoint, one for each 10 ps short of
+  # the margin
+  set delays {}
+  dict for {name slack} $hold_slack {
+    set count [expr {max(1, int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / 10.0)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [buffer_inputs [list $name] BUFx2_ASAP7_75t_L eco_hold 0] added nets
+      lappend delays {*}$added
+      lappend touched {*}$nets
+    }
+  }
+
+  place_and_route [concat $repeaters $delays] [lsort -unique $touched]
+  utl::info FLW 603 "eco: [llength $repeaters] repeaters, [llength $delays] delay buffers, [llength [lsort -unique $touched]] nets routed again"
 }
 
-# ============================================================================
-# Hold
-# ============================================================================
-
-# The flow's last rounds of repair can stop a few ps short at the lanes'
-# fe_data inputs, whose setup slack is over 1 ns. A delay buffer goes
-# ahead of each endpoint under the margin.
-set margin    $::env(ECO_HOLD_MARGIN)
-set endpoints [hold_endpoints $margin]
-set hold_round 0
-set delays 0
-utl::info FLW 607 "eco hold: [llength $endpoints] endpoints under $margin ps"
-while {[llength $endpoints] && $hold_round < 3} {
-  incr hold_round
-  remove_fillers
-  global_route -start_incremental
-  lassign [buffer_inputs $endpoints BUFx2_ASAP7_75t_L eco_hold_$hold_round 0] added touched
-  place_and_route $added $touched
-  incr delays [llength $added]
-  set endpoints [hold_endpoints $margin]
-  utl::info FLW 609 [format "eco hold round %d: %d delay buffers, %d endpoints left, hold %.1f ps" \
-    $hold_round [llength $added] [llength $endpoints] [sta::worst_slack -min]]
-}
-if {[llength $endpoints]} {
-  utl::warn FLW 610 "eco: [llength $endpoints] endpoints stay under the hold margin"
-}
-limit_violations final
-
-utl::info FLW 603 "eco: $repeaters repeaters in $round rounds, $delays delay buffers in $hold_round rounds"
 write_db $::env(ECO_OUTPUT)
+write_def $::env(ECO_OUTPUT_DEF)
