@@ -23,6 +23,17 @@ endif
 # Netlists and parasitics of the flat sessions, by default the views of the
 # databases above. Sign-off's own netlists and SPEF files can stand in for
 # them, one SPEF file per corner.
+#
+# The final layouts are extracted as sign-off extracts them. The router's
+# own extraction read each stage of the clk_core trunk up to 8.5 ps faster
+# at the fast corner (run top-r8), which hid a hold miss of 5.3 ps at the
+# lane clock cells.
+ifeq ($(CHECK_STAGE),final)
+FLAT_LANE_SPEF_ss ?= $(CHECK_VIEWS)/scrx_lane_rc.spef
+FLAT_LANE_SPEF_ff ?= $(CHECK_VIEWS)/scrx_lane_rc.spef
+FLAT_TOP_SPEF_ss ?= $(CHECK_VIEWS)/scrx_rc.spef
+FLAT_TOP_SPEF_ff ?= $(CHECK_VIEWS)/scrx_rc.spef
+endif
 FLAT_LANE_NET    ?= $(CHECK_VIEWS)/scrx_lane.v
 FLAT_TOP_NET     ?= $(CHECK_VIEWS)/scrx.v
 FLAT_LANE_SPEF_ss ?= $(CHECK_VIEWS)/scrx_lane.spef
@@ -62,6 +73,21 @@ check_session     = $(2) $(PNR_RUN) $(3) > $(1) 2>&1 || status=1; \
 # ----------------------------------------------------------------------------
 # Views of each level
 # ----------------------------------------------------------------------------
+
+# Both final levels extracted as sign-off extracts them
+$(CHECK_VIEWS)/scrx_lane_rc.spef: $(CHECK_LANE_DB)
+	@mkdir -p $(CHECK_VIEWS)
+	@RC_LEFS='$(TECH_LEF) $(CELL_LEFS)' RC_DEF=$(LANE_DIR)/final/scrx_lane.def RC_SPEF=$@ \
+	  RC_VERILOG=$(CHECK_VIEWS)/scrx_lane_rc.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl \
+	  > $(CHECK_VIEWS)/scrx_lane_rc.log 2>&1 || { tail -n 20 $(CHECK_VIEWS)/scrx_lane_rc.log; exit 1; }
+
+$(CHECK_VIEWS)/scrx_rc.spef: $(CHECK_TOP_DB)
+	@mkdir -p $(CHECK_VIEWS)
+	@RC_LEFS='$(TOP_ECO_LEFS)' RC_DEF=$(TOP_DIR)/final/scrx.def RC_SPEF=$@ \
+	  RC_VERILOG=$(CHECK_VIEWS)/scrx_rc.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl \
+	  > $(CHECK_VIEWS)/scrx_rc.log 2>&1 || { tail -n 20 $(CHECK_VIEWS)/scrx_rc.log; exit 1; }
 
 $(CHECK_VIEWS)/scrx_lane.v $(CHECK_VIEWS)/scrx_lane.spef &: $(CHECK_LANE_DB)
 	@mkdir -p $(CHECK_VIEWS)

@@ -16,8 +16,10 @@ signoff-lane: lane
 signoff-top: top signoff-lane
 	signoff run signoff/scrx.toml --out $(SIGNOFF_OUT)/scrx
 
-# The project's own checks on the final databases
+# The project's own checks on the final databases and the sources. Each
+# runs even when one before it fails, and the hand-off follows only when
+# all pass.
 signoff-checks: signoff-top
-	$(MAKE) --no-print-directory checks CHECK_STAGE=final
-	$(MAKE) --no-print-directory scan-shift clock-start reset-x clock-phase-netlist
+	$(MAKE) -k --no-print-directory checks check-floorplan-final check-floorplan-top \
+	  scan-shift clock-start reset-x clock-phase-netlist pilot-handshake loop-budgets CHECK_STAGE=final
 	$(MAKE) --no-print-directory handoff

@@ -172,10 +172,15 @@ proc delay_leaf {net target} {
 set report {}
 
 # The top's own clk_core registers: the generator's, and each lane clock
-# cell's, at the arrival of the lane registers that they drive
+# cell's, at the arrival of the lane registers that they drive. The
+# generator's registers also launch the domain resets of the top's clk_h
+# and clk_q trees, which arrive about 50 ps after clk_core, so their leaf
+# aims 25 ps late. At the lanes' arrival, as in run top-r9, the pair from
+# the top cell's rst_h_n to the output alignment read 106.5 ps at the slow
+# corner on sign-off's extraction, against the limit of 100 ps.
 set core_target [expr {[mean_arrival $pins(clk_core)] + $inside(clk_core)}]
-lassign [delay_leaf [$block findNet clock_generator_registers] $core_target] mean count added
-lappend report [list generator clk_core $count $added $core_target $mean]
+lassign [delay_leaf [$block findNet clock_generator_registers] [expr {$core_target + 25.0}]] mean count added
+lappend report [list generator clk_core $count $added [expr {$core_target + 25.0}] $mean]
 
 foreach lane $lanes index [lsearch -all $lanes *] {
   set target [expr {[arrival [$lane findITerm clk_core]] + $inside(clk_core)}]

@@ -177,33 +177,83 @@ $(TOP_ROUTE): $(TOP_ROUTE).sha256
 	  $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(call save_stage,$@,$(TOP_DIR)/route/scrx))
 
 # ----------------------------------------------------------------------------
-# ECO: repeaters where the routed layout breaks a slew or load limit
+# ECO: repeaters and delay buffers where sign-off would find a miss
 # ----------------------------------------------------------------------------
-# The stage reads the routed database saved under route/ and leaves its
-# result under eco/ and in place of the flow's routed database, which the
-# final stage reads. It changes nothing where no limit is broken.
+# Each round extracts the routed layout as sign-off does, times it one
+# corner and mode a session, and lists the pins over a slew or load limit
+# and the endpoints under the hold margin. The router then mends them and
+# routes only what it touched. Two rounds are made and a third judgement is
+# kept as the stage's report. The stage reads the routed database saved
+# under route/ and leaves its result under eco/ and in place of the flow's
+# routed database, which the final stage reads.
 
+OPENROAD      ?= openroad
+STA           ?= sta
+TOP_ECO_DIR   := $(TOP_DIR)/eco
+TOP_ECO_LEFS   = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_256x32.lef $(TOP_REGFILE_LEF) $(TOP_LANE_LEF)
 TOP_FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
                    $(cell)_ASAP7_75t_L $(cell)_ASAP7_75t_R)
-# Hold margin of the ECO: the flow's extraction read hold within 1 ps of
-# sign-off's at the fast corner (run top-r6), and the typical corner, which
-# neither session loads, read 10 ps better than the fast one.
-TOP_ECO_HOLD_MARGIN = 5
 TOP_LAYER      = $$(sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
 
-$(TOP_ECO).sha256: $(TOP_ROUTE) FORCE
-	$(call stamp,$@,$(TOP_DIR)/route/scrx.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_MACRO_LIBS) $(TOP_LANE_FAST) tools/top_eco.tcl,\
-	  $(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
+# Hold margin of the ECO, on sign-off's own extraction
+TOP_ECO_HOLD_MARGIN = 5
 
-$(TOP_ECO): $(TOP_ECO).sha256
-	@mkdir -p $(dir $@)
-	$(call run,$(TOP_DIR),ECO,$(TOP_LOGS)/eco.log,\
-	  ECO_INPUT=$(TOP_DIR)/route/scrx.odb ECO_OUTPUT=$@ ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_FLOW_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+# Mode, corner and Liberty role of each judgement session
+TOP_ECO_CASES  = func:SS:slow func:TT:typical func:FF:fast shift:SS:slow shift:TT:typical shift:FF:fast
+eco_libs       = $(LIBS_$(shell echo $(1) | tr a-z A-Z)) $(TOP_LANE_VIEWS)/scrx_lane_$(1).lib $(TOP_MEMORY_LIBS)
+
+#   $(call eco_judge,ROUND)
+define eco_judge
+	@echo "top: ECO judgement $(1)"
+	@RC_LEFS='$(TOP_ECO_LEFS)' RC_DEF=$(TOP_ECO_DIR)/round$(1).def RC_SPEF=$(TOP_ECO_DIR)/round$(1).spef \
+	  RC_VERILOG=$(TOP_ECO_DIR)/round$(1).v PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl \
+	  > $(TOP_LOGS)/eco_extract_$(1).log 2>&1 || { tail -n 20 $(TOP_LOGS)/eco_extract_$(1).log; exit 1; }
+	@pids=""; \
+	 $(foreach case,$(TOP_ECO_CASES),$(call eco_session,$(1),$(subst :, ,$(case)))) \
+	 status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	 grep -h '^eco judge' $(foreach case,$(TOP_ECO_CASES),$(TOP_LOGS)/eco_judge_$(1)_$(subst :,_,$(case)).log); \
+	 exit $$status
+endef
+
+#   $(call eco_session,ROUND,MODE CORNER ROLE)
+eco_session    = ECO_LIBS='$(call eco_libs,$(word 3,$(2)))' ECO_VERILOG=$(TOP_ECO_DIR)/round$(1).v \
+                   ECO_SPEF=$(TOP_ECO_DIR)/round$(1).spef ECO_SDC=constraints/scrx_$(word 1,$(2)).sdc \
+                   ECO_LIST=$(TOP_ECO_DIR)/round$(1)_$(word 1,$(2))_$(word 2,$(2)).txt \
+                   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SIGNOFF_MODE=$(word 1,$(2)) \
+                   SIGNOFF_CORNER=$(word 2,$(2)) SIGNOFF_ROLE=$(word 3,$(2)) \
+                   $(STA) -no_splash -exit scripts/eco_judge.tcl \
+                   > $(TOP_LOGS)/eco_judge_$(1)_$(word 1,$(2))_$(word 2,$(2))_$(word 3,$(2)).log 2>&1 & pids="$$pids $$!";
+
+#   $(call eco_round,ROUND,NEXT)
+define eco_round
+	$(call run,$(TOP_DIR),ECO round $(2),$(TOP_LOGS)/eco_$(2).log,\
+	  ECO_INPUT=$(TOP_ECO_DIR)/round$(1).odb ECO_OUTPUT=$(TOP_ECO_DIR)/round$(2).odb \
+	  ECO_OUTPUT_DEF=$(TOP_ECO_DIR)/round$(2).def ECO_LISTS="$$(ls $(TOP_ECO_DIR)/round$(1)_*.txt)" \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_FLOW_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ECO_SLOW_LIBS='$(LIBS_SLOW) $(TOP_MACRO_LIBS)' ECO_FAST_LIBS='$(LIBS_FAST) $(TOP_LANE_FAST) $(TOP_MEMORY_LIBS)' \
 	  DONT_USE_CELLS='$(TOP_DONT_USE)' FILL_CELLS='$(strip $(TOP_FILL_CELLS))' \
 	  MIN_ROUTING_LAYER=$(call TOP_LAYER,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call TOP_LAYER,MAX_ROUTING_LAYER) \
-	  $(PNR_RUN) tools/top_eco.tcl && cp $@ $(TOP_ROUTE))
-	@grep -E 'FLW-060[0-9]' $(TOP_LOGS)/eco.log
+	  $(PNR_RUN) tools/top_eco.tcl)
+	@grep -h 'FLW-060' $(TOP_LOGS)/eco_$(2).log
+endef
+
+$(TOP_ECO).sha256: $(TOP_ROUTE) FORCE
+	$(call stamp,$@,$(TOP_DIR)/route/scrx.odb $(TOP_SDC) constraints/scrx_shift.sdc $(TOP_CONFIG) $(TOP_MACRO_LIBS) \
+	  $(TOP_LANE_FAST) tools/top_eco.tcl scripts/extract_rc.tcl scripts/eco_judge.tcl,\
+	  $(PNR_VERSION) $(TOP_DONT_USE) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CASES) $(THREADS))
+
+$(TOP_ECO): $(TOP_ECO).sha256
+	@rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_DIR)
+	@cp $(TOP_DIR)/route/scrx.odb $(TOP_ECO_DIR)/round0.odb
+	@cp $(TOP_DIR)/route/scrx.def $(TOP_ECO_DIR)/round0.def
+	$(call eco_judge,0)
+	$(call eco_round,0,1)
+	$(call eco_judge,1)
+	$(call eco_round,1,2)
+	$(call eco_judge,2)
+	@cp $(TOP_ECO_DIR)/round2.odb $@
+	@cp $@ $(TOP_ROUTE)
 
 # ----------------------------------------------------------------------------
 # Final: extraction, grid analysis, netlist and GDS
