@@ -155,7 +155,8 @@ seed 5, lane 5 searches again after its Y rotation ends. A step of +434
 applies at update 1823, and at the aligned pilot of symbol 1844 the X and
 Y rotations differ (k = 3 and 0). Each lane must then wait a full cycle of
 the sequence index, which is longer than the run allows. Given the time,
-lane 5 locks again at symbol 12,629. Both stay open for the design.
+lane 5 locks again at symbol 12,629. Both were fixed in the design after
+RTL freeze (runs/acquisition.rst).
 
 Pilot Handshake, Loop Budgets and the CORDIC Mutant
 ===================================================
@@ -235,3 +236,8 @@ bench (14 of 14 items, 62 s). ``make bench-seeds THREADS=3`` ran seeds 1
 to 8 of every run in both simulators in 3 min 40 s. Two of 160 failed,
 the two design failures listed above (skew_lock seed 5 in the simulator,
 sequence_search seed 3 in Verilator).
+
+On the tree that holds both the new checks and the acquisition fix
+(commit d664511), ``make bench-seeds THREADS=4`` ran the 160 combinations
+with none failing, and ``make pilot-handshake loop-budgets`` with their
+self-tests passed.
