@@ -32,7 +32,7 @@ set mux_q_pins [get_pins -filter "direction == output" *u_divider*u_mux_q*/*]
 # clk_h on the h bypass mux of every divider, one name for the nine copies.
 # A generated clock on the divider flop output crashes the tree builder.
 create_generated_clock -name clk_h -source [get_ports clk_core] -divide_by 2 $mux_h_pins
-# clk_q on the q bypass mux of every divider; it rises with clk_h.
+# clk_q on the q bypass mux of every divider, rising with clk_h
 create_generated_clock -name clk_q -source [get_ports clk_core] -divide_by 4 $mux_q_pins
 
 set_clock_uncertainty -setup 53  [get_clocks clk_h]

@@ -397,8 +397,8 @@ package scrx_lane_model_pkg;
       // acquisition
       next_state = state;
       pilot = (state != STATE_POSITION) && (int'(symbol % 32) == position);
-      // Decided ahead of the state machine: one simulator dropped this flag
-      // when it was set inside the locked branch below.
+      // frame_start is set ahead of the state machine, because one simulator
+      // dropped it when it was set inside the locked branch below.
       frame_start = (state == STATE_LOCKED) && pilot && (index % 8 == 0);
       if (frame_start)
         frame_seen = 1'b1;

@@ -26,7 +26,7 @@ package scrx_top_model_pkg;
 
   localparam bit [31:0] ID_VALUE = 32'h5C58_0001;
 
-  // fields that a read returns; other bits are not defined
+  // fields a read returns, other bits undefined
   localparam bit [31:0] COMB_CTRL_MASK  = 32'h0000_010F;
   localparam bit [31:0] COMB_CTRL_RESET = 32'h0000_0008;
   localparam bit [31:0] COARSE_MASK     = 32'h00FF_FFFF;

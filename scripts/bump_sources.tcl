@@ -2,11 +2,9 @@
 # bump_sources.tcl : power bump feed points from the top's M9 straps
 # ============================================================================
 
-# Usage: tclsh scripts/bump_sources.tcl build/top/final/scrx.def
-# Prints the sources of signoff/scrx.toml's [power] table. Each rail's bumps
-# stand on every other M9 strap of that rail, from the west edge, plus its
-# last strap where the array leaves it open, in rows 50 um apart. Each bump
-# is fed at five points 3 um apart along its strap.
+# Each rail's bumps stand on every other M9 strap of that rail, from the west
+# edge, plus its last strap where the array leaves it open, in rows 50 um
+# apart. Each bump is fed at five points 3 um apart along its strap.
 
 if {[llength $argv] != 1} {
   puts stderr "usage: tclsh bump_sources.tcl DEF"
@@ -41,7 +39,7 @@ foreach line [split [string range $text $start $stop] \n] {
   }
 }
 
-# Rows of each rail, as in the integration notes, section 8.1
+# Rows of each rail
 set first_row {VDD 35.0 VSS 10.0}
 set row_pitch 50.0
 set feed_span 6.0

@@ -2,10 +2,9 @@
 # clock_probes.tcl : clock pins and divider flops for the phase bench
 # ============================================================================
 
-# The include is generated at run time and never committed. Register clock
-# pins are found by tracing each clock from its root through buffers and
-# inverters. Registers behind the LMS clock gate are left out, because that
-# clock need not run after reset.
+# The include is generated at run time and never committed. Registers behind
+# the LMS clock gate are left out, because that clock need not run after
+# reset.
 
 if {[llength $argv] != 3} {
   puts stderr "usage: clock_probes.tcl LANE_NETLIST TOP_NETLIST OUTPUT"

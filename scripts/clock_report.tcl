@@ -11,7 +11,7 @@ if {$clocks eq "ideal"} {
   note "arrivals are ideal, so skew and crossing differences come from the constraints alone"
 }
 
-# Limits of the specification, in ps
+# Limits in ps
 set skew_limit      100.0
 set crossing_limit  100.0
 array set insertion_limit {

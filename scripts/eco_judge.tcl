@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_judge.tcl : pins and endpoints of the routed top for its ECO
+# eco_judge.tcl : ECO pins and endpoints of the routed top
 # ============================================================================
 
 # One corner and mode a session, as sign-off times them

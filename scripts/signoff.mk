@@ -1,5 +1,5 @@
 # ============================================================================
-# signoff.mk : every level from the sources to GDS, then sign-off and checks
+# signoff.mk : full build, sign-off and project checks
 # ============================================================================
 
 SIGNOFF_OUT := $(BUILD_DIR)/signoff

@@ -8,7 +8,7 @@ set ::check_name slvt_share
 require_files    {SLVT_NETLIST SLVT_LIBS}
 require_settings {SLVT_DESIGN}
 
-# Limit of the specification, in percent of the standard cells
+# Limit in percent of standard cells
 set limit 32.0
 
 set design  $::env(SLVT_DESIGN)

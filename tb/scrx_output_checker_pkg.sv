@@ -107,9 +107,7 @@ package scrx_output_checker_pkg;
     // ------------------------------------------------------------------------
 
     // Only valid words are written, at their frame position, so an invalid
-    // word shows what the buffer held there, and rst_n leaves the buffers
-    // alone (SCRX Receiver Block Specification, 5.5; SCRX Interface
-    // Specification, 1.3 and 4).
+    // word shows what the buffer held there. rst_n leaves the buffers alone.
 
     function int frame_position(longint cycle);
       return int'(((cycle - reference_phase) % 128 + 128) % 128);

@@ -13,12 +13,12 @@ module scrx_tb;
   import scrx_output_checker_pkg::*;
   import scrx_combiner_checker_pkg::*;
 
-  // equalizer taps per filter in the design under test
+  // equalizer taps per filter
   localparam int TAPS = 2;
 
-  // Constant on-time samples that hold a lane still: the phase detector, the
-  // integral and both block estimates stay exactly zero, and no position
-  // counts, so the configuration can change under it at any time.
+  // Constant on-time samples hold a lane still. The phase detector, the
+  // integral and both block estimates stay at zero and no position counts,
+  // so the configuration can change under it at any time.
   localparam int QUIET_X_I = -15;
   localparam int QUIET_X_Q = 15;
   localparam int QUIET_Y_I = 7;
@@ -32,12 +32,12 @@ module scrx_tb;
   localparam bit [31:0] NO_LMS_CONTROL   = 32'h0001_60B4;
   localparam bit [31:0] SLOW_LMS_CONTROL = 32'h0101_70C4;
 
-  // kp 8 and ki 13: the top bit of kp_shift set, with the integral slowed to
-  // keep the loop damped. This narrow loop slips at the usual phase noise, so
-  // its lane gets half of it.
+  // kp 8 sets the top bit of kp_shift, and ki 13 slows the integral to keep
+  // the loop damped. This narrow loop slips at the usual phase noise, so its
+  // lane gets half of it.
   localparam bit [31:0] LOW_GAIN_CONTROL = 32'h0101_60D8;
 
-  // coarse offset run: combiner shift and time allowed to settle
+  // coarse offset run
   localparam int     COARSE_SHIFT  = 8;
   localparam longint COARSE_CYCLES = 36000;
 
@@ -172,7 +172,7 @@ module scrx_tb;
   longint   last_clk_h;
   longint   last_clk_q;
 
-  // counter clears: event totals at the two ends of the last clear's window
+  // counter clear windows
   longint lock_clear_first [8];
   longint lock_clear_last [8];
   longint slip_clear_first [8];
@@ -253,7 +253,7 @@ module scrx_tb;
 
           // A slip is seen only at the next pilot and corrected 8 symbols
           // later, so the block on either side of that pilot is not held to
-          // the transmitter (SCRX Receiver Block Specification, 4.8).
+          // the transmitter.
           if (models[k].slip_events != slips_before)
             outputs.exclude(k, models[k].symbol - 33, models[k].symbol + 31);
           if (align_sequence[k] && state_before == STATE_POSITION && models[k].state == STATE_SEQUENCE)
@@ -350,10 +350,10 @@ module scrx_tb;
   // Resets and epochs
   // ==========================================================================
 
-  // rst_n low for length edges; the divided clocks keep their phase until
-  // R + 2 and restart on R + 3. The first clk_h edge after the domain resets
-  // arrive is E + 4 for a phase of 0 and E + 3 for a phase of 1; -1 takes
-  // the next clk_core edge.
+  // rst_n is held low for length edges. The divided clocks keep their phase
+  // until R + 2 and restart on R + 3. The first clk_h edge after the domain
+  // resets arrive is E + 4 for a phase of 0 and E + 3 for a phase of 1, and a
+  // phase of -1 takes the next clk_core edge.
   task automatic core_reset(input int length, input int phase = -1);
     @(posedge clk_core);
     while (phase >= 0 && epoch > 0 && (cycle + 1 - release_edge - 3) % 2 != phase)
@@ -524,7 +524,7 @@ module scrx_tb;
   endtask
 
   // A clear leaves the counter at the events after some symbol of its
-  // window; the event totals there are kept when the clear is written.
+  // window. The event totals there are kept when the clear is written.
   function automatic bit counter_possible(int k, bit slip, longint value, longint first, longint last);
     longint low;
     longint high;
@@ -783,7 +783,7 @@ module scrx_tb;
   // Runs
   // ==========================================================================
 
-  // Sustained traffic on all lanes, with throughput and activity for power.
+  // Sustained traffic on all lanes
   task automatic run_workload();
     real figure;
     for (int k = 0; k < 8; k++)
@@ -842,7 +842,7 @@ module scrx_tb;
     else if ((data & LANE_CTRL_MASK) !== (TRACKING_CONTROL & LANE_CTRL_MASK) && (data & LANE_CTRL_MASK) !== LANE_CTRL_RESET)
       fail($sformatf("LANE_CTRL read across rst_n gave %h", data));
 
-    // first clk_reg cycle after the release
+    // first clk_reg cycle after release
     @(posedge clk_reg);
     #1;
     master.access_now(1'b0, ADDRESS_COMB_CTRL, 32'd0, data, done);
@@ -850,7 +850,7 @@ module scrx_tb;
       fail($sformatf("COMB_CTRL read in the first cycle after rst_n gave %h", data));
     feed_lanes(32, 8'hFF);
 
-    // every domain back at its reset state, memories kept
+    // reset state, memories kept
     for (int k = 0; k < 8; k++) begin
       expect_read(lane_address(k, LANE_CTRL), LANE_CTRL_RESET, LANE_CTRL_MASK);
       expect_read(lane_address(k, LOCK_CNT), 32'd0, COUNTER_MASK);
@@ -864,7 +864,7 @@ module scrx_tb;
     for (int k = 0; k < 8; k++)
       expect_read(ADDRESS_PILOT + 16'(32 * k + k % 2), image.word[32 * k + k % 2], 32'hFFFF_FFFF);
 
-    // the lanes acquire again from their reset state
+    // acquisition from reset
     start_traffic(8'hFF);
     wait_locked(8'hFF, 5000);
     wait_clk_h(100);
@@ -873,7 +873,7 @@ module scrx_tb;
 
     // rst_n at the other clk_h phase. The first clk_h edge after the domain
     // resets arrive is E + 3 here and E + 4 above, and the delay buffers keep
-    // their words through both (SCRX Interface Specification, 1.3).
+    // their words through both.
     core_reset(8, 1);
     start_traffic(8'hFF);
     wait_locked(8'hFF, 5000);
@@ -928,7 +928,7 @@ module scrx_tb;
     spare = ADDRESS_PILOT + 16'(32 * 7 + 30);
 
     for (int delay = 1; delay <= 4; delay += 3) begin
-      // pilot write cut early and late, then written again
+      // pilot write cut and repeated
       reg_write(spare, 32'h1111_0000 + delay);
       cut_access(1'b1, spare, 32'h2222_0000 + delay, delay, ADDRESS_ID);
       reg_read(spare, data, first, last);
@@ -937,12 +937,12 @@ module scrx_tb;
       reg_write(spare, 32'h2222_0000 + delay);
       expect_read(spare, 32'h2222_0000 + delay, 32'hFFFF_FFFF);
 
-      // lane-status read cut, then read again
+      // status read cut and repeated
       cut_access(1'b0, lane_address(3, LANE_STAT), 32'd0, delay, lane_address(5, LANE_FREQ));
       check_lane_status(3);
     end
 
-    // the DSP side kept its configuration and counters
+    // DSP side state kept
     for (int k = 0; k < 8; k++)
       expect_read(lane_address(k, LANE_CTRL), (k == 3 || k == 5) ? TRACKING_CONTROL : LANE_CTRL_RESET,
                   LANE_CTRL_MASK);
@@ -1002,7 +1002,7 @@ module scrx_tb;
     outputs.exclude(4, 0, longint'(1) << 40);
     start_traffic(8'h11);
 
-    // reads and writes of words that the running lanes fetch
+    // access to fetched words
     wait_locked(8'h11, 5000);
     for (int k = 0; k < 8; k += 4) begin
       reg_read(ADDRESS_PILOT + 16'(32 * k + 2), data, first, last);
@@ -1014,7 +1014,7 @@ module scrx_tb;
     check_all_status(8'h11);
   endtask
 
-  // Quarter- and half-turn phase jumps, corrected at the next pilot.
+  // Quarter- and half-turn phase jumps
   task automatic jump(input int k, input real turns);
     longint at;
     at = channels[k].symbol;
@@ -1138,7 +1138,7 @@ module scrx_tb;
     check_coarse();
   endtask
 
-  // Reset values, read and write, unmapped addresses, counter clears.
+  // Register map checks
   task automatic run_register_map();
     bit [31:0] data;
     longint    first;
@@ -1171,7 +1171,7 @@ module scrx_tb;
     foreach (unmapped[i])
       expect_read(unmapped[i], 32'd0, 32'hFFFF_FFFF);
 
-    // read and write; the lanes are quiet, so their settings may change
+    // read and write while the lanes are quiet
     for (int k = 0; k < 8; k++)
       reg_write(lane_address(k, LANE_CTRL), 32'hFFFF_FFFF);
     for (int k = 0; k < 8; k++)
@@ -1191,7 +1191,7 @@ module scrx_tb;
     reg_write(ADDRESS_PILOT + 16'd255, 32'h5A3C_FFFF);
     expect_read(ADDRESS_PILOT + 16'd255, 32'h5A3C_FFFF, 32'hFFFF_FFFF);
 
-    // read-only and unmapped addresses ignore writes
+    // ignored writes
     reg_write(ADDRESS_ID, 32'h0);
     reg_write(ADDRESS_COARSE, 32'hFFFF_FFFF);
     reg_write(ADDRESS_ALIGN, 32'hFFFF_FFFF);

@@ -113,7 +113,7 @@ module clock_start_tb;
   // a forced divider output may rise between clk_core edges
   bit     forcing;
 
-  // The dividers may run on through rst_n; from R + 2, where they are held,
+  // The dividers may run on through rst_n. From R + 2, where they are held,
   // the first rising edge of each divided clock must be R + 3.
   longint first_h [9];
   longint first_q [9];

@@ -8,7 +8,7 @@ module loop_budget_tb;
 
   import scrx_channel_pkg::*;
 
-  // Limits, and the pipeline that the plan builds within each. The phase
+  // Limits, and the pipeline built within each. The phase
   // loop's delay is part of the loop's definition, so it must match exactly.
   localparam int PHASE_LOOP_LIMIT    = 9;
   localparam int PHASE_LOOP_PIPELINE = 8;
@@ -90,7 +90,7 @@ module loop_budget_tb;
       .scan_out       (scan_out)
     );
 
-    // pilot memory with no other lane to wait for
+    // uncontended pilot memory
     logic reading;
     always @(posedge clk_q) begin
       if (!rst_n) begin

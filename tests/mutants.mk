@@ -1,5 +1,5 @@
 # ============================================================================
-# mutants.mk : equivalence of the lane with a held CORDIC busy flag
+# mutants.mk : lane equivalence with a held CORDIC busy flag
 # ============================================================================
 
 CORDIC_DIR := $(BUILD_DIR)/tests/cordic_busy

@@ -86,7 +86,7 @@ module reset_x_tb;
 
   // The dividers power up in an unknown state and run through reset, so the
   // divided domains stay unknown in four states until the release edge R
-  // holds them at (0, 0) on R + 2. R is the first edge after rst_n rises;
+  // holds them at (0, 0) on R + 2. R is the first edge after rst_n rises.
   // fec_valid, fec_sof and fe_offset are reset on the divided edge R + 3,
   // and reg_ack on the first clk_reg edge of rst_reg_n.
   longint release_edge = 0;
