@@ -42,8 +42,9 @@ case would be missed.
      - A reset sequencer runs the dividers with the domain resets asserted
        while ``rst_n`` is low, restarts them together on R + 3, and keeps
        the divided domains in reset for four clk_q cycles after the restart
-       (doc/plan.rst, section 2.3).
-     - tests/reset_x_tb.sv (``make reset-x``); bench run ``test=reset_core``
+       (SCRX Receiver Block Specification, section 2.3).
+     - tests/reset_x_tb.sv (``make reset-x``) and bench run
+       ``test=reset_core``
    * - R2
      - With ``rst_n`` asynchronous, the divided clocks' phase against the
        front end and the FEC was arbitrary. Two clk_core cycles of offset
@@ -51,7 +52,7 @@ case would be missed.
        cycle at the FEC left -11 ps.
      - high
      - ``rst_n`` is synchronous to clk_core, and the first clk_h and clk_q
-       edges are fixed at R + 3 (doc/interface.rst, section 1.2).
+       edges are fixed at R + 3 (SCRX Interface Specification, section 1.2).
      - tests/clock_start_tb.sv on RTL (``make clock-start``), and
        tests/clock_phase_netlist_tb.sv on the routed top and lane netlists
        (``make clock-phase-netlist``)
@@ -92,15 +93,16 @@ case would be missed.
        63:32, so a lane stayed one symbol off the others.
      - medium
      - The output gearbox starts every word pairing on the frame start's
-       parity (doc/plan.rst, section 4.11).
+       parity (SCRX Receiver Block Specification, section 4.11).
      - Bench run ``test=skew_lock``
    * - R8
      - Setting the coarse correction to the mean residual gives a loop
-       gain of -1: from 100 MHz it alternates 100, 0, 100 MHz, and with no
-       lane locked the mean divides by zero.
+       gain of -1. From 100 MHz the correction alternates 100, 0,
+       100 MHz, and with no lane locked the mean divides by zero.
      - medium
      - The combiner integrates a scaled step once per pilot block and
-       holds with no lane locked (doc/plan.rst, section 5.4).
+       holds with no lane locked (SCRX Receiver Block Specification,
+       section 5.4).
      - Bench run ``test=coarse_offset``
    * - R9
      - fakeram7_256x32 is 42.0 um tall against a 30 um north band, and
@@ -117,7 +119,7 @@ case would be missed.
      - Divider flops are clock-generation cells outside the skew
        population, and ``sync_phase`` comes from the sequencer's own
        counter.
-     - Skew script exclusion list; flat hold at FF
+     - Skew script exclusion list and flat hold at FF
    * - R11
      - After ``rst_reg_n`` with the DSP side still holding a request, the
        next access saw the old acknowledge and completed without data,
@@ -125,7 +127,8 @@ case would be missed.
      - high
      - The DSP side takes an access when it first sees the request, and
        the port refuses requests until the synchronized acknowledge has
-       been low for two clk_reg cycles (doc/interface.rst, section 5.2).
+       been low for two clk_reg cycles (SCRX Interface Specification,
+       section 5.2).
      - Bench run ``test=reset_reg``
    * - S1
      - The sequencer, start registers and ``sync_phase`` counter were
@@ -135,7 +138,7 @@ case would be missed.
      - high
      - These registers are left off the chains and held in their reset
        state while ``test_mode`` is 1, so leaving shift runs the normal
-       start sequence (doc/interface.rst, section 1.4).
+       start sequence (SCRX Interface Specification, section 1.4).
      - tests/clock_start_tb.sv
    * - S2
      - One ``fec_valid`` for eight lanes either dropped seven good lanes
@@ -143,8 +146,8 @@ case would be missed.
        moved the other read pointers and repeated 20 words in mid-frame.
      - high
      - ``fec_valid`` is per lane, the frame reference never moves, and a
-       lane out of the buffer's range is flagged (doc/interface.rst,
-       section 4).
+       lane out of the buffer's range is flagged (SCRX Interface
+       Specification, section 4).
      - Bench run ``test=skew_lock``
    * - S3
      - Port delays counted on the propagated divided clock add its source
@@ -153,7 +156,7 @@ case would be missed.
      - high
      - Port delays count from the mean clock arrival at the port
        registers, and that arrival is stated for the neighbours
-       (doc/interface.rst, section 2.2).
+       (SCRX Interface Specification, section 2.2).
      - Sign-off ``sdc`` and ``clocks`` checks
    * - S4
      - ``fec_valid`` kept its last value through reset, because clk_h stops
@@ -174,5 +177,5 @@ case would be missed.
      - high
      - The DSP side drives a busy level, and after ``rst_reg_n`` the port
        accepts requests only when busy and acknowledge have both been low
-       for six clk_reg cycles (doc/interface.rst, section 5.2).
+       for six clk_reg cycles (SCRX Interface Specification, section 5.2).
      - Bench run ``test=reset_reg``

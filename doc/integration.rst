@@ -426,10 +426,10 @@ Liberty          timing view of the top and of the lane, func mode   SS, TT, FF
 Crossing report  every crossing pair of every lane                   SS, FF
 ===============  ==================================================  ===============
 
-The top's timing views leave
-out the port driver and the derates, which the chip applies itself. The
-lane's constraints pick the divider delay of the corner, and every SDC
-sources the sign-off installation's procedure for the mean clock arrival.
+The top's timing views leave out the port driver and the derates, which the
+chip applies itself. The lane's constraints pick the divider delay of the
+corner, and every SDC sources the sign-off installation's procedure for the
+mean clock arrival.
 
 The memories have a typical view only, and the constraints derate their
 arcs by 10% either way at every corner. Every timing figure of a path that

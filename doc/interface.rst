@@ -7,11 +7,11 @@ SCRX Interface Specification
 =====================================
 
 SCRX receives eight DP-16QAM subcarriers from the front end, one per lane,
-and delivers 4-bit LLRs to the FEC. This document gives every port of the
-top ``scrx`` and of the lane partition ``scrx_lane``, the register map, and
-the behaviour seen at the ports, to the level that a testbench needs. The
-signal processing inside a lane is defined in the plan (doc/plan.rst,
-section 4).
+and delivers 4-bit LLRs to the FEC. The top ``scrx`` holds eight copies of
+the lane partition ``scrx_lane`` and the shared clock generator, register
+port, pilot memory, laser-offset combiner, counters and output alignment.
+The signal processing inside a lane is defined in the block specification
+(SCRX Receiver Block Specification, section 4).
 
 1 Clocks and Resets
 ===================
@@ -76,9 +76,10 @@ therefore fall on a clk_h edge from E + 3 to E + 5, before ``rst_n`` can
 be released, and stay low until a valid word is read after R + 19. The
 dividers also run from whatever state they power up in, so the same holds
 after power-up. A four-state simulation cannot show that, because the
-dividers' power-up state is unknown: there the divided domains are
-unknown until the dividers are held on R + 2, and known from R + 3 on. ``fe_offset`` is 0 from the first clk_q edge after E + 3 until its
-first update. ``rst_n`` does not touch the pilot memory contents, the
+dividers' power-up state is unknown. In such a simulation the divided
+domains are unknown until the dividers are held on R + 2, and known from
+R + 3 on. ``fe_offset`` is 0 from the first clk_q edge after E + 3 until
+its first update. ``rst_n`` does not touch the pilot memory contents, the
 delay buffer contents or the clk_reg side of the register port.
 
 ``rst_reg_n`` alone resets the clk_reg side of the register port. It does
@@ -145,8 +146,9 @@ Each chain holds at most 300 flops of one clock domain.
 Port delays count from the mean arrival of the port's clock at the
 registers that launch or capture it. The following table gives the
 budgets. The neighbour's own clock must reach its registers at that same
-mean arrival, measured from the ``clk_core`` port. The figures are
-measured on the routed block and given in doc/integration.rst.
+mean arrival, measured from the ``clk_core`` port. The figures measured
+on the routed block are given in the integration notes (SCRX Integration
+Notes, section 6.1).
 
 ============  ========  ================  ================
 Ports         Clock     Input delay (ns)  Output delay (ns)
@@ -191,14 +193,15 @@ means that the front end multiplies lane samples by exp(-j 2 pi C n / 2^24)
 at symbol n. It changes at most once per pilot block (32 symbols, 8 clk_q
 cycles). The combiner samples the lanes on the clk_q edges R + 19 + 32j,
 and ``fe_offset`` takes the result three clk_q edges later, on
-R + 31 + 32j. The update rule is in doc/plan.rst, section 5.4.
+R + 31 + 32j. The update rule is given in the block specification (SCRX
+Receiver Block Specification, section 5.4).
 
 4 FEC Interface
 ===============
 
-Each clk_h cycle carries one 64-bit word per lane: two symbols, the earlier
-in bits 31:0. A symbol holds 32 bits of LLRs, given in the following table.
-A positive LLR favours the bit value 0.
+Each clk_h cycle carries one 64-bit word per lane, which holds two symbols
+with the earlier in bits 31:0. A symbol holds 32 bits of LLRs, given in the
+following table. A positive LLR favours the bit value 0.
 
 =======  ==========================================
 Bits     Field
@@ -214,20 +217,20 @@ Bits     Field
 =======  ==========================================
 
 A frame is 256 symbols, 128 words, and starts with pilot 0 of a pilot word
-(doc/plan.rst, section 4.8). ``fec_sof`` is 1 on the word that holds the
-frame start of every valid lane in its bits 31:0, and only when at least
-one lane is valid. The alignment reference is
+(SCRX Receiver Block Specification, section 4.8). ``fec_sof`` is 1 on the
+word that holds the frame start of every valid lane in its bits 31:0, and
+only when at least one lane is valid. The alignment reference is
 free-running from reset and never moves, so all valid lanes leave their
-frame starts on the same clk_h cycle. ``fec_valid[k]`` is 1 on words of
-lane k that were written while lane k was locked. A lane that loses lock
-drops its ``fec_valid`` bit after the last word it wrote while locked, and
-a lane that relocks raises it with the first word of its next frame. Other
-lanes are not disturbed.
+frame starts on the same clk_h cycle. ``fec_valid[k]`` is 1 on words of lane
+k that were written while lane k was locked. A lane that loses lock drops
+its ``fec_valid`` bit after the last word it wrote while locked, and a lane
+that relocks raises it with the first word of its next frame. Other lanes
+are not disturbed.
 
 A lane's word at frame position a is read when the reference reaches a.
 Its delay through the delay buffer therefore lies between 1 and 128 clk_h
 cycles. A lane whose write and read of one address would fall on the same
-clk_h cycle is out of range: its ``fec_valid`` bit stays low and its
+clk_h cycle is out of range. Its ``fec_valid`` bit stays low, and its
 out-of-range status bit is set until it writes at another phase.
 
 5 Register Port
@@ -266,9 +269,9 @@ low during and after ``rst_reg_n`` until a new access completes.
 An access cut by ``rst_reg_n`` is lost, except that a write the DSP side
 has already taken still completes. The master must issue it again.
 
-An access cut by ``rst_n`` waits: the DSP side takes no request while it is
-in reset, and takes the held request after the clk_q domain leaves reset.
-A write that the DSP side had taken before ``rst_n`` may then be performed
+An access cut by ``rst_n`` waits. The DSP side takes no request while it is
+in reset, and takes the held request after the clk_q domain leaves reset. A
+write that the DSP side had taken before ``rst_n`` may then be performed
 twice, which leaves the same result.
 
 5.3 Register map
@@ -285,7 +288,7 @@ Address         Name       Type  Contents
 0x0002          COARSE     RO    23:0 current ``fe_offset``
 0x0003          ALIGN      RO    7:0 ``fec_valid`` by lane, 15:8 out of range
 0x0004          CLEAR      WO    7:0 clear lock counter k, 15:8 clear slip
-                                 counter k; reads as 0
+                                 counter k, reads as 0
 0x0100 + 16k    LANE_CTRL  RW    lane k configuration, table below
 0x0101 + 16k    LANE_STAT  RO    lane k status, table below
 0x0102 + 16k    LANE_FREQ  RO    15:0 lane k total frequency correction,
@@ -335,8 +338,9 @@ Case                                        Outcome
 Register access to PILOT and a lane         The prefetch is served first. The
 prefetch in the same clk_q cycle            register access waits for the first
                                             clk_q cycle with no prefetch.
-Prefetch of word a in the cycle before a    The prefetch returns the old word;
-register write to a                         every later prefetch the new one.
+Prefetch of word a in the cycle before a    The prefetch returns the old word,
+register write to a                         and every later prefetch the new
+                                            one.
 Read of LOCK_CNT or SLIP_CNT in the cycle   The read returns the value before
 of an increment                             the increment.
 CLEAR and an increment of one counter in    The counter becomes 1.
@@ -369,7 +373,7 @@ rst_q_n            in     1      clk_q     clk_q domain reset
 sync_phase         in     2      clk_core  clk_core cycle within clk_q cycle
 fe_data            in     160    clk_q     four symbols
 out_data           out    64     clk_h     two symbols of LLRs
-out_valid          out    1      clk_h     both symbols valid (plan 4.11)
+out_valid          out    1      clk_h     both symbols valid
 out_sof            out    1      clk_h     frame start in bits 31:0
 pilot_req          out    1      clk_q     pilot word request
 pilot_word         out    5      clk_q     word of the lane's sequence
@@ -394,6 +398,8 @@ scan_out           out    32     shift     chain outputs
 =================  =====  =====  ========  ====================================
 
 ``sync_phase`` is k in the clk_core cycle that begins k clk_core edges
-after a clk_q rising edge. The pilot request is held until acknowledged.
+after a clk_q rising edge. ``out_valid`` and ``out_sof`` follow the output
+gearbox of the block specification (SCRX Receiver Block Specification,
+section 4.11). The pilot request is held until acknowledged.
 ``pilot_ack`` is 1 for one clk_q cycle, with the word of address
 32 x lane + ``pilot_word`` on ``pilot_data``.

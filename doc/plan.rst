@@ -19,7 +19,7 @@ The DSP receives 16 subcarriers in two copies of this block.
 
 The carrier recovery follows the feedforward structure of
 *Digital Coherent Receiver Technology for 100-Gb/s Optical Transport
-Systems* (section on carrier phase recovery): frequency offset is removed by
+Systems* (section on carrier phase recovery). Frequency offset is removed by
 an NCO ahead of the decisions, with a fourth-power estimator that needs no
 decisions, and the carrier phase is estimated from the fourth power of
 the symbols over a block. *Differential Carrier Phase Recovery for QPSK with
@@ -41,7 +41,8 @@ Top        ``scrx``       15,000                    1 x fakeram7_256x32,
 
 The equalizer has ``TAPS`` complex taps per filter, allowed 2 to 4, which
 sets the lane size and not its throughput. The ports, the register map and
-the behaviour at the ports are given in doc/interface.rst.
+the behaviour at the ports are given in the interface specification (SCRX
+Interface Specification).
 
 2 Clocking
 ==========
@@ -92,7 +93,7 @@ clk_core cycle after release, so that all nine restart on one edge. The clk_h
 and clk_q domain resets stay asserted for four clk_q cycles after the
 dividers start, and the clk_core domain reset is released on the same
 edge as theirs, so every domain leaves reset on clk_core edge R + 19
-(doc/interface.rst, section 1.2). The sequencer also runs the
+(SCRX Interface Specification, section 1.2). The sequencer also runs the
 ``sync_phase`` counter, whose value reaches every lane through registers
 of equal depth.
 
@@ -142,9 +143,10 @@ part of the definition.
 
 The lane captures the 160-bit word on clk_q and issues symbol j of the word
 in the clk_core cycle with ``sync_phase`` = j. Each symbol gives the on-time
-sample and the half-symbol sample of each polarization (doc/interface.rst,
-section 3). For polarization p the sample sequence is u_p[2n] = on-time
-sample of symbol n and u_p[2n+1] = half-symbol sample of symbol n.
+sample and the half-symbol sample of each polarization (SCRX Interface
+Specification, section 3). For polarization p the sample sequence is
+u_p[2n] = on-time sample of symbol n and u_p[2n+1] = half-symbol sample of
+symbol n.
 
 4.3 Equalizer
 -------------
@@ -199,8 +201,8 @@ and the two LLRs are
     L_mag  = clamp((64 - mag) >>> 3, -8, 7)
 
 Each is a 4-bit two's complement number, and a positive LLR favours the
-bit value 0. The 32-bit symbol word is laid out as doc/interface.rst,
-section 4, gives.
+bit value 0. The 32-bit symbol word is laid out as the interface
+specification gives (SCRX Interface Specification, section 4).
 
 4.6 Phase loop
 --------------
@@ -293,8 +295,8 @@ Pilots are QPSK points at the outer corners of the 16QAM grid, with
 quadrant numbers 0 to 3 for (96, 96), (-96, 96), (-96, -96) and (96, -96).
 Lane k's pilot sequence is the 32 words at pilot memory addresses 32k to
 32k+31. The sequence index h (0 to 255) names word h >> 3 and slot
-h mod 8 of that word. Slot i is bits 4i+3 to 4i: bits 1:0 the X quadrant
-and bits 3:2 the Y quadrant. A frame starts at a pilot of slot 0.
+h mod 8 of that word. Slot i is bits 4i+3 to 4i, with the X quadrant in
+bits 1:0 and the Y quadrant in bits 3:2. A frame starts at a pilot of slot 0.
 
 The quadrant of a received point is quad(d) = 0 for I >= 0 and Q >= 0, 1
 for I < 0 and Q >= 0, 2 for I < 0 and Q < 0, and 3 for I >= 0 and Q < 0.
@@ -326,9 +328,9 @@ frequency word keeps taking the group steps of section 4.7 in this state,
 so what remains of a large offset is pulled in while the lane searches.
 
 Locked (2). At each pilot h advances by 1. If k_X = k_Y = k and k is not 0,
-the constellation has slipped by k quarter turns: k * 16384 is added to J
-at update n + 7 and ``slip_event`` is raised. If k_X differs from k_Y the
-miss count rises, and any other pilot clears it. At four misses in a row
+the constellation has slipped by k quarter turns. Then k * 16384 is added
+to J at update n + 7 and ``slip_event`` is raised. If k_X differs from k_Y
+the miss count rises, and any other pilot clears it. At four misses in a row
 the lane leaves the locked state from the next symbol on, so the symbols
 after that pilot are not valid, and its position search counts from the
 next block boundary.
@@ -366,9 +368,9 @@ update is at most 9 clk_q cycles, within the limit of 10.
 -----------
 
 angle(X, Y) is a 16-bit count, 65,536 to a turn, computed in vectoring
-mode with registers wide enough that nothing overflows. With a = 0: if
-X < 0 then X, Y = -X, -Y and a = 32768. Then for i = 0 to 13, if Y >= 0
-then X, Y = X + (Y >>> i), Y - (X >>> i) and a = a + T[i], else
+mode with registers wide enough that nothing overflows. Starting from
+a = 0, if X < 0 then X, Y = -X, -Y and a = 32768. Then for i = 0 to 13,
+if Y >= 0 then X, Y = X + (Y >>> i), Y - (X >>> i) and a = a + T[i], else
 X, Y = X - (Y >>> i), Y + (X >>> i) and a = a - T[i]. The result is
 a mod 65536, with the table given below.
 
@@ -378,12 +380,12 @@ T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
 -------------------
 
 Symbol n is valid if the lane is locked for it and a frame start has
-occurred at or before symbol n since the lane locked. Once a frame start has been seen, words pair the
-symbols n0 and n0+1 with n0 of the frame start's parity, so that a frame
-start always lies in bits 31:0. A word is valid if both its symbols are,
-and ``out_sof`` marks the valid word whose first symbol is a frame start.
-When the pairing changes, the one unpaired symbol is dropped in an
-invalid word.
+occurred at or before symbol n since the lane locked. Once a frame start has
+been seen, words pair the symbols n0 and n0+1 with n0 of the frame start's
+parity, so that a frame start always lies in bits 31:0. A word is valid if
+both its symbols are, and ``out_sof`` marks the valid word whose first
+symbol is a frame start. When the pairing changes, the one unpaired symbol
+is dropped in an invalid word.
 
 4.12 Loop budgets
 -----------------
@@ -472,8 +474,8 @@ muxes and the ``sync_phase`` counter (section 2).
 -----------------
 
 The register port is a request and acknowledge slave on clk_reg, with its
-DSP side on clk_q. Its handshake and reset rules are in
-doc/interface.rst, section 5.
+DSP side on clk_q. Its handshake and reset rules are given in the
+interface specification (SCRX Interface Specification, section 5).
 
 5.3 Pilot memory
 ----------------
@@ -501,7 +503,7 @@ overshoot, and no lane locked means no division. Each step of C is a
 frequency ramp for the locked lanes, which their phase loops must follow.
 The reset value of comb_shift, 8, keeps that ramp within what the loop's
 integral tracks. With 4, C ran away to many times the offset and every
-lane slipped (runs/frequency_estimate.rst).
+lane slipped (Frequency Estimate and Acquisition, section 3).
 
 5.5 Output alignment
 --------------------
@@ -510,8 +512,8 @@ Each lane writes its valid words into its own fakeregfile_128x64 at the
 word's position in the frame. A reference counter on clk_h reads the same
 position from all eight buffers, and ``fec_sof`` marks position 0. A
 128-bit valid map per lane, written and read with the words, gives
-``fec_valid``. Section 4 of doc/interface.rst gives the rules for a lane
-that loses or regains lock.
+``fec_valid``. The rules for a lane that loses or regains lock are given
+in the interface specification (SCRX Interface Specification, section 4).
 
 5.6 Counters
 ------------
@@ -568,8 +570,9 @@ and M6.
 6.3 Sizes
 ---------
 
-The first synthesis of the lane at TAPS 3 (runs/lane_size.rst) gave
-4,092 um2 of cells and sized a first outline of 50.058 x 183.6 um. TAPS
+The first synthesis of the lane at TAPS 3 (Lane Size at First
+Synthesis) gave 4,092 um2 of cells and sized a first outline of
+50.058 x 183.6 um. TAPS
 then became 2, nearest the planned 26,000 instances, and the routed lane
 of run lane-s1 held 4,123 um2 of cells and taps in that core, 44.9% of
 it. The outline for 58% follows from that figure and was fixed with the

@@ -6,11 +6,14 @@
 Bench and Mutants, First Pass
 =====================================
 
+1 First Mutant Check
+====================
+
 The testbench was written from the specification alone, with a model
 that predicts every valid FEC word and every ``fe_offset`` step. Its nine
 runs first passed together on the RTL of commit b264410, after the
 lane's loop change of commit 9a6d34c. Before that, the lane did not
-acquire with the specified loop (runs/frequency_estimate.rst).
+acquire with the specified loop (Frequency Estimate and Acquisition).
 
 The sign-off command's check of the sources (run bench-m1, with
 ``--only lock,design,bench,mutants``) gave the following figures.
@@ -37,7 +40,8 @@ commit ae60b38): lane 4 runs a non-reset loop gain that the model
 predicts, lane 3 runs its own full sequence search, LANE_STAT is checked
 whole after reset, and a new run rewrites pilot words around the lanes'
 fetches. The second mutant check caught 28 of 30 and 18 of 20 in 767 s
-with 4 cores. Four survive, with the reasons below.
+with 4 cores. Four survive, and the following table gives the reason for
+each.
 
 =========  ===========================================  ==================
 Survivor   Change                                       Why no run sees it
@@ -65,8 +69,8 @@ seed 3). The cases traced were slow acquisition against the run's time
 limit or the bench's pilot feeder falling behind, not a difference
 between the model and the RTL. They stay listed as weaknesses.
 
-Delay Buffer Check and Seeds
-============================
+2 Delay Buffer Check and Seeds
+===============================
 
 Mutant 24 holds off lane 4's clk_h domain reset. When the first clk_h edge
 after the domain resets arrive is E + 4, the lane's output register keeps
@@ -156,10 +160,10 @@ applies at update 1823, and at the aligned pilot of symbol 1844 the X and
 Y rotations differ (k = 3 and 0). Each lane must then wait a full cycle of
 the sequence index, which is longer than the run allows. Given the time,
 lane 5 locks again at symbol 12,629. Both were fixed in the design after
-RTL freeze (runs/acquisition.rst).
+RTL freeze (Acquisition Fix After RTL Freeze).
 
-Pilot Handshake, Loop Budgets and the CORDIC Mutant
-===================================================
+3 Pilot Handshake, Loop Budgets and the CORDIC Mutant
+=====================================================
 
 Mutants 9 and 102 of the top's draw make lane 5 or lane 7 request word 1
 of its sequence 7 or 4 clk_q cycles after word 0, against the interface's
@@ -211,8 +215,8 @@ Pilot in fe_data to taps in use    9 clk_q      9         10
 ``make loop-budgets-selftest`` adds one register behind the loop filter in
 a copy, and the bench fails with ``derotator input to correction takes 9
 clk_core against the pipeline's 8``. A stage of that kind stays within the
-limit of 9, and fails on the loop delay that section 4.6 of the plan
-defines.
+limit of 9, and fails on the loop delay that the block specification
+defines (SCRX Receiver Block Specification, section 4.6).
 
 Mutant 110 (lane 2's phase CORDIC busy flag held at 1) was not proved.
 ``make cordic-busy-equiv`` synthesizes the changed lane and checks it

@@ -6,7 +6,7 @@
 Frequency Estimate and Acquisition
 =====================================
 
-1 Block estimates on all symbols
+1 Block Estimates on All Symbols
 ================================
 
 The first closed-loop runs of the lane RTL against a bit-exact scratch
@@ -18,7 +18,7 @@ Only the eight diagonal points of 16QAM have a fourth power of exact phase
 pi, so the specification was changed to take only symbols whose magnitude
 marks them as diagonal.
 
-2 Diagonal symbols, one block per estimate
+2 Diagonal Symbols, One Block per Estimate
 ==========================================
 
 With diagonal selection and kp 5, ki 16, kf 2 (loop-study-2, model runs
@@ -40,8 +40,8 @@ pilots left the outer-corner window that position search needs. Once
 locked, f had no restoring force, because the phase loop removes the
 rotation that the estimator measures.
 
-3 Grouped estimate, magnitude search, frozen word
-=================================================
+3 Grouped Estimate, Magnitude Search and Frozen Word
+====================================================
 
 The specification now sums the frequency estimate over groups of eight
 blocks, halves the block phase step, freezes f while locked and lets the
@@ -50,15 +50,15 @@ loop's integral track the rest, reports f plus the integral's part as
 once a group estimate is below 1,024 units. loop-study-3 (same channel,
 4 seeds x 16,000 symbols, kp 4, ki 11, kf 1) gave the following figures.
 
-===========================  =============  ================  ===========
-Case                         Position found First valid word  Slips
-===========================  =============  ================  ===========
-0 MHz, TAPS 2 to 4           543            1,034 to 1,297    0, one seed
-                                                              2 to 3
-+-100 MHz                    1,055 to 1,311 2,321 to 2,847    0
-Combiner, comb_shift 4       --             --                about 270
-Combiner, comb_shift 8       --             --                0
-===========================  =============  ================  ===========
+===========================  ==============  ================  ===========
+Case                         Position found  First valid word  Slips
+===========================  ==============  ================  ===========
+0 MHz, TAPS 2 to 4           543             1,034 to 1,297    0, one seed
+                                                               2 to 3
++-100 MHz                    1,055 to 1,311  2,321 to 2,847    0
+Combiner, comb_shift 4       --              --                about 270
+Combiner, comb_shift 8       --              --                0
+===========================  ==============  ================  ===========
 
 Symbol error rates were 0.5 to 1.8e-3 at phase noise 0.015, and 1.5 to
 4e-3 at 0.02. With comb_shift 8 the coarse correction settles with no

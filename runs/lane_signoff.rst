@@ -6,6 +6,9 @@
 Lane Sign-off, First Full Pass
 =====================================
 
+1 First Pass
+============
+
 The lane of commit 48f3c56 (RTL of 9a6d34c, TAPS 2) was taken from
 synthesis to GDS and signed off whole (run lane-s1). Every check passed
 but ``record``, which needs a row of runs/signoff.csv written by a run
@@ -50,28 +53,29 @@ failed two bench runs, which were being extended at the time, and
 passed them once the bench of commit ae60b38 was in.
 
 With the divider's source latency of the SDC included, clk_h and clk_q
-arrive within 5 ps of clk_core at SS, as section 2.4 of the plan asks. Utilization is 44.9% against 58%,
-because the outline was sized at TAPS 3. A trial run on the outline
-fixed at RTL freeze (run lane-o58, core 44.01 x 161.46 um, doc/plan.rst
-section 6.3) routed with no overflow and no violation, at 57.5%
-utilization, setup +20.1 ps at SS, hold +8.7 ps at FF and a clk_core tree
-of 223 ps at SS. The top's floorplan follows the lane's outline, so the
-switch waits for the next full pass of both levels.
+arrive within 5 ps of clk_core at SS, as the block specification asks (SCRX
+Receiver Block Specification, section 2.4). Utilization is 44.9% against
+58%, because the outline was sized at TAPS 3. A trial run on the outline
+fixed at RTL freeze (run lane-o58, core 44.01 x 161.46 um, SCRX Receiver
+Block Specification, section 6.3) routed with no overflow and no violation,
+at 57.5% utilization, setup +20.1 ps at SS, hold +8.7 ps at FF and a
+clk_core tree of 223 ps at SS. The top's floorplan follows the lane's
+outline, so the switch waits for the next full pass of both levels.
 
-The lane's own trees are longer than the plan's lane share: 240 ps for
-clk_core and 168 ps for the divided clocks at SS, against 200 and 125.
-Flat checks on the first routed lane put the top's divider path at about
-106 ps at SS and 56 ps at FF, against the 75 and 35 ps of source latency
-that the lane is hardened with; crossing pairs still lie within 40 to
-49 ps.
+The lane's own trees are longer than the lane share of the clock budget,
+with 240 ps for clk_core and 168 ps for the divided clocks at SS against 200
+and 125 ps (SCRX Receiver Block Specification, section 7). Flat checks on
+the first routed lane put the top's divider path at about 106 ps at SS and
+56 ps at FF, against the 75 and 35 ps of source latency that the lane is
+hardened with. Crossing pairs still lie within 40 to 49 ps.
 
-Second Pass on the 58% Outline
-==============================
+2 Second Pass on the 58% Outline
+================================
 
 The lane of commit 5ee45a1 was built on the outline fixed at RTL freeze
 (44.010 x 161.46 um core), with its domain resets timed from clk_core and
-the divider delay measured on the routed top (runs/top_signoff.rst,
-sections 2.1 and 2.2), and signed off whole with ``--record`` (run
+the divider delay measured on the routed top (Top Sign-off, First Full
+Pass, sections 2.1 and 2.2), and signed off whole with ``--record`` (run
 lane-s2, ``make signoff-lane``). The run ended in SIGNOFF PASS, with 26
 checks passed and frozen, macros, antenna, rebuilt, levels, goals, faults
 and record not applicable. The following table compares its main figures
@@ -102,5 +106,5 @@ The clock arrivals include the divider delay that the constraints give as
 source latency on clk_h and clk_q. clk_core now reaches the registers
 about 50 ps ahead of the divided clocks, as the root delays intend, and the
 lane's crossing pairs lie within 47 to 54 ps at SS in flat timing
-(runs/crossings.rst). The run's figures replace the lane's rows of
+(Crossing Report). The run's figures replace the lane's rows of
 runs/signoff.csv.

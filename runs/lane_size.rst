@@ -24,8 +24,8 @@ About 665 tap-update flops are pure delay, forced by the fixed start of
 new taps at symbol 4(m+8).
 
 The lane flow's own synthesis of the same RTL at TAPS 3, with registers
-kept, gave 30,165 cells and 4,092 um2, and sized the outline
-(doc/plan.rst, section 6.3).
+kept, gave 30,165 cells and 4,092 um2, and sized the outline (SCRX
+Receiver Block Specification, section 6.3).
 
 The choice of TAPS waits for the RTL with the crossing and estimator
 fixes of the same day, which changes the count.

@@ -9,35 +9,35 @@ Top Sign-off, First Full Pass
 1 Runs
 ======
 
-The lane on its 58% outline (doc/plan.rst, section 6.3) and the top with
-ten own scan chains were taken to GDS six times in this pass. Each run
-below rebuilt what its change touched, from the lane's synthesis or from
-the top's floorplan, and was judged by the top flow's final report, the
-sign-off command's timing checks, and the project's flat timing and clock
-report (``make flat-timing clock-report crossing-report
-CHECK_STAGE=final``).
+The lane on its 58% outline (SCRX Receiver Block Specification, section 6.3)
+and the top with ten own scan chains were taken to GDS six times in this
+pass. Each run below rebuilt what its change touched, from the lane's
+synthesis or from the top's floorplan, and was judged by the top flow's
+final report, the sign-off command's timing checks, and the project's flat
+timing and clock report (``make flat-timing clock-report crossing-report
+CHECK_STAGE=final``). The following table gives each run and its result.
 
 =======  ========  =================================  =====================================
 Run      Commit    Change                             Result
 =======  ========  =================================  =====================================
-top-r1   95602b0   ten top chains, lane at 58%        chains of 93 to 271 flops; setup
+top-r1   95602b0   ten top chains, lane at 58%        chains of 93 to 271 flops, setup
                                                       -37.4 ps at SS into each lane's
                                                       ``rst_q_n``
 top-r2   8701868   lane domain resets timed from      sign-off timing passes (setup
-                   clk_core                           +16.7 ps, hold +46.9 ps); flat
+                   clk_core                           +16.7 ps, hold +46.9 ps), but flat
                                                       timing fails inside the lanes, and
                                                       clk_core insertion is 600.7 ps
 top-r3   5ee45a1   divider delay measured, leaf       every clock and crossing rule
-                   delays rounded down                passes; flat setup -1.9 ps at
+                   delays rounded down                passes, flat setup -1.9 ps at
                                                       ``rst_n``, shift hold -47.3 ps at
                                                       ``scan_out[262]``
 top-r4   none      scan-output delays, setup margin   hold repair stops at its buffer cap,
-                   of 20 ps in repair                 hold -22.9 ps at FF; dropped
+                   of 20 ps in repair                 hold -22.9 ps at FF, dropped
 top-r5   none      scan-output delays only            hold repair stops at its buffer cap,
                                                       hold -35.9 ps at FF on 137 fe_data
-                                                      bits; dropped
+                                                      bits, dropped
 top-r6   d325dcf   hold repair in two passes, scan    flat timing and every clock rule
-                   links at 20 ps                     pass; sign-off in section 3
+                   links at 20 ps                     pass, sign-off in section 3
 =======  ========  =================================  =====================================
 
 Run top-r3 also held the leaf rounding of commit d325dcf. Runs top-r4 and
@@ -167,7 +167,6 @@ routing, and the second takes every path, the scan links included, to
 routed layout then read hold -2.6 ps at FF before its repair and +20.0 ps
 after it, and the top holds 47,903 standard cells.
 
-
 3 Sign-off
 ==========
 
@@ -198,7 +197,7 @@ run's report.
 
 ``levels`` and ``record`` failed only because signoff/pending still held
 their rows from the last landing, and the run reports that nothing fails
-under them: the lane's whole run lane-s2 passed on the same GDS, and the
+under them. The lane's whole run lane-s2 passed on the same GDS, and the
 run wrote the top's figures to runs/signoff.csv. Both rows are removed.
 The other failing check is given by the following lines.
 
@@ -257,10 +256,10 @@ Skew per domain, FF                  88.1, 75.4, 87.8 ps
 Insertion from clk_core, SS          591.1, 638.5, 635.7 ps, limits 595 and
                                      714 ps
 Crossing pairs, every lane           46.5 to 54.2 ps at SS, 20.6 to 24.6 ps
-                                     at FF; the top's own 64.7 ps
+                                     at FF, top's own registers 64.7 ps
 SLVT share                           lane 18.3%, top 0%
-Floorplan rules, top                 every rule; 10 own chains of at most
-                                     271 flops, channels 5.02 um
+Floorplan rules, top                 every rule, with 10 own chains of at
+                                     most 271 flops and channels of 5.02 um
 Scan shift                           32 lane chains and 266 top chains
 ===================================  ========================================
 
