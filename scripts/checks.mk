@@ -75,19 +75,26 @@ check_session     = $(2) $(PNR_RUN) $(3) > $(1) 2>&1 || status=1; \
 # ----------------------------------------------------------------------------
 
 # Both final levels extracted as sign-off extracts them
-$(CHECK_VIEWS)/scrx_lane_rc.spef: $(CHECK_LANE_DB)
+RC_DEF_scrx_lane = $(LANE_DIR)/final/scrx_lane.def
+RC_DEF_scrx      = $(TOP_DIR)/final/scrx.def
+
+$(CHECK_VIEWS)/scrx_lane_rc.spef: $(CHECK_LANE_DB) $(CHECK_VIEWS)/scrx_lane.spef
 	@mkdir -p $(CHECK_VIEWS)
-	@RC_LEFS='$(TECH_LEF) $(CELL_LEFS)' RC_DEF=$(LANE_DIR)/final/scrx_lane.def RC_SPEF=$@ \
+	@RC_LEFS='$(TECH_LEF) $(CELL_LEFS)' RC_DEF=$(RC_DEF_scrx_lane) RC_SPEF=$@ \
 	  RC_VERILOG=$(CHECK_VIEWS)/scrx_lane_rc.v PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl \
 	  > $(CHECK_VIEWS)/scrx_lane_rc.log 2>&1 || { tail -n 20 $(CHECK_VIEWS)/scrx_lane_rc.log; exit 1; }
+	@{ echo "parasitics extracted from the routing of $(RC_DEF_scrx_lane) as sign-off extracts it"; \
+	   grep '^clock_tree' $(CHECK_VIEWS)/scrx_lane.note; } > $(CHECK_VIEWS)/scrx_lane_rc.note
 
-$(CHECK_VIEWS)/scrx_rc.spef: $(CHECK_TOP_DB)
+$(CHECK_VIEWS)/scrx_rc.spef: $(CHECK_TOP_DB) $(CHECK_VIEWS)/scrx.spef
 	@mkdir -p $(CHECK_VIEWS)
-	@RC_LEFS='$(TOP_ECO_LEFS)' RC_DEF=$(TOP_DIR)/final/scrx.def RC_SPEF=$@ \
+	@RC_LEFS='$(TOP_ECO_LEFS)' RC_DEF=$(RC_DEF_scrx) RC_SPEF=$@ \
 	  RC_VERILOG=$(CHECK_VIEWS)/scrx_rc.v PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl \
 	  > $(CHECK_VIEWS)/scrx_rc.log 2>&1 || { tail -n 20 $(CHECK_VIEWS)/scrx_rc.log; exit 1; }
+	@{ echo "parasitics extracted from the routing of $(RC_DEF_scrx) as sign-off extracts it"; \
+	   grep '^clock_tree' $(CHECK_VIEWS)/scrx.note; } > $(CHECK_VIEWS)/scrx_rc.note
 
 $(CHECK_VIEWS)/scrx_lane.v $(CHECK_VIEWS)/scrx_lane.spef &: $(CHECK_LANE_DB)
 	@mkdir -p $(CHECK_VIEWS)

@@ -178,6 +178,14 @@ move_sinks $early $root_net
 set generator_leaf [clock_buffer clock_generator_registers $delay_master $root_net $root_x [expr {$root_y + 2.0}]]
 move_sinks $registers $generator_leaf
 
+# Both join the generator's region in the west column. Outside it, the
+# legalizer put the root buffer 50 to 60 um east of the pin, beyond the
+# column, and in run top-r10 the port's net reached it through 67 um of
+# wire at 86 ps of slew.
+set generator_group [$block findGroup clock_generator]
+$generator_group addInst $root_inst
+$generator_group addInst [[$generator_leaf getFirstOutput] getInst]
+
 # ============================================================================
 # Trunk
 # ============================================================================

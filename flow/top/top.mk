@@ -195,8 +195,11 @@ TOP_FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6
                    $(cell)_ASAP7_75t_L $(cell)_ASAP7_75t_R)
 TOP_LAYER      = $$(sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
 
-# Hold margin of the ECO, on sign-off's own extraction
-TOP_ECO_HOLD_MARGIN = 5
+# Hold margin of the ECO, on sign-off's own extraction. Flat timing with
+# both levels extracted that way read hold at a lane input 6.2 ps below
+# what the top reads through the lane's timing view (run top-r11, -0.6 ps
+# at lane 0's ki_shift register), so the margin is 12 ps.
+TOP_ECO_HOLD_MARGIN = 12
 
 # Mode, corner and Liberty role of each judgement session
 TOP_ECO_CASES  = func:SS:slow func:TT:typical func:FF:fast shift:SS:slow shift:TT:typical shift:FF:fast
