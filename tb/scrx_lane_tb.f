@@ -1,3 +1,6 @@
+// ============================================================================
+// scrx_lane_tb.f : lane testbench file list
+// ============================================================================
 tests/cells/ICGx2_ASAP7_75t_L.v
 tests/cells/AO22x2_ASAP7_75t_L.v
 rtl/lane/scrx_lane.v

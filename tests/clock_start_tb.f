@@ -1,3 +1,6 @@
+// ============================================================================
+// clock_start_tb.f : clock start bench file list
+// ============================================================================
 tests/cells/ICGx2_ASAP7_75t_L.v
 tests/cells/AO22x2_ASAP7_75t_L.v
 model/macros/fakeram7_256x32.v
