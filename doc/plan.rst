@@ -618,7 +618,9 @@ Limit                             595            714
 Skew is held to 100 ps in each domain across the block, and at each
 crossing register pair clk_core and the divided clock arrive within
 100 ps. The top's own registers and SRAM clock pins are balanced to the
-lanes' register arrival.
+lanes' register arrival. The generator's registers also launch the domain
+resets of the top's clk_h and clk_q trees, so their leaf is balanced
+25 ps later.
 
 The routed top measures the divider at 108 to 119 ps at SS, 75 to 82 ps at
 TT and 57 to 61 ps at FF, from a lane's clk_core pin to its clk_h and clk_q
@@ -626,9 +628,10 @@ pins. The lane's constraints take those figures, widened by 5%, as source
 latency on clk_h and clk_q. Brought level with the divided clocks, the
 lane's clk_core registers would sit past the insertion limit, so the
 lane's clk_core tree is built to reach its registers 50 ps before the
-divided clocks reach theirs, half the crossing limit. Run top-r6 measured
-591.1 ps of clk_core insertion and 638.5 ps of divided-clock insertion at
-SS, and crossing differences of 46.5 to 54.2 ps in the lanes.
+divided clocks reach theirs, half the crossing limit. Run top-r12
+measured 571.3 ps of clk_core insertion and 620.8 ps of divided-clock
+insertion at SS, and crossing differences of 51.0 to 58.7 ps in the
+lanes, with both levels extracted as sign-off extracts them.
 
 8 Power
 =======

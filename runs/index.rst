@@ -124,6 +124,96 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 5,270
+   * - lane-r2
+     - lane
+     - GDS, flow report (acquisition fix)
+     - +15.6
+     - 0
+     - +10.1
+     - n/a
+     - n/a
+     - 4,082
+   * - lane-s3
+     - lane
+     - GDS, whole sign-off (lane-r2)
+     - +22.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,038
+   * - top-r7
+     - top
+     - GDS, flow report
+     - +67.0
+     - 0
+     - -2.5
+     - n/a
+     - n/a
+     - 3,624
+   * - top-r8
+     - top
+     - GDS, sign-off timing and limits
+     - +40.8
+     - 0
+     - -5.3
+     - n/a
+     - n/a
+     - 4,010
+   * - top-r9
+     - top
+     - GDS, sign-off timing and limits
+     - +40.8
+     - 0
+     - +5.9
+     - n/a
+     - n/a
+     - 4,010
+   * - top-r10
+     - top
+     - GDS, sign-off timing and limits
+     - +99.7
+     - 0
+     - +11.6
+     - n/a
+     - n/a
+     - 4,414
+   * - top-r11
+     - top
+     - GDS, ECO judgement
+     - +21.5
+     - 0
+     - +5.6
+     - n/a
+     - n/a
+     - 3,978
+   * - top-r12
+     - top
+     - GDS, ECO judgement and checks
+     - +21.5
+     - 0
+     - +13.0
+     - n/a
+     - n/a
+     - 3,978
+   * - lane-s4
+     - lane
+     - GDS, whole sign-off (release run, lane-r2)
+     - +22.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,038
+   * - top-s2
+     - top
+     - GDS, whole sign-off (release run, top-r12)
+     - +21.5
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 4,001
 
 2 Records
 =========
@@ -139,3 +229,6 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
    top_signoff
    crossings
    ci_top_floorplan
+   acquisition
+   top_closure
+   release

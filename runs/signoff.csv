@@ -1,19 +1,19 @@
 name,figure,value
 scrx,bench_symbols_per_cycle,8
-scrx,cell_area_um2,5270.04
+scrx,cell_area_um2,4000.93
 scrx,core_area_um2,104614
 scrx,die_area_um2,106012
 scrx,excepted_endpoints,868
 scrx,exceptions,14
-scrx,hold_slack_ns,0.019352
+scrx,hold_slack_ns,0.013018
 scrx,max_delays_ns,13.5556
 scrx,period_ns,0.888889
-scrx,power_mw,91.361
-scrx,setup_slack_ns,0.022925
-scrx,synth_cells,11575
+scrx,power_mw,91.1062
+scrx,setup_slack_ns,0.021471
+scrx,synth_cells,11583
 scrx,throughput_gbd,9
 scrx,timed_endpoints,16155
-scrx,wire_length_um,712559
+scrx,wire_length_um,675720
 scrx_lane,bench_symbols_per_cycle,8
 scrx_lane,cell_area_um2,4062.37
 scrx_lane,core_area_um2,7105.85

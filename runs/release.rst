@@ -1,0 +1,95 @@
+.. ===========================================================================
+.. release.rst : the release run from a clean checkout
+.. ===========================================================================
+
+=====================================
+Release Run
+=====================================
+
+1 Run
+=====
+
+Commit 22ba25e was cloned into an empty folder, with an empty build/ and
+a copy of the locked limits beside the checkout, and built with ``make
+signoff THREADS=8``. The run started at 20:53:38 UTC on 2026-12-20. It
+rebuilt both levels from the RTL (lane-r2 and top-r12, the same DEF files
+as the working builds of those runs), ran the lane's whole sign-off (run
+lane-s4) and the top's whole sign-off (run top-s2, first pass), and
+stopped there at 22:33, since the top's ``record`` check failed.
+
+The following lines are the verdicts of both levels in that first pass.
+
+::
+
+    SIGNOFF PASS scrx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    FAIL  record       15 of 17 items passed, 0 s
+            fail cell_area_um2: 4000.9, recorded as 5270 (within 105)
+            fail wire_length_um: 6.7572e+05, recorded as 7.1256e+05 (within 1.43e+04)
+    SIGNOFF FAIL scrx (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+runs/signoff.csv still held the top's figures of run top-s1, whose layout
+held 47,903 standard cells against 33,810. The top's sign-off was run
+again on the same build with ``--record`` (run top-s2, second pass),
+which wrote the top's figures to runs/signoff.csv and does not compare
+them, and the remaining steps of ``make signoff`` were run on the same
+build: the project's checks and then ``make handoff``. The records of
+the figures are committed after the release commit, so a later clean run
+compares them.
+
+2 Sign-off
+==========
+
+The second pass of the top's sign-off ran from 22:53 to 23:18 UTC and gave
+the following verdict.
+
+::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS scrx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The following table gives the main figures of both levels in this run.
+
+=========================  ==================  ==================
+Figure                     Lane (lane-s4)      Top (top-s2)
+=========================  ==================  ==================
+Setup slack, SS            +22.5 ps            +21.5 ps
+Hold slack, FF             +10.0 ps            +13.0 ps
+Synthesized cells          26,360              11,583
+Cell area                  4,037.7 um2         4,000.9 um2
+Wire length                128,100 um          675,720 um
+Power                      6.04 mW             91.1 mW
+Static IR drop, VDD, VSS   0.19%, 0.19%        1.78%, 1.58%
+Coverage, lines, branches  98.6%, 97.1%        97.0%, 96.2%
+Mutants caught, all,       29 of 30, 17 of 20  28 of 30, 18 of 20
+control
+=========================  ==================  ==================
+
+3 Project Checks
+================
+
+The project's own checks ran on the release build from 22:34 to 22:51 UTC
+(``make -k checks check-floorplan-final check-floorplan-top scan-shift
+clock-start reset-x clock-phase-netlist pilot-handshake loop-budgets
+CHECK_STAGE=final THREADS=8``), and all passed. Their figures equal those
+of run top-r12 (runs/top_closure.rst, section 6). Scan shift passed 32 of
+32 lane chains and 266 of 266 top chains, the netlist clock-phase run
+checked 122 clock pins in 9 windows with no failing copy, the pilot
+handshake passed in the lane bench and in all 10 top runs, and the loop
+budgets read 8 clk_core, 1 clk_core and 9 clk_q. ``make handoff`` then
+wrote 21 files and their manifest.
+
+4 Continuous Integration
+========================
+
+``.ci/run`` ran in a second clone of commit 22ba25e, with an empty build/
+and the limits beside it, at the same time as the release run. It passed
+15 of 15 steps in 1,221 s, over the aim of 20 minutes on a machine that
+also ran the release build.
+
+5 Not Run
+=========
+
+The release run is not one uninterrupted ``make signoff``. Its first pass
+stopped on the stale record, and the top's sign-off, the checks and the
+hand-off were run again by hand on the same build. No other clean run was
+made after the record was committed.

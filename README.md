@@ -13,84 +13,89 @@ combiner.
 
 ![Routed top: eight lanes in one row, delay buffers in the north band, the pilot memory at the top of the west column and the PLL keep-out at the south-west corner](doc/img/scrx.png)
 
-The RTL is frozen at commit 9a6d34c, with one later change at 95602b0
-that widens the top's scan ports from 264 to 266 bits, so that the top's
-own chains hold 300 flops or fewer. The lane outline for 58% routed
-utilization, 44.010 x 161.46 um of core in a 45.09 x 163.62 um die, is
-fixed with it (doc/plan.rst, section 6.3), and the top's die is
-467.424 x 226.8 um.
+The RTL was frozen at commit 9a6d34c. Two changes followed, each with a
+record: the top's scan ports widened to 266 bits (95602b0), and a quarter
+frequency step for a settled group estimate, which fixed two stimulus
+seeds on which a lane lost its pilot alignment (4eee78f,
+runs/acquisition.rst). The lane outline for 58% routed utilization,
+44.010 x 161.46 um of core in a 45.09 x 163.62 um die, and the top's die
+of 467.424 x 226.8 um are fixed (doc/plan.rst, section 6.3).
 
-**Status: not signed off.** The lane's whole sign-off (run lane-s2)
-gives SIGNOFF PASS. The top's whole sign-off (run top-s1) ended SIGNOFF
-FAIL. Its `electrical` check fails because three pins on two lane
-scan-input nets in the south strip exceed the slew limit at SS
-(signoff/pending), and `levels` and `record` failed only on two stale
-rows of signoff/pending, which the run found nothing under and which are
-removed. Every other check passes. Flat timing across the
-hierarchy and every project check pass on the same layouts. SIGNOFF PASS
-at both levels, together with the project's own checks, is the only
-sign-off.
+**Status: Signed off at both levels.** The release run built commit 22ba25e from
+a clean checkout with `make signoff` (runs/release.rst). The lane's whole
+sign-off gives SIGNOFF PASS (run lane-s4). The top's first pass failed
+only its record check, because runs/signoff.csv still held the figures of
+the earlier top layout. With the new figures recorded, the top's second
+pass on the same build gives SIGNOFF PASS (run top-s2), and every project
+check passes on that build. signoff/pending is empty. Release 1.0 is the
+commit tagged v1.0, which holds the sources and flow of 22ba25e with the
+recorded figures, the records and the documents. No uninterrupted `make
+signoff` from a clean checkout has run since the figures were recorded.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure and the run that measured it (runs/index.rst). Run lane-s2
-is the lane's whole sign-off on commit 5ee45a1. Run top-r6 is the top's
-layout of commit d325dcf on that lane, with the bumps of commit d8df4c1,
-and run top-s1 its whole sign-off. The project's own checks (flat timing,
-clock report, crossing report, SLVT share, floorplan rules, scan shift)
-ran on the layouts of top-r6.
+The table gives each target of the specification against the measured
+figure and the run that measured it (runs/index.rst). Runs lane-s4 and top-s2 are the
+whole sign-offs of the release run, on the lane of run lane-r2 and the top
+of run top-r12. The project's own checks ran on the same build, with both
+levels extracted as sign-off extracts them (runs/top_closure.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, all lanes | 9 GBd | 8.000 symbols per clk_core cycle, 9.0 GBd | lane-s2, top-s1 bench |
-| Setup slack, func, SS | 0 ps | lane +21.3 ps, top +22.9 ps, flat +3.2 ps | lane-s2, top-s1, top-r6 flat |
-| Hold slack, func, FF | 0 ps | lane +9.7 ps, top +19.4 ps, flat +8.1 ps | lane-s2, top-s1, top-r6 flat |
-| Setup and hold slack, shift | 0 ps | flat +2,320 ps and +9.7 ps | top-r6 flat |
-| Insertion from the clk_core port, SS | 595 ps, divided 714 ps | clk_core 591.1 ps, clk_h 638.5 ps, clk_q 635.7 ps | top-r6 clock report |
-| Skew per domain, block-wide | 100 ps | SS 73.2, 97.8, 91.5 ps; FF 88.1, 75.4, 87.8 ps (clk_core, clk_h, clk_q) | top-r6 clock report |
-| Crossing-pair arrival difference | 100 ps | lanes 46.5 to 54.2 ps at SS, 20.6 to 24.6 ps at FF; top 64.7 ps | top-r6 crossing report (runs/crossings.rst) |
-| SLVT share | 32% | lane 18.3%, top 0% | top-r6 slvt-share |
-| Lane utilization | 58% | 57.8% | lane-s2 |
-| Plain channels between lanes | 12 um | 5.02 um | top-r6 check-floorplan-top |
-| Routing layers | lane M1 to M6, top M1 to M7 | within them | lane-s2, top-s1 routing |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.21%; top 1.79% VDD, 1.58% VSS | lane-s2, top-s1 |
-| Slew, capacitance, fanout | Liberty and SDC limits | lane met; top 3 pins over the slew limit, worst 427 ps against 320 ps | lane-s2, top-s1 |
-| DRC, LVS, router | 0 | lane 0, clean, 0; top 0, clean, 0 | lane-s2, top-s1 |
-| Scan chains | 300 flops, one domain | lane 66 to 94; top's own 93 to 271; all 298 shift | top-r6 scan-shift |
-| Lane size | about 26,000 instances | 26,425 synthesized cells | lane-s2 |
-| Mutants caught | 85% and 70% | 96.7% and 90.0% | top-s1 |
-| Coverage | 90% of lines and branches | 97.0% and 96.2% | top-s1 |
+| Throughput, all lanes | 9 GBd | 8 symbols per clk_core cycle, 9.0 GBd | lane-s4, top-s2 bench |
+| Setup slack, func, SS | 0 ps | lane +22.5 ps, top +21.5 ps, flat +21.5 ps | lane-s4, top-s2, release checks |
+| Hold slack, FF | 0 ps | lane +10.0 ps, top +13.0 ps, flat +3.5 ps | lane-s4, top-s2, release checks |
+| Setup and hold slack, shift | 0 ps | flat +3,811 ps and +10.0 ps | release checks |
+| Insertion from the clk_core port, SS | 595 ps, divided 714 ps | clk_core 571.3 ps, clk_h 620.8 ps, clk_q 618.7 ps | release checks |
+| Skew per domain, block-wide | 100 ps | SS 61.8, 76.3, 74.5 ps; FF 89.3, 54.0, 62.3 ps (clk_core, clk_h, clk_q) | release checks |
+| Crossing-pair arrival difference | 100 ps | lanes 51.0 to 58.7 ps at SS, 18.8 to 29.7 ps at FF; top 88.7 ps | release checks (build/handoff/crossings.rst) |
+| SLVT share | 32% | lane 18.7%, top 0% | release checks |
+| Lane utilization | 58% | 57.4% | release check-floorplan-final |
+| Plain channels between lanes | 12 um | 5.02 um | release check-floorplan-top |
+| Routing layers | lane M1 to M6, top M1 to M7 | within them | lane-s4, top-s2 |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.19% and 0.19%; top 1.78% VDD, 1.58% VSS | lane-s4, top-s2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | lane-s4, top-s2 |
+| DRC, LVS, router | 0 | 0, clean, 0 at both levels | lane-s4, top-s2 |
+| Scan chains | 300 flops, one domain | lane 66 to 94, top's own up to 271; 298 chains shift | release scan-shift |
+| Die area | lane 7,378 um2, top 106,012 um2 | 7,377.6 um2 and 106,011.8 um2 | lane-s4, top-s2 |
+| Instances | about 223,000 | 222,480 synthesized, 296,916 placed with taps | lane-r2, top-r12 |
+| Mutants caught | 85% and 70% | lane 96.7% and 85%, top 93.3% and 90% | lane-s4, top-s2 |
+| Coverage | 90% of lines and branches | lane 98.6% and 97.1%, top 97.0% and 96.2% | lane-s4, top-s2 |
 
 ## Open items
 
-signoff/pending lists the one open item with its figure. Two lane
-scan-input nets that the repair on the routed top led through the crowded
-south strip exceed the slew limit at three pins. The flow's own extraction
-reads 10 ps of slew on them, against 427 ps in sign-off, so its repair
-leaves them. The fix is a scripted ECO on the routed database that buffers
-each net over the limit. Weaknesses of the bench and the design that runs
-found are listed in runs/bench.rst: three mutant survivors (two visible
-only on a lane's `pilot_req`, one equivalent at every port), and two
-stimulus seeds in which a lane's frequency step during the sequence search
-delays its lock past the run's limit.
+signoff/pending is empty. The weaknesses that runs found are listed with
+their figures in the integration notes (doc/integration.rst, section
+11.2) and in runs/bench.rst. The top's mutant draw leaves mutants 9 and
+102, which `make pilot-handshake` catches at the lanes' ports, mutant 13
+in the lane status block, which no run drives into saturation, and mutant
+110, which the equivalence checker could not decide in 900 s. The
+clk_core trunk leaves a west-to-east slope of about 17 ps at the lanes'
+clock pins. The lane's timing view reads a lane input's hold up to 6.2 ps
+better than flat timing, which the ECO's hold margin of 12 ps covers.
+Timing through the memories rests on their typical-only models. CI took
+1,221 s against the aim of 20 minutes on a loaded machine.
 
 ## Using the repository
 
-The repository needs the machine's sign-off command `signoff`, the
-OpenROAD flow scripts with the ASAP7 platform, OpenROAD, KLayout, Verilator
-and the team's synthesis, place-and-route, simulation and equivalence
-tools. tools/README.rst names them, with their versions and the step that
-each runs. Nothing else is fetched.
+The repository needs the machine's sign-off command `signoff`, which is
+the project's sign-off, the OpenROAD flow scripts with the ASAP7 platform,
+OpenROAD and OpenSTA, KLayout, Verilator and the team's synthesis,
+place-and-route, simulation and equivalence tools. tools/README.rst names
+them, with their versions and the step that each runs. Nothing else is
+fetched. Every make call takes the same thread count (`THREADS=8` for the
+recorded runs), since the results repeat exactly at a fixed count.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the sources (lock, design, bench, coverage, mutants), the lane flow through global placement, equivalence of its netlist, early sign-off of both levels, the top's floorplan and placement on views of the placed lane, the floorplan checks of both levels, the clock-start and four-state reset simulations, and every own check's failure case |
+| `make ci` | The test command: sign-off of the sources (lock, design, bench, coverage, mutants), the lane flow through global placement, equivalence of its netlist, early sign-off of both levels, the top's floorplan and placement on views of the placed lane, the floorplan checks of both levels with their failure cases, the clock-start and four-state reset simulations, and every own check's failure case |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, the project's own checks and the hand-off views |
 | `make lane` | The lane from RTL to GDS and its LEF and Liberty views for the top |
-| `make top` | The top from RTL to GDS, after the lane |
-| `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
-| `make flat-timing clock-report crossing-report CHECK_STAGE=final` | Flat timing across the hierarchy, skew and insertion per domain block-wide, and the crossing report of every lane at SS and FF |
-| `make scan-shift` | Shift through every scan chain of both levels on the routed netlists |
+| `make top` | The top from RTL to GDS, after the lane, with its ECO stage (`make eco-top`) |
+| `make checks CHECK_STAGE=final` | Flat timing across the hierarchy in both modes at SS and FF, skew and insertion per domain, the crossing report and the SLVT share, on both levels extracted as sign-off extracts them |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels with a manifest, in build/handoff |
+| `make scan-shift clock-start reset-x clock-phase-netlist` | Shift through every scan chain, and the clock-start, four-state reset and netlist clock-phase simulations |
+| `make pilot-handshake loop-budgets bench-seeds` | The pilot handshake at every lane's ports, the loop budgets, and seeds 1 to 8 of every bench run in both simulators |
 | `make image` | The layout picture above |
 
 ## Documents
@@ -98,5 +103,5 @@ each runs. Nothing else is fetched.
 - doc/plan.rst: the specification, with the floorplan and clocking
 - doc/interface.rst: ports, registers and behaviour at the ports
 - doc/design_review.rst: faults found in the plan and their fixes
-- doc/integration.rst: integration notes, outline and power bumps
+- doc/integration.rst: integration notes for the chip, as a datasheet
 - runs/index.rst: the run table and the records of each run
