@@ -245,3 +245,29 @@ On the tree that holds both the new checks and the acquisition fix
 (commit d664511), ``make bench-seeds THREADS=4`` ran the 160 combinations
 with none failing, and ``make pilot-handshake loop-budgets`` with their
 self-tests passed.
+
+4 Mutant 13 After the Release
+=============================
+
+In the release run's mutant draw at the top (run top-s2), mutant 13
+survived. It inverts bit 17 of lane 0's ``total_sum`` in the saturation
+test of the status block, so that a negative frequency word reads as
+-32768. No run gave lane 0 a negative offset, so no checked read of
+``LANE_FREQ`` showed it. The reset_core run now gives its offsets, the
+same set of -0.2 to 0.5 MHz, to the lanes in reverse order, so that lane
+0 runs at -0.2 MHz, and the run checks lanes 0 and 7 as before.
+
+With the change in every lane of a scratch copy, reset_core fails with
+the following lines, and it passes on the design in both simulators.
+
+::
+
+    BENCH FAIL fe_offset: clk_q edge 183: fe_offset -6518 after 0 hits no combiner step of the locked lanes
+    BENCH FAIL 10 errors
+
+``signoff run signoff/scrx.toml --only lock,design,bench,coverage,mutants``
+then caught 29 of 30 mutants and 18 of 20 control mutants, with 9, 102
+and 110 still surviving, and coverage stayed at 97.0% of lines and 96.2%
+of branches. ``make bench-seeds THREADS=3`` ran the 160 combinations with
+none failing. The lock times of section 4.13 of the plan were measured
+before this change. The whole sign-off of the release does not hold it.

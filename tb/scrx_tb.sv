@@ -816,8 +816,10 @@ module scrx_tb;
     bit        done;
     longint    first;
     longint    last;
+    // Lane 0 runs the most negative offset, so that a checked lane reports
+    // a negative frequency word.
     for (int k = 0; k < 8; k++)
-      setup_lane(k, 0.5 - 0.1 * k, 0.001, 2 + 3 * k);
+      setup_lane(k, 0.5 - 0.1 * (7 - k), 0.001, 2 + 3 * k);
     garbage_window = 1'b1;
     bring_up(8, 8'hFF);
     configure_lanes(TRACKING_CONTROL, 8'h04);
