@@ -496,8 +496,8 @@ Weakness                          Figure                                    Run
 ================================  ========================================  ========
 Mutants 9 and 102 of the top      survive the sign-off's mutant draw, fail  top-s2
                                   the pilot handshake check
-Mutant 13 of the top              survives the sign-off's mutant draw,      top-s2
-                                  not analysed
+Mutant 13 of the top              survived the draw of top-s2; caught       top-s2
+                                  since the bench change of commit e2ba278
 Mutant 110 of the top             not proved equivalent (inconclusive       top-s2
                                   after 900 s), no bench check
 clk_core trunk slope              about 17 ps from west to east at the      top-r8
@@ -516,10 +516,12 @@ the top shows the early request, so they survive the sign-off's own bench.
 The pilot handshake check binds a monitor into every lane of every top run
 and fails on both (*Bench and Mutants, First Pass*, section 3).
 
-Mutant 13 inverts bit 17 of lane 0's ``total_sum`` in the saturation test
-that drives ``total_held`` in the status block. The reset_core run caught
-it in the top's first whole sign-off, and in top-s2 it survives. It has
-not been analysed.
+Mutant 13 inverts bit 17 of lane 0's ``total_sum`` in the saturation
+test that drives ``total_held`` in the status block, so that a negative
+frequency word reads as -32768. It survived top-s2, since no run gave lane
+0 a negative offset. The bench of commit e2ba278 gives lane 0 the
+negative offset of reset_core and catches it (*Bench and Mutants, First
+Pass*, section 4).
 
 Mutant 110 holds lane 2's phase CORDIC busy flag at 1. The equivalence
 checker stopped inconclusive at its wall budget of 900 s, because it lets

@@ -452,6 +452,10 @@ pilot_rewrite    3, 5,     -0.14 to 0.14    1 to 8           1,454 to 1,498
                  6, 7
 ===============  ========  ===============  ===============  ==============
 
+The table was measured before reset_core gave its offsets to the lanes
+in reverse order (*Bench and Mutants, First Pass*, section 4). The set of
+offsets is the same.
+
 In pilot_collision and pilot_rewrite the lanes receive their sequence
 words later, so the search starts later. In coarse_offset the first
 alignment passes while f is still halving its way to the 100 MHz offset,

@@ -67,9 +67,12 @@ levels extracted as sign-off extracts them (runs/top_closure.rst).
 signoff/pending is empty. The weaknesses that runs found are listed with
 their figures in the integration notes (doc/integration.rst, section
 11.2) and in runs/bench.rst. The top's mutant draw leaves mutants 9 and
-102, which `make pilot-handshake` catches at the lanes' ports, mutant 13
-in the lane status block, which no run drives into saturation, and mutant
-110, which the equivalence checker could not decide in 900 s. The
+102, which `make pilot-handshake` catches at the lanes' ports, and mutant
+110, which the equivalence checker could not decide in 900 s. Mutant 13,
+which survived the release run's draw, is caught since commit e2ba278,
+whose bench gives lane 0 a negative offset in reset_core (runs/bench.rst,
+section 4). That commit changes the bench only and was checked with the
+sign-off command's source checks, not a whole sign-off. The
 clk_core trunk leaves a west-to-east slope of about 17 ps at the lanes'
 clock pins. The lane's timing view reads a lane input's hold up to 6.2 ps
 better than flat timing, which the ECO's hold margin of 12 ps covers.
