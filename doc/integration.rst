@@ -27,11 +27,11 @@ identically and ran the whole sign-off of the lane (lane-s4) and of the top
 (top-s2). The project's own checks ran on the release build and all
 passed (runs/release.rst).
 
-The lane passes its whole sign-off (lane-s4). The top's first sign-off
-pass failed only its record check, which compared the layout's figures
-with those of the earlier top layout. With the figures of top-r12
-recorded, the second pass gives SIGNOFF PASS (top-s2). Both levels are
-signed off on the layouts of the release run.
+The lane passes its whole sign-off (lane-s4), and the top passes its
+whole sign-off (top-s2, second pass, once its figures were recorded). One
+``make signoff`` from a clean checkout of release 1.0 then gave SIGNOFF
+PASS at both levels with the same figures, and every project check passed.
+The block is signed off.
 
 2 Outline
 =========
@@ -477,14 +477,11 @@ The following were not checked, or checked in part:
 11.1 Sign-off
 -------------
 
-Nothing is pending at either level. The release run's first pass of the
-top's sign-off failed the record check, since the project's sign-off
-table still held the figures of the earlier top layout (cell area
-5,270.0 um2 against 4,000.9 um2, wire length 712,559 um against
-675,720 um). The top's sign-off was run again on the same build with the
-figures recorded, and the project's checks and the hand-off followed by
-hand. No uninterrupted ``make signoff`` from a clean checkout has run
-since the figures were recorded.
+Nothing is pending at either level. The release build's first pass of the
+top's sign-off failed its record check, since the project's sign-off table
+still held the figures of the earlier top layout. With the figures
+recorded, the top passed, and a clean ``make signoff`` of release 1.0
+passed at both levels (the Release Run record, section 5).
 
 11.2 Weaknesses
 ---------------

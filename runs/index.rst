@@ -214,6 +214,24 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 4,001
+   * - lane-s5
+     - lane
+     - GDS, whole sign-off (clean run of v1.0)
+     - +22.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,038
+   * - top-s3
+     - top
+     - GDS, whole sign-off (clean run of v1.0)
+     - +21.5
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 4,001
 
 2 Records
 =========

@@ -86,10 +86,31 @@ and the limits beside it, at the same time as the release run. It passed
 15 of 15 steps in 1,221 s, over the aim of 20 minutes on a machine that
 also ran the release build.
 
-5 Not Run
+5 Release 1.0 From a Clean Checkout
+===================================
+
+Commit f2cb4fa, tagged v1.0, holds the sources and flow of 22ba25e with
+the recorded figures. It was cloned into another empty folder, with an
+empty build/ and the limits beside it, and built with one ``make signoff
+THREADS=8``, from 23:19:15 on 2026-12-20 to 01:03:21 on 2026-12-21
+(104 minutes). It rebuilt the same layouts and ended with exit status 0.
+The verdicts of both levels were the following lines.
+
+::
+
+    SIGNOFF PASS scrx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's record check compared its figures with runs/signoff.csv and
+passed. Every project check of ``make signoff`` passed (266 rule and
+bench lines, no failure), with scan shift through 32 of 32 lane chains and
+266 of 266 top chains, the netlist clock-phase run with no failing copy,
+and ``make handoff`` writing 21 files, 3 of them marked as estimates. The
+figures equal those of section 2.
+
+6 Not Run
 =========
 
-The release run is not one uninterrupted ``make signoff``. Its first pass
-stopped on the stale record, and the top's sign-off, the checks and the
-hand-off were run again by hand on the same build. No other clean run was
-made after the record was committed.
+No whole sign-off has run on commit e2ba278 and later, whose bench gives
+lane 0 a negative offset in reset_core (runs/bench.rst, section 4). Those
+commits change the bench and documents only.

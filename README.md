@@ -21,23 +21,21 @@ runs/acquisition.rst). The lane outline for 58% routed utilization,
 44.010 x 161.46 um of core in a 45.09 x 163.62 um die, and the top's die
 of 467.424 x 226.8 um are fixed (doc/plan.rst, section 6.3).
 
-**Status: Signed off at both levels.** The release run built commit 22ba25e from
-a clean checkout with `make signoff` (runs/release.rst). The lane's whole
-sign-off gives SIGNOFF PASS (run lane-s4). The top's first pass failed
-only its record check, because runs/signoff.csv still held the figures of
-the earlier top layout. With the new figures recorded, the top's second
-pass on the same build gives SIGNOFF PASS (run top-s2), and every project
-check passes on that build. signoff/pending is empty. Release 1.0 is the
-commit tagged v1.0, which holds the sources and flow of 22ba25e with the
-recorded figures, the records and the documents. No uninterrupted `make
-signoff` from a clean checkout has run since the figures were recorded.
+**Status: signed off at both levels.** One `make signoff` from a clean
+checkout of release 1.0 (commit f2cb4fa, tag v1.0) gives SIGNOFF PASS at
+scrx_lane and at scrx, and every project check passes (runs/release.rst,
+section 5). signoff/pending is empty. An earlier clean run of commit
+22ba25e, the same sources and flow, stopped on a stale record of the top's
+figures, which v1.0 holds. Later commits change the bench and documents
+only.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure and the run that measured it (runs/index.rst). Runs lane-s4 and top-s2 are the
-whole sign-offs of the release run, on the lane of run lane-r2 and the top
-of run top-r12. The project's own checks ran on the same build, with both
+figure and the run that measured it (runs/index.rst). Runs lane-s4 and
+top-s2 are the whole sign-offs of the release build, on the lane of run
+lane-r2 and the top of run top-r12. The clean run of v1.0 repeated them
+with the same figures. The project's own checks ran on the same build, with both
 levels extracted as sign-off extracts them (runs/top_closure.rst).
 
 | Target | Limit | Measured | Run |
