@@ -83,7 +83,10 @@ its first update. ``rst_n`` does not touch the pilot memory contents, the
 delay buffer contents or the clk_reg side of the register port.
 
 ``rst_reg_n`` alone resets the clk_reg side of the register port. It does
-not touch the DSP side, the configuration registers or the counters.
+not touch the DSP side or the configuration registers. In revision 1 it
+does not touch the counters either. In revision 2 a read of LOCK_CNT or
+SLIP_CNT that the DSP side has already taken still clears its counter
+when ``rst_reg_n`` cuts it (section 5.2).
 
 1.4 Modes
 ---------
@@ -267,23 +270,51 @@ is held by the master and taken once the port is ready. ``reg_ack`` is
 low during and after ``rst_reg_n`` until a new access completes.
 
 An access cut by ``rst_reg_n`` is lost, except that a write the DSP side
-has already taken still completes. The master must issue it again.
+has already taken still completes. The master must issue it again. In
+revision 2 the same holds for a read of LOCK_CNT or SLIP_CNT: once the DSP
+side has taken it (busy has risen), the counter is cleared one clk_q cycle
+later whether or not ``reg_ack`` reaches the master. A repeated read then
+returns only the events since that clear, and the count that the cut read
+carried is lost without a sign. Firmware that resets the register port
+while such a read is outstanding must take the count as unknown. A read
+cut before the DSP side takes it leaves the counter as it was.
 
 An access cut by ``rst_n`` waits. The DSP side takes no request while it is
 in reset, and takes the held request after the clk_q domain leaves reset. A
 write that the DSP side had taken before ``rst_n`` may then be performed
-twice, which leaves the same result.
+twice, which leaves the same result. In revision 2 a read of LOCK_CNT or
+SLIP_CNT cut by ``rst_n`` returns one of two values. The acknowledge of a
+read that the DSP side finished before the clk_q domain reset acts is high
+for about 3.6 ns (one clk_q cycle). If a clk_reg edge samples it in that
+time, the master gets the count from before the reset. Otherwise the held
+request is taken again after reset and returns the count since reset
+(normally 0), which that read then clears. After a short ``rst_n`` a read
+that the master has already received can also be taken a second time, with
+its result dropped, which clears the count since reset. ``rst_n`` clears
+every counter, so no count from before the reset is kept in either case.
+
+The earliest access after each reset is as follows, for a request that the
+master already holds high. After ``rst_n`` the DSP side takes it on clk_q
+edge R + 27 (30.2 ns after R at 1.125 GHz, where R is given in section 1.2)
+and performs it on R + 31, which is where a counter read clears the
+counter. After ``rst_reg_n`` the port accepts it on clk_reg edge G + 6
+(60 ns after G at 100 MHz), where G is the first clk_reg rising edge at
+which ``rst_reg_n`` is sampled high.
 
 5.3 Register map
 ----------------
 
 Addresses are word addresses. Unmapped addresses read as 0 and ignore
-writes. The following table gives the map.
+writes. The map has two revisions, which ID tells apart. Revision 1 is
+release 1.0. Revision 2 is release 1.1, in which a read of LOCK_CNT or
+SLIP_CNT also clears the counter that it reads. The following table gives
+the map, with the revision that each entry holds for.
 
 ==============  =========  ====  ===========================================
 Address         Name       Type  Contents
 ==============  =========  ====  ===========================================
-0x0000          ID         RO    0x5C580001
+0x0000          ID         RO    0x5C580001 in revision 1, 0x5C580002 in
+                                 revision 2
 0x0001          COMB_CTRL  RW    3:0 comb_shift (8), 8 comb_hold (0)
 0x0002          COARSE     RO    23:0 current ``fe_offset``
 0x0003          ALIGN      RO    7:0 ``fec_valid`` by lane, 15:8 out of range
@@ -293,10 +324,18 @@ Address         Name       Type  Contents
 0x0101 + 16k    LANE_STAT  RO    lane k status, table below
 0x0102 + 16k    LANE_FREQ  RO    15:0 lane k total frequency correction,
                                  signed, 2^-16 turn per symbol
-0x0103 + 16k    LOCK_CNT   RO    15:0 lane k lock acquisitions, saturating
-0x0104 + 16k    SLIP_CNT   RO    15:0 lane k corrected slips, saturating
+0x0103 + 16k    LOCK_CNT   RO    15:0 lane k lock acquisitions, saturating;
+                                 a read clears it in revision 2
+0x0104 + 16k    SLIP_CNT   RO    15:0 lane k corrected slips, saturating;
+                                 a read clears it in revision 2
 0x1000 + a      PILOT      RW    pilot memory word a, a = 0 to 255
 ==============  =========  ====  ===========================================
+
+In revision 2 every read of LOCK_CNT or SLIP_CNT clears that counter, once
+for each register access, on the clk_q edge that captures the value that
+it returns. Any reader clears them, a debugger that dumps the register map
+included, so such a dump loses the counts. CLEAR keeps its function in
+both revisions, and the counters still saturate at 0xFFFF.
 
 The fields of LANE_CTRL are given in the following table, with reset
 values.
@@ -342,9 +381,19 @@ Prefetch of word a in the cycle before a    The prefetch returns the old word,
 register write to a                         and every later prefetch the new
                                             one.
 Read of LOCK_CNT or SLIP_CNT in the cycle   The read returns the value before
-of an increment                             the increment.
+of an increment                             the increment. In revision 2 the
+                                            read clears the counter, which
+                                            becomes 1, so no event is lost.
 CLEAR and an increment of one counter in    The counter becomes 1.
 the same clk_q cycle
+Read of LOCK_CNT or SLIP_CNT and            Revision 2 only. The counter is
+``rst_reg_n``                               cleared if the DSP side took the
+                                            read before the reset, and the
+                                            count is lost (section 5.2).
+Read of LOCK_CNT or SLIP_CNT and ``rst_n``  Revision 2 only. The master gets
+                                            the count from before the reset or
+                                            the count since reset
+                                            (section 5.2).
 Write to LANE_CTRL while the lane runs      The new value acts from the next
                                             clk_q edge. The order against the
                                             lane's own updates is free.
