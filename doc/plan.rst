@@ -28,16 +28,46 @@ differential decoding. SCRX replaces that with known QPSK pilots every 32
 symbols, so a cycle slip is corrected at the next pilot instead of
 spreading into the data.
 
-The design has two levels, given in the following table.
+The design has two levels, given in the following table with their
+instance counts at ``TAPS`` = 2 in the release layouts of runs lane-r2 and
+top-r12. The counts leave out taps, fill and decap cells, and the top's
+counts hold its memories but not its eight lane instances.
 
-=========  =============  ========================  ===========================
-Level      Module         Instances (estimate)      Memories
-=========  =============  ========================  ===========================
-Lane       ``scrx_lane``  26,000 each, eight        none
-                          copies
-Top        ``scrx``       15,000                    1 x fakeram7_256x32,
+=========  =============  ===========  ===========  ===========================
+Level      Module         Synthesized  Placed       Memories
+=========  =============  ===========  ===========  ===========================
+Lane       ``scrx_lane``  26,360       29,335       none
+                          each         each
+Top        ``scrx``       11,592       34,339       1 x fakeram7_256x32,
                                                     8 x fakeregfile_128x64
-=========  =============  ========================  ===========================
+Block                     222,472      269,019
+=========  =============  ===========  ===========  ===========================
+
+The block was planned at about 223,000 instances, 26,000 in each lane and
+15,000 in the top. Synthesis matches that estimate because the estimate
+counted the logic of the RTL, while placement adds cells that the layout
+needs and the RTL does not describe. The following table gives those cells
+by kind, counted by instance name and master in the final DEF of each level
+(runs lane-r2 and top-r12). The block column holds eight lanes and the top.
+
+===========================================  ==========  ========  ========
+Kind                                         Lane, each  Top       Block
+===========================================  ==========  ========  ========
+Synthesized                                  26,360      11,592    222,472
+Removed by repair, mostly buffers            -217        -18       -1,754
+Clock tree and delay buffers                 155         410       1,650
+Hold buffers                                 1,274       6,351     16,543
+Repeaters and timing repair                  1,381       9,930     20,978
+Port buffers                                 316         2,442     4,970
+Scan repeaters, delay chains and test trees  66          3,112     3,640
+Tie cells                                    0           520       520
+Placed without taps                          29,335      34,339    269,019
+Taps and end caps                            1,496       15,929    27,897
+Placed                                       30,831      50,268    296,916
+===========================================  ==========  ========  ========
+
+The top's synthesis reports 11,600 cells, which include the eight lane
+instances.
 
 The equalizer has ``TAPS`` complex taps per filter, allowed 2 to 4, which
 sets the lane size and not its throughput. The ports, the register map and
