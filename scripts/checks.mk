@@ -9,12 +9,14 @@ CHECK_VIEWS      := $(CHECKS_DIR)/views
 # Inputs
 # ----------------------------------------------------------------------------
 # The placed databases until both levels are routed, then the final ones
-# (CHECK_STAGE=final). Either database may also be named directly.
+# (CHECK_STAGE=final), from the top's final views in CHECK_TOP_OUT. Either
+# database may also be named directly.
 
 CHECK_STAGE      ?= place
+CHECK_TOP_OUT    ?= $(TOP_DIR)/final
 ifeq ($(CHECK_STAGE),final)
 CHECK_LANE_DB    ?= $(LANE_FINAL)
-CHECK_TOP_DB     ?= $(TOP_DIR)/final/scrx.odb
+CHECK_TOP_DB     ?= $(CHECK_TOP_OUT)/scrx.odb
 else
 CHECK_LANE_DB    ?= $(LANE_DP)
 CHECK_TOP_DB     ?= $(TOP_DP)
@@ -76,7 +78,7 @@ check_session     = $(2) $(PNR_RUN) $(3) > $(1) 2>&1 || status=1; \
 
 # Both final levels extracted as sign-off extracts them
 RC_DEF_scrx_lane = $(LANE_DIR)/final/scrx_lane.def
-RC_DEF_scrx      = $(TOP_DIR)/final/scrx.def
+RC_DEF_scrx      = $(CHECK_TOP_OUT)/scrx.def
 
 $(CHECK_VIEWS)/scrx_lane_rc.spef: $(CHECK_LANE_DB) $(CHECK_VIEWS)/scrx_lane.spef
 	@mkdir -p $(CHECK_VIEWS)

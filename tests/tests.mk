@@ -15,11 +15,20 @@ define bench_pass
 	@! grep -q '^BENCH FAIL' $(TEST_DIR)/$(2).log
 endef
 
+# The sources of both simulations, the project's own unless an ECO names
+# its patched copy
+TEST_SOURCES ?= .
+test_list     = sed -E 's%(^|-y )(rtl|model|tests)/%\1$(TEST_SOURCES)/\2/%' $(1) > $(2)
+
 clock-start:
-	$(call bench_pass,tests/clock_start_tb.f,clock_start_tb)
+	@mkdir -p $(TEST_DIR)
+	@$(call test_list,tests/clock_start_tb.f,$(TEST_DIR)/clock_start_tb.f)
+	$(call bench_pass,$(TEST_DIR)/clock_start_tb.f,clock_start_tb)
 
 reset-x:
-	$(call bench_pass,tests/reset_x_tb.f,reset_x_tb)
+	@mkdir -p $(TEST_DIR)
+	@$(call test_list,tests/reset_x_tb.f,$(TEST_DIR)/reset_x_tb.f)
+	$(call bench_pass,$(TEST_DIR)/reset_x_tb.f,reset_x_tb)
 
 # The same simulation on a copy of the RTL whose coarse offset register has
 # lost its reset must fail.

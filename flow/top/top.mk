@@ -205,40 +205,40 @@ TOP_ECO_HOLD_MARGIN = 12
 TOP_ECO_CASES  = func:SS:slow func:TT:typical func:FF:fast shift:SS:slow shift:TT:typical shift:FF:fast
 eco_libs       = $(LIBS_$(shell echo $(1) | tr a-z A-Z)) $(TOP_LANE_VIEWS)/scrx_lane_$(1).lib $(TOP_MEMORY_LIBS)
 
-#   $(call eco_judge,ROUND)
+#   $(call eco_judge,ROUND,DIR,LOGS)
 define eco_judge
 	@echo "top: ECO judgement $(1)"
-	@RC_LEFS='$(TOP_ECO_LEFS)' RC_DEF=$(TOP_ECO_DIR)/round$(1).def RC_SPEF=$(TOP_ECO_DIR)/round$(1).spef \
-	  RC_VERILOG=$(TOP_ECO_DIR)/round$(1).v PLATFORM_DIR=$(PLATFORM_DIR) \
+	@RC_LEFS='$(TOP_ECO_LEFS)' RC_DEF=$(2)/round$(1).def RC_SPEF=$(2)/round$(1).spef \
+	  RC_VERILOG=$(2)/round$(1).v PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/extract_rc.tcl \
-	  > $(TOP_LOGS)/eco_extract_$(1).log 2>&1 || { tail -n 20 $(TOP_LOGS)/eco_extract_$(1).log; exit 1; }
+	  > $(3)/eco_extract_$(1).log 2>&1 || { tail -n 20 $(3)/eco_extract_$(1).log; exit 1; }
 	@pids=""; \
-	 $(foreach case,$(TOP_ECO_CASES),$(call eco_session,$(1),$(subst :, ,$(case)))) \
+	 $(foreach case,$(TOP_ECO_CASES),$(call eco_session,$(1),$(subst :, ,$(case)),$(2),$(3))) \
 	 status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	 grep -h '^eco judge' $(foreach case,$(TOP_ECO_CASES),$(TOP_LOGS)/eco_judge_$(1)_$(subst :,_,$(case)).log); \
+	 grep -h '^eco judge' $(foreach case,$(TOP_ECO_CASES),$(3)/eco_judge_$(1)_$(subst :,_,$(case)).log); \
 	 exit $$status
 endef
 
-#   $(call eco_session,ROUND,MODE CORNER ROLE)
-eco_session    = ECO_LIBS='$(call eco_libs,$(word 3,$(2)))' ECO_VERILOG=$(TOP_ECO_DIR)/round$(1).v \
-                   ECO_SPEF=$(TOP_ECO_DIR)/round$(1).spef ECO_SDC=constraints/scrx_$(word 1,$(2)).sdc \
-                   ECO_LIST=$(TOP_ECO_DIR)/round$(1)_$(word 1,$(2))_$(word 2,$(2)).txt \
+#   $(call eco_session,ROUND,MODE CORNER ROLE,DIR,LOGS)
+eco_session    = ECO_LIBS='$(call eco_libs,$(word 3,$(2)))' ECO_VERILOG=$(3)/round$(1).v \
+                   ECO_SPEF=$(3)/round$(1).spef ECO_SDC=constraints/scrx_$(word 1,$(2)).sdc \
+                   ECO_LIST=$(3)/round$(1)_$(word 1,$(2))_$(word 2,$(2)).txt \
                    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SIGNOFF_MODE=$(word 1,$(2)) \
                    SIGNOFF_CORNER=$(word 2,$(2)) SIGNOFF_ROLE=$(word 3,$(2)) \
                    $(STA) -no_splash -exit scripts/eco_judge.tcl \
-                   > $(TOP_LOGS)/eco_judge_$(1)_$(word 1,$(2))_$(word 2,$(2))_$(word 3,$(2)).log 2>&1 & pids="$$pids $$!";
+                   > $(4)/eco_judge_$(1)_$(word 1,$(2))_$(word 2,$(2))_$(word 3,$(2)).log 2>&1 & pids="$$pids $$!";
 
-#   $(call eco_round,ROUND,NEXT)
+#   $(call eco_round,ROUND,NEXT,DIR,LEVEL DIR,LOGS)
 define eco_round
-	$(call run,$(TOP_DIR),ECO round $(2),$(TOP_LOGS)/eco_$(2).log,\
-	  ECO_INPUT=$(TOP_ECO_DIR)/round$(1).odb ECO_OUTPUT=$(TOP_ECO_DIR)/round$(2).odb \
-	  ECO_OUTPUT_DEF=$(TOP_ECO_DIR)/round$(2).def ECO_LISTS="$$(ls $(TOP_ECO_DIR)/round$(1)_*.txt)" \
+	$(call run,$(4),ECO round $(2),$(5)/eco_$(2).log,\
+	  ECO_INPUT=$(3)/round$(1).odb ECO_OUTPUT=$(3)/round$(2).odb \
+	  ECO_OUTPUT_DEF=$(3)/round$(2).def ECO_LISTS="$$(ls $(3)/round$(1)_*.txt)" \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_FLOW_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ECO_SLOW_LIBS='$(LIBS_SLOW) $(TOP_MACRO_LIBS)' ECO_FAST_LIBS='$(LIBS_FAST) $(TOP_LANE_FAST) $(TOP_MEMORY_LIBS)' \
 	  DONT_USE_CELLS='$(TOP_DONT_USE)' FILL_CELLS='$(strip $(TOP_FILL_CELLS))' \
 	  MIN_ROUTING_LAYER=$(call TOP_LAYER,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call TOP_LAYER,MAX_ROUTING_LAYER) \
 	  $(PNR_RUN) tools/top_eco.tcl)
-	@grep -h 'FLW-060' $(TOP_LOGS)/eco_$(2).log
+	@grep -h 'FLW-060' $(5)/eco_$(2).log
 endef
 
 $(TOP_ECO).sha256: $(TOP_ROUTE) FORCE
@@ -247,14 +247,14 @@ $(TOP_ECO).sha256: $(TOP_ROUTE) FORCE
 	  $(PNR_VERSION) $(TOP_DONT_USE) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CASES) $(THREADS))
 
 $(TOP_ECO): $(TOP_ECO).sha256
-	@rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_DIR)
+	@rm -f $(TOP_ECO_DIR)/round* && mkdir -p $(TOP_ECO_DIR)
 	@cp $(TOP_DIR)/route/scrx.odb $(TOP_ECO_DIR)/round0.odb
 	@cp $(TOP_DIR)/route/scrx.def $(TOP_ECO_DIR)/round0.def
-	$(call eco_judge,0)
-	$(call eco_round,0,1)
-	$(call eco_judge,1)
-	$(call eco_round,1,2)
-	$(call eco_judge,2)
+	$(call eco_judge,0,$(TOP_ECO_DIR),$(TOP_LOGS))
+	$(call eco_round,0,1,$(TOP_ECO_DIR),$(TOP_DIR),$(TOP_LOGS))
+	$(call eco_judge,1,$(TOP_ECO_DIR),$(TOP_LOGS))
+	$(call eco_round,1,2,$(TOP_ECO_DIR),$(TOP_DIR),$(TOP_LOGS))
+	$(call eco_judge,2,$(TOP_ECO_DIR),$(TOP_LOGS))
 	@cp $(TOP_ECO_DIR)/round2.odb $@
 	@cp $@ $(TOP_ROUTE)
 
