@@ -8,23 +8,22 @@ cd "$(dirname "$0")/.."
 build="${BUILD_DIR:-build}"
 export BUILD_DIR="${build}"
 mkdir -p "${build}/ci"
-passed=0
-failed=0
-failures=()
 
-# Each step runs alone, logs to build/ci, and counts once.
+# Each step logs to build/ci and appends its verdict to the results file,
+# which the groups below share.
+results="${build}/ci/results.txt"
+: >"${results}"
+
 step() {
   local name="$1"
   shift
   local log="${build}/ci/${name}.log"
   local start=$SECONDS
   if "$@" >"${log}" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS ${name} ($((SECONDS - start)) s)"
+    echo "PASS ${name} ($((SECONDS - start)) s)" | tee -a "${results}"
   else
-    failed=$((failed + 1))
-    failures+=("${name}")
-    echo "FAIL ${name} ($((SECONDS - start)) s), last lines of ${log}:"
+    echo "FAIL ${name} ($((SECONDS - start)) s)" | tee -a "${results}"
+    echo "last lines of ${log}:"
     tail -n 25 "${log}"
   fi
 }
@@ -36,38 +35,67 @@ signoff_step() {
   signoff run "$@" --out "${out}" || return 1
 }
 
-# Function checks of the sources
-step signoff_top_function signoff_step "${build}/ci/signoff_top_function" \
-  signoff/scrx.toml --only lock,design,bench,coverage,mutants
-step signoff_lane_function signoff_step "${build}/ci/signoff_lane_function" \
-  signoff/scrx_lane.toml --only lock,design,bench
+# ============================================================================
+# Groups
+# ============================================================================
+# The function checks of the two top configurations (mutants take most of
+# their time) run beside the lane flow and the checks that follow it.
 
-# Lane flow through global placement, and equivalence of its netlist
-step flow_lane make ci-lane
-step equiv_lane make equiv-lane
+release_function() {
+  step signoff_top_function signoff_step "${build}/ci/signoff_top_function" \
+    signoff/scrx.toml --only lock,design,bench,coverage,mutants
+}
 
-# Constraints and taps before routing, every level
-step early_lane signoff_step "${build}/ci/early_lane" \
-  signoff/scrx_lane.toml --early "${build}/lane/place/scrx_lane_gpl.def"
-step synth_top make synth-top-early
-step early_top signoff_step "${build}/ci/early_top" \
-  signoff/scrx.toml --early "${build}/top/synth/scrx.v" \
-  -D lane_views="${build}/lane/abstract_placed"
+eco_function() {
+  step signoff_eco1_function signoff_step "${build}/ci/signoff_eco1_function" \
+    signoff/scrx_eco1.toml --only lock,design,bench,coverage,mutants
+}
 
-# Floorplan and scan targets of both levels, and the check's failure cases
-step floorplan_lane make check-floorplan
-step floorplan_selftest make check-floorplan-selftest
-step floorplan_top make check-floorplan-top-early
-step floorplan_top_selftest make check-floorplan-top-selftest-early
+flow_and_checks() {
+  step signoff_lane_function signoff_step "${build}/ci/signoff_lane_function" \
+    signoff/scrx_lane.toml --only lock,design,bench
 
-# Clock start, four-state reset and the own checks' failure cases
-step clock_start make clock-start
-step reset_x make reset-x
-step reset_x_selftest make reset-x-selftest
-step checks_selftest make checks-selftest TOP_LANE_VIEWS="${build}/lane/abstract_placed"
+  # Lane flow through global placement, and equivalence of its netlist
+  step flow_lane make ci-lane
+  step equiv_lane make equiv-lane
 
-for name in "${failures[@]}"; do
-  echo "failed: ${name}"
-done
+  # Constraints and taps before routing, every level
+  step early_lane signoff_step "${build}/ci/early_lane" \
+    signoff/scrx_lane.toml --early "${build}/lane/place/scrx_lane_gpl.def"
+  step synth_top make synth-top-early
+  step early_top signoff_step "${build}/ci/early_top" \
+    signoff/scrx.toml --early "${build}/top/synth/scrx.v" \
+    -D lane_views="${build}/lane/abstract_placed"
+  step synth_eco1 make synth-eco1-early
+  step early_eco1 signoff_step "${build}/ci/early_eco1" \
+    signoff/scrx_eco1.toml --early "${build}/eco1/synth/scrx.v" \
+    -D lane_views="${build}/lane/abstract_placed"
+
+  # Floorplan and scan targets of both levels, and the check's failure cases
+  step floorplan_lane make check-floorplan
+  step floorplan_selftest make check-floorplan-selftest
+  step floorplan_top make check-floorplan-top-early
+  step floorplan_top_selftest make check-floorplan-top-selftest-early
+
+  # Clock start, four-state reset and the own checks' failure cases
+  step clock_start make clock-start
+  step reset_x make reset-x
+  step reset_x_selftest make reset-x-selftest
+  step checks_selftest make checks-selftest TOP_LANE_VIEWS="${build}/lane/abstract_placed"
+}
+
+# The patched sources of ECO 1, which two groups read
+step eco1_sources make eco1-src
+
+release_function &
+release_pid=$!
+eco_function &
+eco_pid=$!
+flow_and_checks
+wait "${release_pid}" "${eco_pid}"
+
+passed=$(grep -c '^PASS ' "${results}")
+failed=$(grep -c '^FAIL ' "${results}")
+grep '^FAIL ' "${results}" | sed 's/^FAIL \([^ ]*\).*/failed: \1/'
 echo "${passed} passed, ${failed} failed"
-[ "${failed}" -eq 0 ]
+[ "${failed}" -eq 0 ] && [ "${passed}" -gt 0 ]
