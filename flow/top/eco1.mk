@@ -17,7 +17,7 @@ ECO1_FLOW      = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(TOP_FLOW))
 
 .PHONY: eco1 eco1-src synth-eco1 edit-eco1 route-eco1 equiv-eco1 equiv-eco1-selftest clean-eco1
 
-eco1: $(ECO1_OUT)/scrx.gds
+eco1: $(ECO1_OUT)/scrx.gds $(ECO1_DIR)/synth/scrx.v
 eco1-src: $(ECO1_DIR)/src.applied
 synth-eco1: $(ECO1_DIR)/synth/scrx.v
 edit-eco1: $(ECO1_ROUNDS)/round0.odb
@@ -152,7 +152,7 @@ $(ECO1_EQ)/in/ref.v: $(ECO1_DIR)/src.applied
 equiv-eco1: $(ECO1_EQ)/in/net.v $(ECO1_EQ)/in/ref.v
 	@$(call equiv_top_job,$(ECO1_EQ_LIBS),$(ECO1_EQ)/job.yaml)
 	$(call run,$(ECO1_DIR),equivalence,$(ECO1_DIR)/reports/equivalence.log,\
-	  $(call equiv_run,$(realpath $(ECO1_EQ)),job.yaml))
+	  $(call equiv_run,"$$(realpath $(ECO1_EQ))",job.yaml))
 	@$(call equiv_verdict,$(ECO1_DIR)/reports/equivalence.log)
 
 # The same job on release 1.0's netlist, which lacks the edit, must find a
@@ -165,7 +165,7 @@ equiv-eco1-selftest: $(ECO1_EQ)/in/ref.v $(TOP_OUT)/scrx.gds
 	$(call run,$(ECO1_DIR),netlist of release 1.0 for equivalence,$(ECO1_LOGS)/equivalence_selftest_netlist.log,\
 	  ECO_DB=$(TOP_OUT)/scrx.odb ECO_NETLIST=$(ECO1_EQ_FAULT)/in/net.v $(PNR_RUN) flow/top/eco1_equivalence_netlist.tcl)
 	@$(call equiv_top_job,$(ECO1_EQ_LIBS),$(ECO1_EQ_FAULT)/job.yaml)
-	@( $(call equiv_run,$(realpath $(ECO1_EQ_FAULT)),job.yaml) ) > $(ECO1_EQ_FAULT)/equivalence.log 2>&1; status=$$?; \
+	@( $(call equiv_run,"$$(realpath $(ECO1_EQ_FAULT))",job.yaml) ) > $(ECO1_EQ_FAULT)/equivalence.log 2>&1; status=$$?; \
 	 $(call equiv_verdict,$(ECO1_EQ_FAULT)/equivalence.log); \
 	 if [ $$status -ne 1 ]; then \
 	   echo "equiv-eco1-selftest: exit $$status on release 1.0's netlist, where only 1 (a difference) passes"; exit 1; fi
