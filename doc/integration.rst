@@ -432,16 +432,17 @@ View             Content                                             Corners
 GDS              top with the lanes merged, and the lane alone
 LEF              abstract of the top and of the lane
 Netlist          Verilog of the top and of the lane, scan stitched
-SPEF             parasitics of the top and of the lane               SS, TT, FF
-SDC              both levels, func and shift                         SS, TT, FF
+SPEF             parasitics of the top and of the lane, extracted    SS, TT, FF
+                 as sign-off extracts them
+SDC              both levels, func and shift, one file per corner    SS, TT, FF
 Liberty          timing view of the top and of the lane, func mode   SS, TT, FF
+Liberty          the kit's LVT sequential cells, with one condition  SS, TT, FF
+                 of the lane's clock gate removed (section 9.3)
 Crossing report  every crossing pair of every lane                   SS, FF
 ===============  ==================================================  ===============
 
 The top's timing views leave out the port driver and the derates, which the
-chip applies itself. The lane's constraints pick the divider delay of the
-corner, and every SDC sources the sign-off installation's procedure for the
-mean clock arrival.
+chip applies itself.
 
 The memories have a typical view only, and the constraints derate their
 arcs by 10% either way at every corner. Every timing figure of a path that
@@ -449,6 +450,134 @@ starts or ends at a memory, the top's timing views at all three corners,
 the power and the IR drop rest on that model and are estimates. The GDS
 holds no layout for the memories, which are abstracts to be replaced by
 the chip's own memory views.
+
+9.1 Parasitics
+--------------
+
+Each level's SPEF is extracted from its final DEF with the platform's rule
+file and the cut resistances that the technology LEF leaves out, as
+sign-off extracts it. The router's own SPEF, which the hand-off carried
+before, read the lane's worst setup slack at SS as 15.7 ps against
+sign-off's 22.5 ps (lane-s3).
+
+9.2 Constraints
+---------------
+
+The project's own constraints measure each port's reference clock arrival
+in the timing session, through the sign-off installation's procedure, and
+the lane's constraints read the corner from the environment. Neither works
+outside the project, so the hand-off holds generated files instead, named
+``LEVEL_MODE_CORNER.sdc`` (``scrx_func_ss.sdc`` to
+``scrx_lane_shift_ff.sdc``, twelve in all). They load in a plain OpenSTA
+session with the hand-off views alone. Nothing is sourced and no variable
+of the environment is read.
+
+Each file is the project's file of its level and mode with every port
+delay resolved to a number for its corner. The number is the budget with
+the clock's delay at one register near the mean arrival of the port's
+registers, as sign-off's timer takes it, added for an input and subtracted
+for an output:
+
+- An input adds the latest arrival at that register to its ``-max``
+  budget and the earliest to its ``-min`` budget.
+- An output subtracts, for ``-max``, the late network delay with the early
+  source latency and, for ``-min``, the early network delay with the late
+  source latency. This is how the timer treats an output delay that has a
+  reference pin.
+
+The delays carry ``-source_latency_included``, because the number already
+holds the source latency of the lane's divided clocks and the insertion of
+the top's generated clocks. A comment above each block gives the register
+and the delays. The reference register and its delays differ by corner, so
+every corner has its own file. Clocks, uncertainties, derates, case
+analysis, exceptions, drivers and loads are those of the project's files.
+The lane's divider and bypass latency is the corner's row of its table, and
+every file ends by propagating all clocks.
+
+``scripts/handoff_sdc.tcl`` writes each file in a session like sign-off's
+timing of one corner: the final DEF, the hand-off SPEF, the corner's
+Liberty (at the top with the lane's timing view and the memories), the
+project's constraints and propagated clocks.
+
+9.3 Clock gate in scan shift
+----------------------------
+
+The LMS tap update is clocked through one clock gate (ICGx2_ASAP7_75t_L),
+whose SE pin follows ``test_mode``. In scan shift the constraints hold
+``test_mode`` at 1, so the gate is held open. The kit's Liberty gives the
+gate three arcs from CLK to GCLK: an unconditional arc, which alone passes
+a rising edge, and two falling arcs with ``when`` conditions. Once case
+analysis makes the condition ``(ENA) + (!ENA * SE)`` true, the timer takes
+that conditional arc in place of the unconditional one. No rising edge of
+clk_q then passes the gate, and the registers behind it are left unclocked
+and untimed in shift mode.
+
+The hand-off therefore carries a copy of the kit's sequential Liberty of
+the gate's threshold (``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib`` and its TT
+and FF files) in which only that condition is removed from the gate's CLK
+to GCLK arc. Sign-off times the lane with the same change.
+``scripts/clock_gate_liberty.tcl`` writes each copy from the kit's file in
+the build and fails unless exactly that one line per gate cell is gone and
+nothing else differs. The copies take the place of the kit's files in
+every session of the hand-off, at both levels and in both modes, since two
+files may not define one cell. The top instantiates no clock gate of its
+own, so its figures are the same with either file.
+
+Integration must time the lane's scan shift with these copies, or with an
+equivalent fix of the gate's arcs. With the kit's files the lane's worst
+setup slack in shift at SS reads 6,906.857 ps against sign-off's
+6,600.313 ps, because the paths of the gated registers are missing.
+
+9.4 Check against sign-off
+--------------------------
+
+``make handoff`` also runs ``make handoff-timing``. In a plain OpenSTA
+session for each level, mode and corner (SS and FF), it reads the hand-off
+netlist, SPEF, Liberty and SDC, enables recovery, removal and clock gating
+checks as sign-off does, and compares four slacks with the level's sign-off
+report: the worst setup and hold slack (figures ``setup_slack_MODE_CORNER_ns``
+and ``hold_slack_MODE_CORNER_ns``) and the worst at an output port (the
+slack check's items ``output_setup/MODE/CORNER`` and
+``output_hold/MODE/CORNER``). It fails on a difference over 1 ps, on a
+driver with a load but no parasitics, and on a missing report, a missing
+figure or a line that it cannot read. The reports are
+``HANDOFF_LANE_REPORT`` and ``HANDOFF_TOP_REPORT``, and
+``HANDOFF_TOP_OUT`` names the top's layout, so that an ECO of the top is
+checked against its own sign-off. ``make handoff-timing-selftest`` first
+passes the lane's functional SDC at SS, then shows that the check fails on
+a copy with the ``fe_data`` budget 2 ns later and on a report without the
+setup figure.
+
+Before its sessions the check also fails if either netlist holds a clock
+gate cell for which the hand-off carries no Liberty copy (section 9.3).
+
+The following table gives the slacks of the required cases. The lane was
+checked against lane-s3, the whole sign-off of lane-r2. The top is that of
+ECO 1 (``HANDOFF_TOP_OUT=build/eco1/final``, layout of run eco1-t3),
+checked against run eco1-p1, a sign-off run of the ECO's configuration
+with the logic, timing, layout and deck checks. Paths through the memories in the top's figures are estimates.
+
+=========  =====  ============  ==============  ==============  ===========  ========
+Level      Mode   Check         Hand-off (ps)   Sign-off (ps)   Difference   Run
+=========  =====  ============  ==============  ==============  ===========  ========
+scrx_lane  func   setup at SS   22.540          22.540          0.000        lane-s3
+scrx_lane  func   hold at FF    10.027          10.027          0.000        lane-s3
+scrx_lane  shift  setup at SS   6,600.313       6,600.313       0.000        lane-s3
+scrx_lane  shift  hold at FF    10.027          10.027          0.000        lane-s3
+scrx       func   setup at SS   21.462          21.462          0.000        eco1-p1
+scrx       func   hold at FF    14.430          14.430          0.000        eco1-p1
+scrx       shift  setup at SS   3,833.302       3,833.302       0.000        eco1-p1
+scrx       shift  hold at FF    14.430          14.430          0.000        eco1-p1
+=========  =====  ============  ==============  ==============  ===========  ========
+
+The other slacks of these sessions, setup at FF, hold at SS and the worst
+at an output port, agree within 0.05 ps. In all twelve files each clock's
+reference register is the one that sign-off chose for that level, mode
+and corner.
+
+The sign-off session also enables recovery, removal and clock gating
+checks, which are settings of the timer and not of the SDC, so an
+integration session must set them too.
 
 10 Limits of the Checks
 =======================

@@ -44,6 +44,17 @@ foreach name $names {
   lappend rows [list $name [file size $path] $hash $stage $commit $corner $mode $detail]
 }
 
+# Every hand-off SDC was timed against sign-off after it was written.
+if {[info exists ::env(MANIFEST_TIMING)]} {
+  set checked [expr {[file exists $::env(MANIFEST_TIMING)] ? [file mtime $::env(MANIFEST_TIMING)] : -1}]
+  foreach name [lsearch -all -inline -glob $names *.sdc] {
+    set path [file join $folder $name]
+    if {[file exists $path] && $checked < [file mtime $path]} {
+      rule "timing $name" 0 "not timed against sign-off since it was written ($::env(MANIFEST_TIMING))"
+    }
+  }
+}
+
 # The folder holds the listed files and nothing else.
 foreach path [lsort [glob -nocomplain -types f -directory $folder *]] {
   set name [file tail $path]
@@ -69,5 +80,6 @@ close $channel
 file rename -force $out.new $out
 
 set estimates [llength [lsearch -all -glob [lmap row $rows {lindex $row 7}] estimate*]]
-note "[llength $rows] files in [file tail $out], $estimates marked as estimates"
+set sdcs      [llength [lsearch -all -glob [lmap row $rows {lindex $row 0}] *.sdc]]
+note "[llength $rows] files in [file tail $out], $estimates marked as estimates, $sdcs SDC files timed against sign-off"
 verdict
