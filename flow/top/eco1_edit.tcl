@@ -330,6 +330,15 @@ foreach inst $base {
   $inst setPlacementStatus PLACED
 }
 
+# The lanes and memories are fixed again. Release 1.0's ECO rounds unlock
+# every locked cell after their placement, and left these macros PLACED,
+# which the floorplan rules refuse.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
