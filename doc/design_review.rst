@@ -179,3 +179,80 @@ case would be missed.
        accepts requests only when busy and acknowledge have both been low
        for six clk_reg cycles (SCRX Interface Specification, section 5.2).
      - Bench run ``test=reset_reg``
+
+3 ECO 1 Review
+==============
+
+The change request of release 1.1, a read of LOCK_CNT or SLIP_CNT that
+clears the counter, was reviewed in the same way against the revision-1
+specification before the patch was written. The following table lists
+each case where a clearing read meets something else, with the outcome
+that revision 2 of the SCRX Interface Specification gives (sections 1.3,
+5.2 to 5.4) and the bench run that accepts exactly that outcome. The runs
+are those of the patched bench (``eco/eco1.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clearing read and an increment of the same counter in one clk_q
+       cycle. A clear that wins loses the event, and one that loses counts
+       it twice.
+     - high
+     - The read captures the count and the clear loads the increment on
+       the same edge, so the read returns the value before the increment
+       and the counter becomes 1 (section 5.4).
+     - Bench run ``test=read_clear``: a read swept across a slip and a
+       lock event at every clk_q offset, with the value read plus the
+       next read equal to the events at every offset, and the meeting
+       offset identified
+   * - E2
+     - ``rst_reg_n`` during a clearing read that the DSP side has already
+       taken. The counter is cleared while ``reg_ack`` never reaches the
+       master, so the count is lost without a sign, and section 1.3 of
+       revision 1 ("``rst_reg_n`` does not touch the counters") is false.
+     - medium
+     - The loss is stated in sections 1.3 and 5.2, and the integration
+       notes tell firmware to take the count as unknown after a reset-cut
+       read. Clearing only on delivered data was not chosen, because it
+       adds synchronized state and clock sinks to the frozen clock tree.
+     - Bench run ``test=reset_read``: ``rst_reg_n`` at each clk_reg cycle
+       of a clearing read from the accepting edge A to A + 5, the counter
+       required to be kept for a cut on A and cleared for a later one,
+       and the repeated read to return exactly that count
+   * - E3
+     - ``rst_n`` during a clearing read. The acknowledge is high for about
+       3.6 ns before the clk_q reset acts, so the master gets either the
+       count from before the reset or the count since reset, and after a
+       short ``rst_n`` a finished read can be taken a second time.
+     - medium
+     - Section 5.2 gives both outcomes and when each applies, and that
+       ``rst_n`` clears every counter.
+     - Bench run ``test=reset_read``: ``rst_n`` at each clk_q cycle from
+       3 before to 15 after the read's request, with pulses of 8 and 20
+       clk_core cycles, every trial explained by one timing model
+   * - E4
+     - The earliest access after each reset was stated only as a number
+       of quiet cycles, so firmware could not time a read after a reset.
+     - medium
+     - Section 5.2 states it as a time: after ``rst_n`` a held request is
+       taken on clk_q edge R + 27 and performed on R + 31, after
+       ``rst_reg_n`` accepted on clk_reg edge G + 6.
+     - Bench run ``test=reset_read``: a clearing read held through each
+       reset, accepted exactly on G + 6; for ``rst_n`` the ports cannot
+       tell R + 27 from R + 31 (two timing models fit every trial), which
+       the run reports
+   * - E5
+     - A debugger that dumps the register map clears the counters, and
+       its user loses the counts.
+     - low
+     - The register map of revision 2 warns that any reader clears them
+       (section 5.3).
+     - Bench run ``test=read_clear``: every read after a clearing read
+       returns only the events since

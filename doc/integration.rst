@@ -226,6 +226,35 @@ sections 1.2 and 1.3, gives the full sequence and what each reset leaves
 untouched. After ``rst_reg_n`` the register port refuses requests for at
 least six clk_reg cycles (same document, section 5.2).
 
+5.1 Counter reads and resets in release 1.1
+-------------------------------------------
+
+Release 1.1 implements revision 2 of the register map, in which a read of
+LOCK_CNT or SLIP_CNT returns the count and clears that counter, and ID
+reads 0x5C580002. Firmware that must run on both releases tells them apart
+by ID. CLEAR keeps its function, and the counters still saturate at
+0xFFFF. A read that meets an increment returns the count before it and
+leaves a count of 1, so no event is lost between reads.
+
+Any reader clears the counters, a debugger that dumps the register map
+included, so such a dump loses the counts that firmware would have read.
+
+A reset that cuts a counter read can lose a count without a sign:
+
+- ``rst_reg_n`` one or more clk_reg cycles after the port accepted the
+  read clears the counter although ``reg_ack`` never reaches the master.
+  Firmware that resets the register port during a counter read must take
+  that count as unknown.
+- ``rst_n`` during a counter read returns either the count from before the
+  reset or the count since reset (normally 0), and clears every counter
+  anyway.
+
+After ``rst_n`` the DSP side takes a held request on clk_q edge R + 27
+(30.2 ns after R) and performs it on R + 31. After ``rst_reg_n`` the port
+accepts a held request on clk_reg edge G + 6, 60 ns after the first clk_reg
+edge G that samples ``rst_reg_n`` high, at 100 MHz. The SCRX Interface
+Specification, sections 5.2 to 5.4, gives every case.
+
 6 Port Timing
 =============
 

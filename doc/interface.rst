@@ -85,8 +85,8 @@ delay buffer contents or the clk_reg side of the register port.
 ``rst_reg_n`` alone resets the clk_reg side of the register port. It does
 not touch the DSP side or the configuration registers. In revision 1 it
 does not touch the counters either. In revision 2 a read of LOCK_CNT or
-SLIP_CNT that the DSP side has already taken still clears its counter
-when ``rst_reg_n`` cuts it (section 5.2).
+SLIP_CNT that ``rst_reg_n`` cuts after the port has accepted it still
+clears its counter (section 5.2).
 
 1.4 Modes
 ---------
@@ -271,13 +271,18 @@ low during and after ``rst_reg_n`` until a new access completes.
 
 An access cut by ``rst_reg_n`` is lost, except that a write the DSP side
 has already taken still completes. The master must issue it again. In
-revision 2 the same holds for a read of LOCK_CNT or SLIP_CNT: once the DSP
-side has taken it (busy has risen), the counter is cleared one clk_q cycle
-later whether or not ``reg_ack`` reaches the master. A repeated read then
-returns only the events since that clear, and the count that the cut read
-carried is lost without a sign. Firmware that resets the register port
-while such a read is outstanding must take the count as unknown. A read
-cut before the DSP side takes it leaves the counter as it was.
+revision 2 the same holds for a read of LOCK_CNT or SLIP_CNT. The port
+raises its request on the clk_reg edge that accepts the read and holds it
+for at least one clk_reg cycle, in which a clk_q edge always samples it,
+so the DSP side takes the read even if ``rst_reg_n`` then clears the
+request. If ``rst_reg_n`` acts one or more clk_reg cycles after the
+accepting edge, the counter is therefore cleared, whether or not
+``reg_ack`` reaches the master. A repeated read then returns only the
+events since that clear, and the count that the cut read carried is lost
+without a sign. Firmware that resets the register port while such a read
+is outstanding must take the count as unknown. If ``rst_reg_n`` acts on
+the accepting edge itself, no request is raised and the counter is left
+as it was.
 
 An access cut by ``rst_n`` waits. The DSP side takes no request while it is
 in reset, and takes the held request after the clk_q domain leaves reset. A
@@ -387,9 +392,10 @@ of an increment                             the increment. In revision 2 the
 CLEAR and an increment of one counter in    The counter becomes 1.
 the same clk_q cycle
 Read of LOCK_CNT or SLIP_CNT and            Revision 2 only. The counter is
-``rst_reg_n``                               cleared if the DSP side took the
-                                            read before the reset, and the
-                                            count is lost (section 5.2).
+``rst_reg_n``                               cleared if the reset acts one or
+                                            more clk_reg cycles after the
+                                            read was accepted, and the count
+                                            is lost (section 5.2).
 Read of LOCK_CNT or SLIP_CNT and ``rst_n``  Revision 2 only. The master gets
                                             the count from before the reset or
                                             the count since reset
