@@ -216,7 +216,7 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 4,001
    * - lane-s5
      - lane
-     - GDS, whole sign-off (clean run of v1.0)
+     - GDS, whole sign-off (clean run of release 1.0, f2cb4fa)
      - +22.5
      - 0
      - +10.0
@@ -225,13 +225,58 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 4,038
    * - top-s3
      - top
-     - GDS, whole sign-off (clean run of v1.0)
+     - GDS, whole sign-off (clean run of release 1.0, f2cb4fa)
      - +21.5
      - 0
      - +13.0
      - 0
      - 0
      - 4,001
+   * - eco1-t1
+     - top, ECO 1
+     - ECO edit, judged
+     - +21.5
+     - 0
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - eco1-t2
+     - top, ECO 1
+     - ECO edit, judged, GDS
+     - +21.5
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - n/a
+   * - eco1-t3
+     - top, ECO 1
+     - ECO edit, judged, GDS
+     - +21.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 4,034
+   * - eco1-t4
+     - top, ECO 1
+     - ECO edit, judged, GDS
+     - +21.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 4,034
+   * - eco1-p1
+     - top, ECO 1
+     - sign-off of eco1-t4 without function checks
+     - +21.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 4,034
 
 2 Records
 =========
@@ -250,3 +295,6 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
    acquisition
    top_closure
    release
+   eco1_plan
+   eco1
+   eco1_skew

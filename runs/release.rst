@@ -89,7 +89,7 @@ also ran the release build.
 5 Release 1.0 From a Clean Checkout
 ===================================
 
-Commit f2cb4fa, tagged v1.0, holds the sources and flow of 22ba25e with
+Commit f2cb4fa (release 1.0) holds the sources and flow of 22ba25e with
 the recorded figures. It was cloned into another empty folder, with an
 empty build/ and the limits beside it, and built with one ``make signoff
 THREADS=8``, from 23:19:15 on 2026-12-20 to 01:03:21 on 2026-12-21
