@@ -1,10 +1,13 @@
 .. ===========================================================================
-.. release.rst : the release run from a clean checkout
+.. release.rst : the release runs from a clean checkout
 .. ===========================================================================
 
 =====================================
-Release Run
+Release Runs
 =====================================
+
+Sections 1 to 6 record release 1.0 (commit f2cb4fa) and section 7 release
+1.1.
 
 1 Run
 =====

@@ -14,6 +14,21 @@ scrx,synth_cells,11583
 scrx,throughput_gbd,9
 scrx,timed_endpoints,16155
 scrx,wire_length_um,675720
+scrx_eco1,bench_symbols_per_cycle,8
+scrx_eco1,cell_area_um2,4034.18
+scrx_eco1,core_area_um2,104614
+scrx_eco1,die_area_um2,106012
+scrx_eco1,excepted_endpoints,868
+scrx_eco1,exceptions,14
+scrx_eco1,hold_slack_ns,0.01443
+scrx_eco1,max_delays_ns,13.5556
+scrx_eco1,period_ns,0.888889
+scrx_eco1,power_mw,91.1082
+scrx_eco1,setup_slack_ns,0.021462
+scrx_eco1,synth_cells,11660
+scrx_eco1,throughput_gbd,9
+scrx_eco1,timed_endpoints,16155
+scrx_eco1,wire_length_um,680431
 scrx_lane,bench_symbols_per_cycle,8
 scrx_lane,cell_area_um2,4062.37
 scrx_lane,core_area_um2,7105.85
