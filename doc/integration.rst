@@ -31,7 +31,15 @@ The lane passes its whole sign-off (lane-s4), and the top passes its
 whole sign-off (top-s2, second pass, once its figures were recorded). One
 ``make signoff`` from a clean checkout of release 1.0 then gave SIGNOFF
 PASS at both levels with the same figures, and every project check passed.
-The block is signed off.
+
+Release 1.1 is ECO 1 on that top (layout eco1-t4): a read of LOCK_CNT or
+SLIP_CNT clears the counter and ID reads 0x5C580002 (section 5.1). It adds
+364 cells to the top and changes no pin, outline, clock cell or place of a
+1.0 cell, and the lane is that of release 1.0. Figures below that name no
+ECO run hold for both releases: the ECO's own checks gave the same clock
+insertion, the same clk_core skew and the same IR drop, and section 9.4
+gives its timing at the hand-off. Release 1.1 is signed off by one ``make
+signoff`` from a clean checkout (runs lane-s6 and eco1-s1).
 
 2 Outline
 =========
