@@ -112,7 +112,7 @@ $(ECO1_RESULTS)/6_final.odb.sha256: $(ECO1_ROUNDS)/scrx.odb FORCE
 	$(call stamp,$@,$(ECO1_ROUNDS)/scrx.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) flow/top/final_report.tcl $(wildcard $(LANE_GDS)),$(PNR_VERSION))
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_final.odb.sha256
-	@rm -rf $(ECO1_RESULTS) && mkdir -p $(ECO1_RESULTS)
+	@mkdir -p $(ECO1_RESULTS) && find $(ECO1_RESULTS) -maxdepth 1 -type f ! -name '*.sha256' -delete
 	@cp $(ECO1_ROUNDS)/scrx.odb $(ECO1_RESULTS)/5_route.odb
 	@cp $(TOP_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 	$(call run,$(ECO1_DIR),final report,$(ECO1_LOGS)/final_report.log,\
