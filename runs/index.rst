@@ -277,6 +277,33 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 4,034
+   * - eco1-p2
+     - top, ECO 1
+     - sign-off of eco1-t4 in two parts, figures recorded
+     - +21.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 4,034
+   * - lane-s6
+     - lane
+     - GDS, whole sign-off (clean run of release 1.1)
+     - +22.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,038
+   * - eco1-s1
+     - top, ECO 1
+     - GDS, whole sign-off (clean run of release 1.1)
+     - +21.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 4,034
 
 2 Records
 =========
