@@ -117,3 +117,61 @@ figures equal those of section 2.
 No whole sign-off has run on commit e2ba278 and later, whose bench gives
 lane 0 a negative offset in reset_core (runs/bench.rst, section 4). Those
 commits change the bench and documents only.
+
+7 Release 1.1
+=============
+
+Release 1.1 is ECO 1 on the top of release 1.0, with the lane of 1.0.
+Commit f2e9069 was cloned into an empty folder, with an empty build/ and
+the locked limits beside it, and built with one ``make signoff
+THREADS=8``, which for release 1.1 builds the lane, the 1.0 top and ECO 1,
+signs off the lane and the ECO's configuration, proves the ECO's netlist
+equal to the patched RTL, runs the project's own checks on the ECO top and
+writes the hand-off from it. While the lane's sign-off ran, the clone was
+fast-forwarded to commit e025b98, which adds the recorded figures of the
+ECO's configuration to runs/signoff.csv and changes documents only, so
+that the ECO's record check compared them. Every later step ran on
+e025b98. The run started at 06:18 UTC on 2026-12-21 and ended at
+08:54 UTC (156 minutes) with exit status 0.
+
+The layouts equal those of the working build: the 1.0 top's final DEF is
+the one of f2cb4fa's clean run, and the ECO's first database is that of
+run eco1-t4. The verdicts of both levels were the following lines.
+
+::
+
+    SIGNOFF PASS scrx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 349 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scrx_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO's figures equal those of the working build's recording runs
+(eco1-p2): setup +21.5 ps at SS, hold +14.4 ps at FF, 364 cells added, 0
+moved or removed, 737 nets rerouted, IR drop 1.78% on VDD and 1.58% on
+VSS, power 91.1 mW, mutants 29 of 30 and 18 of 20, coverage 97.0% of
+lines and 96.2% of branches. The equivalence checker proved the ECO's
+netlist equal to the patched RTL. The project's own checks on the ECO top
+and the patched sources passed with no failing line: flat setup +21.5 ps
+at SS and hold +5.7 ps at FF (func), +3,769.9 ps and +10.0 ps (shift),
+clk_core insertion 571.3 ps, skew per domain 61.8, 74.7 and 70.9 ps at SS
+and 89.3, 52.6 and 60.9 ps at FF, SLVT share 0% at the top and 18.7% in
+the lane, scan shift through 32 of 32 lane chains and 266 of 266 top
+chains, the netlist clock-phase run with no failing copy, the clock-start
+and four-state reset runs, and the floorplan rules of both levels. The
+pilot handshake and loop budget runs passed on the project's sources.
+``make handoff`` then wrote the hand-off from the ECO top with its
+self-contained constraints, whose timing check agreed with the sign-off
+reports of lane-s6 and eco1-s1 within 1 ps. The manifest lists 32 files,
+3 of them marked as estimates, and 12 SDC files timed against sign-off.
+The log holds 351 rule and bench lines that passed and none that failed.
+
+In its hand-off step the run rebuilt the ECO's final views once more
+(about 40 s, the same DEF), because the final stage deleted its own stamp;
+that stage was corrected after the release (commit after e025b98).
+
+``.ci/run`` ran in a second clone of commit e025b98 beside the release
+run and passed 19 of 19 steps in 1,176 s, under the aim of 20 minutes.
+The ECO's function checks (1,168 s, mostly mutants) set its length; the
+release configuration's took 697 s and the lane flow with its checks ran
+in the foreground beside them.
