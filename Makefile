@@ -9,7 +9,6 @@ SHELL       := /bin/bash
 
 include tools/tools.mk
 include tools/top.mk
-include tools/eco1.mk
 
 BUILD_DIR   ?= build
 YOSYS       ?= $(shell command -v yosys)
@@ -381,7 +380,6 @@ ci:
 # ============================================================================
 
 -include flow/top/top.mk
--include flow/top/eco1.mk
 -include scripts/image.mk
 -include tests/tests.mk
 -include scripts/checks.mk

@@ -87,7 +87,9 @@
       "+test=coarse_offset",
       "+test=register_map",
       "+test=sequence_search",
-      "+test=pilot_rewrite"
+      "+test=pilot_rewrite",
+      "+test=read_clear",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/plan.rst",

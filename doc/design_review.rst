@@ -189,7 +189,8 @@ specification before the patch was written. The following table lists
 each case where a clearing read meets something else, with the outcome
 that revision 2 of the SCRX Interface Specification gives (sections 1.3,
 5.2 to 5.4) and the bench run that accepts exactly that outcome. The runs
-are those of the patched bench (``eco/eco1.patch``).
+are those of the revision-2 bench, which release 1.1 applied as a patch
+and the sources hold since (tb/scrx_tb.sv).
 
 .. list-table::
    :header-rows: 1

@@ -39,7 +39,10 @@ SLIP_CNT clears the counter and ID reads 0x5C580002 (section 5.1). It adds
 ECO run hold for both releases: the ECO's own checks gave the same clock
 insertion, the same clk_core skew and the same IR drop, and section 9.4
 gives its timing at the hand-off. Release 1.1 is signed off by one ``make
-signoff`` from a clean checkout (runs lane-s6 and eco1-s1).
+signoff`` from a clean checkout (runs lane-s6 and eco1-s1). After
+release 1.1 the sources hold the change of ECO 1 (register map revision
+2), and ``make signoff`` builds both levels from them; ECO 1's patch, edit
+script and configuration stay in commit e025b98.
 
 2 Outline
 =========
@@ -590,7 +593,7 @@ gate cell for which the hand-off carries no Liberty copy (section 9.3).
 
 The following table gives the slacks of the required cases. The lane was
 checked against lane-s3, the whole sign-off of lane-r2. The top is that of
-ECO 1 (``HANDOFF_TOP_OUT=build/eco1/final``, layout of run eco1-t3),
+ECO 1 (``HANDOFF_TOP_OUT=build/eco1/final`` at commit e025b98, layout of run eco1-t3),
 checked against run eco1-p1, a sign-off run of the ECO's configuration
 with the logic, timing, layout and deck checks. Paths through the memories in the top's figures are estimates.
 

@@ -24,7 +24,13 @@ package scrx_top_model_pkg;
   localparam int LOCK_CNT  = 3;
   localparam int SLIP_CNT  = 4;
 
-  localparam bit [31:0] ID_VALUE = 32'h5C58_0001;
+  // ID by map revision: release 1.0 is revision 1, release 1.1 revision 2
+  localparam bit [31:0] ID_REVISION_1 = 32'h5C58_0001;
+  localparam bit [31:0] ID_REVISION_2 = 32'h5C58_0002;
+
+  function automatic bit [31:0] id_value(int revision);
+    return (revision == 1) ? ID_REVISION_1 : ID_REVISION_2;
+  endfunction
 
   // fields a read returns, other bits undefined
   localparam bit [31:0] COMB_CTRL_MASK  = 32'h0000_010F;

@@ -6,7 +6,7 @@
 # is synthesized against views of the placed lane, which have no clock tree.
 LANE_EARLY_VIEWS := $(LANE_DIR)/abstract_placed
 
-.PHONY: views-lane-placed synth-top-early synth-eco1-early check-floorplan-top-early check-floorplan-top-selftest-early
+.PHONY: views-lane-placed synth-top-early check-floorplan-top-early check-floorplan-top-selftest-early
 
 views-lane-placed: $(LANE_EARLY_VIEWS)/scrx_lane.lef \
                    $(foreach role,slow typical fast,$(LANE_EARLY_VIEWS)/scrx_lane_$(role).lib)
@@ -32,7 +32,3 @@ check-floorplan-top-early: views-lane-placed
 
 check-floorplan-top-selftest-early: views-lane-placed
 	$(MAKE) --no-print-directory check-floorplan-top-selftest TOP_LANE_VIEWS=$(LANE_EARLY_VIEWS)
-
-# The patched RTL of ECO 1 on the same views
-synth-eco1-early: views-lane-placed
-	$(MAKE) --no-print-directory synth-eco1 TOP_LANE_VIEWS=$(LANE_EARLY_VIEWS)

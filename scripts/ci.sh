@@ -38,17 +38,12 @@ signoff_step() {
 # ============================================================================
 # Groups
 # ============================================================================
-# The function checks of the two top configurations (mutants take most of
-# their time) run beside the lane flow and the checks that follow it.
+# The top's function checks (mutants take most of their time) run beside
+# the lane flow and the checks that follow it.
 
 release_function() {
   step signoff_top_function signoff_step "${build}/ci/signoff_top_function" \
     signoff/scrx.toml --only lock,design,bench,coverage,mutants
-}
-
-eco_function() {
-  step signoff_eco1_function signoff_step "${build}/ci/signoff_eco1_function" \
-    signoff/scrx_eco1.toml --only lock,design,bench,coverage,mutants
 }
 
 flow_and_checks() {
@@ -66,10 +61,6 @@ flow_and_checks() {
   step early_top signoff_step "${build}/ci/early_top" \
     signoff/scrx.toml --early "${build}/top/synth/scrx.v" \
     -D lane_views="${build}/lane/abstract_placed"
-  step synth_eco1 make synth-eco1-early
-  step early_eco1 signoff_step "${build}/ci/early_eco1" \
-    signoff/scrx_eco1.toml --early "${build}/eco1/synth/scrx.v" \
-    -D lane_views="${build}/lane/abstract_placed"
 
   # Floorplan and scan targets of both levels, and the check's failure cases
   step floorplan_lane make check-floorplan
@@ -81,18 +72,14 @@ flow_and_checks() {
   step clock_start make clock-start
   step reset_x make reset-x
   step reset_x_selftest make reset-x-selftest
+  step bench_selftest make bench-selftest
   step checks_selftest make checks-selftest TOP_LANE_VIEWS="${build}/lane/abstract_placed"
 }
 
-# The patched sources of ECO 1, which two groups read
-step eco1_sources make eco1-src
-
 release_function &
 release_pid=$!
-eco_function &
-eco_pid=$!
 flow_and_checks
-wait "${release_pid}" "${eco_pid}"
+wait "${release_pid}"
 
 passed=$(grep -c '^PASS ' "${results}")
 failed=$(grep -c '^FAIL ' "${results}")

@@ -29,6 +29,12 @@ module scrx_reg_master (
   logic        reset_seen;
   bit          clocked;
 
+  // clk_reg edges, counted from 1, and the edges of the last access
+  longint      edge_count;
+  realtime     edge_time [1024];
+  longint      raise_edge;
+  longint      ack_edge;
+
   initial begin
     reg_req = 1'b0;
     reg_we = 1'b0;
@@ -43,7 +49,28 @@ module scrx_reg_master (
     sampled_req = 1'b0;
     reset_seen = 1'b1;
     clocked = 1'b0;
+    edge_count = 0;
+    raise_edge = -1;
+    ack_edge = -1;
   end
+
+  // time of a clk_reg edge, past or up to a few periods ahead
+  function automatic realtime time_of_edge(longint number);
+    if (number <= edge_count)
+      return edge_time[number % 1024];
+    return edge_time[edge_count % 1024] + 10.0 * real'(number - edge_count);
+  endfunction
+
+  // first clk_reg edge after a time
+  function automatic longint edge_after(realtime moment);
+    longint number;
+    number = edge_count;
+    while (number > 1 && number > edge_count - 1000 && time_of_edge(number - 1) > moment)
+      number--;
+    while (time_of_edge(number) <= moment)
+      number++;
+    return number;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Port ownership, test accesses ahead of background traffic
@@ -79,12 +106,15 @@ module scrx_reg_master (
       reg_req = 1'b1;
       last_write = write;
       request_time = $realtime;
+      raise_edge = edge_count;
+      ack_edge = -1;
       forever begin
         @(negedge clk_reg);
         if (cut)
           break;
         if (reg_ack === 1'b1) begin
           done = 1'b1;
+          ack_edge = edge_count;
           break;
         end
       end
@@ -114,11 +144,14 @@ module scrx_reg_master (
     reg_wdata = write ? data : '0;
     reg_req = 1'b1;
     last_write = write;
+    raise_edge = edge_count;
+    ack_edge = -1;
     done = 1'b0;
     forever begin
       @(negedge clk_reg);
       if (reg_ack === 1'b1) begin
         done = 1'b1;
+        ack_edge = edge_count;
         break;
       end
     end
@@ -167,6 +200,11 @@ module scrx_reg_master (
   always @(posedge clk_reg) begin
     reset_seen <= !rst_reg_n;
     clocked <= 1'b1;
+  end
+
+  always @(posedge clk_reg) begin
+    edge_count++;
+    edge_time[edge_count % 1024] = $realtime;
   end
 
 endmodule

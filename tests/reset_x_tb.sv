@@ -158,7 +158,7 @@ module reset_x_tb;
     @(posedge clk_reg);
     #1;
     reg_req = 1'b0;
-    if (reg_rdata !== 32'h5C58_0001) begin
+    if (reg_rdata !== 32'h5C58_0002) begin
       errors++;
       $display("FAIL ID reads %h", reg_rdata);
     end

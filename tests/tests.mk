@@ -47,6 +47,6 @@ reset-x-selftest:
 -include tests/clock_phase.mk
 -include tests/pilot.mk
 -include tests/loop_budgets.mk
--include tests/eco1.mk
+-include tests/bench_selftest.mk
 -include tests/seeds.mk
 -include tests/mutants.mk

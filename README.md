@@ -21,12 +21,20 @@ which fixed two stimulus seeds on which a lane lost its pilot alignment
 utilization, 44.010 x 161.46 um of core in a 45.09 x 163.62 um die, and the
 top's die of 467.424 x 226.8 um are fixed (doc/plan.rst, section 6.3).
 
-**Status: release 1.1 signed off.** One `make signoff` from a clean checkout
-of release 1.1 (commit e025b98) gives `SIGNOFF PASS scrx_lane` and `SIGNOFF
-PASS scrx_eco1`, with the ECO's frozen check and goals met, and every
-project check on the ECO top passes (runs/release.rst, section 7).
-signoff/pending is empty. Release 1.0 (commit f2cb4fa) was signed off the
-same way and stays buildable.
+**Status: release 1.1 signed off; release 1.2 (power and area recovery)
+in progress.** One `make signoff` from a clean checkout of release 1.1
+(commit e025b98) gave `SIGNOFF PASS scrx_lane` and `SIGNOFF PASS
+scrx_eco1`, with the ECO's frozen check and goals met, and every project
+check on the ECO top passed (runs/release.rst, section 7). Release 1.1
+stays the signed-off design until release 1.2 signs off.
+
+Since commit e025b98 the sources hold ECO 1: rtl/top/scrx_register_file.v,
+the top bench and the top's reference model are those of register map
+revision 2, and design.json runs the twelve bench runs of that revision.
+`make signoff` now builds both levels from these sources and signs off the
+lane (signoff/scrx_lane.toml) and the top (signoff/scrx.toml). This is the
+start of release 1.2, whose plan is runs/recovery_plan.rst; its figures
+are not yet those of a release.
 
 ## Releases
 
@@ -41,10 +49,18 @@ off (runs/release.rst).
 
 Release 1.1 keeps the lane of 1.0 and the 1.0 top's pins, outline, clock
 tree and the place of every cell. ECO 1 adds 364 cells next to the logic
-that they join, moves none and reroutes 737 nets (runs/eco1.rst). The
-project's sources are still those of 1.0: the ECO's RTL and bench changes
-are a patch in eco/ that make applies to a copy, and `make signoff-1.0`
-still builds and signs off release 1.0 alone.
+that they join, moves none and reroutes 737 nets (runs/eco1.rst).
+
+A release is rebuilt from its own commit: a clean clone of the commit, and
+in it `make signoff THREADS=8` (release 1.0 also by `make signoff-1.0` in
+the clone of e025b98). The flow's inputs of those commits are unchanged,
+but the locked bench and reference model are now those of register map
+revision 2, while both commits hold revision 1 in tb/ and model/. So
+sign-off's lock check fails there on model/scrx_top_model_pkg.sv,
+tb/scrx_reg_master.sv and tb/scrx_tb.sv (`signoff lock` in clean clones of
+f2cb4fa and e025b98, 2026-12-21: LOCK FAIL on those three files, every
+other locked file equal). No other check reads the lock; a whole rebuild
+of either commit was not run after the lock changed.
 
 ## Targets and results
 
@@ -123,9 +139,7 @@ recorded runs), since the results repeat exactly at a fixed count.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off of the sources (lock, design, bench, coverage, mutants), the lane flow through global placement, equivalence of its netlist, early sign-off of both levels, the top's floorplan and placement on views of the placed lane, the floorplan checks of both levels with their failure cases, the clock-start and four-state reset simulations, and every own check's failure case |
-| `make signoff` | Release 1.1 from a clean checkout: the lane, the 1.0 top and ECO 1 to GDS, `signoff run` on the lane and on the ECO's configuration, the ECO's equivalence proof, the project's own checks on the ECO top and the hand-off views |
-| `make signoff-1.0` | Release 1.0 alone: both levels to GDS, `signoff run` on each, the project's own checks and the hand-off views |
-| `make eco1` | ECO 1 on the final database of the 1.0 top, with its judgement rounds and final views in build/eco1/final |
+| `make signoff` | Both levels to GDS from the sources, `signoff run` on each, the project's own checks and the hand-off views |
 | `make lane` | The lane from RTL to GDS and its LEF and Liberty views for the top |
 | `make top` | The top from RTL to GDS, after the lane, with its ECO stage (`make eco-top`) |
 | `make checks CHECK_STAGE=final` | Flat timing across the hierarchy in both modes at SS and FF, skew and insertion per domain, the crossing report and the SLVT share, on both levels extracted as sign-off extracts them |
