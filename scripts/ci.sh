@@ -38,18 +38,20 @@ signoff_step() {
 # ============================================================================
 # Groups
 # ============================================================================
-# The top's function checks (mutants take most of their time) run beside
-# the lane flow and the checks that follow it.
+# The function checks of both levels (the top's mutants take most of the
+# time) run beside the lane flow and the checks that follow it.
 
 release_function() {
   step signoff_top_function signoff_step "${build}/ci/signoff_top_function" \
     signoff/scrx.toml --only lock,design,bench,coverage,mutants
 }
 
-flow_and_checks() {
+lane_function() {
   step signoff_lane_function signoff_step "${build}/ci/signoff_lane_function" \
     signoff/scrx_lane.toml --only lock,design,bench
+}
 
+flow_and_checks() {
   # Lane flow through global placement, and equivalence of its netlist
   step flow_lane make ci-lane
   step equiv_lane make equiv-lane
@@ -78,8 +80,10 @@ flow_and_checks() {
 
 release_function &
 release_pid=$!
+lane_function &
+lane_pid=$!
 flow_and_checks
-wait "${release_pid}"
+wait "${release_pid}" "${lane_pid}"
 
 passed=$(grep -c '^PASS ' "${results}")
 failed=$(grep -c '^FAIL ' "${results}")
