@@ -257,3 +257,112 @@ and the sources hold since (tb/scrx_tb.sv).
        (section 5.3).
      - Bench run ``test=read_clear``: every read after a clearing read
        returns only the events since
+
+4 Release 1.2 Plan Review
+=========================
+
+The recovery plan of release 1.2 (Release 1.2 Recovery Plan, runs) was
+reviewed before its RTL was written, in the same way, by one reader who
+had no part in it and had only the requirements and the plan. The
+following table lists each fault with its failing case, its fix and the
+check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The valid map's gates open only on the write address and reset. An
+       entry cleared in any other way (on a read, on a loss of lock) would
+       stay set in the seven groups whose clock is stopped, and the FEC
+       ports would flag stale words as valid.
+     - high
+     - The plan states the map's whole load condition of release 1.1: an
+       entry changes only in reset and as the write address, where it
+       takes ``out_valid && !collision`` (section 3.4). Each group's enable
+       is exactly that.
+     - The top bench's FEC checks on all lanes (``test=slips``,
+       ``test=skew_lock``, ``test=reset_core``) and the seed sweep
+   * - P2
+     - Nothing proved the gated RTL equal to that of release 1.1 at the
+       ports. A gate whose enable lost one load term (the frequency word,
+       which loads in 1% of the run) would pass every check of the plan.
+     - high
+     - ``make equiv-release`` proves the gated lane RTL equal to the lane
+       of release 1.1 from reset, with ``test_mode`` and ``scan_en`` at 0.
+       The top's gates sit on black-box memories and have no such proof,
+       which the plan states.
+     - ``make equiv-release``; for the top, the bench and the seed sweep
+   * - P3
+     - A memory gate hung where the memory pin was delays the pin by the
+       gate, which adds to clk_h and clk_q skew and to the write data's
+       hold repair on about 600 nets, none of it counted.
+     - medium
+     - A memory's gate hangs one tree level above the leaf that would have
+       taken the pin, and the top's register gates move up one level too
+       (section 3.4).
+     - The clock report of the top before and after, memory pins included
+   * - P4
+     - The top's expected power took 10.4 mW that exists only in idle
+       cycles and only because the memories' abstract views charge every
+       clock edge, without marking it as an estimate, and two different
+       windows were used.
+     - medium
+     - The goals are judged with only the window's share of the memory
+       gates' gain, every memory figure is marked as an estimate, and one
+       window is defined (section 6).
+     - The release record's power table, whole run and window share
+   * - P5
+     - L1's area gain of 60 um2 exceeded the plan's own bound (56 um2),
+       the gate and flop counts disagreed, and the block's area goal did
+       not equal the sum of the level goals.
+     - medium
+     - L1's gain is taken from a trial synthesis (-59.7 um2 synthesized,
+       -45 um2 expected placed), the gate table is recounted, and the
+       block area is reported without a goal of its own.
+     - Run lane-r3 against lane-r2
+   * - P6
+     - The enable budget of more than 700 ps left out clock to output,
+       the gate's setup, uncertainty and OCV, and the enables that enter
+       at the lane's ports.
+     - medium
+     - The budget is derived at SS (about 660 ps), and the two port
+       enables (the resets, ``pilot_ack``) are named with their budgets.
+     - Sign-off's clock gating checks at both levels, and flat timing
+   * - P7
+     - With their test enable on ``test_mode``, the gates are open in
+       capture as well as in shift, so a stuck enable cannot be seen by
+       scan.
+     - medium
+     - Kept: the gates open on ``test_mode``, as the release asks and as
+       the LMS gate of release 1.1 does. The loss of observability of the
+       enables in capture is listed as open.
+     - Not covered; no fault coverage is measured
+   * - P8
+     - A pilot memory gate opened by the clk_reg request would take an
+       unsynchronized input into its latch.
+     - medium
+     - The gate opens on exactly ``ram_enable``, made on clk_q from the
+       lanes' requests and the register access already on clk_q.
+     - Sign-off's crossing check of the top
+   * - P9
+     - A gate that took another domain's reset would stay closed through
+       its own domain's reset.
+     - medium
+     - Each gate takes the reset of its own domain (``rst_core_n``,
+       ``rst_q_n``, ``rst_h_n``); groups without a reset stay without one.
+     - Bench runs ``test=reset_core`` and the lane bench's
+       ``test=reset_mid_fetch``; the four-state reset simulation
+   * - P10
+     - Skew and crossing pairs were goals of the top only, though gated
+       clk_core groups in the lanes feed the crossings into clk_h and
+       clk_q.
+     - medium
+     - The skew and crossing aims hold for every domain and pair at both
+       levels, reported before and after, with no expected figure.
+     - The project's clock and crossing reports of both levels

@@ -206,7 +206,7 @@ the sustained window beside them where they differ.
 #    Change                                          Level          Expected gain
 ===  ==============================================  =============  ==================
 L1   Clock gates for the load-enable groups of       lane           -0.65 mW,
-     section 2.2 whose enable is true in half the                   -60 um2
+     section 2.2 whose enable is true in half the                   -45 um2
      cycles or fewer, one gate for each enable
 L2   Hold repair with the kit's hold buffers         lane, top      lane -45 um2,
      (``HB1xp67`` to ``HB4xp67``), freed for hold                   top -150 um2
@@ -238,36 +238,50 @@ enable (``enable | ~rst_n``), as the LMS accumulators already do. One gate
 serves all registers that share an enable. The following table gives the
 gates.
 
-==================================  ===========================================  =====  ======
-Gate                                Enable                                       Flops  Clock
-==================================  ===========================================  =====  ======
-Phase CORDIC                        ``start | busy`` and reset                   84     clk_core
-Frequency CORDIC                    ``start | busy`` and reset                   84     clk_core
-Output pair                         ``pair_load`` and reset                      66     clk_core
-Error capture                       capture condition                            61     clk_core
-Error hold                          ``phase == 1``                               49     clk_core
-Status and acquisition snapshots    ``phase == 2`` and reset                     39     clk_core
-Pilot entry 0, pilot entry 1        the pilot acknowledge of each entry, reset   78     clk_q
-Phase step                          ``phase_done`` and reset                     17     clk_core
-Frequency step                      ``freq_done`` and reset                      17     clk_core
-Frequency word                      its update condition and reset               16     clk_core
-==================================  ===========================================  =====  ======
+=================================  ==========================================  =====  ======
+Gate                               Enable                                      Flops  Clock
+=================================  ==========================================  =====  ======
+Phase CORDIC datapath              ``start | busy``                            80     clk_core
+Frequency CORDIC datapath          ``start | busy``                            80     clk_core
+Output pair data                   ``pair_load``                               64     clk_core
+Error capture                      ``capture``                                 60     clk_core
+Error hold                         ``phase == 1``                              48     clk_core
+Status snapshot                    ``phase == 2 | ~rst_core_n``                28     clk_core
+Phase step                         ``phase_done | ~rst_core_n``                17     clk_core
+Frequency step                     ``freq_done | ~rst_core_n``                 17     clk_core
+Frequency word                     its update condition ``| ~rst_core_n``      16     clk_core
+Pilot entry 0                      ``pilot_req & pilot_ack & ~request_entry``  32     clk_q
+Pilot entry 1                      ``pilot_req & pilot_ack & request_entry``   32     clk_q
+=================================  ==========================================  =====  ======
 
-The search mask (0.80 of the run), the block totals, the loop integral,
-the NCO phase and the counters (0.99 and more) keep their hold
-multiplexers, since a gate would cost more than it saves there. Groups
-under eight flops stay as they are. The ten clk_core gates save the clock
-pins of their flops in the share of cycles in which they are closed,
-about 0.50 mW at 1.53 uW for each flop, and the leaf nets behind the
-gates, about 0.15 mW more. The 11 gates cost 3 um2, and the hold
-multiplexers of 530 flops go.
+Each enable is the register group's whole load condition in release 1.1,
+with the reset of the group's own domain where the group has one. The
+CORDIC datapaths, the captures, the pair data and the pilot entries have
+no reset, as before. The search mask (0.80 of the run), the acquisition's
+pilot request words (11 flops), the block totals, the loop integral, the
+NCO phase and the counters (0.99 and more) keep their hold multiplexers,
+since a gate would cost more than it saves there. The nine clk_core gates
+save the clock pins of their 410 flops in the share of cycles in which
+they are closed, about 0.50 mW at 1.53 uW for each flop, and the leaf nets
+behind the gates about 0.15 mW more. A trial synthesis of the gated RTL
+gave 3,494.6 um2 against 3,554.3 um2 for release 1.1 (25,675 cells against
+26,360), so L1 is expected to take about 45 um2 off the placed lane once
+repair adds its share.
 
-The gates' enables are registers or one or two gates away from them, and
-a gate's clock arrives one leaf ahead of its flops (about 60 ps at SS),
-which leaves more than 700 ps for each enable. The gated flops stay on
-their clock, so they keep to the chains of their domain, and the
-project's clock report counts them through the gate in skew, insertion and
-crossing-pair figures.
+A gate's clock arrives ahead of its flops by about one leaf buffer (60 ps
+at SS). An enable launched at a clk_core register then has, at SS, 889 ps
+less the gate's early arrival, the setup uncertainty of 27 ps, the clock
+to output of about 70 ps, the gate's setup of about 40 ps and 5% OCV on
+about 600 ps of insertion (30 ps), about 660 ps. The enables are at most
+a comparator and two gates deep. Two come from the lane's ports: the
+resets, whose budget is 150 ps, and ``pilot_ack`` on clk_q, with 1.2 ns of
+a 3.56 ns period. Sign-off times every gate's enable at SS and FF in both
+modes as a clock gating check, in the lane's own run and in the project's
+flat timing.
+
+The gated flops stay on their clock, so they keep to the chains of their
+domain, and the project's clock report counts them through the gate in
+skew, insertion and crossing-pair figures.
 
 3.2 Hold repair (L2)
 --------------------
@@ -297,26 +311,33 @@ a leaf.
 3.4 Top clock gates (T3 to T5)
 ------------------------------
 
-Each lane's valid map is split into eight groups of 16 entries. A group's
-gate opens on the clk_h cycles in which the write address falls in it, and
-through reset, so 16 of the 128 flops are clocked on a cycle in place of
-128. The map keeps its write decode within the group and its read
-multiplexer. The 64 gates cost 18 um2, and the decode shrinks from seven
-address bits to four for each flop.
+Each lane's valid map is split into eight groups of 16 entries. In
+release 1.1 an entry changes only in reset and when it is the write
+address, where it takes ``out_valid && !collision``; nothing else clears
+it. A group's gate therefore opens on the clk_h cycles in which the write
+address falls in it and through ``rst_h_n``, so 16 of the 128 flops are
+clocked on a cycle in place of 128. The map keeps its write decode within
+the group and its read multiplexer. The 64 gates cost 18 um2, and the
+decode shrinks from seven address bits to four for each flop.
 
-The pilot memory's clock gate opens on the memory's own enable, the
-arbiter's grant or a register access, and the memory keeps its chip
-enable, so that it does exactly what it did. The delay buffers' write
-clocks are gated by ``out_valid``, which is their write enable. Their read
-clocks are not gated (section 2.4). A memory's gate is placed beside its
-clock pin and hangs on the register tree as the pin did, so the pin's
-arrival moves by the gate's delay, which the hold repair of the write data
-covers.
+The pilot memory's clock gate opens on exactly the memory's chip enable,
+the arbiter's ``ram_enable``, which is made on clk_q from the lanes'
+requests and the register access already brought to clk_q, and the memory
+keeps its chip enable, so that it does exactly what it did. The delay
+buffers' write clocks are gated by ``out_valid``, which is their write
+enable. Their read clocks are not gated (section 2.4). A memory's gate
+hangs on the register tree one level above the leaf that would have taken
+the memory's pin, so that the gated pin arrives with that leaf's registers
+and not one gate delay after them, and the write data needs no more hold
+repair. The top's register gates are moved up one level in the same way,
+so that their flops arrive with the flops of the leaf beside them.
 
 In the sustained window the delay buffers write on every clk_h cycle, so
 their gates save power only in reset, pilot loading and acquisition. The
 power goals of section 6 are met without that gain, which is the window's
-share of it.
+share of it. Every memory figure is an estimate: it rests on the
+memories' abstract Liberty views, which charge a fixed energy for each
+clock edge.
 
 3.5 Clock tree of the top (T6)
 ------------------------------
@@ -345,6 +366,13 @@ or less for every crossing pair (90.0 ps in release 1.1).
 5 Checks of the Change
 ======================
 
+- ``make equiv-release`` proves the gated lane RTL equal to the lane of
+  release 1.1 at its ports from reset, with ``test_mode`` and ``scan_en``
+  held at 0, so that no gate's enable can lose a load term. The top's
+  gates have no such proof: its memories are black boxes to the checker.
+  They are covered by the bench, whose runs check every lane's FEC words,
+  the words held at invalid positions and the pilot handshake against the
+  reference model, and by the seed sweep (seeds 1 to 8 of every run).
 - The bench and every project check run on the new RTL; mutants and
   coverage are drawn on it, and a survivor gets a test in a new file.
 - Sign-off's ``equiv`` proves each level's netlist equal to its RTL, and
@@ -366,13 +394,21 @@ Figure                          1.1       Goal      Expected    Expected,
                                                                 window share
 ==============================  ========  ========  ==========  ===========
 Lane ``power_mw``               6.04      5.55      5.39
-Lane ``cell_area_um2``          4,037.7   3,980     3,935
+Lane ``cell_area_um2``          4,037.7   3,980     3,945
 Top ``power_mw``                91.1      86.5      74.2        84.6
 Top ``cell_area_um2``           4,034.2   3,600     3,385
-Block cell area                 36,336    36,040    34,865
-clk_core skew at FF, top        89.3      75 (aim)  65
-Crossing pairs, top             90.0      80 (aim)  75
+Block cell area                 36,336              34,945
+Skew per domain, SS and FF      89.3      75 (aim)
+Crossing pairs                  90.0      80 (aim)
 ==============================  ========  ========  ==========  ===========
+
+The last column is the whole-run figure with only the sustained window's
+share of the memory gates' gain, which is how the power goals are judged;
+it is not the power of the window. The window is the bench's own, from
+the cycle in which all eight lanes are locked to the end of the run. The
+skew and crossing aims hold for every domain and pair at both levels, and
+the record gives them before and after; no figure is expected for them,
+since the tree is rebuilt.
 
 The top's expected power counts eight lanes at 5.39 mW (-5.2 mW), the
 valid maps (-0.58 mW), the pilot memory (-0.71 mW over the run, -0.66 mW
