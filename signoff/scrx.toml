@@ -240,3 +240,14 @@ sources.VSS = [
   ["M9", 415.264, 204.0], ["M9", 415.264, 207.0], ["M9", 415.264, 210.0], ["M9", 415.264, 213.0], ["M9", 415.264, 216.0],
   ["M9", 458.464, 204.0], ["M9", 458.464, 207.0], ["M9", 458.464, 210.0], ["M9", 458.464, 213.0], ["M9", 458.464, 216.0]
 ]
+
+# Goals of release 1.2 (Release 1.2 Recovery Plan, section 6). Power is that
+# of the whole workload run; the plan judges it with only the sustained
+# window's share of the memory gates' gain as well.
+[[goal]]
+figure = "power_mw"
+max = 86.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3600

@@ -111,3 +111,12 @@ model = ["model/macros/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.v"]
+
+# Goals of release 1.2 (Release 1.2 Recovery Plan, section 6)
+[[goal]]
+figure = "power_mw"
+max = 5.55
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3980

@@ -50,3 +50,4 @@ reset-x-selftest:
 -include tests/bench_selftest.mk
 -include tests/seeds.mk
 -include tests/mutants.mk
+-include tests/release_equiv.mk

@@ -4,6 +4,7 @@
 
 module scrx_delay_buffer (
   input  wire        clk,
+  input  wire        test_mode,
   input  wire        write_enable,
   input  wire [6:0]  write_address,
   input  wire [63:0] write_data,
@@ -12,9 +13,20 @@ module scrx_delay_buffer (
   output wire [63:0] read_data
 );
 
-  // Both ports run on one clock, and whole words are written.
+  wire write_clk;
+
+  // Both ports run on one clock, and whole words are written. The write
+  // port is clocked only on the cycles that write, which its enable still
+  // selects.
+  scrx_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_buffer (
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

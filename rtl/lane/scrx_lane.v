@@ -154,6 +154,7 @@ module scrx_lane #(
   scrx_lane_nco u_nco (
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
+    .test_mode        (test_mode),
     .issue_valid      (issue_valid),
     .z_valid          (z_valid),
     .correction       (correction),
@@ -222,6 +223,7 @@ module scrx_lane #(
   scrx_lane_block_estimator u_block_estimator (
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
+    .test_mode        (test_mode),
     .d_valid          (d_valid),
     .d                (d),
     .locked_now       (locked_now),
@@ -261,6 +263,7 @@ module scrx_lane #(
   scrx_lane_pilot_fetch u_pilot_fetch (
     .clk_q        (clk_q),
     .rst_q_n      (rst_q_n),
+    .test_mode    (test_mode),
     .want_word0   (want_word0),
     .want_word1   (want_word1),
     .want_epoch   (want_epoch),
@@ -277,6 +280,7 @@ module scrx_lane #(
     .clk_q          (clk_q),
     .rst_core_n     (rst_core_n),
     .rst_q_n        (rst_q_n),
+    .test_mode      (test_mode),
     .phase          (phase),
     .freq_value     (freq_value),
     .integral_term  (integral_term),
@@ -301,6 +305,7 @@ module scrx_lane #(
   scrx_lane_lms_capture u_lms_capture (
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
+    .test_mode         (test_mode),
     .phase             (phase),
     .d_valid           (d_valid),
     .d                 (d),
@@ -338,6 +343,7 @@ module scrx_lane #(
     .clk_h              (clk_h),
     .rst_core_n         (rst_core_n),
     .rst_h_n            (rst_h_n),
+    .test_mode          (test_mode),
     .phase              (phase),
     .running            (issue_valid),
     .llr                (llr),

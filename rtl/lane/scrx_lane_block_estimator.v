@@ -5,6 +5,7 @@
 module scrx_lane_block_estimator (
   input  wire        clk_core,
   input  wire        rst_core_n,
+  input  wire        test_mode,
   input  wire        d_valid,
   input  wire [39:0] d,
   input  wire        locked_now,
@@ -53,6 +54,8 @@ module scrx_lane_block_estimator (
   wire        phase_done;
   wire        freq_done;
   wire        freq_small;
+  wire        phase_step_clk;
+  wire        freq_step_clk;
 
   function [11:0] saturate12;
     input [16:0] value;
@@ -231,6 +234,7 @@ module scrx_lane_block_estimator (
   scrx_lane_cordic u_phase_cordic (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
+    .test_mode  (test_mode),
     .start      (phase_start),
     .x_in       ({{8{fourth_total_i[23]}}, fourth_total_i}),
     .y_in       ({{8{fourth_total_q[22]}}, fourth_total_q, 1'b0}),
@@ -241,6 +245,7 @@ module scrx_lane_block_estimator (
   scrx_lane_cordic u_freq_cordic (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
+    .test_mode  (test_mode),
     .start      (freq_start),
     .x_in       ({{2{difference_total_i[32]}}, difference_total_i[32:3]}),
     .y_in       ({difference_total_q[32], difference_total_q[32:2]}),
@@ -256,26 +261,50 @@ module scrx_lane_block_estimator (
   // the loop during sequence search.
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      unlocked_at_end  <= 1'b0;
-      phase_step       <= 16'd0;
-      phase_step_apply <= 1'b0;
-      freq_step        <= 16'd0;
-      freq_step_apply  <= 1'b0;
-      settled          <= 1'b0;
+      unlocked_at_end <= 1'b0;
+      freq_step_apply <= 1'b0;
     end else begin
       if (d_valid && position == 5'd31)
         unlocked_at_end <= !locked_now;
-      if (phase_done) begin
-        phase_step       <= $signed(phase_angle ^ 16'h8000) >>> 3;
-        phase_step_apply <= unlocked_at_end;
-      end
-      if (block_end)
-        freq_step_apply <= 1'b0;
-      if (freq_done) begin
-        freq_step       <= freq_small ? $signed(freq_angle) >>> 4 : $signed(freq_angle) >>> 2;
+      if (freq_done)
         freq_step_apply <= unlocked_at_end;
-        settled         <= freq_small;
-      end
+      else if (block_end)
+        freq_step_apply <= 1'b0;
+    end
+  end
+
+  // The steps are clocked only when a result is taken, and through reset
+  scrx_clock_gate u_phase_step_gate (
+    .clk         (clk_core),
+    .enable      (phase_done | ~rst_core_n),
+    .test_enable (test_mode),
+    .gated_clk   (phase_step_clk)
+  );
+
+  scrx_clock_gate u_freq_step_gate (
+    .clk         (clk_core),
+    .enable      (freq_done | ~rst_core_n),
+    .test_enable (test_mode),
+    .gated_clk   (freq_step_clk)
+  );
+
+  always @(posedge phase_step_clk) begin
+    if (!rst_core_n) begin
+      phase_step       <= 16'd0;
+      phase_step_apply <= 1'b0;
+    end else begin
+      phase_step       <= $signed(phase_angle ^ 16'h8000) >>> 3;
+      phase_step_apply <= unlocked_at_end;
+    end
+  end
+
+  always @(posedge freq_step_clk) begin
+    if (!rst_core_n) begin
+      freq_step <= 16'd0;
+      settled   <= 1'b0;
+    end else begin
+      freq_step <= freq_small ? $signed(freq_angle) >>> 4 : $signed(freq_angle) >>> 2;
+      settled   <= freq_small;
     end
   end
 

@@ -5,6 +5,7 @@
 module scrx_lane_cordic (
   input  wire        clk_core,
   input  wire        rst_core_n,
+  input  wire        test_mode,
   input  wire        start,
   input  wire [31:0] x_in,
   input  wire [31:0] y_in,
@@ -19,6 +20,7 @@ module scrx_lane_cordic (
   wire signed [31:0] x_shifted;
   wire signed [31:0] y_shifted;
   reg         [15:0] step_angle;
+  wire               datapath_clk;
 
   // Arctangent of 2^-i, 65536 to a turn
   always @(*) begin
@@ -64,8 +66,16 @@ module scrx_lane_cordic (
     end
   end
 
+  // The datapath is clocked only while a vector is loaded or rotated
+  scrx_clock_gate u_datapath_gate (
+    .clk         (clk_core),
+    .enable      (start | busy),
+    .test_enable (test_mode),
+    .gated_clk   (datapath_clk)
+  );
+
   // Left half-plane first, then 14 micro-rotations toward Y = 0
-  always @(posedge clk_core) begin
+  always @(posedge datapath_clk) begin
     if (start) begin
       if (x_in[31]) begin
         x     <= -$signed(x_in);
@@ -76,7 +86,7 @@ module scrx_lane_cordic (
         y     <= y_in;
         angle <= 16'd0;
       end
-    end else if (busy) begin
+    end else begin
       if (!y[31]) begin
         x     <= x + y_shifted;
         y     <= y - x_shifted;

@@ -5,6 +5,7 @@
 module scrx_lane_lms_capture (
   input  wire        clk_core,
   input  wire        rst_core_n,
+  input  wire        test_mode,
   input  wire [1:0]  phase,
   input  wire        d_valid,
   input  wire [39:0] d,
@@ -31,6 +32,8 @@ module scrx_lane_lms_capture (
   wire [47:0] error_rotated;
   wire signed [7:0] c;
   wire signed [7:0] s;
+  wire        capture_clk;
+  wire        hold_clk;
 
   // Cosine and sine of the symbol now at the slicer input
   always @(posedge clk_core) begin
@@ -67,11 +70,24 @@ module scrx_lane_lms_capture (
     end
   endgenerate
 
-  always @(posedge clk_core) begin
-    if (capture) begin
-      error_captured    <= error_next;
-      rotation_captured <= rotation_delay2;
-    end
+  // Captures and the held copy are clocked only on the edges that load them
+  scrx_clock_gate u_capture_gate (
+    .clk         (clk_core),
+    .enable      (capture),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  scrx_clock_gate u_hold_gate (
+    .clk         (clk_core),
+    .enable      (phase == 2'd1),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clk)
+  );
+
+  always @(posedge capture_clk) begin
+    error_captured    <= error_next;
+    rotation_captured <= rotation_delay2;
   end
 
   always @(posedge clk_core) begin
@@ -104,9 +120,8 @@ module scrx_lane_lms_capture (
 
   // The next group can overwrite a capture one cycle after its last write,
   // so it is copied on the phase-1 edge and held there for the clk_q edge.
-  always @(posedge clk_core) begin
-    if (phase == 2'd1)
-      error_held <= error_rotated;
+  always @(posedge hold_clk) begin
+    error_held <= error_rotated;
   end
 
   always @(posedge clk_core) begin

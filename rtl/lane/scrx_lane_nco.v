@@ -5,6 +5,7 @@
 module scrx_lane_nco (
   input  wire        clk_core,
   input  wire        rst_core_n,
+  input  wire        test_mode,
   input  wire        issue_valid,
   input  wire        z_valid,
   input  wire [15:0] correction,
@@ -26,6 +27,7 @@ module scrx_lane_nco (
   wire [15:0] block_step;
   wire [15:0] freq_increment;
   wire [16:0] freq_sum;
+  wire        freq_word_clk;
   wire [1:0]  quadrant;
   wire [5:0]  sin_index;
   wire [6:0]  sin_magnitude;
@@ -58,15 +60,21 @@ module scrx_lane_nco (
   assign freq_increment = $signed(freq_step) >>> kf_shift;
   assign freq_sum       = {freq_word[15], freq_word} + {freq_increment[15], freq_increment};
 
-  always @(posedge clk_core) begin
+  // The word is clocked only when a step is applied, and through reset
+  scrx_clock_gate u_freq_word_gate (
+    .clk         (clk_core),
+    .enable      ((issue_valid && update_position == 5'd0 && freq_step_apply) | ~rst_core_n),
+    .test_enable (test_mode),
+    .gated_clk   (freq_word_clk)
+  );
+
+  always @(posedge freq_word_clk) begin
     if (!rst_core_n)
       freq_word <= 16'd0;
-    else if (issue_valid && update_position == 5'd0 && freq_step_apply) begin
-      if (freq_sum[16] == freq_sum[15])
-        freq_word <= freq_sum[15:0];
-      else
-        freq_word <= {freq_sum[16], {15{~freq_sum[16]}}};
-    end
+    else if (freq_sum[16] == freq_sum[15])
+      freq_word <= freq_sum[15:0];
+    else
+      freq_word <= {freq_sum[16], {15{~freq_sum[16]}}};
   end
 
   // Phase update, one three-input adder

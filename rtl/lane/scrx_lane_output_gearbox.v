@@ -7,6 +7,7 @@ module scrx_lane_output_gearbox (
   input  wire        clk_h,
   input  wire        rst_core_n,
   input  wire        rst_h_n,
+  input  wire        test_mode,
   input  wire [1:0]  phase,
   input  wire        running,
   input  wire [31:0] llr,
@@ -28,6 +29,7 @@ module scrx_lane_output_gearbox (
   wire        pair_load;
   wire        even_valid;
   wire        odd_valid;
+  wire        pair_clk;
 
   // Two older symbols
   always @(posedge clk_core) begin
@@ -55,13 +57,18 @@ module scrx_lane_output_gearbox (
   assign odd_valid  = valid_delay[0] & symbol_valid;
   assign even_valid = valid_delay[1] & valid_delay[0];
 
-  always @(posedge clk_core) begin
-    if (pair_load) begin
-      if (pairing_odd)
-        pair_data <= {llr, llr_delay1};
-      else
-        pair_data <= {llr_delay1, llr_delay2};
-    end
+  scrx_clock_gate u_pair_gate (
+    .clk         (clk_core),
+    .enable      (pair_load),
+    .test_enable (test_mode),
+    .gated_clk   (pair_clk)
+  );
+
+  always @(posedge pair_clk) begin
+    if (pairing_odd)
+      pair_data <= {llr, llr_delay1};
+    else
+      pair_data <= {llr_delay1, llr_delay2};
   end
 
   always @(posedge clk_core) begin

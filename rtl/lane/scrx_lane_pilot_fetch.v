@@ -5,6 +5,7 @@
 module scrx_lane_pilot_fetch (
   input  wire        clk_q,
   input  wire        rst_q_n,
+  input  wire        test_mode,
   input  wire [4:0]  want_word0,
   input  wire [4:0]  want_word1,
   input  wire        want_epoch,
@@ -27,6 +28,8 @@ module scrx_lane_pilot_fetch (
   reg  [2:0] request_spacing;
   wire       stale0;
   wire       stale1;
+  wire       entry0_clk;
+  wire       entry1_clk;
 
   // Entry e holds the wanted word of parity e
   assign stale0 = !held_valid0 || held_word0 != want_word0 || held_epoch0 != want_epoch;
@@ -73,14 +76,27 @@ module scrx_lane_pilot_fetch (
     end
   end
 
-  // Pilot words
-  always @(posedge clk_q) begin
-    if (pilot_req && pilot_ack) begin
-      if (request_entry)
-        pilot_entry1 <= pilot_data;
-      else
-        pilot_entry0 <= pilot_data;
-    end
+  // Pilot words, each entry clocked only on the edge that fills it
+  scrx_clock_gate u_entry0_gate (
+    .clk         (clk_q),
+    .enable      (pilot_req & pilot_ack & ~request_entry),
+    .test_enable (test_mode),
+    .gated_clk   (entry0_clk)
+  );
+
+  scrx_clock_gate u_entry1_gate (
+    .clk         (clk_q),
+    .enable      (pilot_req & pilot_ack & request_entry),
+    .test_enable (test_mode),
+    .gated_clk   (entry1_clk)
+  );
+
+  always @(posedge entry0_clk) begin
+    pilot_entry0 <= pilot_data;
+  end
+
+  always @(posedge entry1_clk) begin
+    pilot_entry1 <= pilot_data;
   end
 
 endmodule

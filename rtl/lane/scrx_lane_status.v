@@ -7,6 +7,7 @@ module scrx_lane_status (
   input  wire        clk_q,
   input  wire        rst_core_n,
   input  wire        rst_q_n,
+  input  wire        test_mode,
   input  wire [1:0]  phase,
   input  wire [15:0] freq_value,
   input  wire [16:0] integral_term,
@@ -33,6 +34,7 @@ module scrx_lane_status (
   reg  [15:0] total_held;
   wire [17:0] total_sum;
   wire        snapshot;
+  wire        snapshot_clk;
 
   // Snapshot for clk_q, taken on the last clk_core edge before each clk_q
   // edge so that it is stable when clk_q samples it. The pilot position
@@ -56,14 +58,21 @@ module scrx_lane_status (
     end
   end
 
-  always @(posedge clk_core) begin
+  scrx_clock_gate u_snapshot_gate (
+    .clk         (clk_core),
+    .enable      (snapshot | ~rst_core_n),
+    .test_enable (test_mode),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always @(posedge snapshot_clk) begin
     if (!rst_core_n) begin
       lock_held  <= 1'b0;
       slip_held  <= 1'b0;
       state_held <= 2'd0;
       index_held <= 8'd0;
       total_held <= 16'd0;
-    end else if (snapshot) begin
+    end else begin
       lock_held  <= lock_seen | lock_pulse;
       slip_held  <= slip_seen | slip_pulse;
       state_held <= state;

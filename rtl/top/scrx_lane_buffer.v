@@ -5,6 +5,7 @@
 module scrx_lane_buffer (
   input  wire        clk_h,
   input  wire        rst_h_n,
+  input  wire        test_mode,
   input  wire [63:0] out_data,
   input  wire        out_valid,
   input  wire        out_sof,
@@ -15,7 +16,7 @@ module scrx_lane_buffer (
 );
 
   reg  [6:0]   position;
-  reg  [127:0] valid_map;
+  wire [127:0] valid_map;
   wire [6:0]   write_address;
   wire         collision;
 
@@ -24,28 +25,52 @@ module scrx_lane_buffer (
   assign collision     = write_address == read_address;
 
   // Position, valid map and range
-  // Every word, valid or not, writes its bit of the valid map, so positions
-  // behind a loss of lock read as invalid. A word written on the edge that
-  // reads its address is marked invalid, which keeps an out-of-range lane
-  // low on fec_valid.
   always @(posedge clk_h) begin
     if (!rst_h_n) begin
       position     <= 7'd0;
-      valid_map    <= 128'd0;
       read_valid   <= 1'b0;
       out_of_range <= 1'b0;
     end else begin
-      position                 <= write_address + 7'd1;
-      valid_map[write_address] <= out_valid && !collision;
-      read_valid               <= valid_map[read_address];
+      position   <= write_address + 7'd1;
+      read_valid <= valid_map[read_address];
       if (out_valid)
         out_of_range <= collision;
     end
   end
 
+  // Every word, valid or not, writes its bit of the valid map, so positions
+  // behind a loss of lock read as invalid. A word written on the edge that
+  // reads its address is marked invalid, which keeps an out-of-range lane
+  // low on fec_valid. The map changes only at the write address and in
+  // reset, so each group of 16 entries is clocked only on those cycles.
+  genvar group;
+  generate
+    for (group = 0; group < 8; group = group + 1) begin : g_map
+      reg  [15:0] entries;
+      wire        map_clk;
+
+      scrx_clock_gate u_map_gate (
+        .clk         (clk_h),
+        .enable      (write_address[6:4] == group || !rst_h_n),
+        .test_enable (test_mode),
+        .gated_clk   (map_clk)
+      );
+
+      always @(posedge map_clk) begin
+        if (!rst_h_n)
+          entries <= 16'd0;
+        else
+          entries[write_address[3:0]] <= out_valid && !collision;
+      end
+
+      assign valid_map[16 * group +: 16] = entries;
+    end
+  endgenerate
+
   // Delay buffer
   scrx_delay_buffer u_buffer (
     .clk           (clk_h),
+    .test_mode     (test_mode),
     .write_enable  (out_valid),
     .write_address (write_address),
     .write_data    (out_data),

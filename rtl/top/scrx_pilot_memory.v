@@ -5,6 +5,7 @@
 module scrx_pilot_memory (
   input  wire        clk_q,
   input  wire        rst_q_n,
+  input  wire        test_mode,
 
   input  wire [7:0]  pilot_req,
   input  wire [39:0] pilot_word,
@@ -30,6 +31,7 @@ module scrx_pilot_memory (
   wire        ram_write;
   wire [7:0]  ram_address;
   wire [31:0] ram_read_data;
+  wire        ram_clk;
   integer     i;
 
   // ==========================================================================
@@ -71,8 +73,17 @@ module scrx_pilot_memory (
   assign ram_write   = register_access && register_write;
   assign ram_address = lane_access ? {grant_lane, pilot_word[5*grant_lane +: 5]} : register_address;
 
+  // The memory is clocked only on the cycles that it is enabled, which it
+  // still obeys, so its contents and outputs are as without the gate.
+  scrx_clock_gate u_ram_gate (
+    .clk         (clk_q),
+    .enable      (ram_enable),
+    .test_enable (test_mode),
+    .gated_clk   (ram_clk)
+  );
+
   scrx_pilot_ram u_ram (
-    .clk        (clk_q),
+    .clk        (ram_clk),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
