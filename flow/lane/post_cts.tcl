@@ -117,7 +117,14 @@ foreach bterm [$block getBTerms] {
 source [file join [file dirname [info script]] scenes.tcl]
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold is repaired with the kit's hold buffers, which give about twice the
+# delay of a BUFx2 for each um2 at FF. They are barred again afterwards,
+# so that no other repair takes them as buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 detailed_placement
 check_placement -verbose

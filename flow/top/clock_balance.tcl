@@ -27,9 +27,9 @@ proc register_pins {net} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[$master isSequential]} {
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
         lappend queue [[[$iterm getInst] getFirstOutput] getNet]
       }
     }
@@ -46,6 +46,10 @@ proc register_pins {net} {
 # loads 25 fF, as much as a dozen flops, so that net's driver becomes a
 # BUFx16f: on the tree's BUFx4f the flops beside the memory read 130 ps of
 # clock slew at the typical corner, against the limit of 60.
+#
+# A memory's clock gate joins the net one level up, the input of that
+# register's leaf buffer, so that the gated pin arrives with the leaf and
+# not one gate delay after it.
 set strong_master [$db findMaster BUFx16f_ASAP7_75t_L]
 foreach entry $memory_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -60,10 +64,36 @@ foreach entry $memory_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [$best getNet]
-  [[[$best getNet] getFirstOutput] getInst] swapMaster $strong_master
-  utl::info FLW 410 "$inst_name/$pin_name on [[$best getNet] getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+  set leaf [[[$best getNet] getFirstOutput] getInst]
+  if {[string match ICG* [[$iterm getInst] getMaster] getName]]} {
+    set net [[$leaf findITerm A] getNet]
+  } else {
+    set net [$best getNet]
+    $leaf swapMaster $strong_master
+  }
+  $iterm connect $net
+  utl::info FLW 410 "$inst_name/$pin_name on [$net getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
+
+# The registers' clock gates hang on the tree as sinks. Each moves to the
+# input of the leaf buffer that drives it, so that its flops arrive with
+# that leaf's flops and not one gate delay after them.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set driver [[$clock getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  $clock disconnect
+  $clock connect $input
+  incr gates
+}
+utl::info FLW 412 "$gates register clock gates moved one tree level up"
 
 # ============================================================================
 # Arrivals
@@ -235,6 +265,10 @@ estimate_parasitics -placement
 # endpoints within 90 ps of hold slack at the fast corner read at most
 # 10 ps worse once extracted than on these estimates. Margins of 50 ps here
 # and 80 ps after routing left the fe_data inputs with over 80 ps of hold
-# slack, and their 7,300 hold buffers filled the south strip.
-repair_timing_helper
+# slack, and their 7,300 hold buffers filled the south strip. Hold takes
+# the kit's hold buffers, which are barred again for every other repair.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement

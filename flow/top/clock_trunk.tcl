@@ -175,16 +175,13 @@ $root_inst setDoNotTouch 1
 lappend clock_trunk_nets $root_net
 
 move_sinks $early $root_net
-set generator_leaf [clock_buffer clock_generator_registers $delay_master $root_net $root_x [expr {$root_y + 2.0}]]
-move_sinks $registers $generator_leaf
 
-# Both join the generator's region in the west column. Outside it, the
-# legalizer put the root buffer 50 to 60 um east of the pin, beyond the
+# The root joins the generator's region in the west column. Outside it,
+# the legalizer put the root buffer 50 to 60 um east of the pin, beyond the
 # column, and in run top-r10 the port's net reached it through 67 um of
 # wire at 86 ps of slew.
 set generator_group [$block findGroup clock_generator]
 $generator_group addInst $root_inst
-$generator_group addInst [[$generator_leaf getFirstOutput] getInst]
 
 # ============================================================================
 # Trunk
@@ -245,6 +242,20 @@ dict for {index net} $tap_nets {
   move_sinks [dict get $lane_registers $index] $leaf
 }
 
+# The generator's registers take clk_core from lane 0's tap, so that their
+# clock passes the trunk and branch wire that the lanes' clocks pass, and
+# is led back west along the strip and up the channel to the column. Fed
+# from the root, as in release 1.1, their leaf needed 24 delay buffers,
+# whose delay scales with the corner while wire does not: 89.3 ps of skew
+# at FF against 61.8 ps at SS.
+set feed_y [expr {$strip_y - 6.48}]
+set feed [buffer_path clock_generator_feed [dict get $tap_nets 0] \
+  [list [list [lindex $tap_xs 0] $feed_y] [list [expr {$channel_x - 2.16}] $feed_y] \
+        [list [expr {$channel_x - 2.16}] $root_y] [list $root_x $root_y]]]
+set generator_leaf [clock_buffer clock_generator_registers $delay_master $feed $root_x [expr {$root_y + 2.0}]]
+move_sinks $registers $generator_leaf
+$generator_group addInst [[$generator_leaf getFirstOutput] getInst]
+
 # ============================================================================
 # Divided clocks of the top
 # ============================================================================
@@ -297,16 +308,23 @@ source $::env(TOP_TRUNK_LAYERS_TCL)
 # The memories' clock pins are taken off before the tree is built, and
 # join the register tree next to them afterwards. Given to the tree builder,
 # they went onto a separate macro tree clocked well before the registers.
+# A pin behind its own clock gate stays on the gate, and the gate's clock
+# pin is taken off in its place.
 set memory_clock_pins {}
 foreach inst [$block getInsts] {
   if {![string match fake* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
-      lappend memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+      continue
     }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set iterm [[$driver getInst] findITerm CLK]
+    }
+    lappend memory_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    $iterm disconnect
   }
 }
 

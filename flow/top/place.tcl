@@ -41,6 +41,32 @@ foreach name {test_mode scan_en} {
   $west addInst $inst
 }
 
+# The lanes' scan nets and the test control nets are led and buffered by
+# the scan stitch after placement. Placement's own repair would buffer them
+# first, and the stitch would then buffer them again.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "scrx_lane"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
+set queue [list [$block findNet test_mode_buffered] [$block findNet scan_en_buffered]]
+while {[llength $queue]} {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend queue [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+}
+
 foreach group [$block getGroups] {
   utl::info FLW 106 "region [$group getName]: [llength [$group getInsts]] cells with the port buffers"
 }

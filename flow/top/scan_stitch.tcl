@@ -466,6 +466,7 @@ proc groups {iterms limit reach} {
 proc control_tree {net master} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
+  $net setDoNotTouch 0
   set reach [expr {60 * $dbu}]
   set level 0
   while 1 {
