@@ -14,4 +14,6 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_routed_timing -hold_margin 15 -extract_args $extract_args
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
