@@ -114,6 +114,13 @@ equiv_mutant_job  = sed -e "s|@LIBERTY@|[$(subst $(space),$(comma)$(space),$(str
                         tools/eqcheck_mutant.yaml > $(2)
 EQUIV_MUTANT_WALL_S ?= 900
 
+# Register-by-register job of the lane against an earlier release's lane,
+# both synthesized alike, with library clock gates read as enables
+#   $(call equiv_release_job,LIBERTY FILES,JOB)
+equiv_release_job = sed -e "s|@LIBERTY@|[$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(1),'$(lib)')))]|" \
+                        -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(THREADS)|" \
+                        tools/eqcheck_release.yaml > $(2)
+
 # A check run in its own folder. Only exit 0 is a pass.
 #   $(call equiv_run,FOLDER,JOB)
 equiv_run         = cd $(1) && $(EQUIV) --config $(2)
