@@ -51,12 +51,16 @@ proc register_pins {net} {
 # register's leaf buffer, so that the gated pin arrives with the leaf and
 # not one gate delay after it.
 set strong_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set memory_gates  {}
 foreach entry $memory_clock_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [centre [$iterm getBBox]] x y
   set best ""
   foreach register [register_pins [$block findNet $net_name]] {
+    if {[string match ICG* [[[[[$register getNet] getFirstOutput] getInst] getMaster] getName]]} {
+      continue
+    }
     lassign [centre [$register getBBox]] rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -65,8 +69,9 @@ foreach entry $memory_clock_pins {
     }
   }
   set leaf [[[$best getNet] getFirstOutput] getInst]
-  if {[string match ICG* [[$iterm getInst] getMaster] getName]]} {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     set net [[$leaf findITerm A] getNet]
+    lappend memory_gates [$iterm getInst]
   } else {
     set net [$best getNet]
     $leaf swapMaster $strong_master
@@ -80,7 +85,7 @@ foreach entry $memory_clock_pins {
 # that leaf's flops and not one gate delay after them.
 set gates 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $memory_gates} {
     continue
   }
   set clock [$inst findITerm CLK]

@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set queue [list [$block findNet test_mode_buffered] [$block findNet scan_en_buffered]]
+set queue [list [[$block findBTerm test_mode] getNet] [[$block findBTerm scan_en] getNet]]
 while {[llength $queue]} {
   set net   [lindex $queue 0]
   set queue [lrange $queue 1 end]

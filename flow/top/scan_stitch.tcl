@@ -9,7 +9,7 @@ set max_length    300
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 # Domain of a flop: the port or bypass mux found behind its clock pin,
-# through buffers and inverters
+# through buffers, inverters and clock gates
 proc clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -28,6 +28,9 @@ proc clock_domain {inst} {
       return clk_q
     }
     set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm CLK]
+    }
     if {$input eq "NULL"} {
       break
     }
@@ -365,6 +368,7 @@ proc path_stops {points segment} {
 proc repeat_net {net stops master} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
+  $net setDoNotTouch 0
   set load  ""
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
