@@ -15,8 +15,9 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Clock pins of the registers below a net, through the tree's buffers
-proc register_pins {net} {
+# Clock pins of the registers below a net, through the tree's buffers and,
+# unless told not to, through the clock gates and their own trees
+proc register_pins {net {through_gates 1}} {
   set found {}
   set queue [list $net]
   while {[llength $queue]} {
@@ -29,7 +30,8 @@ proc register_pins {net} {
       set master [[$iterm getInst] getMaster]
       if {[$master isSequential] && ![string match ICG* [$master getName]]} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]] ||
+                ($through_gates && [string match ICG* [$master getName]])} {
         lappend queue [[[$iterm getInst] getFirstOutput] getNet]
       }
     }
@@ -50,6 +52,10 @@ proc register_pins {net} {
 # A memory's clock gate joins the net one level up, the input of that
 # register's leaf buffer, so that the gated pin arrives with the leaf and
 # not one gate delay after it.
+#
+# Only registers on the free tree count. The valid maps' gates have trees
+# of their own, and in run top-r14 lane 0's write gate joined one of them,
+# so that delay buffer 0 wrote only while map group 7 was open.
 set strong_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set memory_gates  {}
 foreach entry $memory_clock_pins {
@@ -57,10 +63,7 @@ foreach entry $memory_clock_pins {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [centre [$iterm getBBox]] x y
   set best ""
-  foreach register [register_pins [$block findNet $net_name]] {
-    if {[string match ICG* [[[[[$register getNet] getFirstOutput] getInst] getMaster] getName]]} {
-      continue
-    }
+  foreach register [register_pins [$block findNet $net_name] 0] {
     lassign [centre [$register getBBox]] rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -71,7 +74,7 @@ foreach entry $memory_clock_pins {
   set leaf [[[$best getNet] getFirstOutput] getInst]
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     set net [[$leaf findITerm A] getNet]
-    lappend memory_gates [$iterm getInst]
+    lappend memory_gates [list [$iterm getInst] [$best getNet]]
   } else {
     set net [$best getNet]
     $leaf swapMaster $strong_master
@@ -80,25 +83,6 @@ foreach entry $memory_clock_pins {
   utl::info FLW 410 "$inst_name/$pin_name on [$net getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 
-# The registers' clock gates hang on the tree as sinks. Each moves to the
-# input of the leaf buffer that drives it, so that its flops arrive with
-# that leaf's flops and not one gate delay after them.
-set gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $memory_gates} {
-    continue
-  }
-  set clock [$inst findITerm CLK]
-  set driver [[$clock getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-    continue
-  }
-  set input [[[$driver getInst] findITerm A] getNet]
-  $clock disconnect
-  $clock connect $input
-  incr gates
-}
-utl::info FLW 412 "$gates register clock gates moved one tree level up"
 
 # ============================================================================
 # Arrivals
@@ -207,15 +191,36 @@ proc delay_leaf {net target} {
 set report {}
 
 # The top's own clk_core registers: the generator's, and each lane clock
-# cell's, at the arrival of the lane registers that they drive. The
-# generator's registers also launch the domain resets of the top's clk_h
-# and clk_q trees, which arrive about 50 ps after clk_core, so their leaf
-# aims 25 ps late. At the lanes' arrival, as in run top-r9, the pair from
-# the top cell's rst_h_n to the output alignment read 106.5 ps at the slow
-# corner on sign-off's extraction, against the limit of 100 ps.
+# cell's, at the arrival of the lane registers that they drive.
+#
+# The sequencer samples rst_n, so sign-off wants it within 5% of the period
+# of the domain's mean arrival. Fed through the trunk, the placement
+# estimate reads its feed about 25 ps short of the extracted wire: aimed
+# 25 ps late, the sequencer stood 74.5 ps after the mean at sign-off in run
+# top-r13, so the generator's leaf aims 20 ps early.
 set core_target [expr {[mean_arrival $pins(clk_core)] + $inside(clk_core)}]
-lassign [delay_leaf [$block findNet clock_generator_registers] [expr {$core_target + 25.0}]] mean count added
-lappend report [list generator clk_core $count $added [expr {$core_target + 25.0}] $mean]
+set generator_target [expr {$core_target - 20.0}]
+lassign [delay_leaf [$block findNet clock_generator_registers] $generator_target] mean count added
+lappend report [list generator clk_core $count $added $generator_target $mean]
+
+# The top clock cell's registers launch the domain resets of the top's
+# clk_h and clk_q trees, which arrive about 50 ps after clk_core. They take
+# a leaf of their own that aims 25 ps late. On the generator's leaf, as in
+# run top-r14, the pair from rst_h_n to a valid map's gated flops read
+# 103.7 ps at the slow corner, against the limit of 100 ps.
+set cell_pins {}
+foreach iterm [register_pins [$block findNet clock_generator_registers] 0] {
+  if {[string match u_clock_generator.u_clock_cell_top.* [[$iterm getInst] getName]]} {
+    lappend cell_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set cell_buffer [insert_buffer -buffer_cell $delay_master -load_pins $cell_pins \
+                   -buffer_name clock_cell_top_buffer -net_name clock_cell_top_registers]
+set cell_net [[[$block findInst [get_full_name $cell_buffer]] findITerm Y] getNet]
+estimate_parasitics -placement
+set cell_target [expr {$core_target + 25.0}]
+lassign [delay_leaf $cell_net $cell_target] mean count added
+lappend report [list "top cell" clk_core $count $added $cell_target $mean]
 
 foreach lane $lanes index [lsearch -all $lanes *] {
   set target [expr {[arrival [$lane findITerm clk_core]] + $inside(clk_core)}]
@@ -229,6 +234,101 @@ foreach side {h q} {
   lassign [delay_leaf [$block findNet clock_top_$side] $target] mean count added
   lappend report [list "top tree" clk_$side $count $added $target $mean]
 }
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+# Each gate's clock pin goes to the tree net, from its own leaf up to two
+# levels above it, at which the pins behind the gate arrive nearest the
+# mean arrival of the domain's other registers at the slow corner. Left
+# where the tree builder put them, the valid maps' flops arrived a gate
+# delay late; one level up for every gate, as in run top-r13, they arrived
+# early and the memories' write clocks 100 ps late, so clk_h read 129.4 ps
+# of skew.
+proc tree_levels {net count} {
+  set nets [list $net]
+  for {set level 0} {$level < $count} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc gated_arrival {gate} {
+  set output [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  set registers [register_pins $output]
+  if {[llength $registers]} {
+    set pins $registers
+  }
+  mean_arrival $pins
+}
+
+set ungated {}
+set root_of {}
+foreach root {clock_generator_registers clock_top_h clock_top_q} {
+  set free {}
+  foreach iterm [register_pins [$block findNet $root]] {
+    dict set root_of $iterm $root
+  }
+  set free [register_pins [$block findNet $root] 0]
+  dict set ungated $root [mean_arrival $free]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set start [$clock getNet]
+  foreach entry $memory_gates {
+    if {[lindex $entry 0] eq $inst} {
+      set start [lindex $entry 1]
+    }
+  }
+  set root ""
+  foreach iterm [concat [register_pins [[$inst findITerm GCLK] getNet]] [register_pins $start]] {
+    if {[dict exists $root_of $iterm]} {
+      set root [dict get $root_of $iterm]
+      break
+    }
+  }
+  if {$root eq ""} {
+    continue
+  }
+  set target [dict get $ungated $root]
+  set best ""
+  foreach net [tree_levels $start 2] {
+    $clock disconnect
+    $clock connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([gated_arrival $inst] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne [$clock getNet]} {
+    $clock disconnect
+    $clock connect $best
+  }
+  if {$best ne $start} {
+    incr moved
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 412 "clock gates: $moved of them moved up the tree towards their domain's mean arrival"
 
 # ============================================================================
 # Report

@@ -287,6 +287,22 @@ foreach side {h q} {
 }
 lappend leaf_nets [[[$block findBTerm clk_reg] getNet] getName]
 
+# A register clock gate drives a tree of its own: on the gate's own drive,
+# the 16 flops of a valid-map group read up to 71 ps of clock slew at TT
+# in run top-r13, against the limit of 60.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend leaf_nets [$gated getName]
+      break
+    }
+  }
+}
+
 # ============================================================================
 # Routing of the trunk
 # ============================================================================

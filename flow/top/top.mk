@@ -201,6 +201,16 @@ TOP_LAYER      = $$(sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
 # at lane 0's ki_shift register), so the margin is 12 ps.
 TOP_ECO_HOLD_MARGIN = 12
 
+# Output ports take more, by clock. Their budgets count from the mean
+# arrival of the domain's registers, which flat timing takes over the lanes'
+# registers too. Those outnumber the top's in clk_q (8,680 to 684) and
+# arrive about 90 ps after them at FF, so flat timing read fe_offset[1] at
+# -12.4 ps of hold in runs top-r16 and top-r17, where this judgement read
+# over +52 ps. In clk_h the top's registers are the most, and flat timing
+# read fec_data[232] at -0.3 ps in run top-r13, where this judgement read
+# +12.3 ps.
+TOP_ECO_PORT_HOLD_EXTRA = clk_q 80 * 40
+
 # Mode, corner and Liberty role of each judgement session
 TOP_ECO_CASES  = func:SS:slow func:TT:typical func:FF:fast shift:SS:slow shift:TT:typical shift:FF:fast
 eco_libs       = $(LIBS_$(shell echo $(1) | tr a-z A-Z)) $(TOP_LANE_VIEWS)/scrx_lane_$(1).lib $(TOP_MEMORY_LIBS)
@@ -223,7 +233,8 @@ endef
 eco_session    = ECO_LIBS='$(call eco_libs,$(word 3,$(2)))' ECO_VERILOG=$(3)/round$(1).v \
                    ECO_SPEF=$(3)/round$(1).spef ECO_SDC=constraints/scrx_$(word 1,$(2)).sdc \
                    ECO_LIST=$(3)/round$(1)_$(word 1,$(2))_$(word 2,$(2)).txt \
-                   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SIGNOFF_MODE=$(word 1,$(2)) \
+                   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_PORT_HOLD_EXTRA='$(TOP_ECO_PORT_HOLD_EXTRA)' \
+                   SIGNOFF_MODE=$(word 1,$(2)) \
                    SIGNOFF_CORNER=$(word 2,$(2)) SIGNOFF_ROLE=$(word 3,$(2)) \
                    $(STA) -no_splash -exit scripts/eco_judge.tcl \
                    > $(4)/eco_judge_$(1)_$(word 1,$(2))_$(word 2,$(2))_$(word 3,$(2)).log 2>&1 & pids="$$pids $$!";
@@ -244,7 +255,7 @@ endef
 $(TOP_ECO).sha256: $(TOP_ROUTE) FORCE
 	$(call stamp,$@,$(TOP_DIR)/route/scrx.odb $(TOP_SDC) constraints/scrx_shift.sdc $(TOP_CONFIG) $(TOP_MACRO_LIBS) \
 	  $(TOP_LANE_FAST) tools/top_eco.tcl scripts/extract_rc.tcl scripts/eco_judge.tcl,\
-	  $(PNR_VERSION) $(TOP_DONT_USE) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CASES) $(THREADS))
+	  $(PNR_VERSION) $(TOP_DONT_USE) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_HOLD_EXTRA) $(TOP_ECO_CASES) $(THREADS))
 
 $(TOP_ECO): $(TOP_ECO).sha256
 	@rm -f $(TOP_ECO_DIR)/round* && mkdir -p $(TOP_ECO_DIR)
