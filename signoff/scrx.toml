@@ -48,6 +48,14 @@ lef = "$lane_views/scrx_lane.lef"
 gds = "build/lane/final/scrx_lane.gds"
 lib = { slow = "$lane_views/scrx_lane_slow.lib", fast = "$lane_views/scrx_lane_fast.lib", typical = "$lane_views/scrx_lane_typical.lib" }
 
+# Status and event counts across rst_n in mid-traffic, with the lanes
+# slipping at every pilot
+[[extra_bench]]
+top = "scrx_survivor_tb"
+files = ["model/scrx_arith_pkg.sv", "model/scrx_top_model_pkg.sv", "tb/scrx_channel_pkg.sv",
+         "tb/scrx_reg_master.sv", "tests/scrx_survivor_tb.sv"]
+plusargs = ["+test=stale_slips"]
+
 # Register port crossings between clk_reg and clk_q. The register port's
 # inputs are timed against clk_reg and are no crossing.
 [[crossing]]

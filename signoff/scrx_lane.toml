@@ -103,6 +103,14 @@ top = "scrx_lane_tb"
 files = ["tb/scrx_channel_pkg.sv", "tb/scrx_pilot_checker.sv", "tb/scrx_lane_tb.sv"]
 plusargs = ["+test=pilot_fetch", "+test=reset_mid_fetch"]
 
+# Pilot request spacing at every acknowledge wait, and the equalizer driven
+# past its output limit with large taps, against the lane model
+[[extra_bench]]
+top = "scrx_lane_survivor_tb"
+files = ["model/scrx_arith_pkg.sv", "model/scrx_lane_model_pkg.sv", "tb/scrx_channel_pkg.sv",
+         "tb/scrx_pilot_checker.sv", "tests/scrx_lane_survivor_tb.sv"]
+plusargs = ["+test=fetch_waits", "+test=overdrive"]
+
 # Memories of the top, which the lane's bench simulates around it
 [[macro]]
 name = "fakeram7_256x32"
