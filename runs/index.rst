@@ -304,6 +304,96 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 4,034
+   * - lane-r3
+     - lane
+     - GDS, flow (release 1.2 gates)
+     - +25.4
+     - 0
+     - +8.6
+     - n/a
+     - n/a
+     - 3,949
+   * - lane-s7
+     - lane
+     - GDS, whole sign-off of lane-r3, recorded
+     - +25.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,949
+   * - top-p1
+     - top
+     - partial sign-off of top-r13
+     - +7.7
+     - 0
+     - +4.1
+     - n/a
+     - n/a
+     - 3,342
+   * - top-r13
+     - top
+     - GDS, release 1.2 gates, ECO judgement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,319
+   * - top-r14
+     - top
+     - GDS, ECO judgement
+     - -6.2
+     - -6.2
+     - +14.8
+     - n/a
+     - n/a
+     - 3,251
+   * - top-r15
+     - top
+     - GDS, ECO judgement
+     - +12.0
+     - 0
+     - +13.2
+     - n/a
+     - n/a
+     - 3,171
+   * - top-r16
+     - top
+     - GDS, ECO judgement
+     - +4.6
+     - 0
+     - +12.9
+     - n/a
+     - n/a
+     - 3,511
+   * - top-r17
+     - top
+     - GDS, ECO judgement
+     - +4.6
+     - 0
+     - +12.9
+     - n/a
+     - n/a
+     - 3,544
+   * - top-r18
+     - top
+     - GDS, ECO judgement
+     - +4.6
+     - 0
+     - +12.9
+     - n/a
+     - n/a
+     - 3,547
+   * - top-s4
+     - top
+     - GDS, whole sign-off of top-r18, recorded
+     - +4.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 3,570
 
 2 Records
 =========
@@ -325,3 +415,5 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
    eco1_plan
    eco1
    eco1_skew
+   recovery_plan
+   recovery

@@ -11,7 +11,7 @@ eight times under a top that holds the clock dividers, the register port,
 the pilot memory, the output alignment buffers and the laser-offset
 combiner.
 
-![Routed top of release 1.1: eight lanes in one row, delay buffers in the north band, the pilot memory at the top of the west column and the PLL keep-out at the south-west corner](doc/img/scrx.png)
+![Routed top of the release 1.2 build (run top-r18): eight lanes in one row, delay buffers in the north band, the pilot memory at the top of the west column and the PLL keep-out at the south-west corner](doc/img/scrx.png)
 
 The RTL was frozen at commit 9a6d34c. Two changes followed before release
 1.0, each with a record: the top's scan ports widened to 266 bits
@@ -22,19 +22,22 @@ utilization, 44.010 x 161.46 um of core in a 45.09 x 163.62 um die, and the
 top's die of 467.424 x 226.8 um are fixed (doc/plan.rst, section 6.3).
 
 **Status: release 1.1 signed off; release 1.2 (power and area recovery)
-in progress.** One `make signoff` from a clean checkout of release 1.1
+built and signed off on the working build, its clean-checkout release run
+pending.** One `make signoff` from a clean checkout of release 1.1
 (commit e025b98) gave `SIGNOFF PASS scrx_lane` and `SIGNOFF PASS
 scrx_eco1`, with the ECO's frozen check and goals met, and every project
 check on the ECO top passed (runs/release.rst, section 7). Release 1.1
-stays the signed-off design until release 1.2 signs off.
+stays the signed-off design until release 1.2 signs off from a clean
+checkout.
 
-Since commit e025b98 the sources hold ECO 1: rtl/top/scrx_register_file.v,
-the top bench and the top's reference model are those of register map
-revision 2, and design.json runs the twelve bench runs of that revision.
-`make signoff` now builds both levels from these sources and signs off the
-lane (signoff/scrx_lane.toml) and the top (signoff/scrx.toml). This is the
-start of release 1.2, whose plan is runs/recovery_plan.rst; its figures
-are not yet those of a release.
+The sources hold ECO 1 (register map revision 2) and the changes of the
+Release 1.2 Recovery Plan (runs/recovery_plan.rst): clock gates on the
+lane's load-enable groups, the valid maps, the pilot memory and the delay
+buffers' write clocks, hold repair with the kit's hold buffers, and a top
+clock tree that balances gated and free branches. On the working build
+both levels passed their whole sign-off with the goals of release 1.2
+(runs lane-s7 and top-s4), and every project check passed
+(runs/recovery.rst).
 
 ## Releases
 
@@ -65,34 +68,47 @@ of either commit was not run after the lock changed.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of release 1.1 and the run that measured it (runs/index.rst). Runs
-lane-s6 and eco1-s1 are the whole sign-offs of the release run, on the
-lane of run lane-r2 and the ECO top of run eco1-t4. The project's own
-checks ran on the same build, with both levels extracted as sign-off
-extracts them.
+figure of the release 1.2 working build and the run that measured it
+(runs/index.rst). Runs lane-s7 and top-s4 are the whole sign-offs of the
+lane of run lane-r3 and the top of run top-r18. The project's own checks
+ran on the same build, with both levels extracted as sign-off extracts
+them ("checks").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, all lanes | 9 GBd | 8 symbols per clk_core cycle, 9.0 GBd | lane-s6, eco1-s1 bench |
-| Setup slack, func, SS | 0 ps | lane +22.5 ps, top +21.5 ps, flat +21.5 ps | lane-s6, eco1-s1, release checks |
-| Hold slack, FF | 0 ps | lane +10.0 ps, top +14.4 ps, flat +5.7 ps | lane-s6, eco1-s1, release checks |
-| Setup and hold slack, shift | 0 ps | flat +3,769.9 ps and +10.0 ps | release checks |
-| Insertion from the clk_core port, SS | 595 ps, divided 714 ps | clk_core 571.3 ps, clk_h 620.8 ps, clk_q 618.7 ps | release checks |
-| Skew per domain, block-wide | 100 ps | SS 61.8, 74.7, 70.9 ps; FF 89.3, 52.6, 60.9 ps (clk_core, clk_h, clk_q) | release checks |
-| Crossing-pair arrival difference | 100 ps | lanes 51.0 to 58.7 ps at SS, 18.8 to 29.7 ps at FF; top 90.0 ps | release checks (build/handoff/crossings.rst) |
-| SLVT share | 32% | lane 18.7%, top 0% | release checks |
-| Lane utilization | 58% | 57.4% | release check-floorplan-final |
-| Plain channels between lanes | 12 um | 5.02 um | release check-floorplan-top |
-| Routing layers | lane M1 to M6, top M1 to M7 | within them | lane-s6, eco1-s1 |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.19% and 0.19%; top 1.78% VDD, 1.58% VSS | lane-s6, eco1-s1 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | lane-s6, eco1-s1 |
-| DRC, LVS, router | 0 | 0, clean, 0 at both levels | lane-s6, eco1-s1 |
-| Scan chains | 300 flops, one domain | lane 66 to 94, top's own up to 271; 298 chains shift | release scan-shift |
-| Die area | lane 7,378 um2, top 106,012 um2 | 7,377.6 um2 and 106,011.8 um2 | lane-s6, eco1-s1 |
-| Instances | about 223,000 (doc/plan.rst, section 1) | 222,532 synthesized, 297,280 placed with taps | lane-r2, eco1-t4 |
-| ECO 1 goals | 420 cells added, 0 moved, 0 removed, 760 nets rerouted | 364, 0, 0, 737 | eco1-s1 |
-| Mutants caught | 85% and 70% | lane 96.7% and 85%, top 96.7% and 90% | lane-s6, eco1-s1 |
-| Coverage | 90% of lines and branches | lane 98.6% and 97.1%, top 97.0% and 96.2% | lane-s6, eco1-s1 |
+| Throughput, all lanes | 9 GBd | 8 symbols per clk_core cycle, 9.0 GBd | lane-s7, top-s4 bench |
+| Setup slack, func, SS | 0 ps | lane +25.4 ps, top +4.6 ps, flat +4.9 ps | lane-s7, top-s4, checks |
+| Hold slack, FF | 0 ps | lane +8.6 ps, top +12.9 ps, flat +5.8 ps | lane-s7, top-s4, checks |
+| Setup and hold slack, shift | 0 ps | flat +4,576.3 ps and +8.6 ps | checks |
+| Insertion from the clk_core port, SS | 595 ps, divided 714 ps | clk_core 588.8 ps, clk_h 619.1 ps, clk_q 626.2 ps | checks |
+| Skew per domain, block-wide | 100 ps | SS 64.8, 80.5, 67.4 ps; FF 47.2, 72.9, 72.5 ps (clk_core, clk_h, clk_q) | checks |
+| Crossing-pair arrival difference | 100 ps | lanes up to 50.3 ps at SS, 22.9 ps at FF; top 36.3 ps at SS, 34.1 ps at FF | checks |
+| SLVT share | 32% | lane 16.5%, top 0% | checks |
+| Lane utilization | 58% | 56.2% | check-floorplan-final |
+| Plain channels between lanes | 12 um | 5.02 um | check-floorplan-top |
+| Routing layers | lane M1 to M6, top M1 to M7 | within them | lane-s7, top-s4 |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.21% VDD, 0.26% VSS; top 1.31% VDD, 1.16% VSS | lane-s7, top-s4 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | lane-s7, top-s4 |
+| DRC, LVS, router | 0 | 0, clean, 0 at both levels | lane-s7, top-s4 |
+| Scan chains | 300 flops, one domain | lane 32 chains up to 94, top's own 10 up to 271; 298 chains shift | scan-shift |
+| Die area | lane 7,378 um2, top 106,012 um2 | 7,377.6 um2 and 106,011.8 um2 | lane-s7, top-s4 |
+| Instances | about 223,000 (doc/plan.rst, section 1) | 214,490 synthesized, 283,550 placed with taps | lane-s7, top-s4 |
+| Mutants caught | 85% and 70% | lane 96.7% and 85%, top 96.7% and 95% | lane-s7, top-s4 |
+| Coverage | 90% of lines and branches | lane 98.6% and 97.0%, top 97.0% and 96.1% | lane-s7, top-s4 |
+
+The goals of release 1.2 stand in each level's configuration. Power is
+sign-off's, at TT on the whole workload run, with `power.macro_mw` as in
+release 1.1.
+
+| Goal | Release 1.1 | Goal | Release 1.2 | Run |
+|---|---|---|---|---|
+| Block `power_mw` | 91.1 mW | 86.5 mW | 74.1 mW; 84.5 mW with only the sustained window's share of the memory gates' gain | top-s4 |
+| Lane `power_mw` | 6.04 mW | 5.55 mW | 5.41 mW | lane-s7 |
+| Top `cell_area_um2` | 4,034 um2 | 3,600 um2 | 3,570 um2 | top-s4 |
+| Lane `cell_area_um2` | 4,038 um2 | 3,980 um2 | 3,949 um2 | lane-s7 |
+| Block cell area (top and eight lanes) | 36,336 um2 | none | 35,159 um2 | lane-s7, top-s4 |
+| Skew per domain, SS and FF (aim) | 89.3 ps | 75 ps | 80.5 ps (clk_h, SS); the rest 72.9 ps or less | checks |
+| Crossing pairs (aim) | 90.0 ps | 80 ps | 50.3 ps | checks |
 
 ## Open items
 
@@ -100,31 +116,44 @@ signoff/pending is empty. The weaknesses that runs found are listed
 with their figures in the integration notes (doc/integration.rst, section
 11.2), in runs/bench.rst and in the ECO records.
 
-- The top's mutant draw leaves mutants 9 and 102, which `make
-  pilot-handshake` catches at the lanes' ports, and mutant 110, which the
-  equivalence checker could not decide in 900 s and no bench run catches.
-- The ECO bench does not reach saturation at 0xFFFF with a clearing read,
-  a finished read taken twice after a short `rst_n` (invisible at the
-  ports, since the count since reset is 0), or `rst_n` cuts of a SLIP_CNT
-  read. Its ports cannot tell a held request taken on R + 27 after `rst_n`
-  from one taken on R + 31, which the specification states from the RTL.
-- clk_core skew at FF stays at 89.3 ps, set by the generator's leaf of
-  LVT delay buffers against the lanes' trunk wire. A threshold swap that
-  gives 64.3 ps was timed and not applied (runs/eco1_skew.rst).
-- The router moved 71 nets beside the 666 that ECO 1 touched; 737 nets
-  were rerouted against the ECO's goal of 760.
-- Release 1.0's ECO rounds leave the top's macros PLACED in its final
-  database; ECO 1 fixes them again, and release 1.0's own floorplan check
-  runs on its detailed placement.
-- The clk_core trunk leaves a west-to-east slope of about 17 ps at the
-  lanes' clock pins. The lane's timing view reads a lane input's hold up to
-  6.2 ps better than flat timing, which the ECO stage's hold margin of 12 ps
-  covers. Timing through the memories rests on their typical-only models.
+- Mutant survivors of the release 1.2 draws (lane-s7, top-s4, and the
+  runs with the extra benches): top 27 (the status snapshot gate's clock
+  inverted, which loads the same values half a clk_core cycle early) and
+  105 (lane 7's request spacing after a fast acknowledge, invisible at
+  the top's ports); lane 104 and 107 (request spacing that only delays a
+  request, which the specification bounds from below only) and 108 (the
+  frequency CORDIC's busy flag held in its gate's enable, not decided by
+  the equivalence checker in 900 s). The extra benches
+  tests/scrx_survivor_tb.sv and tests/scrx_lane_survivor_tb.sv catch top
+  mutant 95 and lane mutant 10. The lane bench's `fetch_waits` run catches
+  top mutant 105's change in a lane of its own.
+- The bench does not reach saturation at 0xFFFF with a clearing read
+  (65,535 slips need about 2.1 million clk_core cycles, over the bench's
+  time budget). The extra top bench cuts a SLIP_CNT read with `rst_n` and
+  checks the reads after it, but accepts either value that the
+  specification allows for the cut read itself. Its ports cannot tell a
+  held request taken on R + 27 after `rst_n` from one taken on R + 31.
+- The top's setup slack is +4.6 ps at SS, on the clk_q reset from the top
+  clock cell, whose leaf aims 25 ps late for the reset pairs
+  (runs/recovery.rst, section 3.2).
+- In run top-r16 the first trunk stage's load rose from 16.4 fF to 22.5 fF
+  for the same wire, and the cause was not found. The lanes' clocks came
+  about 20 ps later (clk_core insertion 588.8 ps against the limit of
+  595 ps), and the routed repair added 3,168 hold buffers.
+- clk_h skew at SS is 80.5 ps against the aim of 75 ps, between two
+  memory clock pins.
+- The top's scan chains are stitched by place only (plan item T2 not
+  built); hold buffers on scan hops remain.
+- The top's clock gates have no equivalence proof against release 1.1,
+  since the memories are black boxes to the checker. The lane's gates are
+  proven equal to release 1.1's lane by `make equiv-release`.
+- The gates take `test_mode` on their test enable, so scan cannot see a
+  stuck enable (doc/design_review.rst, finding P7).
+- Timing through the memories rests on their typical-only models, and
+  every memory power figure is an estimate.
 - The hand-off's Liberty copies change the arcs of the one clock gate cell
-  that the lane uses (ICGx2); a netlist with another gate cell stops the
+  that both levels use (ICGx2); a netlist with another gate cell stops the
   hand-off check.
-- CI took 1,176 s against the aim of 20 minutes, beside a release build;
-  the ECO's mutants (1,168 s) set it.
 
 ## Using the repository
 
