@@ -11,38 +11,48 @@ SCRX Integration Notes
 
 The top ``scrx`` is a hard block of 467.424 x 226.8 um in ASAP7 that holds
 eight copies of the lane partition ``scrx_lane``, one fakeram7_256x32 pilot
-memory and eight fakeregfile_128x64 delay buffers, 222,187 cells over both
-levels (run top-s2). Samples enter from the front end at the south edge and
-4-bit LLRs leave for the FEC at the north edge, one symbol per clk_core cycle
-in each lane. The block runs from one clock, ``clk_core`` at 1.125 GHz from
-the chip PLL, and divides its own clk_h and clk_q. The register port runs on
-``clk_reg``. Signals route on M1 to M7, and VDD and VSS form a mesh on M8 and
-M9 fed from bumps above the block.
+memory and eight fakeregfile_128x64 delay buffers, 214,214 cells over both
+levels with buffers and ties left out (run top-s4). Samples enter from the
+front end at the south edge and 4-bit LLRs leave for the FEC at the north
+edge, one symbol per clk_core cycle in each lane. The block runs from one
+clock, ``clk_core`` at 1.125 GHz from the chip PLL, and divides its own
+clk_h and clk_q. The register port runs on ``clk_reg``. Signals route on M1
+to M7, and VDD and VSS form a mesh on M8 and M9 fed from bumps above the
+block.
 
-Every figure below names the run that made it. Run lane-r2 is the lane
-rebuilt after the acquisition fix, and run top-r12 is the routed top of
-commit 22ba25e on that lane, with its ECO. The release run built commit
-22ba25e from a clean checkout with ``make signoff``, rebuilt both layouts
-identically and ran the whole sign-off of the lane (lane-s4) and of the top
-(top-s2). The project's own checks ran on the release build and all
-passed (runs/release.rst).
+Release 1.1 (commit e025b98) is release 1.0 with ECO 1 applied to the
+top, so that a read of LOCK_CNT or SLIP_CNT clears the counter and ID
+reads 0x5C580002 (section 5.1). One ``make signoff`` from a clean checkout
+of it passed at both levels (runs lane-s6 and eco1-s1). Since then the
+sources hold that change as register map revision 2, and ECO 1's patch,
+edit script and configuration stay in commit e025b98.
 
-The lane passes its whole sign-off (lane-s4), and the top passes its
-whole sign-off (top-s2, second pass, once its figures were recorded). One
-``make signoff`` from a clean checkout of release 1.0 then gave SIGNOFF
-PASS at both levels with the same figures, and every project check passed.
+Release 1.2 recovers power and area in the same outline. It changes no
+port, pin, macro place, constraint or register. Inside, the lane has
+eleven more clock gates on its load-enable groups, and the top gates its
+valid maps (64 gates), the pilot memory's clock and the eight delay
+buffers' write clocks. Every gate is an ICGx2_ASAP7_75t_L behind the
+project's clock gate wrapper, with its test enable on ``test_mode``
+(section 9.3). Hold repair uses the kit's hold buffers, and the top's clock
+tree was rebuilt to balance the gated branches against the free ones.
 
-Release 1.1 is ECO 1 on that top (layout eco1-t4): a read of LOCK_CNT or
-SLIP_CNT clears the counter and ID reads 0x5C580002 (section 5.1). It adds
-364 cells to the top and changes no pin, outline, clock cell or place of a
-1.0 cell, and the lane is that of release 1.0. Figures below that name no
-ECO run hold for both releases: the ECO's own checks gave the same clock
-insertion, the same clk_core skew and the same IR drop, and section 9.4
-gives its timing at the hand-off. Release 1.1 is signed off by one ``make
-signoff`` from a clean checkout (runs lane-s6 and eco1-s1). After
-release 1.1 the sources hold the change of ECO 1 (register map revision
-2), and ``make signoff`` builds both levels from them; ECO 1's patch, edit
-script and configuration stay in commit e025b98.
+Every figure below names the run that made it. Figures of release 1.2 come
+from the working build of the current sources, which is not yet a
+release. Run lane-r3 is the lane's flow build and lane-s7 its whole
+sign-off. Run top-r18 is the top's flow build on that lane, with its ECO
+stage, and top-s4 its whole sign-off. Both sign-offs passed with the goals
+of release 1.2. "Checks" names the project's own checks on the build of
+top-r18 (flat timing, clock report, floorplan rules, scan shift, clock
+start and phase, pilot handshake and loop budgets), and all of them
+passed. The clock report ran on top-r17, whose clock tree is that of
+top-r18, since top-r18 changed only the padding of data paths in its ECO
+stage.
+
+Release 1.1 stays the signed-off design until ``make signoff`` from a
+clean checkout of release 1.2 passes at both levels. That run has not yet
+been made, and release 1.2 has no release commit. A figure that names a
+run of release 1.0 or 1.1 (lane-s3, lane-s4, top-r2 to top-r12, top-s2,
+eco1-p1) was not measured again on the build of release 1.2.
 
 2 Outline
 =========
@@ -57,25 +67,31 @@ the die, x east and y north.
 ==================================  ===============================  ========
 Figure                              Value                            Run
 ==================================  ===============================  ========
-Die                                 467.424 x 226.8 um, 106,012 um2  top-s2
-Core                                465.696 x 224.64 um, at (0.864,  top-s2
+Die                                 467.424 x 226.8 um, 106,012 um2  top-s4
+Core                                465.696 x 224.64 um, at (0.864,  top-s4
                                     1.08)
-Utilization of the core             63.2%                            top-s2
-Standard cells of the top           33,810                           top-r12
-Lane die                            45.09 x 163.62 um                lane-s4
-Lane utilization                    57.4%                            lane-s4
-Lane pitch                          50.112 um                        top-r12
-Channels between lanes and east     5.022 um                         top-r12
-West column, channel to lane 0      x 0 to 50, x 50 to 66.528        top-r12
-South strip                         y 0 to 21.6                      top-r12
-North band                          y 185.22 to 226.8                top-r12
+Utilization of the core, placed     61.8%                            checks
+Utilization of the core, final      62.8%                            top-s4
+Standard cells of the top           28,540                           top-s4
+Lane die                            45.09 x 163.62 um                lane-s7
+Lane utilization                    56.2%                            lane-s7
+Lane pitch                          50.112 um                        top-r18
+Channels between lanes and east     5.022 um                         top-r18
+West column, channel to lane 0      x 0 to 50, x 50 to 66.528        top-r18
+South strip                         y 0 to 21.6                      top-r18
+North band                          y 185.22 to 226.8                top-r18
 ==================================  ===============================  ========
+
+The top's standard cells are counted without filler, decap and tap cells.
+Release 1.1 placed 34,694 (eco1-s1). The utilization counts the macros,
+and it rose from placement to the final layout as the clock tree and
+repair added cells.
 
 2.2 Macro placement
 -------------------
 
-The macros are fixed at the places in the following table, which are
-those of the final DEF of run top-r12. Lane k counts
+The macros stand at the places in the following table, which are those
+of the final DEF of run top-r18 and of release 1.1. Lane k counts
 from 0 at the west end and takes ``fe_data`` bits 160k to 160k+159.
 
 ============================================================  ===================  ===========================  ======
@@ -106,8 +122,8 @@ Three bumps lie above it (VSS at (4.864, 10) and (26.464, 10), VDD at
 
 Every signal pin is placed on the edge that its neighbour faces, and the
 east edge has none. The following table gives the pins of the final DEF of
-run top-r12 by edge and layer. M4 pins are 0.24 x 0.024 um and M5 pins
-0.024 x 0.24 um, on the routing tracks.
+run top-r18 by edge and layer, which are those of release 1.1. M4 pins
+are 0.24 x 0.024 um and M5 pins 0.024 x 0.24 um, on the routing tracks.
 
 =====  =====  =====  ============================================  =======================
 Edge   Layer  Pins   Ports                                         Span (um)
@@ -153,16 +169,20 @@ Duty cycle                 50%
 Setup uncertainty, func    27 ps (3% of the period)
 Hold uncertainty           8 ps
 Setup uncertainty, shift   300 ps
-Driver, load               BUFx2_ASAP7_75t_R, 1.1 to 1.6 fF       top-s2
+Driver, load               BUFx2_ASAP7_75t_R, 1.1 to 1.6 fF       top-r18
 Transition at the port     14 to 16 ps SS, 9 to 11 ps TT,         top-s2
                            7 to 8 ps FF
-Narrowest pulse slack      338.5 ps at SS                         top-s2
+Narrowest pulse slack      359.3 ps at SS                         top-s4
 =========================  =====================================  ========
+
+The port drives one BUFx6f input through 0.17 fF of wire in run top-r18,
+the same load range as in release 1.1, so the transitions measured in
+run top-s2 were not measured again.
 
 Because every register of the block takes the rising edge, the duty cycle
 matters only for the pulse-width checks. The uncertainties are all that the
 timing allows for the PLL's period jitter. A slower edge than the BUFx2
-model at the port adds directly to the insertion delay, which has 23.7 ps
+model at the port adds directly to the insertion delay, which has 6.2 ps
 left at SS (section 4.3).
 
 4.2 Dividers
@@ -190,28 +210,36 @@ that delay, widened by 5%, as source latency on its divided clocks.
 
 The clock figures of the block are measured from the ``clk_core`` port in
 flat timing with the parasitics of both levels, as the following table
-gives. Skew is over every register of the domain in the block.
+gives. Skew is over every register and memory clock pin of the domain in
+the block, the flops behind clock gates and the gated memory pins
+included.
 
 =========================================  =======  =============  =============  ========
 Figure                                     Limit    SS             FF             Run
 =========================================  =======  =============  =============  ========
-Insertion, clk_core                        595 ps   571.3 ps       373.2 ps       top-r12
-Insertion, clk_h                           714 ps   620.8 ps       394.6 ps       top-r12
-Insertion, clk_q                           714 ps   618.7 ps       389.0 ps       top-r12
-Skew, clk_core                             100 ps   61.8 ps        89.3 ps        top-r12
-Skew, clk_h                                100 ps   76.3 ps        54.0 ps        top-r12
-Skew, clk_q                                100 ps   74.5 ps        62.3 ps        top-r12
-Crossing pairs, every lane                 100 ps   51.0 to        18.8 to        top-r12
-                                                    58.7 ps        29.7 ps
-Crossing pairs, top's own registers        100 ps   78.6 ps        88.7 ps        top-r12
+Insertion, clk_core                        595 ps   588.8 ps       386.8 ps       checks
+Insertion, clk_h                           714 ps   619.1 ps       403.3 ps       checks
+Insertion, clk_q                           714 ps   626.2 ps       401.6 ps       checks
+Skew, clk_core                             100 ps   64.8 ps        47.2 ps        checks
+Skew, clk_h                                100 ps   80.5 ps        72.9 ps        checks
+Skew, clk_q                                100 ps   67.4 ps        72.5 ps        checks
+Crossing pairs, every lane                 100 ps   44.6 to        18.1 to        checks
+                                                    55.3 ps        27.7 ps
+Crossing pairs, top's own registers        100 ps   36.3 ps        -34.1 ps       checks
 =========================================  =======  =============  =============  ========
 
 A crossing pair is a clk_core register and a clk_h or clk_q register with a
 path between them. The figure is the divided clock's arrival minus
-clk_core's. The crossing report gives every pair of every lane at SS and FF.
-The least margins are in the skew of clk_core at FF (10.7 ps) and in the
-top's own clk_h crossing pairs at FF (11.3 ps). The slowest clock-pin
-transition at TT is 49.9 ps against 60 ps (top-s2).
+clk_core's, so it is negative where the divided clock arrives first, and
+the table gives the pair of largest magnitude. The crossing report gives every pair of every lane at SS and FF. In every lane
+the worst pair is a clk_q pilot entry register (behind its clock gate)
+against the acquisition's ``run_length``, and lane 7, at the east end,
+has the largest. The least margins are in the insertion of clk_core at SS
+(6.2 ps) and in the skew of clk_h at SS (19.5 ps), whose extremes are two
+delay buffer clock pins, lane 5's write clock behind its gate at 538.6 ps
+and lane 7's read clock at 619.1 ps. The slowest clock-pin transition at
+TT is 54.2 ps against 60 ps, at the clk_h divider flop of the top's clock
+cell (top-s4).
 
 5 Resets
 ========
@@ -237,14 +265,14 @@ sections 1.2 and 1.3, gives the full sequence and what each reset leaves
 untouched. After ``rst_reg_n`` the register port refuses requests for at
 least six clk_reg cycles (same document, section 5.2).
 
-5.1 Counter reads and resets in release 1.1
--------------------------------------------
+5.1 Counter reads and resets since release 1.1
+----------------------------------------------
 
-Release 1.1 implements revision 2 of the register map, in which a read of
-LOCK_CNT or SLIP_CNT returns the count and clears that counter, and ID
-reads 0x5C580002. Firmware that must run on both releases tells them apart
-by ID. CLEAR keeps its function, and the counters still saturate at
-0xFFFF. A read that meets an increment returns the count before it and
+Releases 1.1 and 1.2 implement revision 2 of the register map, in which a
+read of LOCK_CNT or SLIP_CNT returns the count and clears that counter,
+and ID reads 0x5C580002. Firmware that must also run on release 1.0 tells
+the revisions apart by ID. CLEAR keeps its function, and the counters
+still saturate at 0xFFFF. A read that meets an increment returns the count before it and
 leaves a count of 1, so no event is lost between reads.
 
 Any reader clears the counters, a debugger that dumps the register map
@@ -278,24 +306,26 @@ Specification*, section 2.2). The neighbour's own clock must reach its
 registers at that same time. The constraints take the mean over the top's
 own registers of the clock, with the lanes and memories left out, each
 register at the midpoint of its early and late arrival. The following
-table gives those means as the sign-off timing measured them (top-s2).
+table gives those means as the sign-off timing measured them (top-s4).
 
 =========  ===========  ==========  ==========  ==========
 Clock      Mode         SS (ps)     TT (ps)     FF (ps)
 =========  ===========  ==========  ==========  ==========
-clk_core   func, shift  454.4       346.2       283.4
-clk_h      func         527.5       403.9       333.5
-clk_q      func         517.7       386.7       313.0
-clk_reg    func, shift  178.7       133.9       108.3
-clk_h      shift        447.7       349.0       292.3
-clk_q      shift        438.6       332.4       272.2
+clk_core   func, shift  460.3       355.2       294.4
+clk_h      func         537.5       408.0       336.5
+clk_q      func         538.4       398.2       318.6
+clk_reg    func, shift  145.3       107.2       86.2
+clk_h      shift        449.4       347.7       291.3
+clk_q      shift        459.3       343.7       277.7
 =========  ===========  ==========  ==========  ==========
 
-At SS no register behind a port lies more than 24.4 ps from its mean,
-against 5% of the period (top-s2). ``fe_data`` is captured inside the
-lanes, whose registers the clk_q mean leaves out. Flat timing (top-r12)
-counts every port from the mean over the lanes' registers as well, which
-is later, and every port meets its budget there too.
+At SS no register behind a port lies more than 30.8 ps from its mean,
+against 5% of the period (top-s4). That register is the reset
+sequencer's ``start`` flop, which samples ``rst_n``, with 13.7 ps left.
+``fe_data`` is captured inside the lanes, whose registers the clk_q mean
+leaves out. Flat timing (checks) counts every port from the mean over the
+lanes' registers as well, which is later, and every port meets its budget
+there too.
 
 6.2 Budgets by mode
 -------------------
@@ -320,10 +350,13 @@ Ports                                  Clock     func (ns)       shift (ns)
 ``scan_en``                            static    held at 0       held at 1
 =====================================  ========  ==============  ==============
 
-In run top-s2 the tightest output for setup is ``fec_valid`` with 579.5 ps
-of slack at SS, and for hold ``fec_data`` with 21.7 ps at FF. In flat
-timing (top-r12) the tightest hold at a port is 3.5 ps at ``fe_offset`` at
-FF.
+In run top-s4 the tightest output for setup is ``fec_data[51]`` with
+558.5 ps of slack at SS, and for hold ``fec_data[93]`` with 43.2 ps at FF.
+Flat timing (checks) gives no port a per-port figure. Its worst hold in any
+domain is 5.8 ps at FF, at a configuration register of lane 3, so every
+port has at least that much. The output ports on clk_q are padded 80 ps past the hold margin and
+the others 40 ps (run top-r18), since flat timing counts them from the
+later mean over the lanes' registers.
 
 7 Scan
 ======
@@ -339,23 +372,25 @@ lengths.
 =================  ==========  ========  ===================================  ========
 Chains             Partition   Domain    Flops                                Run
 =================  ==========  ========  ===================================  ========
-32k to 32k+18      lane k      clk_core  94 in chains 2, 4, 7, 9, 11, 14,     lane-r2
+32k to 32k+18      lane k      clk_core  94 in chains 2, 4, 7, 9, 11, 14,     lane-r3
                                          16 and 18 of the lane, 93 in the
                                          others
-32k+19             lane k      clk_h     66                                   lane-r2
-32k+20 to 32k+31   lane k      clk_q     91 in chains 22, 24, 27, 29 and      lane-r2
+32k+19             lane k      clk_h     66                                   lane-r3
+32k+20 to 32k+31   lane k      clk_q     91 in chains 22, 24, 27, 29 and      lane-r3
                                          31 of the lane, 90 in the others
-256                top         clk_h     270                                  top-r12
-257 to 261         top         clk_h     271                                  top-r12
-262                top         clk_q     227                                  top-r12
-263, 264           top         clk_q     228                                  top-r12
-265                top         clk_reg   93                                   top-r12
+256                top         clk_h     270                                  top-r18
+257 to 261         top         clk_h     271                                  top-r18
+262                top         clk_q     227                                  top-r18
+263, 264           top         clk_q     228                                  top-r18
+265                top         clk_reg   93                                   top-r18
 =================  ==========  ========  ===================================  ========
 
 Each scan flop takes the inverted output of the one before it, so a chain
 of odd length delivers the complement of what entered it. The 79 flops of
 the clock generator (dividers, reset sequencer, start, domain-reset and
-``sync_phase`` registers) are on no chain.
+``sync_phase`` registers) are on no chain. The flops behind clock gates
+stay on the chains of their clock, and every gate is held open while
+``test_mode`` is 1.
 
 7.2 Shift procedure
 -------------------
@@ -376,9 +411,9 @@ follows:
    reset again and running from R + 19.
 
 At least one ``clk_core`` edge must occur while ``test_mode`` is 1. The
-scan-shift simulation of the routed netlists of the release run shifted
-all 266 top chains and all 32 lane chains with this procedure, ``clk_reg``
-in phase with ``clk_core``.
+scan-shift simulation of the routed netlists of lane-r3 and top-r18
+(checks) shifted all 266 top chains and all 32 lane chains with this
+procedure, ``clk_reg`` in phase with ``clk_core``.
 
 8 Power
 =======
@@ -419,11 +454,29 @@ fakeregfile_128x64   8       1.5 each
 fakeram7_256x32      1       0.5
 ===================  ======  ==========
 
-On the testbench workload at TT the block draws 91.1 mW, of which 87.0 mW
-is in the macros and 4.1 mW in the top's own cells (top-s2). The
-sign-off counts each lane at the 6.04 mW of its own run (lane-s4). The
-activity comes from a simulation without cell delays, so glitch power is
-left out.
+On the testbench workload at TT the block draws 74.1 mW (top-s4), as the
+following table gives. The sign-off counts each lane at the 5.412 mW of
+its own run (lane-s7). The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+=========================================  ==========  ========
+Part                                       Power (mW)  Run
+=========================================  ==========  ========
+Eight lanes, 5.412 mW each                 43.29       lane-s7
+Memories, from their Liberty views         15.07       top-s4
+Memories, figures of the table above       12.50       top-s4
+Top's own cells                            3.24        top-s4
+**Block**                                  **74.11**   top-s4
+=========================================  ==========  ========
+
+Release 1.1 drew 91.1 mW on the same run (eco1-s1). About 10.4 mW of the
+fall of 17.0 mW is in the delay buffers' write clocks, which are gated by the write enable
+and toggle in 14.4% of the clk_h cycles of the workload. When every lane
+writes on every clk_h cycle, as in sustained traffic, those gates save
+nothing, and the block is estimated at 84.5 mW. That figure adds back the
+memory gates' gain outside the bench's sustained window, and no power run
+over that window alone was made. Every memory figure rests on the
+memories' abstract Liberty views and is an estimate.
 
 8.3 IR drop
 -----------
@@ -435,13 +488,14 @@ each level at 0.7 V.
 =====  ====  ======  ==================  ===============================  ========
 Level  Rail  Limit   Drop                Worst place                      Run
 =====  ====  ======  ==================  ===============================  ========
-Lane   VDD   1%      0.19% (1.35 mV)     lane clock buffer                lane-s4
-Lane   VSS   1%      0.19% (1.36 mV)     lane clock buffer                lane-s4
-Top    VDD   2%      1.78% (12.5 mV)     lane 3 delay buffer              top-s2
-Top    VSS   2%      1.58% (11.1 mV)     lane 4 delay buffer              top-s2
+Lane   VDD   1%      0.21% (1.49 mV)     lane clock buffer                lane-s7
+Lane   VSS   1%      0.26% (1.84 mV)     lane repair buffer               lane-s7
+Top    VDD   2%      1.31% (9.15 mV)     lane 3 delay buffer              top-s4
+Top    VSS   2%      1.16% (8.13 mV)     lane 4 delay buffer              top-s4
 =====  ====  ======  ==================  ===============================  ========
 
-The sums are 1.97% on VDD and 1.78% on VSS. Each level is analysed with
+The sums are 1.52% on VDD and 1.42% on VSS, against 1.97% and 1.78% in
+releases 1.0 and 1.1 (lane-s4 and top-s2). Each level is analysed with
 ideal supplies at its own pins, so the drop in the chip's bumps and
 package comes on top.
 
@@ -464,7 +518,8 @@ FF      0.77 V   0 C          hold, skew, crossings
 build/handoff, with a manifest that names the stage, commit, corner and
 mode of each file. It runs as the last step of ``make signoff``, once every
 project check has passed, and takes the layout views from the final
-databases of both levels (top-r12 and lane-r2).
+databases of both levels. For the build of release 1.2 these are those of
+runs top-r18 and lane-r3.
 
 ===============  ==================================================  ===============
 View             Content                                             Corners
@@ -477,7 +532,7 @@ SPEF             parasitics of the top and of the lane, extracted    SS, TT, FF
 SDC              both levels, func and shift, one file per corner    SS, TT, FF
 Liberty          timing view of the top and of the lane, func mode   SS, TT, FF
 Liberty          the kit's LVT sequential cells, with one condition  SS, TT, FF
-                 of the lane's clock gate removed (section 9.3)
+                 of the clock gate cell removed (section 9.3)
 Crossing report  every crossing pair of every lane                   SS, FF
 ===============  ==================================================  ===============
 
@@ -539,34 +594,40 @@ timing of one corner: the final DEF, the hand-off SPEF, the corner's
 Liberty (at the top with the lane's timing view and the memories), the
 project's constraints and propagated clocks.
 
-9.3 Clock gate in scan shift
-----------------------------
+9.3 Clock gates in scan shift
+-----------------------------
 
-The LMS tap update is clocked through one clock gate (ICGx2_ASAP7_75t_L),
-whose SE pin follows ``test_mode``. In scan shift the constraints hold
-``test_mode`` at 1, so the gate is held open. The kit's Liberty gives the
-gate three arcs from CLK to GCLK: an unconditional arc, which alone passes
-a rising edge, and two falling arcs with ``when`` conditions. Once case
-analysis makes the condition ``(ENA) + (!ENA * SE)`` true, the timer takes
-that conditional arc in place of the unconditional one. No rising edge of
-clk_q then passes the gate, and the registers behind it are left unclocked
-and untimed in shift mode.
+Every clock gate of the block is an ICGx2_ASAP7_75t_L behind the project's
+clock gate wrapper, with its SE pin on ``test_mode``. The lane has twelve
+(the LMS tap update, the two CORDIC datapaths, the output pair data, the
+error capture and hold, the status snapshot, the phase and frequency
+steps, the frequency word and the two pilot entries), and the top has 73
+(eight for each lane's valid map, one for the pilot memory and one for
+each delay buffer's write clock). In scan shift the constraints hold
+``test_mode`` at 1, so every gate is held open. The kit's Liberty gives
+the gate three arcs from CLK to GCLK: an unconditional arc, which alone
+passes a rising edge, and two falling arcs with ``when`` conditions. Once
+case analysis makes the condition ``(ENA) + (!ENA * SE)`` true, the timer
+takes that conditional arc in place of the unconditional one. No rising
+edge then passes the gate, and the registers and memory pins behind it
+are left unclocked and untimed in shift mode.
 
 The hand-off therefore carries a copy of the kit's sequential Liberty of
 the gate's threshold (``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib`` and its TT
 and FF files) in which only that condition is removed from the gate's CLK
-to GCLK arc. Sign-off times the lane with the same change.
-``scripts/clock_gate_liberty.tcl`` writes each copy from the kit's file in
-the build and fails unless exactly that one line per gate cell is gone and
-nothing else differs. The copies take the place of the kit's files in
-every session of the hand-off, at both levels and in both modes, since two
-files may not define one cell. The top instantiates no clock gate of its
-own, so its figures are the same with either file.
+to GCLK arc. Sign-off times both levels with the same change (lane-s7,
+top-s4). ``scripts/clock_gate_liberty.tcl`` writes each copy from the
+kit's file in the build and fails unless exactly that one line per gate
+cell is gone and nothing else differs. The copies take the place of the
+kit's files in every session of the hand-off, at both levels and in both
+modes, since two files may not define one cell.
 
-Integration must time the lane's scan shift with these copies, or with an
-equivalent fix of the gate's arcs. With the kit's files the lane's worst
-setup slack in shift at SS reads 6,906.857 ps against sign-off's
-6,600.313 ps, because the paths of the gated registers are missing.
+Integration must time scan shift at both levels with these copies, or
+with an equivalent fix of the gate's arcs. With the kit's files the lane's
+worst setup slack in shift at SS read 6,906.857 ps against sign-off's
+6,600.313 ps in release 1.1 (lane-s3), because the paths of the gated
+registers were missing. That comparison was not repeated on lane-r3 or
+top-r18, whose gated registers are more numerous.
 
 9.4 Check against sign-off
 --------------------------
@@ -591,29 +652,34 @@ setup figure.
 Before its sessions the check also fails if either netlist holds a clock
 gate cell for which the hand-off carries no Liberty copy (section 9.3).
 
-The following table gives the slacks of the required cases. The lane was
-checked against lane-s3, the whole sign-off of lane-r2. The top is that of
-ECO 1 (``HANDOFF_TOP_OUT=build/eco1/final`` at commit e025b98, layout of run eco1-t3),
-checked against run eco1-p1, a sign-off run of the ECO's configuration
-with the logic, timing, layout and deck checks. Paths through the memories in the top's figures are estimates.
+The following table gives the slacks of the required cases for the build
+of release 1.2. The hand-off was made from the final databases of runs
+lane-r3 and top-r18 and checked against their sign-off reports (lane-s7
+and top-s4). Paths through the memories in the top's figures are
+estimates.
 
 =========  =====  ============  ==============  ==============  ===========  ========
 Level      Mode   Check         Hand-off (ps)   Sign-off (ps)   Difference   Run
 =========  =====  ============  ==============  ==============  ===========  ========
-scrx_lane  func   setup at SS   22.540          22.540          0.000        lane-s3
-scrx_lane  func   hold at FF    10.027          10.027          0.000        lane-s3
-scrx_lane  shift  setup at SS   6,600.313       6,600.313       0.000        lane-s3
-scrx_lane  shift  hold at FF    10.027          10.027          0.000        lane-s3
-scrx       func   setup at SS   21.462          21.462          0.000        eco1-p1
-scrx       func   hold at FF    14.430          14.430          0.000        eco1-p1
-scrx       shift  setup at SS   3,833.302       3,833.302       0.000        eco1-p1
-scrx       shift  hold at FF    14.430          14.430          0.000        eco1-p1
+scrx_lane  func   setup at SS   25.383          25.383          0.000        lane-s7
+scrx_lane  func   hold at FF    8.645           8.645           0.000        lane-s7
+scrx_lane  shift  setup at SS   6,585.023       6,585.023       0.000        lane-s7
+scrx_lane  shift  hold at FF    8.645           8.645           0.000        lane-s7
+scrx       func   setup at SS   4.604           4.604           0.000        top-s4
+scrx       func   hold at FF    12.914          12.914          0.000        top-s4
+scrx       shift  setup at SS   4,625.821       4,625.822       -0.001       top-s4
+scrx       shift  hold at FF    12.914          12.914          0.000        top-s4
 =========  =====  ============  ==============  ==============  ===========  ========
 
 The other slacks of these sessions, setup at FF, hold at SS and the worst
 at an output port, agree within 0.05 ps. In all twelve files each clock's
 reference register is the one that sign-off chose for that level, mode
 and corner.
+
+Release 1.1 was checked in the same way, the lane against lane-s3 and the
+top of ECO 1 (layout of run eco1-t3, ``HANDOFF_TOP_OUT=build/eco1/final``
+at commit e025b98) against run eco1-p1, and every difference was within
+0.05 ps.
 
 The sign-off session also enables recovery, removal and clock gating
 checks, which are settings of the timer and not of the SDC, so an
@@ -629,16 +695,25 @@ The following were not checked, or checked in part:
   constraints time capture as well.
 - Equivalence with ``test_mode`` or ``scan_en`` at 1, and of the scan
   outputs. The scan-shift simulation covers the chains.
-- Full equivalence proofs. 24 of 11,253 compare points of the top (top-s2)
-  and 827 of 8,884 of the lane (lane-s4) rest on 20,000 random cycles.
+- Full equivalence proofs. 20 of 11,262 compare points of the top (top-s4)
+  and 821 of 8,884 of the lane (lane-s7) rest on 20,000 random cycles.
+- Equivalence of the top's clock gates with release 1.1. The memories are
+  black boxes to the checker, so the gated valid maps and memory clocks
+  are covered by the bench alone. The lane's gated RTL is proven equal to
+  the lane of release 1.1 at its ports from reset, with ``test_mode`` and
+  ``scan_en`` at 0.
+- A clock gate enable stuck at 1. Scan holds every gate open through
+  ``test_mode``, so scan cannot see it.
 - DRC on the whole die. The deck ran on 217 of 1,081 windows of the top
-  (top-s2) and 36 of 85 of the lane (lane-s4). Markers of the rules that
+  (top-s4) and 36 of 85 of the lane (lane-s7). Markers of the rules that
   stock ASAP7 blocks also break are not judged.
 - Devices in LVS. ASAP7 has no LVS deck. The metal was traced to the
   cells' pins, and the lanes to their own pins only.
 - Antennas. The kit has no antenna rules.
-- Clock-domain crossings in shift, which the crossing check does not
-  search.
+- Clock-domain crossings in shift at the top, which the crossing check
+  does not search (top-s4). In the lane it searches shift with
+  ``scan_en`` taken as 0, so paths along the scan chains are left out
+  (lane-s7).
 
 11 Open Items
 =============
@@ -646,11 +721,30 @@ The following were not checked, or checked in part:
 11.1 Sign-off
 -------------
 
-Nothing is pending at either level. The release build's first pass of the
-top's sign-off failed its record check, since the project's sign-off table
-still held the figures of the earlier top layout. With the figures
-recorded, the top passed, and a clean ``make signoff`` of release 1.0
-passed at both levels (the Release Run record, section 5).
+Nothing is pending at either level. Both levels of the release 1.2 build
+passed their whole sign-off with the goals of release 1.2 in the level's
+configuration (lane-s7 and top-s4), and the project's checks passed on
+that build. The clean ``make signoff`` of release 1.2 has not been run,
+so release 1.1 stays the signed-off design (section 1).
+
+The following table gives the goals of release 1.2 against the figures of
+its build. Power is sign-off's, at TT on the whole workload run.
+
+==================================  ============  ==========  ==========  ========
+Figure                              Release 1.1   Goal        1.2 build   Run
+==================================  ============  ==========  ==========  ========
+Lane ``power_mw``                   6.04          5.55        5.412       lane-s7
+Lane ``cell_area_um2``              4,037.7       3,980       3,948.6     lane-s7
+Top ``power_mw``                    91.1          86.5        74.108      top-s4
+Top ``cell_area_um2``               4,034.2       3,600       3,569.9     top-s4
+Skew per domain, SS and FF, ps      89.3          75 (aim)    80.5        checks
+Crossing pairs, ps                  90.0          80 (aim)    55.3        checks
+==================================  ============  ==========  ==========  ========
+
+The power goal is judged with only the sustained window's share of the
+memory gates' gain, 84.5 mW against 86.5 mW (section 8.2). The skew and
+crossing aims are not limits of the specification. Every domain meets the
+skew aim except clk_h at SS (section 4.3).
 
 11.2 Weaknesses
 ---------------
@@ -660,51 +754,58 @@ The weaknesses in the following table remain, each with its figure.
 ================================  ========================================  ========
 Weakness                          Figure                                    Run
 ================================  ========================================  ========
-Mutants 9 and 102 of the top      survive the sign-off's mutant draw, fail  top-s2
-                                  the pilot handshake check
-Mutant 13 of the top              survived the draw of top-s2; caught       top-s2
-                                  since the bench change of commit e2ba278
-Mutant 110 of the top             not proved equivalent (inconclusive       top-s2
-                                  after 900 s), no bench check
-clk_core trunk slope              about 17 ps from west to east at the      top-r8
-                                  lanes' clk_core pins
-Memory timing                     typical view only, so an estimate         top-s2
+Mutant 27 of the top              survives the sign-off's draw              top-s4
+Mutant 105 of the top             survives the sign-off's control draw      top-s4
+Mutants 10, 104, 107 and 113 of   survive the sign-off's draws              lane-s7
+the lane
+Top setup slack                   +4.6 ps at SS, on the clk_q reset from    top-s4
+                                  the top's clock cell
+clk_core insertion                588.8 ps at SS against 595 ps             checks
+clk_h skew at SS                  80.5 ps against the aim of 75 ps          checks
+Top hold buffers                  6,559 cells, 448.7 um2                    top-s4
+Memory timing and power           typical view only, so an estimate         top-s4
 Lane input hold                   the lane's timing view reads up to        top-r11
                                   6.2 ps more than flat timing
 CI duration                       1,221 s against an aim of 20 minutes      CI
 ================================  ========================================  ========
 
-The top's draw caught 28 of 30 mutants and 18 of 20 control mutants
-(top-s2), above the limits of 85% and 70%. Mutants 9 and 102 make lane 5
-or lane 7 request the second word of its pilot sequence 7 or 4 clk_q
-cycles after the first, against one request per 8 clk_q cycles. No port of
-the top shows the early request, so they survive the sign-off's own bench.
-The pilot handshake check binds a monitor into every lane of every top run
-and fails on both (*Bench and Mutants, First Pass*, section 3).
+The top's draws caught 29 of 30 mutants and 19 of 20 control mutants
+(top-s4), and the lane's 29 of 30 and 17 of 20 (lane-s7), above the limits
+of 85% and 70%. The numbers are those of the release 1.2 draws, which were
+made on the gated RTL. Mutant 27 of the top drives lane 0's status
+snapshot gate from the inverted clock of a CORDIC gate, so the snapshot
+loads the same values half a clk_core cycle early and no port shows it.
+Mutant 105 of the top and mutants 104 and 107 of the lane change the
+spacing of a lane's pilot requests, and mutant 113
+of the lane inverts a bit of the acquisition state. Mutant 10 of the lane
+changes a saturation bit of the equalizer output. No bench run of the
+sign-off shows any of them at the ports.
 
-Mutant 13 inverts bit 17 of lane 0's ``total_sum`` in the saturation
-test that drives ``total_held`` in the status block, so that a negative
-frequency word reads as -32768. It survived top-s2, since no run gave lane
-0 a negative offset. The bench of commit e2ba278 gives lane 0 the
-negative offset of reset_core and catches it (*Bench and Mutants, First
-Pass*, section 4).
+The top's worst setup path at SS runs from ``rst_q_n`` of the top's clock
+cell, whose leaf aims 25 ps late to keep the top's reset crossing pairs
+short, to the register file's ``cfg_kp_shift``, and the routed repair
+aims only 10 ps past zero (*Release 1.2 Runs*, section 5).
 
-Mutant 110 holds lane 2's phase CORDIC busy flag at 1. The equivalence
-checker stopped inconclusive at its wall budget of 900 s, because it lets
-the three clocks tick freely while the argument for equivalence rests on
-one CORDIC start every 32 clk_core cycles. No port of the lane or the top
-shows the second result, and no bench check covers it.
+From run top-r16 on, the first stage of the clk_core trunk is loaded by
+22.5 fF against 16.4 fF in top-r14 for the same 96.7 um of wire, and the
+cause was not found. The lanes' clocks arrive about 20 ps later, which
+leaves 6.2 ps of the insertion limit at SS, and the routed repair added
+3,168 hold buffers (*Release 1.2 Runs*, section 3.3). The extremes of the
+clk_h skew at SS are two delay buffer clock pins (section 4.3).
 
-The trunk's branch levels leave each west buffer's input 1.5 to 3.2 ps
-behind the east one's, from the legalized buffer positions and the jogs
-into their pins. The slope sums to about 17 ps across the lanes
-(*Top Closure*, section 5). It lies within the skew limit and was not
-traced further.
+The top's scan chains are stitched by place only, so many hold buffers
+sit on scan hops between gated and free leaves of the output alignment.
 
 At lane inputs the top reads hold through the lane's timing view, which
-the lane's flow wrote from its own extraction. Flat timing reads one lane
-input up to 6.2 ps lower. The ECO's hold margin of 12 ps covers that
-difference.
+the lane's flow wrote from its own extraction. In release 1.0, flat timing
+read one lane input up to 6.2 ps lower (top-r11). The ECO stage's hold
+margin of 12 ps covers that difference, and flat timing of the release 1.2
+build passes hold at every lane input (checks).
 
-The CI run took 1,221 s on a loaded machine, against the aim of 20
-minutes.
+The clk_core trunk slope of about 17 ps from west to east at the lanes'
+clk_core pins (top-r8) belongs to the tree of release 1.1. The clock tree
+report of top-r18 gives a spread of 1.4 ps at those pins after clock tree
+synthesis, which was not measured again on the routed layout.
+
+The CI duration was measured before release 1.2. It was not measured
+again after the lane's function checks joined CI beside the flow.

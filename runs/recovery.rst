@@ -207,7 +207,7 @@ Hold slack FF, lane, top, flat, ps       +10.0, +14.4, +5.7   +8.6, +12.9, +5.8
 Skew at SS, ps (core, h, q)              61.8, 74.7, 70.9     64.8, 80.5, 67.4
 Skew at FF, ps (core, h, q)              89.3, 52.6, 60.9     47.2, 72.9, 72.5
 Insertion at SS, ps (core, h, q)         571.3, 620.8, 618.7  588.8, 619.1, 626.2
-Crossing pairs, lanes, SS and FF, ps     58.7, 29.7           50.3, 22.9
+Crossing pairs, lanes, SS and FF, ps     58.7, 29.7           55.3, 27.7
 Crossing pairs, top, SS and FF, ps       90.0                 36.3, 34.1
 =======================================  ===================  ===================
 

@@ -82,7 +82,7 @@ them ("checks").
 | Setup and hold slack, shift | 0 ps | flat +4,576.3 ps and +8.6 ps | checks |
 | Insertion from the clk_core port, SS | 595 ps, divided 714 ps | clk_core 588.8 ps, clk_h 619.1 ps, clk_q 626.2 ps | checks |
 | Skew per domain, block-wide | 100 ps | SS 64.8, 80.5, 67.4 ps; FF 47.2, 72.9, 72.5 ps (clk_core, clk_h, clk_q) | checks |
-| Crossing-pair arrival difference | 100 ps | lanes up to 50.3 ps at SS, 22.9 ps at FF; top 36.3 ps at SS, 34.1 ps at FF | checks |
+| Crossing-pair arrival difference | 100 ps | lanes up to 55.3 ps at SS, 27.7 ps at FF; top 36.3 ps at SS, 34.1 ps at FF | checks |
 | SLVT share | 32% | lane 16.5%, top 0% | checks |
 | Lane utilization | 58% | 56.2% | check-floorplan-final |
 | Plain channels between lanes | 12 um | 5.02 um | check-floorplan-top |
@@ -108,7 +108,7 @@ release 1.1.
 | Lane `cell_area_um2` | 4,038 um2 | 3,980 um2 | 3,949 um2 | lane-s7 |
 | Block cell area (top and eight lanes) | 36,336 um2 | none | 35,159 um2 | lane-s7, top-s4 |
 | Skew per domain, SS and FF (aim) | 89.3 ps | 75 ps | 80.5 ps (clk_h, SS); the rest 72.9 ps or less | checks |
-| Crossing pairs (aim) | 90.0 ps | 80 ps | 50.3 ps | checks |
+| Crossing pairs (aim) | 90.0 ps | 80 ps | 55.3 ps | checks |
 
 ## Open items
 
@@ -149,6 +149,10 @@ with their figures in the integration notes (doc/integration.rst, section
   proven equal to release 1.1's lane by `make equiv-release`.
 - The gates take `test_mode` on their test enable, so scan cannot see a
   stuck enable (doc/design_review.rst, finding P7).
+- The top's ECO stage leaves the macros PLACED in the final database, at
+  the places that the floorplan gives them, since it unlocks every locked
+  cell after its placement. The floorplan rules are checked on the
+  detailed placement, where they are fixed.
 - Timing through the memories rests on their typical-only models, and
   every memory power figure is an estimate.
 - The hand-off's Liberty copies change the arcs of the one clock gate cell
