@@ -36,23 +36,24 @@ project's clock gate wrapper, with its test enable on ``test_mode``
 (section 9.3). Hold repair uses the kit's hold buffers, and the top's clock
 tree was rebuilt to balance the gated branches against the free ones.
 
-Every figure below names the run that made it. Figures of release 1.2 come
-from the working build of the current sources, which is not yet a
-release. Run lane-r3 is the lane's flow build and lane-s7 its whole
-sign-off. Run top-r18 is the top's flow build on that lane, with its ECO
-stage, and top-s4 its whole sign-off. Both sign-offs passed with the goals
-of release 1.2. "Checks" names the project's own checks on the build of
-top-r18 (flat timing, clock report, floorplan rules, scan shift, clock
-start and phase, pilot handshake and loop budgets), and all of them
-passed. The clock report ran on top-r17, whose clock tree is that of
-top-r18, since top-r18 changed only the padding of data paths in its ECO
-stage.
+Every figure below names the run that made it. Release 1.2 is commit
+9c3a82e. One ``make signoff`` from a clean checkout of it rebuilt both
+levels with the same DEF files as the working build and passed at both
+levels (runs lane-s8 and top-s5), and every project check passed
+(Release Runs, section 8). Run lane-r3 is the lane's flow build and
+lane-s7 its whole sign-off in the working build. Run top-r18 is the top's
+flow build on that lane, with its ECO stage, and top-s4 its whole
+sign-off. Both sign-offs passed with the goals of release 1.2, with the
+figures of the release run. "Checks" names the project's own checks on the
+build of top-r18 (flat timing, clock report, floorplan rules, scan shift,
+clock start and phase, pilot handshake and loop budgets), and all of them
+passed, with the same figures in the release run. The clock report ran on
+top-r17, whose clock tree is that of top-r18, since top-r18 changed only
+the padding of data paths in its ECO stage.
 
-Release 1.1 stays the signed-off design until ``make signoff`` from a
-clean checkout of release 1.2 passes at both levels. That run has not yet
-been made, and release 1.2 has no release commit. A figure that names a
-run of release 1.0 or 1.1 (lane-s3, lane-s4, top-r2 to top-r12, top-s2,
-eco1-p1) was not measured again on the build of release 1.2.
+A figure that names a run of release 1.0 or 1.1 (lane-s3, lane-s4, top-r2
+to top-r12, top-s2, eco1-p1) was not measured again on the build of
+release 1.2.
 
 2 Outline
 =========
@@ -724,8 +725,9 @@ The following were not checked, or checked in part:
 Nothing is pending at either level. Both levels of the release 1.2 build
 passed their whole sign-off with the goals of release 1.2 in the level's
 configuration (lane-s7 and top-s4), and the project's checks passed on
-that build. The clean ``make signoff`` of release 1.2 has not been run,
-so release 1.1 stays the signed-off design (section 1).
+that build. The clean ``make signoff`` of release 1.2 (commit 9c3a82e)
+gave the same verdicts and figures (lane-s8 and top-s5), so release 1.2
+is the signed-off design (section 1).
 
 The following table gives the goals of release 1.2 against the figures of
 its build. Power is sign-off's, at TT on the whole workload run.

@@ -394,6 +394,24 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 3,570
+   * - lane-s8
+     - lane
+     - GDS, whole sign-off (clean run of release 1.2)
+     - +25.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,949
+   * - top-s5
+     - top
+     - GDS, whole sign-off (clean run of release 1.2)
+     - +4.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 3,570
 
 2 Records
 =========

@@ -37,6 +37,8 @@ top-r17    none     output ports padded 40 ps past the margin      fe_offset[1] 
 top-r18    527ebc5  clk_q output ports padded 80 ps past the       every own check passes, 3,547 um2
                     margin
 top-s4     527ebc5  whole sign-off of top-r18, recorded            see section 4
+lane-s8,   9c3a82e  release run from a clean checkout              same DEF files and figures, SIGNOFF PASS
+top-s5                                                             at both levels (Release Runs, section 8)
 =========  =======  =============================================  ===============================================
 
 2 Lane

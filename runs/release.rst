@@ -6,8 +6,8 @@
 Release Runs
 =====================================
 
-Sections 1 to 6 record release 1.0 (commit f2cb4fa) and section 7 release
-1.1.
+Sections 1 to 6 record release 1.0 (commit f2cb4fa), section 7 release
+1.1 and section 8 release 1.2.
 
 1 Run
 =====
@@ -175,3 +175,51 @@ run and passed 19 of 19 steps in 1,176 s, under the aim of 20 minutes.
 The ECO's function checks (1,168 s, mostly mutants) set its length; the
 release configuration's took 697 s and the lane flow with its checks ran
 in the foreground beside them.
+
+8 Release 1.2
+=============
+
+Commit 9c3a82e holds the sources, tests, flow and recorded figures of
+release 1.2. It was cloned into an empty folder, with an empty build/ and
+the locked limits beside it, and built with one ``make signoff
+THREADS=8``, which builds both levels from the RTL, signs off the lane and
+the top, runs the project's checks and writes the hand-off. Nothing was
+fast-forwarded during the run, which started at 16:43 UTC on 2026-12-21
+and ended at 18:29 UTC (106 minutes) with exit status 0.
+
+The final DEF files of both levels equal those of the working build (runs
+lane-r3 and top-r18, by SHA-256), and both record checks passed against
+runs/signoff.csv. The verdicts were the following lines.
+
+::
+
+    SIGNOFF PASS scrx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are runs lane-s8 and top-s5. The goals of release 1.2 were met:
+lane ``power_mw`` 5.412 and ``cell_area_um2`` 3,948.6, block ``power_mw``
+74.108 and top ``cell_area_um2`` 3,569.9. Setup slack at SS is +25.4 ps in
+the lane and +4.6 ps at the top, hold slack at FF +8.6 ps and +12.9 ps,
+and IR drop at the top 1.31% on VDD and 1.16% on VSS. Mutants caught
+were lane 30 of 30 and 17 of 20, top 29 of 30 and 19 of 20, with the
+extra benches; by the design's own bench alone, which binds at a release,
+lane 96.7% and 85% and top 96.7% and 90%.
+
+The project's checks passed with no failing line: flat setup +4.9 ps at SS and hold +5.8 ps at FF (func), +4,576.3 ps
+and +8.6 ps (shift), insertion 588.8, 619.1 and 626.2 ps at SS, skew
+64.8, 80.5 and 67.4 ps at SS and 47.2, 72.9 and 72.5 ps at FF (clk_core,
+clk_h, clk_q), crossing pairs up to 55.3 ps in the lanes and 36.3 ps at
+the top, SLVT share 16.5% in the lane and 0% at the top, scan shift
+through 32 of 32 lane chains and 266 of 266 top chains, the clock-start,
+four-state reset and netlist clock-phase runs, the pilot handshake, the
+loop budgets (8 clk_core cycles from the derotator's input to its
+correction, 1 for the NCO and 9 clk_q cycles from pilot to taps) and the floorplan rules of both levels. ``make handoff`` then wrote
+the hand-off with its self-contained constraints, whose timing check
+agreed with the sign-off reports of lane-s8 and top-s5 within 0.046 ps
+in all 35 compared slacks. The manifest lists 32 files, 3 of them marked
+as estimates, and 12 SDC files timed against sign-off. The log of the run
+holds 306 rule and bench lines that passed and none that failed.
+
+``.ci/run`` ran in a second clone of commit 9c3a82e beside the release
+run, with an empty environment but for PATH, and passed 16 of 16 steps in
+857 s, under the aim of 20 minutes.
