@@ -341,7 +341,8 @@ check or run that covers it.
      - medium
      - Kept: the gates open on ``test_mode``, as the release asks and as
        the LMS gate of release 1.1 does. The loss of observability of the
-       enables in capture is listed as open.
+       enables in capture is listed as open. Release 1.3 moves the test
+       enable to ``scan_en`` (section 5).
      - Not covered; no fault coverage is measured
    * - P8
      - A pilot memory gate opened by the clk_reg request would take an
@@ -366,3 +367,116 @@ check or run that covers it.
      - The skew and crossing aims hold for every domain and pair at both
        levels, reported before and after, with no expected figure.
      - The project's clock and crossing reports of both levels
+
+5 Release 1.3 Plan Review
+=========================
+
+The plan of release 1.3 (Release 1.3 ECO Readiness Plan, runs) was
+reviewed before its changes were made, by one reader who had no part in it
+and had only the requirements and the plan. The following table lists
+each fault with its failing case, its fix and the check or run that covers
+it. Finding P7 of section 4 is closed by this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A pattern leaves a lane's FEC valid register at 1. The tester lowers
+       ``test_mode`` with ``rst_n`` high, and the domains run on scan data
+       until the first clk_core edge after the fall loads ``run_domains``
+       into the reset registers, so a valid word or a memory write can
+       leave the block.
+     - high
+     - The tester's exit sequence is specified: ``rst_n`` low with
+       ``scan_en`` at 0 for at least two clk_core edges, then
+       ``test_mode`` low, then ``rst_n`` high (plan section 5.1, interface
+       section on modes). The domains are then in reset before the
+       dividers leave bypass, as in release 1.2.
+     - The netlist clock-phase simulation, which leaves scan shift by that
+       sequence
+   * - E2
+     - The top's shift mode held ``scan_en`` at 1 by case analysis, so no
+       capture path was timed in any mode. In bypass clk_h and clk_q lose
+       the divider's clock-to-output, and a clk_h or clk_q launch into
+       clk_core with less functional hold margin than that fails in
+       capture.
+     - high
+     - The top's shift constraints leave ``scan_en`` free with an input
+       delay, as the lane's do, so capture paths are timed at SS and FF.
+     - Sign-off's slack check of the top's shift mode; flat timing in
+       shift mode
+   * - E3
+     - Spares were counted per level. F1 needs 8 OAI21 at the slicer, and
+       the groups that reach it held only 3 or 4. The west column held 16
+       AOI21 against the 17 of F5 and F6.
+     - high
+     - Groups hold 21 cells (4 inverters, 2 AOI21, 2 OAI21, 2 hold
+       buffers) and are counted by reach: 21 in the lane, about 58 in the
+       top, with the west column at 3 columns (plan section 3).
+     - The cell report's spare counts by level and the placed spare grid
+   * - E4
+     - The reach rule spent the whole setup slack on wire and left nothing
+       for the spare gates' own stages. The grids reached 21 to 26 um,
+       about 27 to 33 ps of wire, more than the lane's worst slack.
+     - medium
+     - The reach is derived from the slack of the path that a fix joins,
+       less two stages. The grids reach about 19 um, and a fix on a path
+       with less than about 45 ps of slack is stated to need a new base.
+     - Not covered: the wire rates are estimates until a metal-only change
+       measures them
+   * - E5
+     - The plan moved a leaf by 2 to 5 ps for 4.6 fF, while the trunk
+       moved 24.4 ps for 6.1 fF. A flop behind a gate is driven by the
+       ICGx2, captures a gate delay late and had no hold cell, and its
+       reset acts only while the gate is open.
+     - medium
+     - A change measures its net's driver in ps per fF at SS and FF on the
+       routed database and is timed again. Each group has a second hold
+       buffer. A flop behind a gate uses a gate whose enable carries a
+       reset term, or the fix adds that term.
+     - Not covered until the first metal-only change
+   * - E6
+     - With ``rst_n`` held high in every pattern no capture asserts a
+       domain reset, so the reset terms that every capture of release 1.2
+       tested are lost.
+     - medium
+     - A pattern may hold ``rst_n`` low from its last shift edge and then
+       captures reset values. Both pattern kinds are specified.
+     - Not covered: the project has no pattern generator and measures no
+       fault coverage
+   * - E7
+     - A selection in front of each of the 27 domain-reset registers adds
+       a stage to the functional reset path.
+     - low
+     - None needed. The registers took ``!test_mode && run_domains`` in
+       release 1.2 and take ``test_mode ? rst_n : run_domains`` now, one
+       cell either way.
+     - Sign-off's setup check of the top
+   * - E8
+     - The expected figures did not follow from the numbers given: 3,168
+       hold buffers at the mean size are 217 um2, not 340, and a lane
+       clock 20 ps earlier takes slack from a path that the late top cell
+       leaf launches into a lane.
+     - medium
+     - The expected figures are derived in the plan (section 7), and those
+       without a derivation are given as aims only.
+     - The release record's before-and-after table
+   * - E9
+     - A spare flop that a fix uses keeps its name, so the name alone
+       would excuse a working flop from the chains.
+     - medium
+     - The floorplan rules excuse a spare flop only while its clock pin is
+       on a tie net.
+     - The floorplan checks of both levels, with a failure case
+   * - E10
+     - A group held 14 cells, not 15, and the plan called 86.5 mW a
+       release 1.2 figure.
+     - low
+     - Counts and the power wording corrected.
+     - Not applicable
