@@ -8,10 +8,10 @@ source /opt/signoff/sdc.tcl
 # Mode
 # ============================================================================
 
-# Shift: the dividers are held and the bypass muxes pass clk_core.
+# Shift and capture: the dividers are held and the bypass muxes pass
+# clk_core. scan_en stays free, so that shift paths and capture paths
+# through the clock gates' enables are both timed at the test clock.
 set_case_analysis 1 [get_ports test_mode]
-# The chains shift on every edge in this mode.
-set_case_analysis 1 [get_ports scan_en]
 
 # ============================================================================
 # clk_core
@@ -105,6 +105,9 @@ set_input_delay  {*}$core_outside -max 4000 $core_scan_in
 set_input_delay  {*}$core_outside -min 0    $core_scan_in
 set_output_delay {*}$core_outside -max 4000 $core_scan_out
 set_output_delay {*}$core_outside -min 0    $core_scan_out
+
+set_input_delay  {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0    [get_ports scan_en]
 
 set_input_delay  {*}$reg_outside -max 4000 [get_ports {scan_in[265]}]
 set_input_delay  {*}$reg_outside -min 0    [get_ports {scan_in[265]}]

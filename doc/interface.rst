@@ -107,6 +107,15 @@ least one clk_core edge must occur while it is 1. While
 scan chain, so that leaving shift runs the start sequence of section 1.2.
 Every domain is therefore reset again when shift ends.
 
+Under ``test_mode`` a scan pattern is shifted with ``scan_en`` at 1 and
+captured with ``scan_en`` at 0. Every clock gate is open while ``scan_en``
+is 1 and follows its own enable while it is 0, so a capture edge tests the
+enables. The domain resets of the lanes and the top follow ``rst_n`` one
+clk_core edge later: the tester holds ``rst_n`` high to capture with the
+domains out of reset, and low to load reset values. The gates of the
+delay buffers and the pilot memory clock only memories, so no capture
+observes their enables.
+
 2 Top Ports
 ===========
 
@@ -446,8 +455,8 @@ cfg_ki_shift       in     5      clk_q     LANE_CTRL field
 cfg_mu_shift       in     4      clk_q     LANE_CTRL field
 cfg_kf_shift       in     4      clk_q     LANE_CTRL field
 cfg_lms_enable     in     1      clk_q     LANE_CTRL field
-test_mode          in     1      static    scan shift mode
-scan_en            in     1      static    scan enable
+test_mode          in     1      static    not read inside the lane
+scan_en            in     1      static    scan enable, gates' test enable
 scan_in            in     32     shift     chain inputs
 scan_out           out    32     shift     chain outputs
 =================  =====  =====  ========  ====================================

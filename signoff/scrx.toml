@@ -130,6 +130,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# scan_en is left free in shift mode, so that capture paths are timed
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # Power: the bumps of the integration notes, section 8.1, each fed as five
 # points along the M9 strap under its 16 um pad. The sources are written by
 # scripts/bump_sources.tcl from the top's final DEF.
@@ -249,12 +255,12 @@ sources.VSS = [
   ["M9", 458.464, 204.0], ["M9", 458.464, 207.0], ["M9", 458.464, 210.0], ["M9", 458.464, 213.0], ["M9", 458.464, 216.0]
 ]
 
-# Goals of release 1.2 (Release 1.2 Recovery Plan, section 6). Power is that
-# of the whole workload run; the plan judges it with only the sustained
-# window's share of the memory gates' gain as well.
+# Goals of release 1.3 (Release 1.3 ECO Readiness Plan, section 7). Power is
+# that of the whole workload run. The 86.5 mW of release 1.2 less the memory
+# gates' 10.46 mW, which the sustained window does not save, gives 76.0 mW.
 [[goal]]
 figure = "power_mw"
-max = 86.5
+max = 76.0
 
 [[goal]]
 figure = "cell_area_um2"

@@ -32,6 +32,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# test_mode stays a lane port, held by the top, but nothing in the lane
+# reads it: the clock gates' test enables take scan_en (design review,
+# finding P7).
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the clock gates' test enables take scan_en since release 1.3, and the lane keeps the port of its earlier releases"
+
 # Lane port budgets, derived from the top's budgets and the floorplan in
 # constraints/scrx_lane_func.sdc
 [[timing.port]]
@@ -120,11 +128,13 @@ model = ["model/macros/fakeram7_256x32.v"]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.v"]
 
-# Goals of release 1.2 (Release 1.2 Recovery Plan, section 6)
+# Goals of release 1.3 (Release 1.3 ECO Readiness Plan, section 7). The area
+# counts the spare cells. The functional cells' own goal of 3,980 um2 is held
+# by the project's cell report.
 [[goal]]
 figure = "power_mw"
 max = 5.55
 
 [[goal]]
 figure = "cell_area_um2"
-max = 3980
+max = 4000

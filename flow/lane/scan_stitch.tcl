@@ -222,9 +222,10 @@ foreach {domain order} $plan {
 # ----------------------------------------------------------------------------
 # Test control buffers
 # ----------------------------------------------------------------------------
-# The placer buffers no port under case analysis, so test_mode and scan_en
-# get their pin buffers here, ahead of their loads.
-foreach port {test_mode scan_en} {
+# The placer buffers no port under case analysis, so scan_en gets its pin
+# buffer here, ahead of its loads. test_mode has no load in the lane: the
+# clock gates' test enables take scan_en (design review, finding P7).
+foreach port {scan_en} {
   set pin_net    [[$block findBTerm $port] getNet]
   set inside_net [odb::dbNet_create $block "${port}_buffered"]
   foreach iterm [$pin_net getITerms] {

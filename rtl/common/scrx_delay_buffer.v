@@ -4,7 +4,7 @@
 
 module scrx_delay_buffer (
   input  wire        clk,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        write_enable,
   input  wire [6:0]  write_address,
   input  wire [63:0] write_data,
@@ -21,7 +21,7 @@ module scrx_delay_buffer (
   scrx_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (write_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 

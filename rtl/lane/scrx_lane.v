@@ -154,7 +154,7 @@ module scrx_lane #(
   scrx_lane_nco u_nco (
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .issue_valid      (issue_valid),
     .z_valid          (z_valid),
     .correction       (correction),
@@ -223,7 +223,7 @@ module scrx_lane #(
   scrx_lane_block_estimator u_block_estimator (
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .d_valid          (d_valid),
     .d                (d),
     .locked_now       (locked_now),
@@ -263,7 +263,7 @@ module scrx_lane #(
   scrx_lane_pilot_fetch u_pilot_fetch (
     .clk_q        (clk_q),
     .rst_q_n      (rst_q_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .want_word0   (want_word0),
     .want_word1   (want_word1),
     .want_epoch   (want_epoch),
@@ -280,7 +280,7 @@ module scrx_lane #(
     .clk_q          (clk_q),
     .rst_core_n     (rst_core_n),
     .rst_q_n        (rst_q_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .phase          (phase),
     .freq_value     (freq_value),
     .integral_term  (integral_term),
@@ -305,7 +305,7 @@ module scrx_lane #(
   scrx_lane_lms_capture u_lms_capture (
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .phase             (phase),
     .d_valid           (d_valid),
     .d                 (d),
@@ -324,7 +324,7 @@ module scrx_lane #(
   ) u_lms_update (
     .clk_q             (clk_q),
     .rst_q_n           (rst_q_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .word              (word),
     .pilot_position    (position_value),
     .error_held        (error_held),
@@ -343,7 +343,7 @@ module scrx_lane #(
     .clk_h              (clk_h),
     .rst_core_n         (rst_core_n),
     .rst_h_n            (rst_h_n),
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .phase              (phase),
     .running            (issue_valid),
     .llr                (llr),

@@ -5,7 +5,7 @@
 module scrx_lane_block_estimator (
   input  wire        clk_core,
   input  wire        rst_core_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        d_valid,
   input  wire [39:0] d,
   input  wire        locked_now,
@@ -234,7 +234,7 @@ module scrx_lane_block_estimator (
   scrx_lane_cordic u_phase_cordic (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .start      (phase_start),
     .x_in       ({{8{fourth_total_i[23]}}, fourth_total_i}),
     .y_in       ({{8{fourth_total_q[22]}}, fourth_total_q, 1'b0}),
@@ -245,7 +245,7 @@ module scrx_lane_block_estimator (
   scrx_lane_cordic u_freq_cordic (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .start      (freq_start),
     .x_in       ({{2{difference_total_i[32]}}, difference_total_i[32:3]}),
     .y_in       ({difference_total_q[32], difference_total_q[32:2]}),
@@ -277,14 +277,14 @@ module scrx_lane_block_estimator (
   scrx_clock_gate u_phase_step_gate (
     .clk         (clk_core),
     .enable      (phase_done | ~rst_core_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (phase_step_clk)
   );
 
   scrx_clock_gate u_freq_step_gate (
     .clk         (clk_core),
     .enable      (freq_done | ~rst_core_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (freq_step_clk)
   );
 

@@ -5,7 +5,7 @@
 module scrx_lane_cordic (
   input  wire        clk_core,
   input  wire        rst_core_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        start,
   input  wire [31:0] x_in,
   input  wire [31:0] y_in,
@@ -70,7 +70,7 @@ module scrx_lane_cordic (
   scrx_clock_gate u_datapath_gate (
     .clk         (clk_core),
     .enable      (start | busy),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
 

@@ -5,7 +5,7 @@
 module scrx_lane_lms_capture (
   input  wire        clk_core,
   input  wire        rst_core_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire [1:0]  phase,
   input  wire        d_valid,
   input  wire [39:0] d,
@@ -74,14 +74,14 @@ module scrx_lane_lms_capture (
   scrx_clock_gate u_capture_gate (
     .clk         (clk_core),
     .enable      (capture),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   scrx_clock_gate u_hold_gate (
     .clk         (clk_core),
     .enable      (phase == 2'd1),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 

@@ -7,7 +7,7 @@ module scrx_lane_lms_update #(
 ) (
   input  wire               clk_q,
   input  wire               rst_q_n,
-  input  wire               test_mode,
+  input  wire               scan_en,
   input  wire [159:0]       word,
   input  wire [4:0]         pilot_position,
   input  wire [47:0]        error_held,
@@ -113,7 +113,7 @@ module scrx_lane_lms_update #(
   scrx_clock_gate u_accumulator_gate (
     .clk         (clk_q),
     .enable      (update | ~rst_q_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (accumulator_clk)
   );
 

@@ -5,7 +5,7 @@
 module scrx_lane_nco (
   input  wire        clk_core,
   input  wire        rst_core_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        issue_valid,
   input  wire        z_valid,
   input  wire [15:0] correction,
@@ -64,7 +64,7 @@ module scrx_lane_nco (
   scrx_clock_gate u_freq_word_gate (
     .clk         (clk_core),
     .enable      ((issue_valid && update_position == 5'd0 && freq_step_apply) | ~rst_core_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (freq_word_clk)
   );
 

@@ -7,7 +7,7 @@ module scrx_lane_output_gearbox (
   input  wire        clk_h,
   input  wire        rst_core_n,
   input  wire        rst_h_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire [1:0]  phase,
   input  wire        running,
   input  wire [31:0] llr,
@@ -60,7 +60,7 @@ module scrx_lane_output_gearbox (
   scrx_clock_gate u_pair_gate (
     .clk         (clk_core),
     .enable      (pair_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (pair_clk)
   );
 

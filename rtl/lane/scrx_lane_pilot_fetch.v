@@ -5,7 +5,7 @@
 module scrx_lane_pilot_fetch (
   input  wire        clk_q,
   input  wire        rst_q_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire [4:0]  want_word0,
   input  wire [4:0]  want_word1,
   input  wire        want_epoch,
@@ -80,14 +80,14 @@ module scrx_lane_pilot_fetch (
   scrx_clock_gate u_entry0_gate (
     .clk         (clk_q),
     .enable      (pilot_req & pilot_ack & ~request_entry),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (entry0_clk)
   );
 
   scrx_clock_gate u_entry1_gate (
     .clk         (clk_q),
     .enable      (pilot_req & pilot_ack & request_entry),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (entry1_clk)
   );
 

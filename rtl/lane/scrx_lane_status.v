@@ -7,7 +7,7 @@ module scrx_lane_status (
   input  wire        clk_q,
   input  wire        rst_core_n,
   input  wire        rst_q_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire [1:0]  phase,
   input  wire [15:0] freq_value,
   input  wire [16:0] integral_term,
@@ -61,7 +61,7 @@ module scrx_lane_status (
   scrx_clock_gate u_snapshot_gate (
     .clk         (clk_core),
     .enable      (snapshot | ~rst_core_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 

@@ -223,7 +223,7 @@ module scrx (
   scrx_pilot_memory u_pilot_memory (
     .clk_q            (clk_q),
     .rst_q_n          (rst_q_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .pilot_req        (pilot_req),
     .pilot_word       (pilot_word),
     .pilot_ack        (pilot_ack),
@@ -242,7 +242,7 @@ module scrx (
   scrx_output_alignment u_output_alignment (
     .clk_h          (clk_h),
     .rst_h_n        (rst_h_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .lane_out_data  (out_data),
     .lane_out_valid (out_valid),
     .lane_out_sof   (out_sof),

@@ -4,6 +4,7 @@
 
 module scrx_clock_cell (
   input  wire       clk_core,
+  input  wire       rst_n,
   input  wire       test_mode,
   input  wire       start,
   input  wire       run_domains,
@@ -20,13 +21,17 @@ module scrx_clock_cell (
 
   // Start, domain resets and sync_phase, one stage from the sequencer
   // The three resets carry the same value. Each has its own register so that
-  // every domain gets its own tree from beside the divider.
+  // every domain gets its own tree from beside the divider. Under test_mode
+  // the resets follow rst_n, which the tester holds high for a capture cycle
+  // and low to load reset values (design review, finding P7). When test_mode
+  // falls, the sequencer, held in reset under test_mode, keeps run_domains
+  // low until its release count ends, so every domain is reset after scan.
   always @(posedge clk_core) begin
     if (test_mode) begin
       start_local <= 1'b0;
-      rst_core_n  <= 1'b0;
-      rst_h_n     <= 1'b0;
-      rst_q_n     <= 1'b0;
+      rst_core_n  <= rst_n;
+      rst_h_n     <= rst_n;
+      rst_q_n     <= rst_n;
       sync_phase  <= 2'd3;
     end else begin
       start_local <= start;

@@ -38,6 +38,7 @@ module scrx_clock_generator (
     for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
       scrx_clock_cell u_clock_cell (
         .clk_core    (clk_core),
+        .rst_n       (rst_n),
         .test_mode   (test_mode),
         .start       (start),
         .run_domains (run_domains),
@@ -57,6 +58,7 @@ module scrx_clock_generator (
   // sync_phase, so those two outputs stay open.
   scrx_clock_cell u_clock_cell_top (
     .clk_core    (clk_core),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .start       (start),
     .run_domains (run_domains),

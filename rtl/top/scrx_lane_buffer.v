@@ -5,7 +5,7 @@
 module scrx_lane_buffer (
   input  wire        clk_h,
   input  wire        rst_h_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire [63:0] out_data,
   input  wire        out_valid,
   input  wire        out_sof,
@@ -52,7 +52,7 @@ module scrx_lane_buffer (
       scrx_clock_gate u_map_gate (
         .clk         (clk_h),
         .enable      (write_address[6:4] == group || !rst_h_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (map_clk)
       );
 
@@ -70,7 +70,7 @@ module scrx_lane_buffer (
   // Delay buffer
   scrx_delay_buffer u_buffer (
     .clk           (clk_h),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .write_enable  (out_valid),
     .write_address (write_address),
     .write_data    (out_data),

@@ -5,7 +5,7 @@
 module scrx_output_alignment (
   input  wire         clk_h,
   input  wire         rst_h_n,
-  input  wire         test_mode,
+  input  wire         scan_en,
 
   input  wire [511:0] lane_out_data,
   input  wire [7:0]   lane_out_valid,
@@ -51,7 +51,7 @@ module scrx_output_alignment (
       scrx_lane_buffer u_buffer (
         .clk_h        (clk_h),
         .rst_h_n      (rst_h_n),
-        .test_mode    (test_mode),
+        .scan_en      (scan_en),
         .out_data     (lane_out_data[64*lane +: 64]),
         .out_valid    (lane_out_valid[lane]),
         .out_sof      (lane_out_sof[lane]),

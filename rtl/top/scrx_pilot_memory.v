@@ -5,7 +5,7 @@
 module scrx_pilot_memory (
   input  wire        clk_q,
   input  wire        rst_q_n,
-  input  wire        test_mode,
+  input  wire        scan_en,
 
   input  wire [7:0]  pilot_req,
   input  wire [39:0] pilot_word,
@@ -78,7 +78,7 @@ module scrx_pilot_memory (
   scrx_clock_gate u_ram_gate (
     .clk         (clk_q),
     .enable      (ram_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (ram_clk)
   );
 
