@@ -74,16 +74,19 @@ proc buffer_inputs {names master prefix halfway} {
 # Only the new cells move, and only the touched nets are routed again
 proc place_and_route {added touched} {
   set block [ord::get_db_block]
+  set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
       $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+
+  # Only the cells locked here are released, so the macros keep the status
+  # that the floorplan gave them.
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
   foreach net $touched {
     if {[$net getWire] ne "NULL"} {
