@@ -148,7 +148,8 @@ $(LANE_GP): $(LANE_GP).sha256
 	  $(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(call save_stage,$@,$(LANE_DIR)/place/scrx_lane_gpl))
 
 $(LANE_DP).sha256: $(LANE_GP) FORCE
-	$(call stamp,$@,$(LANE_GP) $(LANE_CONFIG) flow/lane/scan_stitch.tcl,$(PNR_VERSION) $(LANE_DONT_USE) $(THREADS))
+	$(call stamp,$@,$(LANE_GP) $(LANE_CONFIG) flow/lane/scan_stitch.tcl flow/lane/spares.tcl scripts/spares.tcl,\
+	  $(PNR_VERSION) $(LANE_DONT_USE) $(THREADS))
 
 $(LANE_DP): $(LANE_DP).sha256
 	$(call run,$(LANE_DIR),detailed placement,$(LANE_LOGS)/detailed_placement.log,\
@@ -359,6 +360,7 @@ check-floorplan-selftest: $(LANE_GP)
 	   echo "check-floorplan passed wrong rules"; exit 1; fi
 	@grep -q '^FAIL pins fe_data\*' $(LANE_REPORTS)/selftest_rules.log
 	@grep -q '^FAIL utilization' $(LANE_REPORTS)/selftest_rules.log
+	@grep -q '^FAIL unscanned scan cells' $(LANE_REPORTS)/selftest_rules.log
 	@if FLOORPLAN_DB=$(LANE_DIR)/missing.odb FLOORPLAN_RULES=$(FLOORPLAN_RULES) \
 	      $(PNR_RUN) scripts/check_floorplan.tcl > $(LANE_REPORTS)/selftest_missing.log 2>&1; then \
 	   echo "check-floorplan passed a missing database"; exit 1; fi
@@ -383,6 +385,7 @@ ci:
 -include scripts/image.mk
 -include tests/tests.mk
 -include scripts/checks.mk
+-include scripts/cell_report.mk
 -include scripts/ci.mk
 -include scripts/signoff.mk
 -include scripts/handoff.mk

@@ -700,6 +700,23 @@ rule "scan cells" [expr {[llength $flops] && ![llength $plain]}] \
   [expr {![llength $flops] ? "no flop found" : [llength $plain] ? "[llength $plain] of [llength $flops] flops without scan, first [lrange $plain 0 4]"
                                               : "[llength $flops] flops, every one a scan cell or listed as unscanned"}]
 
+# A scan cell on the unscanned list stands only while its clock pin is tied,
+# as an unused spare's is. Once an ECO clocks it, it must join a chain.
+set clocked {}
+foreach inst $flops {
+  if {![unscanned_allowed [$inst getName]] || [$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set driver    [expr {$clock_net eq "NULL" ? "NULL" : [$clock_net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    lappend clocked [$inst getName]
+  }
+}
+rule "unscanned scan cells" [expr {![llength $clocked]}] \
+  [expr {[llength $clocked] ? "[llength $clocked] listed as unscanned but clocked, first [lrange $clocked 0 4]"
+                            : "every listed scan cell has its clock tied"}]
+
 # Chains
 # Walks each chain from its scan_in port through SI and QN to a scan_out
 # port, across buffers and inverters.
@@ -762,10 +779,11 @@ proc clock_root {inst} {
   return unknown
 }
 
+# Flops listed as unscanned may have their scan input tied, as the spares do.
 set stitched 0
 foreach inst $flops {
   set si [$inst findITerm SI]
-  if {$si ne "NULL" && [$si getNet] ne "NULL"} {
+  if {$si ne "NULL" && [$si getNet] ne "NULL" && ![unscanned_allowed [$inst getName]]} {
     incr stitched
   }
 }

@@ -76,6 +76,7 @@ flow_and_checks() {
   step reset_x_selftest make reset-x-selftest
   step bench_selftest make bench-selftest
   step checks_selftest make checks-selftest TOP_LANE_VIEWS="${build}/lane/abstract_placed"
+  step cell_report_selftest make cell-report-selftest
 }
 
 release_function &

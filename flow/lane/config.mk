@@ -66,8 +66,10 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Scan chains are stitched by place before the placed netlist is repaired.
+# Scan chains are stitched by place before the placed netlist is repaired,
+# and the spare groups are added after that repair.
 export PRE_RESIZE_TCL         = $(LANE_ROOT)/flow/lane/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(LANE_ROOT)/flow/lane/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -48,9 +48,10 @@ set rules(supply_pin_layer) M6
 set rules(macro_count)      0
 
 # Scan
-# Every lane flop is scanned. The chains are stitched after a first global
-# placement in the full pass, so a placed lane from CI has none yet.
-set rules(unscanned)        {}
+# Every lane flop but the spares is scanned. The chains are stitched after a
+# first global placement in the full pass, so a placed lane from CI has none
+# yet.
+set rules(unscanned)        {spare_*}
 set rules(scan_stitched)    0
 set rules(chain_inputs)     scan_in*
 set rules(chain_count)      32

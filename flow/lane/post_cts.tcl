@@ -6,6 +6,18 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+# Held from here on like the rest of their groups. Held before the tree,
+# they would have stopped the tree builder.
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Input buffers
 # ----------------------------------------------------------------------------
 # Placement repair can leave a gate on an input's net beside the port's

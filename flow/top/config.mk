@@ -107,6 +107,7 @@ export PDN_TCL              = $(SCRX_ROOT)/flow/top/pdn.tcl
 export DONT_BUFFER_PORTS    = 1
 export PRE_GLOBAL_PLACE_TCL = $(SCRX_ROOT)/flow/top/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRX_ROOT)/flow/top/scan_stitch.tcl
+export POST_RESIZE_TCL      = $(SCRX_ROOT)/flow/top/spares.tcl
 export PLACE_DENSITY        = 0.45
 
 # ============================================================================

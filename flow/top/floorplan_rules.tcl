@@ -56,9 +56,10 @@ set rules(clock_cells)      {scrx_lane clk_h scrx_lane clk_q}
 
 # Scan
 # The clock generator (dividers, sequencer, start, domain-reset and
-# sync_phase registers) is never scanned. The top's own chains start at
-# scan_in[256] and up; the lower bits pass through to the lanes.
-set rules(unscanned)        {u_clock_generator.*}
+# sync_phase registers) and the spare flops are never scanned. The top's own
+# chains start at scan_in[256] and up; the lower bits pass through to the
+# lanes.
+set rules(unscanned)        {u_clock_generator.* spare_*}
 set rules(scan_stitched)    1
 set rules(chain_inputs)     [list {scan_in\[25[6-9]\]} {scan_in\[2[6-9][0-9]\]}]
 set rules(chain_count)      10

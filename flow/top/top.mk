@@ -126,7 +126,7 @@ $(TOP_GP): $(TOP_GP).sha256
 	  $(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(call save_stage,$@,$(TOP_DIR)/place/scrx_gpl))
 
 $(TOP_DP).sha256: $(TOP_GP) FORCE
-	$(call stamp,$@,$(TOP_GP) $(TOP_CONFIG),$(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
+	$(call stamp,$@,$(TOP_GP) $(TOP_CONFIG) flow/top/spares.tcl scripts/spares.tcl,$(PNR_VERSION) $(TOP_DONT_USE) $(THREADS))
 
 $(TOP_DP): $(TOP_DP).sha256
 	$(call run,$(TOP_DIR),detailed placement,$(TOP_LOGS)/detailed_placement.log,\
