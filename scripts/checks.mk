@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : flat timing, clocks, crossings and SLVT share
+# checks.mk : flat timing, clocks, crossings, SLVT share, scan hops
 # ============================================================================
 
 CHECKS_DIR       := $(BUILD_DIR)/checks
@@ -70,7 +70,7 @@ flat_env          = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS='$(CHECK_LIBS_$(1)
 check_session     = $(2) $(PNR_RUN) $(3) > $(1) 2>&1 || status=1; \
                     grep -E '^(PASS|FAIL|[a-z_]+: )' $(1) || { echo "no result in $(1)"; status=1; };
 
-.PHONY: checks flat-timing clock-report crossing-report slvt-share checks-selftest
+.PHONY: checks flat-timing clock-report crossing-report slvt-share scan-hops checks-selftest
 
 # ----------------------------------------------------------------------------
 # Views of each level
@@ -179,12 +179,27 @@ slvt-share: $(SLVT_LANE_NETLIST) $(SLVT_TOP_NETLIST)
 	 exit $$status
 
 # ----------------------------------------------------------------------------
+# Buffers and clock leaf changes on the top's scan hops
+# ----------------------------------------------------------------------------
+# A routed database, or a DEF read with the LEF files of the top's ECO
+
+SCAN_HOP_DB      ?= $(CHECK_TOP_DB)
+
+scan-hops: $(SCAN_HOP_DB)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	 $(call check_session,$(CHECKS_DIR)/scan_hops.log,\
+	   SCAN_HOP_DB=$(SCAN_HOP_DB) SCAN_HOP_LEFS='$(TOP_ECO_LEFS)' SCAN_HOP_REPORT=$(CHECKS_DIR)/scan_hops.txt,\
+	   scripts/scan_hop_report.tcl) \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
 checks:
 	@status=0; \
-	 for target in flat-timing clock-report crossing-report slvt-share; do \
+	 for target in flat-timing clock-report crossing-report slvt-share scan-hops; do \
 	   $(MAKE) --no-print-directory $$target || status=1; \
 	 done; \
 	 exit $$status
@@ -202,7 +217,7 @@ CHECK_SELFTEST   := $(CHECKS_DIR)/selftest
 expect_failure    = if $(3) $(PNR_RUN) $(4) > $(1) 2>&1; then echo "$(notdir $(4)) passed a bad input, see $(1)"; exit 1; fi; \
                     grep -E '$(2)' $(1) || { echo "$(notdir $(4)) printed no line '$(2)', see $(1)"; exit 1; };
 
-checks-selftest: $(FLAT_INPUTS) $(CHECK_TOP_DB)
+checks-selftest: $(FLAT_INPUTS) $(CHECK_TOP_DB) $(TOP_FP)
 	@mkdir -p $(CHECK_SELFTEST)
 	@$(call expect_failure,$(CHECK_SELFTEST)/flat_timing_missing.log,^FAIL input FLAT_LANE_NET,\
 	   $(call flat_env,ss,func) FLAT_LANE_NET=$(CHECK_SELFTEST)/missing.v,scripts/flat_timing.tcl)
@@ -219,4 +234,6 @@ checks-selftest: $(FLAT_INPUTS) $(CHECK_TOP_DB)
 	   SLVT_NETLIST=tests/cases/slvt_heavy.v SLVT_DESIGN=slvt_heavy SLVT_LIBS='$(LIBS_SLOW)',scripts/slvt_share.tcl)
 	@$(call expect_failure,$(CHECK_SELFTEST)/channels_tight.log,^FAIL channels scrx_lane,\
 	   FLOORPLAN_DB=$(CHECK_TOP_DB) FLOORPLAN_RULES=tests/cases/floorplan_tight_channels.tcl,scripts/check_floorplan.tcl)
+	@$(call expect_failure,$(CHECK_SELFTEST)/scan_hops_unstitched.log,^FAIL scan hops: no chain found,\
+	   SCAN_HOP_DB=$(TOP_FP),scripts/scan_hop_report.tcl)
 	@echo "checks-selftest: every check failed on its bad input as expected"

@@ -119,12 +119,38 @@ foreach domain $domains {
 }
 
 # ============================================================================
-# Order by place
+# Order by clock leaf, then place
 # ============================================================================
 
-# A domain is cut across its longer side into one part a chain. Each part
-# is walked in stripes of ten rows, west to east and back.
-set stripe [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+# Hold repair buffers each hop between two clock leaves that arrive apart,
+# so a chain takes one leaf after another. The flops of a clock gate form
+# their own tree and stay together in one chain. The tree builder's
+# clusters of the free flops (12 flops within 20 um) are not known yet, and
+# squares of 15 um stand in for them. Gates and squares are walked by their
+# centres in columns along the domain's longer side, up and down in turn,
+# and the flops of each in stripes of four rows.
+set square [expr {15 * [$block getDbUnitsPerMicron]}]
+set stripe [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell   [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$cell getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
 
 proc serpentine {insts stripe} {
   set rows {}
@@ -145,6 +171,90 @@ proc serpentine {insts stripe} {
     set turn [expr {!$turn}]
   }
   return $order
+}
+
+# Leaf groups of a domain in walking order, each a gate flag and its flops
+proc leaf_groups {insts square stripe} {
+  set points [lmap inst $insts {centre $inst}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+
+  set members {}
+  foreach inst $insts point $points {
+    set gate [clock_gate $inst]
+    if {$gate eq ""} {
+      set key [list square [expr {[lindex $point 0] / $square}] [expr {[lindex $point 1] / $square}]]
+    } else {
+      set key [list gate $gate]
+    }
+    dict lappend members $key $inst
+  }
+
+  set columns {}
+  dict for {key group} $members {
+    set along 0
+    set across 0
+    foreach inst $group {
+      set point [centre $inst]
+      incr along  [lindex $point $axis]
+      incr across [lindex $point [expr {1 - $axis}]]
+    }
+    set count [llength $group]
+    set gated [expr {[lindex $key 0] eq "gate"}]
+    dict lappend columns [expr {$along / $count / $square}] [list [expr {$across / $count}] $gated $group]
+  }
+
+  set order {}
+  set turn 0
+  foreach column [lsort -integer [dict keys $columns]] {
+    set sorted [lsort -integer -index 0 [dict get $columns $column]]
+    if {$turn} {
+      set sorted [lreverse $sorted]
+    }
+    foreach item $sorted {
+      lappend order [list [lindex $item 1] [serpentine [lindex $item 2] $stripe]]
+    }
+    set turn [expr {!$turn}]
+  }
+  return $order
+}
+
+# Each chain ends at the cut nearest its share of the domain that falls
+# outside a gate's flops.
+proc cut_chains {groups count} {
+  set flops {}
+  set open {}
+  foreach group $groups {
+    lassign $group gated insts
+    foreach inst $insts index [lsearch -all $insts *] {
+      lappend flops $inst
+      lappend open [expr {!$gated || $index == 0}]
+    }
+  }
+  set total [llength $flops]
+  set parts {}
+  set start 0
+  for {set part 1} {$part <= $count} {incr part} {
+    set end $total
+    if {$part < $count} {
+      set aim [expr {($part * $total) / $count}]
+      for {set offset 0} {$offset < $total} {incr offset} {
+        if {$aim - $offset > $start && [lindex $open [expr {$aim - $offset}]]} {
+          set end [expr {$aim - $offset}]
+          break
+        }
+        if {$aim + $offset < $total && [lindex $open [expr {$aim + $offset}]]} {
+          set end [expr {$aim + $offset}]
+          break
+        }
+      }
+    }
+    lappend parts [lrange $flops $start [expr {$end - 1}]]
+    set start $end
+  }
+  return $parts
 }
 
 # A synchronizer's second stage follows its first, so that the first stage
@@ -173,20 +283,11 @@ proc keep_synchronizers {order} {
 
 set plan {}
 foreach domain $domains {
-  set points [lmap inst $flops($domain) {centre $inst}]
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed [lmap inst $flops($domain) point $points {list [lindex $point $axis] $inst}]
-  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-  set total [llength $sorted]
-  set start 0
-  for {set part 0} {$part < $chains($domain)} {incr part} {
-    set end [expr {(($part + 1) * $total) / $chains($domain)}]
-    set order [serpentine [lrange $sorted $start [expr {$end - 1}]] $stripe]
+  foreach order [cut_chains [leaf_groups $flops($domain) $square $stripe] $chains($domain)] {
+    if {[llength $order] > $max_length} {
+      utl::warn FLW 317 "$domain: a chain of [llength $order] flops after the cuts at clock gates, over the limit of $max_length"
+    }
     lappend plan $domain [keep_synchronizers $order]
-    set start $end
   }
 }
 
@@ -555,8 +656,9 @@ foreach row $report {
 }
 puts $channel ""
 foreach domain $domains {
+  set lengths [lmap row $report {expr {[lindex $row 1] eq $domain ? [lindex $row 2] : 0}}]
   puts $channel [format "%-9s %5d flops in %d chains of up to %d (limit %d)" $domain [llength $flops($domain)] \
-    $chains($domain) [longest [llength $flops($domain)] $chains($domain)] $max_length]
+    $chains($domain) [tcl::mathfunc::max {*}$lengths] $max_length]
 }
 close $channel
 
