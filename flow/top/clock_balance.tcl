@@ -11,6 +11,18 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set delay_master BUFx4f_ASAP7_75t_L
 
+# ============================================================================
+# Spare flops
+# ============================================================================
+
+# Held from here on like the rest of their groups. Held before the tree,
+# they would have stopped the tree builder.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -203,25 +215,6 @@ set generator_target [expr {$core_target - 20.0}]
 lassign [delay_leaf [$block findNet clock_generator_registers] $generator_target] mean count added
 lappend report [list generator clk_core $count $added $generator_target $mean]
 
-# The top clock cell's registers launch the domain resets of the top's
-# clk_h and clk_q trees, which arrive about 50 ps after clk_core. They take
-# a leaf of their own that aims 25 ps late. On the generator's leaf, as in
-# run top-r14, the pair from rst_h_n to a valid map's gated flops read
-# 103.7 ps at the slow corner, against the limit of 100 ps.
-set cell_pins {}
-foreach iterm [register_pins [$block findNet clock_generator_registers] 0] {
-  if {[string match u_clock_generator.u_clock_cell_top.* [[$iterm getInst] getName]]} {
-    lappend cell_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-}
-set cell_buffer [insert_buffer -buffer_cell $delay_master -load_pins $cell_pins \
-                   -buffer_name clock_cell_top_buffer -net_name clock_cell_top_registers]
-set cell_net [[[$block findInst [get_full_name $cell_buffer]] findITerm Y] getNet]
-estimate_parasitics -placement
-set cell_target [expr {$core_target + 25.0}]
-lassign [delay_leaf $cell_net $cell_target] mean count added
-lappend report [list "top cell" clk_core $count $added $cell_target $mean]
-
 foreach lane $lanes index [lsearch -all $lanes *] {
   set target [expr {[arrival [$lane findITerm clk_core]] + $inside(clk_core)}]
   lassign [delay_leaf [$block findNet clock_lane_registers_$index] $target] mean count added
@@ -373,7 +366,50 @@ estimate_parasitics -placement
 # slack, and their 7,300 hold buffers filled the south strip. Hold takes
 # the kit's hold buffers, which are barred again for every other repair.
 repair_timing_helper -setup
+
+# The top clock cell's registers launch the domain resets of the top's
+# clk_h and clk_q trees, which arrive about 50 ps after clk_core. They take
+# a leaf of their own that aims 25 ps late. On the generator's leaf, as in
+# run top-r14, the pair from rst_h_n to a valid map's gated flops read
+# 103.7 ps at the slow corner, against the limit of 100 ps.
+#
+# The leaf is added after the setup repair. Added before it, as in run
+# top-r16, it cut the rst_h_n path into the output alignment from 71 ps to
+# 33 ps of setup on these estimates, within what the repair's sizing pass
+# keeps in hand, and the repair resized 6,769 cells instead of 781 and added
+# 396 um2. The routed repair sees the leaf.
+set cell_pins {}
+foreach iterm [register_pins [$block findNet clock_generator_registers] 0] {
+  if {[string match u_clock_generator.u_clock_cell_top.* [[$iterm getInst] getName]]} {
+    lappend cell_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set cell_buffer [insert_buffer -buffer_cell $delay_master -load_pins $cell_pins \
+                   -buffer_name clock_cell_top_buffer -net_name clock_cell_top_registers]
+set cell_net [[[$block findInst [get_full_name $cell_buffer]] findITerm Y] getNet]
+estimate_parasitics -placement
+set cell_target [expr {$core_target + 25.0}]
+lassign [delay_leaf $cell_net $cell_target] mean count added
+set channel [open $::env(TOP_BUILD)/reports/clock_tree.rpt a]
+puts $channel [format "%-12s %-9s %9d %7d %11.1f %11.1f" "top cell" clk_core $count $added $cell_target $mean]
+close $channel
+
+estimate_parasitics -placement
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
+
+# ============================================================================
+# Trunk rule for the router
+# ============================================================================
+
+# Spacing alone for the router, once nothing here aims on estimates (see
+# clock_trunk.tcl)
+set routed_rule [$block findNonDefaultRule clock_trunk_routed]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    $net setNonDefaultRule $routed_rule
+  }
+}

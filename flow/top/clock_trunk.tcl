@@ -307,9 +307,20 @@ foreach inst [$block getInsts] {
 # Routing of the trunk
 # ============================================================================
 
-# Trunk and branches at double width and spacing, on M6 and M5 where they
-# turn north. The leaf nets are left to the tree builder's own rules.
+# Trunk and branches on M6, and on M5 where they turn north. The leaf nets
+# are left to the tree builder's own rules.
+#
+# The trunk has two rules. Double width is not in the M5 and M6 width
+# tables, so the router wrote every trunk wire at the least width and
+# without the rule's spacing (TAPER), and the trunk's load followed whatever
+# it routed on the next tracks: in run top-r16 the first stage read 22.5 fF
+# against 16.4 fF in top-r15, on the same 96.5 um of M6. The router gets
+# double spacing alone, which keeps the next track on either side free. The
+# balance step aims its leaves on estimates that price double width, and
+# swaps the rules at its end: priced at the least width, the lanes' clock
+# pins read 52 ps later and the top's clk_q reset pair reached 103.7 ps.
 create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+create_ndr -name clock_trunk_routed -spacing {M5:M6 *2}
 set trunk_route_nets {}
 foreach net $clock_trunk_nets {
   if {[regexp {^clock_(.*registers.*|top_h|top_q)$} [$net getName]]} {
