@@ -23,5 +23,6 @@ signoff-top: top signoff-lane
 
 signoff-checks: signoff-top
 	$(MAKE) -k --no-print-directory checks check-floorplan-final check-floorplan-top \
-	  scan-shift clock-start reset-x clock-phase-netlist pilot-handshake loop-budgets CHECK_STAGE=final
+	  cell-report scan-shift scan-capture scan-capture-selftest clock-start reset-x clock-phase-netlist \
+	  pilot-handshake loop-budgets CHECK_STAGE=final
 	$(MAKE) --no-print-directory handoff

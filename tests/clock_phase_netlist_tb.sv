@@ -349,8 +349,17 @@ module clock_phase_netlist_tb;
       wait_edges(4);
       clock_running = 1'b0;
       #20;
+
+      // Exit sequence: rst_n low for two edges, then test_mode low
       scan_en = 1'b0;
+      rst_n = 1'b0;
+      #20;
+      clock_running = 1'b1;
+      wait_edges(2);
+      clock_running = 1'b0;
+      #20;
       test_mode = 1'b0;
+      rst_n = 1'b1;
       #20;
       half_period = FUNCTIONAL_HALF;
       arm($sformatf("shift exit from state %0d", state), core_edge + 1);

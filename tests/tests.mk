@@ -45,6 +45,7 @@ reset-x-selftest:
 
 -include tests/scan.mk
 -include tests/clock_phase.mk
+-include tests/capture.mk
 -include tests/pilot.mk
 -include tests/loop_budgets.mk
 -include tests/bench_selftest.mk
