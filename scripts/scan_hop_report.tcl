@@ -93,12 +93,21 @@ proc source_of {net} {
 # Hops
 # ============================================================================
 
-# Every scan flop's SI pin back to the flop or port that drives it
+# Every scan flop's SI pin back to the flop or port that drives it. Spare
+# flops, whose SI stands on a tie cell, are on no chain.
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    lappend flops $inst
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
   }
+  set si_net [[$inst findITerm SI] getNet]
+  set driver [expr {$si_net eq "NULL" ? "NULL" : [$si_net getFirstOutput]}]
+  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    incr spares
+    continue
+  }
+  lappend flops $inst
 }
 if {![llength $flops]} {
   give_up "no scan flop in $::env(SCAN_HOP_DB)"
@@ -261,6 +270,7 @@ proc figure {counts areas kind} {
 
 set lines {}
 lappend lines "Scan hops of $::env(SCAN_HOP_DB)"
+lappend lines "Spare flops with a tied scan input, on no chain: $spares"
 lappend lines ""
 lappend lines "Hops run from a flop's QN to the next flop's SI. Legs run from the scan input port to the"
 lappend lines "first flop and from the last flop to the scan output port. Areas in um2."

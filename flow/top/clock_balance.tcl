@@ -224,6 +224,7 @@ foreach lane $lanes index [lsearch -all $lanes *] {
 # The top's clk_h and clk_q trees, at the lanes' divided-clock registers
 foreach side {h q} {
   set target [expr {[mean_arrival $pins(clk_$side)] + $inside(clk_$side)}]
+  set tree_target($side) $target
   lassign [delay_leaf [$block findNet clock_top_$side] $target] mean count added
   lappend report [list "top tree" clk_$side $count $added $target $mean]
 }
@@ -368,30 +369,39 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 
 # The top clock cell's registers launch the domain resets of the top's
-# clk_h and clk_q trees, which arrive about 50 ps after clk_core. They take
-# a leaf of their own that aims 25 ps late. On the generator's leaf, as in
-# run top-r14, the pair from rst_h_n to a valid map's gated flops read
-# 103.7 ps at the slow corner, against the limit of 100 ps.
+# clk_h and clk_q trees, which arrive after clk_core. They take leaves of
+# their own: rst_q_n and start 25 ps late, and rst_h_n 30 ps before the top's
+# clk_h tree. On the generator's leaf, as in run top-r14, the pair from
+# rst_h_n to a valid map's gated flops read 103.7 ps at the slow corner,
+# against the limit of 100 ps. With all three 25 ps late, as in run top-r20,
+# that pair read 111.8 ps once the lanes' clk_core came 65 ps earlier than
+# their divided clocks, while rst_q_n's path into the register file kept
+# only 23 ps of setup.
 #
-# The leaf is added after the setup repair. Added before it, as in run
-# top-r16, it cut the rst_h_n path into the output alignment from 71 ps to
-# 33 ps of setup on these estimates, within what the repair's sizing pass
-# keeps in hand, and the repair resized 6,769 cells instead of 781 and added
-# 396 um2. The routed repair sees the leaf.
-set cell_pins {}
-foreach iterm [register_pins [$block findNet clock_generator_registers] 0] {
-  if {[string match u_clock_generator.u_clock_cell_top.* [[$iterm getInst] getName]]} {
-    lappend cell_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-}
-set cell_buffer [insert_buffer -buffer_cell $delay_master -load_pins $cell_pins \
-                   -buffer_name clock_cell_top_buffer -net_name clock_cell_top_registers]
-set cell_net [[[$block findInst [get_full_name $cell_buffer]] findITerm Y] getNet]
-estimate_parasitics -placement
-set cell_target [expr {$core_target + 25.0}]
-lassign [delay_leaf $cell_net $cell_target] mean count added
+# The leaves are added after the setup repair. Added before it, as in run
+# top-r16, the late leaf cut the rst_h_n path into the output alignment
+# from 71 ps to 33 ps of setup on these estimates, within what the
+# repair's sizing pass keeps in hand, and the repair resized 6,769 cells
+# instead of 781 and added 396 um2. The routed repair sees the leaves.
 set channel [open $::env(TOP_BUILD)/reports/clock_tree.rpt a]
-puts $channel [format "%-12s %-9s %9d %7d %11.1f %11.1f" "top cell" clk_core $count $added $cell_target $mean]
+foreach {leaf pattern target} [list \
+    clock_cell_top_registers u_clock_generator.u_clock_cell_top.* [expr {$core_target + 25.0}] \
+    clock_cell_top_h_register u_clock_generator.u_clock_cell_top.rst_h_n* [expr {$tree_target(h) - 30.0}]] {
+  set cell_pins {}
+  foreach iterm [register_pins [$block findNet clock_generator_registers] 0] {
+    set name [[$iterm getInst] getName]
+    if {[string match $pattern $name] && ($leaf ne "clock_cell_top_registers" || ![string match *rst_h_n* $name])} {
+      lappend cell_pins [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  set cell_buffer [insert_buffer -buffer_cell $delay_master -load_pins $cell_pins \
+                     -buffer_name ${leaf}_buffer -net_name $leaf]
+  set cell_net [[[$block findInst [get_full_name $cell_buffer]] findITerm Y] getNet]
+  estimate_parasitics -placement
+  lassign [delay_leaf $cell_net $target] mean count added
+  puts $channel [format "%-12s %-9s %9d %7d %11.1f %11.1f" [expr {$leaf eq "clock_cell_top_registers" ? "top cell" : "top cell h"}] \
+    clk_core $count $added $target $mean]
+}
 close $channel
 
 estimate_parasitics -placement
