@@ -79,8 +79,6 @@ foreach inst [$block getInsts] {
     lappend lane_boxes [list [$box xMin] [$box yMin] [$box xMax]]
   }
 }
-set lanes_left   [tcl::mathfunc::min {*}[lmap box $lane_boxes {lindex $box 0}]]
-set lanes_right  [tcl::mathfunc::max {*}[lmap box $lane_boxes {lindex $box 2}]]
 set lanes_bottom [tcl::mathfunc::min {*}[lmap box $lane_boxes {lindex $box 1}]]
 
 # The groups take the top two rows that run under the lanes. The short rows
@@ -98,8 +96,19 @@ foreach row [$block getRows] {
     }
   }
 }
+# Two groups a lane, 12.5 um either side of its clock pins. The lane's
+# clock cell stands under those pins, and a group on top of it, as in run
+# top-r21, moved its divider away from the tap and left 60.6 ps of clock
+# slew at the divider at TT, over sign-off's 60 ps.
 set south_y [to_um [expr {$strip_top - 2 * $row_height}]]
-lappend spare_points {*}[along south_edge [to_um $lanes_left] [to_um $lanes_right] 25.0 $south_y]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "scrx_lane"} {
+    continue
+  }
+  set box [[$inst findITerm clk_core] getBBox]
+  set tap_x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  lappend spare_points [list south_edge [expr {$tap_x - 12.5}] $south_y] [list south_edge [expr {$tap_x + 12.5}] $south_y]
+}
 
 # ----------------------------------------------------------------------------
 # North band
