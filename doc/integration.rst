@@ -36,24 +36,28 @@ project's clock gate wrapper, with its test enable on ``test_mode``
 (section 9.3). Hold repair uses the kit's hold buffers, and the top's clock
 tree was rebuilt to balance the gated branches against the free ones.
 
-Every figure below names the run that made it. Release 1.2 is commit
-9c3a82e. One ``make signoff`` from a clean checkout of it rebuilt both
-levels with the same DEF files as the working build and passed at both
-levels (runs lane-s8 and top-s5), and every project check passed
-(Release Runs, section 8). Run lane-r3 is the lane's flow build and
-lane-s7 its whole sign-off in the working build. Run top-r18 is the top's
-flow build on that lane, with its ECO stage, and top-s4 its whole
-sign-off. Both sign-offs passed with the goals of release 1.2, with the
-figures of the release run. "Checks" names the project's own checks on the
-build of top-r18 (flat timing, clock report, floorplan rules, scan shift,
-clock start and phase, pilot handshake and loop budgets), and all of them
-passed, with the same figures in the release run. The clock report ran on
-top-r17, whose clock tree is that of top-r18, since top-r18 changed only
-the padding of data paths in its ECO stage.
+Release 1.3 adds spare cells at both levels for a fix in metal alone
+(section 10), moves every clock gate's test enable to ``scan_en`` so that
+a capture cycle tests the enables, and lets the domain resets follow
+``rst_n`` under ``test_mode`` (section 7.2). It changes no port, pin,
+macro place or register. The top's clock trunk is routed with double
+spacing, and the top's chains run by clock leaf.
 
-A figure that names a run of release 1.0 or 1.1 (lane-s3, lane-s4, top-r2
-to top-r12, top-s2, eco1-p1) was not measured again on the build of
-release 1.2.
+Every figure below names the run that made it. Release 1.3 is commit
+29db94b. One ``make signoff`` from a clean checkout of it rebuilt both
+levels with the same DEF files as the working build and passed at both
+levels (runs lane-s10 and top-s7), and every project check passed
+(Release Runs, section 9). Run lane-r5 is the lane's flow build and
+lane-s9 its whole sign-off in the working build, and run top-r22 is the
+top's flow build on that lane, with its ECO stage, and top-p2 its partial
+sign-off. "Checks" names the project's own checks of the release run
+(flat timing, clock and crossing reports, floorplan rules, cell report,
+scan shift and capture, clock start and phase, pilot handshake and loop
+budgets).
+
+A figure that names a run of release 1.0, 1.1 or 1.2 (lane-s3 to lane-s8,
+lane-r3, top-r2 to top-r18, top-s2 to top-s5, eco1-p1) was not measured
+again on the build of release 1.3.
 
 2 Outline
 =========
@@ -218,29 +222,31 @@ included.
 =========================================  =======  =============  =============  ========
 Figure                                     Limit    SS             FF             Run
 =========================================  =======  =============  =============  ========
-Insertion, clk_core                        595 ps   588.8 ps       386.8 ps       checks
-Insertion, clk_h                           714 ps   619.1 ps       403.3 ps       checks
-Insertion, clk_q                           714 ps   626.2 ps       401.6 ps       checks
-Skew, clk_core                             100 ps   64.8 ps        47.2 ps        checks
-Skew, clk_h                                100 ps   80.5 ps        72.9 ps        checks
-Skew, clk_q                                100 ps   67.4 ps        72.5 ps        checks
-Crossing pairs, every lane                 100 ps   44.6 to        18.1 to        checks
-                                                    55.3 ps        27.7 ps
-Crossing pairs, top's own registers        100 ps   36.3 ps        -34.1 ps       checks
+Insertion, clk_core                        595 ps   534.9 ps       336.9 ps       checks
+Insertion, clk_h                           714 ps   625.8 ps       397.9 ps       checks
+Insertion, clk_q                           714 ps   598.1 ps       376.7 ps       checks
+Skew, clk_core                             100 ps   80.8 ps        45.0 ps        checks
+Skew, clk_h                                100 ps   78.4 ps        56.6 ps        checks
+Skew, clk_q                                100 ps   50.2 ps        60.4 ps        checks
+Crossing pairs, every lane                 100 ps   91.0 to        48.6 to        checks
+                                                    98.3 ps        52.8 ps
+Crossing pairs, top's own registers        100 ps   92.1 ps        61.4 ps        checks
 =========================================  =======  =============  =============  ========
 
 A crossing pair is a clk_core register and a clk_h or clk_q register with a
 path between them. The figure is the divided clock's arrival minus
 clk_core's, so it is negative where the divided clock arrives first, and
-the table gives the pair of largest magnitude. The crossing report gives every pair of every lane at SS and FF. In every lane
-the worst pair is a clk_q pilot entry register (behind its clock gate)
-against the acquisition's ``run_length``, and lane 7, at the east end,
-has the largest. The least margins are in the insertion of clk_core at SS
-(6.2 ps) and in the skew of clk_h at SS (19.5 ps), whose extremes are two
-delay buffer clock pins, lane 5's write clock behind its gate at 538.6 ps
-and lane 7's read clock at 619.1 ps. The slowest clock-pin transition at
-TT is 54.2 ps against 60 ps, at the clk_h divider flop of the top's clock
-cell (top-s4).
+the table gives the pair of largest magnitude. The crossing report gives
+every pair of every lane at SS and FF. In every lane the worst pair at SS
+is the output pair's valid register, behind its clock gate on clk_core,
+against the clk_h register ``out_valid`` that reads it, and lane 7 has the
+largest. At the top it is the clock cell's ``rst_q_n`` against the
+register file. The least margins are in these pairs (1.7 ps in lane 7 at
+SS) and in the skew of clk_core at SS (19.2 ps), between the sequencer at
+454.2 ps and the top clock cell's ``rst_h_n`` at 534.9 ps. clk_core
+insertion has 60.1 ps of margin at SS. The slowest clock-pin transition at
+TT is 54.6 ps against 60 ps, at the clk_h divider flop of lane 2's clock
+cell (top-s7).
 
 5 Resets
 ========
@@ -373,48 +379,66 @@ lengths.
 =================  ==========  ========  ===================================  ========
 Chains             Partition   Domain    Flops                                Run
 =================  ==========  ========  ===================================  ========
-32k to 32k+18      lane k      clk_core  94 in chains 2, 4, 7, 9, 11, 14,     lane-r3
+32k to 32k+18      lane k      clk_core  94 in chains 2, 4, 7, 9, 11, 14,     lane-r5
                                          16 and 18 of the lane, 93 in the
                                          others
-32k+19             lane k      clk_h     66                                   lane-r3
-32k+20 to 32k+31   lane k      clk_q     91 in chains 22, 24, 27, 29 and      lane-r3
+32k+19             lane k      clk_h     66                                   lane-r5
+32k+20 to 32k+31   lane k      clk_q     91 in chains 22, 24, 27, 29 and      lane-r5
                                          31 of the lane, 90 in the others
-256                top         clk_h     270                                  top-r18
-257 to 261         top         clk_h     271                                  top-r18
-262                top         clk_q     227                                  top-r18
-263, 264           top         clk_q     228                                  top-r18
-265                top         clk_reg   93                                   top-r18
+256 to 261         top         clk_h     273, 260, 279, 278, 263 and 272      top-r22
+262                top         clk_q     227                                  top-r22
+263, 264           top         clk_q     228                                  top-r22
+265                top         clk_reg   93                                   top-r22
 =================  ==========  ========  ===================================  ========
 
 Each scan flop takes the inverted output of the one before it, so a chain
 of odd length delivers the complement of what entered it. The 79 flops of
 the clock generator (dividers, reset sequencer, start, domain-reset and
-``sync_phase`` registers) are on no chain. The flops behind clock gates
-stay on the chains of their clock, and every gate is held open while
-``test_mode`` is 1.
+``sync_phase`` registers) and the spare flops (section 10) are on no
+chain. The flops behind clock gates stay on the chains of their clock. The
+top's chains take the flops of one clock gate in a row, and the free flops
+by place within groups of about 15 um, so that a chain passes few clock
+leaves.
 
-7.2 Shift procedure
--------------------
+7.2 Shift, capture and exit
+---------------------------
 
-``test_mode`` and ``scan_en`` may change only while the clocks are stopped
-low, because neither is timed at the top in any mode. A scan test runs as
-follows:
+``test_mode`` may change only while the clocks are stopped low. Every
+clock gate takes ``scan_en`` on its test enable, so it is open while
+``scan_en`` is 1 and follows its own enable while it is 0. Under
+``test_mode`` the lanes' and the top's domain resets follow ``rst_n`` one
+clk_core edge later. A scan test runs as follows:
 
 1. Stop ``clk_core`` and ``clk_reg`` low, with ``rst_n`` and
    ``rst_reg_n`` high.
 2. Set ``test_mode`` and ``scan_en`` to 1.
-3. Run ``clk_core`` and ``clk_reg`` at 100 MHz. A bit applied to a chain
-   of length L before rising edge i is seen at its scan output before edge
-   i + L, inverted where L is odd.
-4. Stop both clocks low and set ``scan_en`` and ``test_mode`` to 0.
-5. Restart ``clk_core`` at 1.125 GHz. With R the first rising edge after
-   ``test_mode`` fell, the dividers restart on R + 3 and every domain is
-   reset again and running from R + 19.
+3. Shift: run ``clk_core`` and ``clk_reg`` at 100 MHz. A bit applied to a
+   chain of length L before rising edge i is seen at its scan output
+   before edge i + L, inverted where L is odd.
+4. Capture: set ``scan_en`` to 0 for one or more edges. With ``rst_n``
+   high the domains capture out of reset and the gates' enables are
+   tested. With ``rst_n`` low from the last shift edge on, the flops load
+   their reset values.
+5. Unload with ``scan_en`` at 1 as in step 3, and load the next pattern.
+6. Exit: with ``scan_en`` at 0, hold ``rst_n`` low for at least two
+   ``clk_core`` edges, stop the clocks low, and set ``test_mode`` to 0.
+7. Raise ``rst_n`` and restart ``clk_core`` at 1.125 GHz. With R the first
+   rising edge after that, the dividers restart on R + 3 and every domain
+   is reset again and running from R + 19.
 
-At least one ``clk_core`` edge must occur while ``test_mode`` is 1. The
-scan-shift simulation of the routed netlists of lane-r3 and top-r18
-(checks) shifted all 266 top chains and all 32 lane chains with this
-procedure, ``clk_reg`` in phase with ``clk_core``.
+``scan_en`` is timed in shift mode against the ``clk_core`` port with an
+input delay of up to 4 ns, at SS and FF, so it may also change between
+edges at 100 MHz. Without step 6 the domains would run on the scan data
+for one edge after ``test_mode`` falls. The scan-shift simulation of the
+routed netlists shifted all 266 top chains and all 32 lane chains with
+this procedure, and the netlist clock-phase simulation left scan by steps
+6 and 7 from every divider phase. A capture simulation on the routed top
+(``make scan-capture``) shows three gates holding with their enable low
+and loading with it high: a lane gate without a reset term, one with a
+reset term and a valid-map group. The eight memory gates of the delay
+buffers and the pilot memory's gate clock only memories, so no capture
+observes their enables. No pattern generator was run and no fault
+coverage is given.
 
 8 Power
 =======
@@ -455,29 +479,31 @@ fakeregfile_128x64   8       1.5 each
 fakeram7_256x32      1       0.5
 ===================  ======  ==========
 
-On the testbench workload at TT the block draws 74.1 mW (top-s4), as the
-following table gives. The sign-off counts each lane at the 5.412 mW of
-its own run (lane-s7). The activity comes from a simulation without cell
+On the testbench workload at TT the block draws 72.6 mW (top-s7), as the
+following table gives. The sign-off counts each lane at the 5.228 mW of
+its own run (lane-s10). The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 =========================================  ==========  ========
 Part                                       Power (mW)  Run
 =========================================  ==========  ========
-Eight lanes, 5.412 mW each                 43.29       lane-s7
-Memories, from their Liberty views         15.07       top-s4
-Memories, figures of the table above       12.50       top-s4
-Top's own cells                            3.24        top-s4
-**Block**                                  **74.11**   top-s4
+Eight lanes, 5.228 mW each                 41.82       lane-s10
+Memories, from their Liberty views         15.07       top-s7
+Memories, figures of the table above       12.50       top-s7
+Top's own cells                            3.23        top-s7
+**Block**                                  **72.63**   top-s7
 =========================================  ==========  ========
 
-Release 1.1 drew 91.1 mW on the same run (eco1-s1). About 10.4 mW of the
-fall of 17.0 mW is in the delay buffers' write clocks, which are gated by the write enable
-and toggle in 14.4% of the clk_h cycles of the workload. When every lane
-writes on every clk_h cycle, as in sustained traffic, those gates save
-nothing, and the block is estimated at 84.5 mW. That figure adds back the
-memory gates' gain outside the bench's sustained window, and no power run
-over that window alone was made. Every memory figure rests on the
-memories' abstract Liberty views and is an estimate.
+Release 1.2 drew 74.1 mW and release 1.1 91.1 mW on the same run (top-s5,
+eco1-s1). About 10.4 mW of the fall from release 1.1 is in the delay
+buffers' write clocks, which are gated by the write enable and toggle in
+14.4% of the clk_h cycles of the workload. When every lane writes on every
+clk_h cycle, as in sustained traffic, those gates save nothing, and the
+block would draw about 83 mW. That figure adds back the memory gates'
+gain outside the bench's sustained window, and no power run over that
+window alone was made. Every memory figure rests on the memories' abstract
+Liberty views and is an estimate. The spares leak 0.25 uW in each lane at
+TT (lane-s10).
 
 8.3 IR drop
 -----------
@@ -489,16 +515,19 @@ each level at 0.7 V.
 =====  ====  ======  ==================  ===============================  ========
 Level  Rail  Limit   Drop                Worst place                      Run
 =====  ====  ======  ==================  ===============================  ========
-Lane   VDD   1%      0.21% (1.49 mV)     lane clock buffer                lane-s7
-Lane   VSS   1%      0.26% (1.84 mV)     lane repair buffer               lane-s7
-Top    VDD   2%      1.31% (9.15 mV)     lane 3 delay buffer              top-s4
-Top    VSS   2%      1.16% (8.13 mV)     lane 4 delay buffer              top-s4
+Lane   VDD   1%      0.21% (1.46 mV)     lane logic cell                  lane-s10
+Lane   VSS   1%      0.18% (1.23 mV)     lane clock buffer                lane-s10
+Top    VDD   2%      1.70% (11.9 mV)     top clk_h tree buffer, top row   top-s7
+Top    VSS   2%      1.19% (8.33 mV)     top clk_h tree buffer, top row   top-s7
 =====  ====  ======  ==================  ===============================  ========
 
-The sums are 1.52% on VDD and 1.42% on VSS, against 1.97% and 1.78% in
-releases 1.0 and 1.1 (lane-s4 and top-s2). Each level is analysed with
-ideal supplies at its own pins, so the drop in the chip's bumps and
-package comes on top.
+The sums are 1.91% on VDD and 1.37% on VSS, against 1.52% and 1.42% in
+release 1.2 (lane-s8 and top-s5). The top's worst place moved from a delay
+buffer to a clk_h tree buffer in the top row of the north band. In run
+top-r21 such a buffer stood on a
+row stub of 3 um beside lane 5's delay buffer, fed from one end, and the
+drop reached 2.03% (top-s6). Each level is analysed with ideal supplies
+at its own pins, so the drop in the chip's bumps and package comes on top.
 
 9 Views and Corners
 ===================
@@ -599,36 +628,30 @@ project's constraints and propagated clocks.
 -----------------------------
 
 Every clock gate of the block is an ICGx2_ASAP7_75t_L behind the project's
-clock gate wrapper, with its SE pin on ``test_mode``. The lane has twelve
+clock gate wrapper, with its SE pin on ``scan_en``. The lane has twelve
 (the LMS tap update, the two CORDIC datapaths, the output pair data, the
 error capture and hold, the status snapshot, the phase and frequency
 steps, the frequency word and the two pilot entries), and the top has 73
 (eight for each lane's valid map, one for the pilot memory and one for
-each delay buffer's write clock). In scan shift the constraints hold
-``test_mode`` at 1, so every gate is held open. The kit's Liberty gives
-the gate three arcs from CLK to GCLK: an unconditional arc, which alone
-passes a rising edge, and two falling arcs with ``when`` conditions. Once
-case analysis makes the condition ``(ENA) + (!ENA * SE)`` true, the timer
-takes that conditional arc in place of the unconditional one. No rising
-edge then passes the gate, and the registers and memory pins behind it
-are left unclocked and untimed in shift mode.
+each delay buffer's write clock). The kit's Liberty gives the gate three
+arcs from CLK to GCLK: an unconditional arc, which alone passes a rising
+edge, and two falling arcs with ``when`` conditions. Where case analysis
+makes the condition ``(ENA) + (!ENA * SE)`` true, the timer takes that
+conditional arc in place of the unconditional one, no rising edge passes
+the gate, and the registers behind it are left untimed.
 
-The hand-off therefore carries a copy of the kit's sequential Liberty of
-the gate's threshold (``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib`` and its TT
-and FF files) in which only that condition is removed from the gate's CLK
-to GCLK arc. Sign-off times both levels with the same change (lane-s7,
-top-s4). ``scripts/clock_gate_liberty.tcl`` writes each copy from the
-kit's file in the build and fails unless exactly that one line per gate
-cell is gone and nothing else differs. The copies take the place of the
-kit's files in every session of the hand-off, at both levels and in both
-modes, since two files may not define one cell.
-
-Integration must time scan shift at both levels with these copies, or
-with an equivalent fix of the gate's arcs. With the kit's files the lane's
-worst setup slack in shift at SS read 6,906.857 ps against sign-off's
-6,600.313 ps in release 1.1 (lane-s3), because the paths of the gated
-registers were missing. That comparison was not repeated on lane-r3 or
-top-r18, whose gated registers are more numerous.
+Since release 1.3 the shift constraints of both levels leave ``scan_en``
+free, so no case analysis holds a gate's SE. The hand-off still carries a
+copy of the kit's sequential Liberty of the gate's threshold
+(``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib`` and its TT and FF files) in
+which only that condition is removed from the gate's CLK to GCLK arc, and
+sign-off times both levels with the same change, so that a constraint
+that holds ``scan_en`` at 1 still times the gated registers.
+``scripts/clock_gate_liberty.tcl`` writes each copy from the kit's file
+in the build and fails unless exactly that one line per gate cell is gone
+and nothing else differs. The copies take the place of the kit's files in
+every session of the hand-off, at both levels and in both modes, since two
+files may not define one cell.
 
 9.4 Check against sign-off
 --------------------------
@@ -686,14 +709,78 @@ The sign-off session also enables recovery, removal and clock gating
 checks, which are settings of the timer and not of the SDC, so an
 integration session must set them too.
 
-10 Limits of the Checks
+10 Spare Cells
+==============
+
+10.1 Groups
+-----------
+
+Both levels carry spare cells for a fix in metal alone. They stand in
+groups of 21 cells, placed after global placement at the grid points of
+the following table and legalized with the rest. Every group holds three
+NAND2xp5, three NOR2xp33, four INVx1, two AOI21xp5, two OAI21xp5, one
+XOR2xp5, one BUFx2 and one SDFHx1, all LVT, two HB4xp67 (RVT) and one
+TIEHIx1 and TIELOx1. A group takes 1.677 um2 in two abutting rows, and its
+cells are named ``spare_gNN_`` with the cell's kind (``spare_g07_nand2_1``,
+``spare_g07_flop_1``).
+
+==================  ==============================================  ======
+Level and region    Grid points (um, die coordinates)               Groups
+==================  ==============================================  ======
+Lane core           x 7.9, 22.5 and 37.2, y 12.6 + 23.07 k          21
+                    (k = 0 to 6)
+Top west column     x 9.1, 25.4 and 41.8, y 55.0 + 20.08 k          27
+                    (k = 0 to 8)
+Top south strip     y 20.0, x 76.6 + 50.112 k and 101.6 + 50.112 k  16
+                    (k = 0 to 7), 12.5 um either side of each
+                    lane's clock pins
+Top north band      y 206.6, x 81.0 + 25 k (k = 0 to 14)            15
+==================  ==============================================  ======
+
+Each lane so holds 441 spare cells (35.2 um2) and the top 1,218 (97.2 um2).
+The lane's grid reaches every point of its core within 18.9 um, the top's
+west column within 18.3 um. *Release 1.3 ECO Readiness Plan* (runs,
+section 3) derives the grids from the fixes that they serve.
+
+10.2 How They Are Held
+----------------------
+
+Every input of a group is tied to its tie cells (NAND inputs high, the
+rest low, the flop's D, SI, SE and CLK low), and outputs are open. The
+gates, tie cells and tie nets are ``dont_touch``, and the flops are
+``dont_touch`` from the clock tree on. No spare flop is on a scan chain or
+a clock tree, and fill and decap stand around the groups. The floorplan
+rules of both levels excuse a flop named ``spare_*`` from the chains only
+while its clock pin is tied. Sign-off needs no entry for the spares.
+
+10.3 A Metal-Only Change
+------------------------
+
+A fix cuts a spare gate's ties and routes its inputs and output to the
+nets of the fix. A spare flop joins the clock net of the group that it
+extends: a gate's output net for a flop behind a clock gate, otherwise the
+nearest leaf of its domain. Its D takes one of the group's hold buffers
+where hold fails, and the other serves its scan hop when it is stitched
+into a chain of its own domain, within 300 flops a chain. A flop behind a
+gate resets only while the gate is open, so it needs a gate whose enable
+carries a reset term, or the fix adds one. The change touches M1 to M6 in
+the lane and M1 to M7 at the top, and no cell, fill or diffusion moves. The
+driver of every clock net that it loads is measured on the routed
+database at SS and FF first, since that net's sinks move by the driver's
+ps per fF, and the block is timed again with the change. A fix of two
+stages needs about 45 ps of setup slack where it joins; paths with less
+need a new base. Sign-off holds such a change with a ``[frozen]`` table
+whose ``keep`` names ``base_layers``, ``pins`` and ``outline`` and whose
+``layers`` name the metal and via layers that it may touch. No such change
+has been made, and the edit script comes with the first one.
+
+11 Limits of the Checks
 =======================
 
 The following were not checked, or checked in part:
 
-- Capture in scan mode at the top. The top's shift constraints hold
-  ``scan_en`` at 1 and time only shifting. The lane's shift
-  constraints time capture as well.
+- Capture at the test clock is timed in shift mode at both levels, with
+  ``scan_en`` free. No separate capture mode with other clocks is timed.
 - Equivalence with ``test_mode`` or ``scan_en`` at 1, and of the scan
   outputs. The scan-shift simulation covers the chains.
 - Full equivalence proofs. 20 of 11,262 compare points of the top (top-s4)
@@ -703,8 +790,10 @@ The following were not checked, or checked in part:
   are covered by the bench alone. The lane's gated RTL is proven equal to
   the lane of release 1.1 at its ports from reset, with ``test_mode`` and
   ``scan_en`` at 0.
-- A clock gate enable stuck at 1. Scan holds every gate open through
-  ``test_mode``, so scan cannot see it.
+- A clock gate enable stuck at 1. A capture cycle can see it at 76 of
+  the 85 gates, shown by simulation for three of them (section 7.2). The
+  nine memory gates cannot be seen by scan, and no pattern set or fault
+  coverage exists.
 - DRC on the whole die. The deck ran on 217 of 1,081 windows of the top
   (top-s4) and 36 of 85 of the lane (lane-s7). Markers of the rules that
   stock ASAP7 blocks also break are not judged.
@@ -716,39 +805,37 @@ The following were not checked, or checked in part:
   ``scan_en`` taken as 0, so paths along the scan chains are left out
   (lane-s7).
 
-11 Open Items
+12 Open Items
 =============
 
-11.1 Sign-off
+12.1 Sign-off
 -------------
 
-Nothing is pending at either level. Both levels of the release 1.2 build
-passed their whole sign-off with the goals of release 1.2 in the level's
-configuration (lane-s7 and top-s4), and the project's checks passed on
-that build. The clean ``make signoff`` of release 1.2 (commit 9c3a82e)
-gave the same verdicts and figures (lane-s8 and top-s5), so release 1.2
-is the signed-off design (section 1).
+Nothing is pending at either level. Both levels of release 1.3 passed
+their whole sign-off with the goals of release 1.3 in the level's
+configuration in the clean ``make signoff`` of commit 29db94b (lane-s10
+and top-s7), and the project's checks passed on that build, so release
+1.3 is the signed-off design (section 1).
 
-The following table gives the goals of release 1.2 against the figures of
-its build. Power is sign-off's, at TT on the whole workload run.
+The following table gives the goals of release 1.3 against the figures of
+its build. Power is sign-off's, at TT on the whole workload run. Cell
+areas count the spares unless the row says otherwise.
 
 ==================================  ============  ==========  ==========  ========
-Figure                              Release 1.1   Goal        1.2 build   Run
+Figure                              Release 1.2   Goal        1.3 build   Run
 ==================================  ============  ==========  ==========  ========
-Lane ``power_mw``                   6.04          5.55        5.412       lane-s7
-Lane ``cell_area_um2``              4,037.7       3,980       3,948.6     lane-s7
-Top ``power_mw``                    91.1          86.5        74.108      top-s4
-Top ``cell_area_um2``               4,034.2       3,600       3,569.9     top-s4
-Skew per domain, SS and FF, ps      89.3          75 (aim)    80.5        checks
-Crossing pairs, ps                  90.0          80 (aim)    55.3        checks
+Lane ``power_mw``                   5.412         5.55        5.228       lane-s10
+Lane ``cell_area_um2``              3,948.6       4,000       3,987.1     lane-s10
+Lane functional cells, um2          3,948.6       3,980       3,951.9     checks
+Block ``power_mw``                  74.108        76.0        72.626      top-s7
+Top ``cell_area_um2``               3,569.9       3,600       3,594.6     top-s7
+Skew per domain, SS and FF, ps      80.5          75 (aim)    80.8        checks
+Crossing pairs, ps                  55.3          80 (aim)    98.3        checks
 ==================================  ============  ==========  ==========  ========
 
-The power goal is judged with only the sustained window's share of the
-memory gates' gain, 84.5 mW against 86.5 mW (section 8.2). The skew and
-crossing aims are not limits of the specification. Every domain meets the
-skew aim except clk_h at SS (section 4.3).
+The skew and crossing aims are not limits of the specification.
 
-11.2 Weaknesses
+12.2 Weaknesses
 ---------------
 
 The weaknesses in the following table remain, each with its figure.
@@ -756,58 +843,57 @@ The weaknesses in the following table remain, each with its figure.
 ================================  ========================================  ========
 Weakness                          Figure                                    Run
 ================================  ========================================  ========
-Mutant 27 of the top              survives the sign-off's draw              top-s4
-Mutant 105 of the top             survives the sign-off's control draw      top-s4
-Mutants 10, 104, 107 and 113 of   survive the sign-off's draws              lane-s7
-the lane
-Top setup slack                   +4.6 ps at SS, on the clk_q reset from    top-s4
-                                  the top's clock cell
-clk_core insertion                588.8 ps at SS against 595 ps             checks
-clk_h skew at SS                  80.5 ps against the aim of 75 ps          checks
-Top hold buffers                  6,559 cells, 448.7 um2                    top-s4
-Memory timing and power           typical view only, so an estimate         top-s4
+Mutants 27, 103 and 105 of the    survive the sign-off's draws              top-s7
+top
+Mutants 104, 107 and 108 of the   survive the sign-off's control draw       lane-s10
+lane
+Lane crossing pairs               up to 98.3 ps at SS, aim 80 ps            checks
+clk_core skew at SS               80.8 ps, aim 75 ps                        checks
+clk_h skew at SS                  78.4 ps, aim 75 ps                        checks
+Flat setup inside the lanes       +8.7 ps at SS, +19.6 ps in the lane's     checks
+                                  own sign-off
+Top functional cells              3,497.3 um2, aim about 3,300 um2          checks
+Top hold buffers                  6,889 cells, 437.5 um2                    checks
+Lane clk_q tree                   up to 77 ps later with another placement  lane-r4
+Memory timing and power           typical view only, so an estimate         top-s7
 Lane input hold                   the lane's timing view reads up to        top-r11
                                   6.2 ps more than flat timing
-CI duration                       1,221 s against an aim of 20 minutes      CI
+CI duration                       800 s at the landing of release 1.2, not  CI
+                                  measured again
 ================================  ========================================  ========
 
-The top's draws caught 29 of 30 mutants and 19 of 20 control mutants
-(top-s4), and the lane's 29 of 30 and 17 of 20 (lane-s7), above the limits
-of 85% and 70%. The numbers are those of the release 1.2 draws, which were
-made on the gated RTL. Mutant 27 of the top drives lane 0's status
+The top's draws caught 29 of 30 mutants and 18 of 20 control mutants
+(top-s7), and the lane's 30 of 30 and 17 of 20 (lane-s10), above the
+limits of 85% and 70%. Mutant 27 of the top drives lane 0's status
 snapshot gate from the inverted clock of a CORDIC gate, so the snapshot
 loads the same values half a clk_core cycle early and no port shows it.
-Mutant 105 of the top and mutants 104 and 107 of the lane change the
-spacing of a lane's pilot requests, and mutant 113
-of the lane inverts a bit of the acquisition state. Mutant 10 of the lane
-changes a saturation bit of the equalizer output. No bench run of the
-sign-off shows any of them at the ports.
+Mutant 103 holds the sequencer's ``released`` high under ``test_mode``,
+which no bench run enters. Mutant 105 of the top and mutants 104 and 107
+of the lane change the spacing of a lane's pilot requests. Mutant 108 of
+the lane holds the frequency CORDIC's busy flag in its gate's enable,
+which the equivalence checker did not decide in 900 s in release 1.2.
 
-The top's worst setup path at SS runs from ``rst_q_n`` of the top's clock
-cell, whose leaf aims 25 ps late to keep the top's reset crossing pairs
-short, to the register file's ``cfg_kp_shift``, and the routed repair
-aims only 10 ps past zero (*Release 1.2 Runs*, section 5).
+The lanes' crossing pairs stand between a clk_core register behind the
+output pair gate and the clk_h register that reads it. The lane's root
+delays keep clk_core 50 ps short of the divided clocks, a margin set for
+an insertion limit that release 1.3's earlier trunk no longer reaches
+(*Release 1.3 Runs*, section 6).
 
-From run top-r16 on, the first stage of the clk_core trunk is loaded by
-22.5 fF against 16.4 fF in top-r14 for the same 96.7 um of wire, and the
-cause was not found. The lanes' clocks arrive about 20 ps later, which
-leaves 6.2 ps of the insertion limit at SS, and the routed repair added
-3,168 hold buffers (*Release 1.2 Runs*, section 3.3). The extremes of the
-clk_h skew at SS are two delay buffer clock pins (section 4.3).
+The lane's clk_q tree came out 77 ps later in run lane-r4, where only the
+gates' test-enable net differed, because the placer no longer drew the
+gates together and the tree builder balanced a deeper tree. The spare
+groups of lane-r5 brought it back, but nothing in the flow bounds it, and
+the top's insertion limit of 595 ps could not absorb it.
 
-The top's scan chains are stitched by place only, so many hold buffers
-sit on scan hops between gated and free leaves of the output alignment.
+The top's functional cells fell by 73 um2, short of the aim of about
+3,300 um2. The plan took the 3,168 hold buffers of run top-r16 for a
+result of the heavier trunk stage; the trunk's runs show that the routed
+repair adds about 3,300 hold buffers with or without the late leaf, and
+capture paths timed in shift mode took more (*Release 1.3 Runs*,
+section 5).
 
 At lane inputs the top reads hold through the lane's timing view, which
-the lane's flow wrote from its own extraction. In release 1.0, flat timing
-read one lane input up to 6.2 ps lower (top-r11). The ECO stage's hold
-margin of 12 ps covers that difference, and flat timing of the release 1.2
-build passes hold at every lane input (checks).
-
-The clk_core trunk slope of about 17 ps from west to east at the lanes'
-clk_core pins (top-r8) belongs to the tree of release 1.1. The clock tree
-report of top-r18 gives a spread of 1.4 ps at those pins after clock tree
-synthesis, which was not measured again on the routed layout.
-
-The CI duration was measured before release 1.2. It was not measured
-again after the lane's function checks joined CI beside the flow.
+the lane's flow wrote from its own extraction, one corner a session. In
+release 1.0, flat timing read one lane input up to 6.2 ps lower (top-r11).
+The ECO stage's hold margin of 12 ps covers that difference, and flat
+timing of the release 1.3 build passes hold at every lane input (checks).

@@ -130,7 +130,11 @@ of equal depth.
 While ``test_mode`` is 1 the sequencer, the start registers and the
 ``sync_phase`` counter are held in their reset state and are left off the
 scan chains. Leaving shift therefore starts every divider on one clk_core
-edge with the right ``sync_phase``, and resets every domain.
+edge with the right ``sync_phase``, and resets every domain. The domain
+resets beside the dividers follow ``rst_n`` one clk_core edge later while
+``test_mode`` is 1, so that a capture cycle can run with the domains out
+of reset, and every clock gate takes ``scan_en`` on its test enable
+(SCRX Integration Notes, section 7.2).
 
 2.4 Lane clock timing
 ---------------------

@@ -205,3 +205,90 @@ worst divider at 60.1 ps against 67.6 ps, which sign-off reads about 7 ps
 lower. The drop of top-s6 stood on a clk_h tree buffer that the tree
 builder had put on a row stub of 3 um beside lane 5's delay buffer, fed
 from one end. In top-r22 that buffer stands in the top row.
+
+Its partial sign-off, run top-p2, passed every check that it ran, with
+the figures that runs/signoff.csv records for the release run.
+
+::
+
+    pass slew/func/TT: 54.639 ps (at most 60),
+      u_clock_generator.g_lane[2].u_clock_cell.u_divider.divided_h$_SDFF_PP0_/CLK
+    pass drop/VDD: 1.6981 % (at most 2), 11.9 mV at clkbuf_1_1_0_clock_top_h
+    pass setup 0.040076 ns   hold 0.013942 ns   cell_area_um2 3594.58
+    SIGNOFF PARTIAL scrx (not signed off): 18 passed
+
+The function, deck and mutant checks of the top were not run on top-r22.
+They ran whole on top-r21 (run top-s6), whose RTL is the same and whose
+layout differs only in the south strip's spare groups and what followed
+from them: bench, coverage, mutants, gatesim, rtl, equivalence, DRC and LVS
+passed there. The release run ran them all on the same layout as top-r22.
+
+7 Before and After
+==================
+
+The following table gives release 1.2 (runs lane-s8 and top-s5, and its
+release checks) against release 1.3 (runs lane-s10 and top-s7, and its
+release checks). Power is sign-off's, at TT on the whole workload run,
+grouped by cell from sign-off's instance report. Cells and area are the
+project's cell report on each release's final DEF files.
+
+=========================================  ===================  ===================
+Figure                                     Release 1.2          Release 1.3
+=========================================  ===================  ===================
+Lane power_mw                              5.412                5.228
+Lane flops, mW                             2.699                2.713
+Lane clock tree and gates, mW              1.289                1.101
+Lane logic, mW                             0.932                0.916
+Lane buffers and hold buffers, mW          0.493                0.499
+Lane spares, leakage at TT, uW             none                 0.25
+Lane cell_area_um2                         3,948.6              3,987.1
+Lane functional cells, um2 (cells)         3,948.6 (28,387)     3,951.9 (28,458)
+Lane spare cells, um2 (cells)              none                 35.2 (441)
+Lane hold buffers, um2 (cells)             53.0 (642)           57.1 (714)
+Lane clock tree, um2 (cells)               36.1 (218)           26.7 (154)
+Top power_mw                               74.11                72.63
+Top own cells and memories, mW             18.31                18.30
+Top clock tree and gates, mW               1.629                1.629
+Top cell_area_um2                          3,569.9              3,594.6
+Top functional cells, um2 (cells)          3,569.9 (28,540)     3,497.3 (29,716)
+Top spare cells, um2 (cells)               none                 97.2 (1,218)
+Top hold buffers, um2 (cells)              402.6 (5,943)        437.5 (6,889)
+Top other buffers, um2 (cells)             1,448.3 (12,443)     1,340.6 (12,446)
+Hold cells on the top's scan hops          1,954 (126.3 um2)    1,506 (89.0 um2)
+Hops between clock leaves                  1,287                702
+Block cell area, um2                       35,159               35,491 (35,112
+                                                                without spares)
+Instances, synthesized                     214,490              214,724 (219,470
+                                                                with spares)
+Setup slack SS, lane, top, flat, ps        +25.4, +4.6, +4.9    +19.6, +40.1, +8.7
+TNS, ps                                    0                    0
+Hold slack FF, lane, top, flat, ps         +8.6, +12.9, +5.8    +8.9, +13.9, +8.5
+Insertion at SS, ps (core, h, q)           588.8, 619.1, 626.2  534.9, 625.8, 598.1
+Skew at SS, ps (core, h, q)                64.8, 80.5, 67.4     80.8, 78.4, 50.2
+Skew at FF, ps (core, h, q)                47.2, 72.9, 72.5     45.0, 56.6, 60.4
+Crossing pairs, lanes, SS and FF, ps       55.3, 27.7           98.3, 52.8
+Crossing pairs, top, SS and FF, ps         36.3, 34.1           92.1, 61.4
+Top IR drop, VDD and VSS                   1.31%, 1.16%         1.70%, 1.19%
+=========================================  ===================  ===================
+
+The lane's clock tree got lighter: with the gates' SE pins on the scan
+enable, the placer no longer drew the gates together, and the lane's
+root delays put no buffer on clk_core. The top's functional cells fell by
+73 um2, less than the plan expected: the trunk's rule and the late leaf
+after the setup repair saved the resizing of top-r16, but the top's own
+shift paths, now timed in capture, and the lanes' earlier clk_core took
+more hold buffers (946 more than release 1.2).
+
+8 Not Run or Not Met
+====================
+
+- The aims of clk_core insertion, setup and area are met or beaten except
+  skew (80.8 ps), crossing pairs (98.3 ps), flat setup (+8.7 ps) and the top's functional cells (3,497.3 um2) (section 7). Their causes are given in the README and the
+  integration notes.
+- No metal-only change was made, so the spares' reach, wire rates and the
+  clock nets' ps per fF are estimates.
+- The capture simulation covers three of the 76 gates that capture can
+  see. No pattern generator was run.
+- The top's clock-tree buffer that stood on a row stub in top-r21 shows
+  that the tree builder may use such stubs; top-r22 does not, but nothing
+  in the flow keeps it off them.

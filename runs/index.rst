@@ -412,6 +412,141 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 3,570
+   * - lane-r4
+     - lane
+     - GDS, flow (test enable on scan_en, no spares); timing groups of sign-off
+     - +25.6
+     - 0
+     - +8.8
+     - 0
+     - n/a
+     - n/a
+   * - top-r19
+     - top
+     - GDS, ECO judgement, on lane-r4 views; timing groups of sign-off
+     - +85.9
+     - 0
+     - +13.9
+     - 0
+     - n/a
+     - 3,311
+   * - top-t2
+     - top
+     - GDS, trial of the chain order on release 1.2 sources
+     - +21.7
+     - 0
+     - +15.2
+     - 0
+     - n/a
+     - 3,641
+   * - top-tk1
+     - top
+     - GDS, ECO judgement, release 1.2 without the top cell's leaf
+     - +12.0
+     - 0
+     - +13.2
+     - 0
+     - n/a
+     - 3,206
+   * - top-tk2
+     - top
+     - GDS, ECO judgement, trunk routed with double spacing
+     - +30.6
+     - 0
+     - +13.8
+     - 0
+     - n/a
+     - 3,533
+   * - top-tk3
+     - top
+     - GDS, ECO judgement, top-tk2 with the leaf after the setup repair
+     - +3.1
+     - 0
+     - +13.8
+     - 0
+     - n/a
+     - 3,187
+   * - lane-r5
+     - lane
+     - GDS, flow (release 1.3 sources, spares)
+     - +19.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,987
+   * - lane-s9
+     - lane
+     - GDS, whole sign-off of lane-r5, failed on the record of its power
+     - +19.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,987
+   * - top-r20
+     - top
+     - GDS, ECO judgement; the top's clk_h reset pair at 111.8 ps
+     - +26.6
+     - 0
+     - +15.0
+     - 0
+     - n/a
+     - 3,532
+   * - top-r21
+     - top
+     - GDS, ECO judgement, rst_h_n on a leaf of its own
+     - +40.5
+     - 0
+     - +15.0
+     - 0
+     - n/a
+     - 3,499
+   * - top-s6
+     - top
+     - GDS, whole sign-off of top-r21, failed on clock slew and IR drop
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - top-r22
+     - top
+     - GDS, ECO judgement, spares beside the lane clock cells
+     - +40.1
+     - 0
+     - +13.9
+     - 0
+     - n/a
+     - 3,567
+   * - top-p2
+     - top
+     - partial sign-off of top-r22 (all but the function, deck and project checks)
+     - +40.1
+     - 0
+     - +13.9
+     - 0
+     - n/a
+     - 3,595
+   * - lane-s10
+     - lane
+     - GDS, whole sign-off (clean run of release 1.3)
+     - +19.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,987
+   * - top-s7
+     - top
+     - GDS, whole sign-off (clean run of release 1.3)
+     - +40.1
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 3,595
 
 2 Records
 =========
@@ -435,3 +570,5 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
    eco1_skew
    recovery_plan
    recovery
+   eco_readiness_plan
+   eco_readiness

@@ -223,3 +223,51 @@ holds 306 rule and bench lines that passed and none that failed.
 ``.ci/run`` ran in a second clone of commit 9c3a82e beside the release
 run, with an empty environment but for PATH, and passed 16 of 16 steps in
 857 s, under the aim of 20 minutes.
+
+9 Release 1.3
+=============
+
+Commit 29db94b holds the sources, tests, flow and recorded figures of
+release 1.3. It was cloned into an empty folder, with an empty build/ and
+the locked limits beside it, and built with one ``make signoff
+THREADS=8``. Nothing was fast-forwarded during the run, which started at
+22:53 UTC on 2026-12-21 and ended at 01:21 UTC on 2026-12-22 (148 minutes) with exit
+status 0.
+
+The final DEF files of both levels equal those of the working build (runs
+lane-r5 and top-r22, by SHA-256), and both record checks passed against
+runs/signoff.csv. The verdicts were the following lines.
+
+::
+
+    SIGNOFF PASS scrx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are runs lane-s10 and top-s7. The goals of release 1.3 were met:
+lane ``power_mw`` 5.228 and ``cell_area_um2`` 3,987.1 with its spares
+(3,951.9 without, against 3,980 in the project's cell report), block
+``power_mw`` 72.626 and top ``cell_area_um2`` 3,594.6. Setup slack at SS
+is +19.6 ps in the lane and +40.1 ps at the top, hold slack at FF +8.9 ps
+and +13.9 ps, and IR drop at the top 1.70% on VDD and 1.19% on VSS.
+Mutants caught were lane 30 of 30 and 17 of 20, top 29 of 30 and 18 of 20,
+with the extra benches; by the design's own bench alone, which binds at a
+release, lane 96.7% and 85% and top 96.7% and 85%.
+
+The project's checks passed with no failing line: flat setup +8.7 ps at
+SS and hold +8.5 ps at FF (func), +3,583.0 ps and +9.5 ps (shift),
+insertion 534.9, 625.8 and 598.1 ps at SS, skew 80.8, 78.4 and 50.2 ps at
+SS and 45.0, 56.6 and 60.4 ps at FF (clk_core, clk_h, clk_q), crossing
+pairs up to 98.3 ps in the lanes and 92.1 ps at the top, SLVT share 14.7%
+in the lane and 0% at the top, the cell report (the lane's functional
+cells 3,951.9 um2 within 3,980 um2, and both levels' cell areas equal to
+sign-off's), the scan hop report (702 hops between clock leaves, 1,506
+hold cells on hops), scan shift through 32 of 32 lane chains and 266 of
+266 top chains, the capture simulation through three gates in all eight
+lanes and its failure case, the clock-start, four-state reset and netlist
+clock-phase runs, the pilot handshake, the loop budgets and the
+floorplan rules of both levels. ``make handoff`` then wrote
+the hand-off with its self-contained constraints, whose timing check
+agreed with the sign-off reports of lane-s10 and top-s7 within 0.05 ps in
+all 33 compared slacks. The manifest lists 32 files, 3 of them marked as
+estimates, and 12 SDC files timed against sign-off. The log of the run holds 311
+rule and bench lines that passed and none that failed.
