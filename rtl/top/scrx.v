@@ -9,9 +9,11 @@ module scrx (
   input  wire          rst_reg_n,
   input  wire [1279:0] fe_data,
   output wire [23:0]   fe_offset,
+  output wire          phase_q,
   output wire [511:0]  fec_data,
   output wire [7:0]    fec_valid,
   output wire          fec_sof,
+  output wire          phase_h,
   input  wire          reg_req,
   input  wire          reg_we,
   input  wire [15:0]   reg_addr,
@@ -73,7 +75,6 @@ module scrx (
   wire [3:0]   comb_shift;
   wire         comb_hold;
   wire [7:0]   valid_status;
-  wire [7:0]   out_of_range;
   wire [7:0]   lock_clear;
   wire [7:0]   slip_clear;
   wire [127:0] lock_count;
@@ -96,7 +97,9 @@ module scrx (
     .clk_h           (clk_h),
     .clk_q           (clk_q),
     .rst_h_n         (rst_h_n),
-    .rst_q_n         (rst_q_n)
+    .rst_q_n         (rst_q_n),
+    .phase_q         (phase_q),
+    .phase_h         (phase_h)
   );
 
   // ==========================================================================
@@ -168,6 +171,8 @@ module scrx (
   scrx_register_port u_register_port (
     .clk_reg        (clk_reg),
     .rst_reg_n      (rst_reg_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
@@ -200,7 +205,6 @@ module scrx (
     .comb_hold      (comb_hold),
     .coarse         (fe_offset),
     .fec_valid      (valid_status),
-    .out_of_range   (out_of_range),
     .lock_clear     (lock_clear),
     .slip_clear     (slip_clear),
     .lock_count     (lock_count),
@@ -249,8 +253,7 @@ module scrx (
     .fec_data       (fec_data),
     .fec_valid      (fec_valid),
     .fec_sof        (fec_sof),
-    .valid_status   (valid_status),
-    .out_of_range   (out_of_range)
+    .valid_status   (valid_status)
   );
 
   // ==========================================================================

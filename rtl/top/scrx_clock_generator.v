@@ -15,7 +15,9 @@ module scrx_clock_generator (
   output wire        clk_h,
   output wire        clk_q,
   output wire        rst_h_n,
-  output wire        rst_q_n
+  output wire        rst_q_n,
+  output reg         phase_q,
+  output reg         phase_h
 );
 
   wire       start;
@@ -70,5 +72,15 @@ module scrx_clock_generator (
     .rst_q_n     (rst_q_n),
     .sync_phase  ()
   );
+
+  // Divided-clock phase at the boundary
+  // One stage from the sequencer like sync_phase, so phase_q is high while
+  // sync_phase is 0 or 1 and follows clk_q, and phase_h is high while
+  // sync_phase is 0 or 2 and follows clk_h. The sequencer holds phase at 3
+  // under test_mode and until the dividers start, which keeps both low.
+  always @(posedge clk_core) begin
+    phase_q <= !phase[1];
+    phase_h <= !phase[0];
+  end
 
 endmodule

@@ -11,38 +11,33 @@ module scrx_lane_buffer (
   input  wire        out_sof,
   input  wire [6:0]  read_address,
   output wire [63:0] read_data,
-  output reg         read_valid,
-  output reg         out_of_range
+  output reg         read_valid
 );
 
   reg  [6:0]   position;
   wire [127:0] valid_map;
   wire [6:0]   write_address;
-  wire         collision;
 
   // Frame position of the word from the lane
   assign write_address = out_sof ? 7'd0 : position;
-  assign collision     = write_address == read_address;
 
-  // Position, valid map and range
+  // Position and valid map read
   always @(posedge clk_h) begin
     if (!rst_h_n) begin
-      position     <= 7'd0;
-      read_valid   <= 1'b0;
-      out_of_range <= 1'b0;
+      position   <= 7'd0;
+      read_valid <= 1'b0;
     end else begin
       position   <= write_address + 7'd1;
       read_valid <= valid_map[read_address];
-      if (out_valid)
-        out_of_range <= collision;
     end
   end
 
   // Every word, valid or not, writes its bit of the valid map, so positions
-  // behind a loss of lock read as invalid. A word written on the edge that
-  // reads its address is marked invalid, which keeps an out-of-range lane
-  // low on fec_valid. The map changes only at the write address and in
-  // reset, so each group of 16 entries is clocked only on those cycles.
+  // behind a loss of lock read as invalid. A read of the address written on
+  // the same edge takes the old bit, as the memory takes the old word, which
+  // is the delay of 128 clk_h cycles. The map changes only at the write
+  // address and in reset, so each group of 16 entries is clocked only on
+  // those cycles.
   genvar group;
   generate
     for (group = 0; group < 8; group = group + 1) begin : g_map
@@ -60,7 +55,7 @@ module scrx_lane_buffer (
         if (!rst_h_n)
           entries <= 16'd0;
         else
-          entries[write_address[3:0]] <= out_valid && !collision;
+          entries[write_address[3:0]] <= out_valid;
       end
 
       assign valid_map[16 * group +: 16] = entries;

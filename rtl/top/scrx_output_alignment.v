@@ -15,8 +15,7 @@ module scrx_output_alignment (
   output wire [7:0]   fec_valid,
   output wire         fec_sof,
 
-  output wire [7:0]   valid_status,
-  output wire [7:0]   out_of_range
+  output wire [7:0]   valid_status
 );
 
   reg  [6:0]   reference;
@@ -57,8 +56,7 @@ module scrx_output_alignment (
         .out_sof      (lane_out_sof[lane]),
         .read_address (reference),
         .read_data    (read_data[64*lane +: 64]),
-        .read_valid   (read_valid[lane]),
-        .out_of_range (out_of_range[lane])
+        .read_valid   (read_valid[lane])
       );
     end
   endgenerate

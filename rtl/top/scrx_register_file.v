@@ -21,7 +21,6 @@ module scrx_register_file (
   output reg          comb_hold,
   input  wire [23:0]  coarse,
   input  wire [7:0]   fec_valid,
-  input  wire [7:0]   out_of_range,
 
   output wire [7:0]   lock_clear,
   output wire [7:0]   slip_clear,
@@ -135,7 +134,7 @@ module scrx_register_file (
         3'd0:    read_value = ID_VALUE;
         3'd1:    read_value = {23'd0, comb_hold, 4'd0, comb_shift};
         3'd2:    read_value = {8'd0, coarse};
-        3'd3:    read_value = {16'd0, out_of_range, fec_valid};
+        3'd3:    read_value = {24'd0, fec_valid};
         default: read_value = 32'd0;
       endcase
     end else if (lane_page) begin
@@ -147,7 +146,7 @@ module scrx_register_file (
                             cfg_kp_shift[4*lane +: 4]};
         4'd1: read_value = {8'd0, pilot_index[8*lane +: 8],
                             3'd0, pilot_position[5*lane +: 5],
-                            4'd0, out_of_range[lane], fec_valid[lane],
+                            5'd0, fec_valid[lane],
                             lock_state[2*lane +: 2]};
         4'd2: read_value = {16'd0, freq_word[16*lane +: 16]};
         4'd3: read_value = {16'd0, lock_count[16*lane +: 16]};

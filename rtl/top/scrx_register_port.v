@@ -5,6 +5,8 @@
 module scrx_register_port (
   input  wire        clk_reg,
   input  wire        rst_reg_n,
+  input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        reg_req,
   input  wire        reg_we,
   input  wire [15:0] reg_addr,
@@ -25,50 +27,69 @@ module scrx_register_port (
   localparam [1:0] PORT_REQUEST = 2'd1;
   localparam [1:0] PORT_DONE    = 2'd2;
 
+  wire        port_rst_n;
   reg  [1:0]  port_state;
   reg         ready;
   reg  [2:0]  quiet_cycles;
   reg         request;
+  reg         request_tag;
   reg         request_write;
   reg  [15:0] request_address;
   reg  [31:0] request_wdata;
   wire        request_sync;
-  wire        acknowledge_sync;
+  wire [1:0]  acknowledge_sync;
   wire        busy_sync;
+  wire        answered;
   wire        dsp_quiet;
   wire        accept;
 
   reg         busy;
-  reg         acknowledge;
+  reg  [1:0]  acknowledge;
+  reg         access_tag;
   reg  [31:0] read_data;
 
   // ==========================================================================
   // clk_reg side
   // ==========================================================================
 
+  // Reset of the clk_reg side
+  // Under test_mode every clk_reg edge with scan_en low loads the reset
+  // state, so that no request or acknowledge that shift left behind
+  // survives the exit sequence.
+  assign port_rst_n = rst_reg_n && !(test_mode && !scan_en);
+
   // Synchronizers from the clk_q side
-  scrx_sync2 u_acknowledge_sync (
-    .clk      (clk_reg),
-    .rst_n    (rst_reg_n),
-    .async_in (acknowledge),
-    .sync_out (acknowledge_sync)
-  );
+  // The acknowledge comes on one of two levels, chosen by the tag of the
+  // access that it answers. An access that the clk_q side takes again after
+  // rst_n answers with the old tag, so it never completes a later access.
+  genvar tag;
+  generate
+    for (tag = 0; tag < 2; tag = tag + 1) begin : g_acknowledge
+      scrx_sync2 u_acknowledge_sync (
+        .clk      (clk_reg),
+        .rst_n    (port_rst_n),
+        .async_in (acknowledge[tag]),
+        .sync_out (acknowledge_sync[tag])
+      );
+    end
+  endgenerate
 
   scrx_sync2 u_busy_sync (
     .clk      (clk_reg),
-    .rst_n    (rst_reg_n),
+    .rst_n    (port_rst_n),
     .async_in (busy),
     .sync_out (busy_sync)
   );
 
-  assign dsp_quiet = !acknowledge_sync && !busy_sync;
+  assign answered  = acknowledge_sync[request_tag];
+  assign dsp_quiet = acknowledge_sync == 2'b00 && !busy_sync;
   assign accept    = port_state == PORT_IDLE && ready && reg_req && dsp_quiet;
 
-  // Readiness after rst_reg_n
+  // Readiness after a reset of this side
   // Six quiet cycles in a row, counted from the reset, cover an access that
   // the clk_q side took just before the reset and is still finishing.
   always @(posedge clk_reg) begin
-    if (!rst_reg_n) begin
+    if (!port_rst_n) begin
       ready        <= 1'b0;
       quiet_cycles <= 3'd0;
     end else if (!ready) begin
@@ -83,21 +104,23 @@ module scrx_register_port (
 
   // Handshake
   always @(posedge clk_reg) begin
-    if (!rst_reg_n) begin
-      port_state <= PORT_IDLE;
-      request    <= 1'b0;
-      reg_ack    <= 1'b0;
-      reg_rdata  <= 32'd0;
+    if (!port_rst_n) begin
+      port_state  <= PORT_IDLE;
+      request     <= 1'b0;
+      request_tag <= 1'b0;
+      reg_ack     <= 1'b0;
+      reg_rdata   <= 32'd0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
           if (accept) begin
-            request    <= 1'b1;
-            port_state <= PORT_REQUEST;
+            request     <= 1'b1;
+            request_tag <= !request_tag;
+            port_state  <= PORT_REQUEST;
           end
         end
         PORT_REQUEST: begin
-          if (acknowledge_sync) begin
+          if (answered) begin
             request    <= 1'b0;
             reg_ack    <= 1'b1;
             reg_rdata  <= read_data;
@@ -139,11 +162,13 @@ module scrx_register_port (
 
   // Take, perform and acknowledge
   // busy rises on the edge that takes the access and falls with the
-  // acknowledge. access_valid starts the access exactly once.
+  // acknowledge. access_valid starts the access exactly once. An
+  // acknowledge ends when the request falls, or when a request with the
+  // other tag stands, which is the next access after one taken again.
   always @(posedge clk_q) begin
     if (!rst_q_n) begin
       busy         <= 1'b0;
-      acknowledge  <= 1'b0;
+      acknowledge  <= 2'b00;
       access_valid <= 1'b0;
     end else begin
       access_valid <= 1'b0;
@@ -152,11 +177,11 @@ module scrx_register_port (
           busy         <= 1'b1;
           access_valid <= 1'b1;
         end
-      end else if (!acknowledge) begin
+      end else if (acknowledge == 2'b00) begin
         if (access_done)
-          acknowledge <= 1'b1;
-      end else if (!request_sync) begin
-        acknowledge <= 1'b0;
+          acknowledge <= access_tag ? 2'b10 : 2'b01;
+      end else if (!request_sync || request_tag != access_tag) begin
+        acknowledge <= 2'b00;
         busy        <= 1'b0;
       end
     end
@@ -165,6 +190,7 @@ module scrx_register_port (
   // Access fields and read data, held until the next access
   always @(posedge clk_q) begin
     if (!busy && request_sync) begin
+      access_tag     <= request_tag;
       access_write   <= request_write;
       access_address <= request_address;
       access_wdata   <= request_wdata;
@@ -172,7 +198,7 @@ module scrx_register_port (
   end
 
   always @(posedge clk_q) begin
-    if (busy && !acknowledge && access_done)
+    if (busy && acknowledge == 2'b00 && access_done)
       read_data <= access_rdata;
   end
 
