@@ -90,6 +90,10 @@ set core_outside [at_mean_arrival clk_core]
 set_input_delay {*}$core_outside -max 400 [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0   [get_ports rst_n]
 
+# Copies of clk_q and clk_h for the neighbours, launched on clk_core
+set_output_delay {*}$core_outside -max 400 [get_ports {phase_q phase_h}]
+set_output_delay {*}$core_outside -min 0   [get_ports {phase_q phase_h}]
+
 set reg_outside [at_mean_arrival clk_reg]
 set_input_delay {*}$reg_outside -max 4000 [get_ports rst_reg_n]
 set_input_delay {*}$reg_outside -min 0    [get_ports rst_reg_n]

@@ -121,6 +121,8 @@ set_output_delay {*}$reg_outside -min 0    [get_ports {scan_out[265]}]
 # The functional budgets, now at the shift clocks
 set_input_delay {*}$core_outside -max 400 [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0   [get_ports rst_n]
+set_output_delay {*}$core_outside -max 400 [get_ports {phase_q phase_h}]
+set_output_delay {*}$core_outside -min 0   [get_ports {phase_q phase_h}]
 
 set q_outside [at_mean_arrival clk_q]
 set_input_delay  {*}$q_outside -max 1600 [get_ports fe_data*]

@@ -61,7 +61,7 @@ plusargs = ["+test=stale_slips"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.acknowledge", "u_register_port.busy"]
-reason = "acknowledge and busy into clk_reg through two-flop synchronizers"
+reason = "acknowledge of each tag and busy into clk_reg through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -71,8 +71,8 @@ reason = "request into clk_q through a two-flop synchronizer, cleared by the clk
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.request_address", "u_register_port.request_wdata", "u_register_port.request_write"]
-reason = "address, data and direction held under the request and taken by clk_q once the synchronized request is seen"
+from = ["u_register_port.request_address", "u_register_port.request_wdata", "u_register_port.request_write", "u_register_port.request_tag"]
+reason = "address, data, direction and tag held under the request and read by clk_q only while the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,6 +99,10 @@ input_ns = [0.0, 0.4]
 [[timing.port]]
 name = "rst_reg_n"
 input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "phase_*"
+output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "scan_in*"

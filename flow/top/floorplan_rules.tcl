@@ -15,7 +15,9 @@ set rules(utilization_max)  75.0
 set rules(pin_sides) {
   fe_data*   south
   fe_offset* south
+  phase_q    south
   fec_*      north
+  phase_h    north
   clk_core   west
   clk_reg    west
   rst_*      west

@@ -64,10 +64,10 @@ foreach port [$block getBTerms] {
 # South edge
 # ============================================================================
 
-# Coarse offset between the PLL halo and lane 0
+# Coarse offset and the copy of clk_q between the PLL halo and lane 0
 set keepout_right [expr {[lindex $::env(FLOORPLAN_PLL_KEEPOUT) 0] + $::env(FLOORPLAN_PLL_HALO)}]
 set lane0_left    [expr {double([[[dict get $lanes 0] getBBox] xMin]) / $dbu}]
-spread [bus_bits fe_offset 24] $keepout_right $lane0_left south_pin
+spread [list phase_q {*}[bus_bits fe_offset 24]] $keepout_right $lane0_left south_pin
 
 # ============================================================================
 # North edge
@@ -82,6 +82,10 @@ dict for {index lane} $lanes {
   spread $names [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] north_pin
 }
 north_pin fec_sof [expr {$die_width / 2}]
+
+# The copy of clk_h over the west column, the nearest point of the north
+# edge to the clock generator that launches it
+north_pin phase_h [expr {$::env(FLOORPLAN_WEST_COLUMN) - 5}]
 
 # ============================================================================
 # West edge

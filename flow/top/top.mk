@@ -208,8 +208,11 @@ TOP_ECO_HOLD_MARGIN = 12
 # -12.4 ps of hold in runs top-r16 and top-r17, where this judgement read
 # over +52 ps. In clk_h the top's registers are the most, and flat timing
 # read fec_data[232] at -0.3 ps in run top-r13, where this judgement read
-# +12.3 ps.
-TOP_ECO_PORT_HOLD_EXTRA = clk_q 80 * 40
+# +12.3 ps. The clk_core outputs phase_q and phase_h start at the
+# generator, whose leaf arrives about 45 ps before the lanes' registers at
+# FF, and flat timing read phase_q at -0.3 ps in shift at 40 ps (run
+# top-r23).
+TOP_ECO_PORT_HOLD_EXTRA = clk_q 80 clk_core 80 * 40
 
 # Mode, corner and Liberty role of each judgement session
 TOP_ECO_CASES  = func:SS:slow func:TT:typical func:FF:fast shift:SS:slow shift:TT:typical shift:FF:fast
