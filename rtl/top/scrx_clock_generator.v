@@ -77,10 +77,11 @@ module scrx_clock_generator (
   // One stage from the sequencer like sync_phase, so phase_q is high while
   // sync_phase is 0 or 1 and follows clk_q, and phase_h is high while
   // sync_phase is 0 or 2 and follows clk_h. The sequencer holds phase at 3
-  // under test_mode and until the dividers start, which keeps both low.
+  // until the dividers start, which keeps both low. test_mode clears them
+  // on its first edge, one edge before the sequencer's phase reaches them.
   always @(posedge clk_core) begin
-    phase_q <= !phase[1];
-    phase_h <= !phase[0];
+    phase_q <= !test_mode && !phase[1];
+    phase_h <= !test_mode && !phase[0];
   end
 
 endmodule
