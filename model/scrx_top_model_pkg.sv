@@ -78,13 +78,11 @@ package scrx_top_model_pkg;
     return value[24];
   endfunction
 
-  function automatic bit [31:0] lane_status_word(int state, bit valid, bit out_of_range,
-                                                 int position, int index);
+  function automatic bit [31:0] lane_status_word(int state, bit valid, int position, int index);
     bit [31:0] word;
     word = '0;
     word[1:0] = 2'(state);
     word[2] = valid;
-    word[3] = out_of_range;
     word[12:8] = 5'(position);
     word[23:16] = 8'(index);
     return word;

@@ -18,6 +18,7 @@ module scrx_reg_master (
   bit          busy;
   int          waiting;
   bit          cut;
+  bit          unchecked;
   int          errors;
   longint      accesses;
   realtime     request_time;
@@ -43,6 +44,7 @@ module scrx_reg_master (
     busy = 1'b0;
     waiting = 0;
     cut = 1'b0;
+    unchecked = 1'b0;
     errors = 0;
     accesses = 0;
     sampled_ack = 1'b0;
@@ -166,14 +168,81 @@ module scrx_reg_master (
   endtask
 
   // --------------------------------------------------------------------------
+  // Fastest master allowed by the input budget
+  // --------------------------------------------------------------------------
+
+  // Every change is made 1 ns after the clk_reg edge that shows its cause:
+  // reg_req falls in the cycle in which reg_ack rose, and the next request
+  // rises in the cycle in which reg_ack fell. Called 1 ns after an edge.
+  task automatic access_fast(input bit write, input bit [15:0] address, input bit [31:0] data,
+                             input int limit, output bit [31:0] read_data, output bit done);
+    int waited;
+    busy = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : '0;
+    reg_req = 1'b1;
+    last_write = write;
+    raise_edge = edge_count;
+    ack_edge = -1;
+    done = 1'b0;
+    read_data = '0;
+    waited = 0;
+    while (waited < limit) begin
+      @(posedge clk_reg);
+      #1;
+      waited++;
+      if (reg_ack === 1'b1) begin
+        done = 1'b1;
+        ack_edge = edge_count;
+        break;
+      end
+    end
+    read_data = reg_rdata;
+    if (done && write && reg_rdata !== 32'd0) begin
+      errors++;
+      $display("BENCH FAIL reg: write to %h acknowledged with reg_rdata %h", address, reg_rdata);
+    end
+    reg_req = 1'b0;
+    while (done && reg_ack !== 1'b0 && waited < 2 * limit) begin
+      @(posedge clk_reg);
+      #1;
+      waited++;
+    end
+    if (done)
+      accesses++;
+    busy = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pins held outside the handshake, for the scan runs
+  // --------------------------------------------------------------------------
+
+  task automatic hold_request(input bit write, input bit [15:0] address, input bit [31:0] data);
+    busy = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : '0;
+    reg_req = 1'b1;
+    last_write = write;
+    raise_edge = edge_count;
+  endtask
+
+  task automatic drop_request();
+    reg_req = 1'b0;
+    busy = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Handshake monitor
   // --------------------------------------------------------------------------
 
   // Checks start after the first rising clk_reg edge. reg_ack may rise only
   // while a request is held, fall only after it is released, and stays low
-  // from the first edge of rst_reg_n.
+  // from the first edge of rst_reg_n. They rest while the bench sets
+  // unchecked, in scan shift.
   always @(negedge clk_reg) begin
-    if (clocked) begin
+    if (clocked && !unchecked) begin
       if (reset_seen) begin
         if (reg_ack !== 1'b0) begin
           errors++;

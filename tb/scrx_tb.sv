@@ -45,10 +45,10 @@ module scrx_tb;
   localparam longint STATUS_LAG = 64;
 
   // Longest request-to-acknowledge time of a pilot access: three clk_q edges
-  // to see the request and one to take it, nine to be served, two to read and
-  // answer, and five clk_reg edges back through the synchronizer, the reg_ack
-  // register and the master's own sampling.
-  localparam real PILOT_ACCESS_NS = 15 * 3.5556 + 5 * 10.0;
+  // to see the request and one to take it, 18 to be performed, two to read
+  // and answer, and five clk_reg edges back through the synchronizer, the
+  // reg_ack register and the master's own sampling.
+  localparam real PILOT_ACCESS_NS = 24 * 3.5556 + 5 * 10.0;
 
   // ==========================================================================
   // Ports and design under test
@@ -60,9 +60,11 @@ module scrx_tb;
   logic           rst_reg_n;
   logic [1279:0]  fe_data;
   wire  [23:0]    fe_offset;
+  wire            phase_q;
   wire  [511:0]   fec_data;
   wire  [7:0]     fec_valid;
   wire            fec_sof;
+  wire            phase_h;
   wire            reg_req;
   wire            reg_we;
   wire  [15:0]    reg_addr;
@@ -81,9 +83,11 @@ module scrx_tb;
     .rst_reg_n (rst_reg_n),
     .fe_data   (fe_data),
     .fe_offset (fe_offset),
+    .phase_q   (phase_q),
     .fec_data  (fec_data),
     .fec_valid (fec_valid),
     .fec_sof   (fec_sof),
+    .phase_h   (phase_h),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),
@@ -111,20 +115,43 @@ module scrx_tb;
   // Clocks
   // ==========================================================================
 
+  // Each generator stops low when its enable falls, so that the scan runs
+  // can stop the clocks and give single edges.
   real period_ns;
+  real reg_period_ns = 10.0;
+  bit  core_clock_on = 1'b1;
+  bit  reg_clock_on  = 1'b1;
 
   initial begin
     clk_core = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.8889;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      wait (core_clock_on);
+      #(period_ns / 2.0) clk_core = 1'b1;
+      #(period_ns / 2.0) clk_core = 1'b0;
+    end
   end
 
   initial begin
     clk_reg = 1'b0;
     #1.7;
-    forever #5.0 clk_reg = ~clk_reg;
+    forever begin
+      wait (reg_clock_on);
+      #(reg_period_ns / 2.0) clk_reg = 1'b1;
+      #(reg_period_ns / 2.0) clk_reg = 1'b0;
+    end
   end
+
+  task automatic stop_core_clock();
+    core_clock_on = 1'b0;
+    @(negedge clk_core);
+  endtask
+
+  task automatic stop_reg_clock();
+    reg_clock_on = 1'b0;
+    @(negedge clk_reg);
+  endtask
 
   // ==========================================================================
   // Bench state
@@ -191,6 +218,11 @@ module scrx_tb;
   bit     window_open;
   longint window_first;
   longint window_last;
+
+  // phase ports, zero from a sampling edge until R + 3
+  bit     phase_checked;
+  longint phase_zero_from;
+  longint phase_samples;
 
   function automatic void fail(string message);
     errors++;
@@ -368,15 +400,17 @@ module scrx_tb;
   // rst_n is held low for length edges. The divided clocks keep their phase
   // until R + 2 and restart on R + 3. The first clk_h edge after the domain
   // resets arrive is E + 4 for a phase of 0 and E + 3 for a phase of 1, and a
-  // phase of -1 takes the next clk_core edge.
-  task automatic core_reset(input int length, input int phase = -1);
+  // phase of -1 takes the next clk_core edge. A ratio of 4 counts the phase
+  // in clk_q instead.
+  task automatic core_reset(input int length, input int phase = -1, input int ratio = 2);
     @(posedge clk_core);
-    while (phase >= 0 && epoch > 0 && (cycle + 1 - release_edge - 3) % 2 != phase)
+    while (phase >= 0 && epoch > 0 && (cycle + 1 - release_edge - 3) % ratio != phase)
       @(posedge clk_core);
     #0.1;
     resets++;
     rst_n = 1'b0;
     low_edge = cycle + 1;
+    phase_zero_from = low_edge + 4;
     previous_release = (epoch > 0) ? release_edge : -1;
     in_reset = 1'b1;
     running = 1'b0;
@@ -517,7 +551,7 @@ module scrx_tb;
     if (!valid_seen(k, first, last, data[2]))
       fail($sformatf("lane %0d LANE_STAT valid bit %0d not seen at the port", k, data[2]));
     if (data[3] !== 1'b0)
-      fail($sformatf("lane %0d reports out of range", k));
+      fail($sformatf("lane %0d LANE_STAT bit 3 reads 1", k));
   endtask
 
   task automatic check_lane_frequency(input int k);
@@ -658,7 +692,7 @@ module scrx_tb;
     if (!found && !(last_clk_h < 0 && data[7:0] == 8'd0))
       fail($sformatf("ALIGN valid bits %b not seen at the port", data[7:0]));
     if (data[15:8] !== 8'd0)
-      fail($sformatf("ALIGN reports lanes %b out of range", data[15:8]));
+      fail($sformatf("ALIGN bits 15:8 read %b", data[15:8]));
   endtask
 
   // ==========================================================================
@@ -2158,6 +2192,419 @@ module scrx_tb;
   endtask
 
   // ==========================================================================
+  // Frame phase against the alignment reference
+  // ==========================================================================
+
+  // Lane k has its pilots at block position 16 + k and slot 0 in blocks 7
+  // modulo 8, so its frame starts fall on symbol 240 + k of every 256. Among
+  // the even lanes, and among the odd ones, each writes its frame start one
+  // clk_h cycle after the one before, across the read of frame position 0.
+  // A lane that writes on or after that read has its frame start read in
+  // the next pass, so the first such lane of each parity writes on the very
+  // edge that reads the address, and its delay through the buffer is 128
+  // cycles. The meeting phase is found from the port, not assumed.
+  task automatic run_frame_phase();
+    longint earliest;
+    bit     placed;
+    bit     late [8];
+    int     meeting [2];
+    for (int k = 0; k < 8; k++)
+      setup_lane(k, 0.2 + 0.03 * k, 0.001, 16 + k);
+    frame_block_phase = 1;
+    bring_up(12, 8'hFF);
+    start_traffic(8'hFF);
+    wait_locked(8'hFF, 3000);
+
+    // lanes read one pass late
+    placed = 1'b1;
+    earliest = longint'(1) << 40;
+    for (int k = 0; k < 8; k++)
+      if (!outputs.offset_known[k])
+        placed = 1'b0;
+      else if (outputs.offset[k] < earliest)
+        earliest = outputs.offset[k];
+    meeting = '{-1, -1};
+    for (int k = 0; k < 8; k++) begin
+      if (!outputs.offset_known[k])
+        continue;
+      late[k] = outputs.offset[k] - earliest > 64;
+      $display("lane %0d: frame start on symbol %0d of 256, slot-to-port offset %0d clk_h, %s pass",
+               k, 240 + k, outputs.offset[k], late[k] ? "later" : "first");
+      if (late[k] && meeting[k % 2] < 0)
+        meeting[k % 2] = k;
+      if (!late[k] && meeting[k % 2] >= 0)
+        fail($sformatf("lane %0d is read in the first pass after lane %0d, which writes earlier", k, meeting[k % 2]));
+    end
+    for (int parity = 0; parity < 2 && placed; parity++)
+      if (meeting[parity] <= 1)
+        fail($sformatf("the %s lanes do not straddle the reference's read, so the meeting phase was not run",
+                       parity == 0 ? "even" : "odd"));
+      else
+        $display("lane %0d writes its frame start on the clk_h edge that reads it", meeting[parity]);
+
+    // two frames more, then the status of the meeting lanes, or of the
+    // lanes that never delivered
+    wait_clk_h(260);
+    for (int k = 0; k < 8; k++)
+      if (!outputs.offset_known[k] || k == meeting[0] || k == meeting[1])
+        check_lane_status(k);
+    check_align();
+  endtask
+
+  // ==========================================================================
+  // Register port after a short rst_n
+  // ==========================================================================
+
+  int retake_exposed [8];
+  int retake_trials [8];
+
+  // COMB_CTRL written with 6 and read by the fastest master, rst_n held low
+  // for 8 clk_core cycles from a start edge after the read is raised, and
+  // the next access raised as soon as reg_ack falls. The read returns 6, or
+  // 8 if it is performed again after the reset. The next access is a read of
+  // ID or of a LOCK_CNT, which the reset has cleared.
+  task automatic retake_trial(input int period_index, input int start, input bit counter);
+    bit [15:0] address;
+    bit [31:0] expected;
+    bit [31:0] first_value;
+    bit [31:0] second_value;
+    bit        first_done;
+    bit        second_done;
+    bit        done;
+    realtime   first_ack;
+    real       ack_after_release;
+    address = counter ? lane_address(start % 8, LOCK_CNT) : ADDRESS_ID;
+    expected = counter ? 32'd0 : id_value(revision);
+    @(posedge clk_reg);
+    #1;
+    master.access_fast(1'b1, ADDRESS_COMB_CTRL, 32'd6, 40, first_value, done);
+    if (!done)
+      fail("COMB_CTRL write not acknowledged");
+    fork
+      begin
+        master.access_fast(1'b0, ADDRESS_COMB_CTRL, 32'd0, 40, first_value, first_done);
+        first_ack = master.time_of_edge(master.ack_edge);
+        master.access_fast(1'b0, address, 32'd0, 40, second_value, second_done);
+      end
+      begin
+        repeat (start)
+          @(posedge clk_core);
+        core_reset(8);
+      end
+    join
+    ack_after_release = (first_ack - core_edge_time(release_edge)) / period_ns;
+    if (trace)
+      $display("trace: clk_reg %0.0f ns start %0d: COMB_CTRL %h, %s %h, reg_ack %0.1f cycles after R", reg_period_ns, start,
+               first_value, counter ? "LOCK_CNT" : "ID", second_value, ack_after_release);
+    if (!first_done || !second_done) begin
+      fail($sformatf("clk_reg %0.0f ns, rst_n %0d edges after the raise: an access was not acknowledged",
+                     reg_period_ns, start));
+      return;
+    end
+    if ((first_value & COMB_CTRL_MASK) !== 32'd6 && (first_value & COMB_CTRL_MASK) !== COMB_CTRL_RESET)
+      fail($sformatf("clk_reg %0.0f ns, rst_n %0d edges after the raise: COMB_CTRL read %h, 6 or %h expected",
+                     reg_period_ns, start, first_value, COMB_CTRL_RESET));
+    if ((second_value & (counter ? COUNTER_MASK : 32'hFFFF_FFFF)) !== expected)
+      fail($sformatf("clk_reg %0.0f ns, rst_n %0d edges after the raise: %s read %h after the COMB_CTRL read, %h expected",
+                     reg_period_ns, start, counter ? "LOCK_CNT" : "ID", second_value, expected));
+
+    // The read was answered from before the reset, and its request was
+    // still high when the DSP side ran again from R + 19. Below 12 ns the
+    // synchronizers return reg_ack too early for that.
+    retake_trials[period_index]++;
+    if ((first_value & COMB_CTRL_MASK) === 32'd6 && ack_after_release >= 19.0)
+      retake_exposed[period_index]++;
+    repeat (4)
+      @(posedge clk_reg);
+  endtask
+
+  task automatic run_reset_retake();
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (5)
+      @(posedge clk_reg);
+    #1;
+    rst_reg_n = 1'b1;
+    core_reset(10);
+    for (int p = 0; p < 7; p++) begin
+      bit [31:0] data;
+      bit        done;
+      realtime   raised;
+      int        latency;
+      reg_period_ns = 10.0 + p;
+      retake_exposed[p] = 0;
+      retake_trials[p] = 0;
+      wait_port_quiet();
+
+      // Raise-to-reg_ack time of an undisturbed read, in clk_core cycles.
+      // R comes start + 9 cycles after the raise, so a start of latency - 9
+      // - x puts reg_ack near R + x, around R + 19 where the DSP side runs
+      // again.
+      master.access_fast(1'b1, ADDRESS_COMB_CTRL, 32'd6, 40, data, done);
+      raised = $realtime;
+      master.access_fast(1'b0, ADDRESS_COMB_CTRL, 32'd0, 40, data, done);
+      if (!done || (data & COMB_CTRL_MASK) !== 32'd6)
+        fail($sformatf("clk_reg %0.0f ns: COMB_CTRL read %h without a reset", reg_period_ns, data));
+      latency = int'((master.time_of_edge(master.ack_edge) - raised) / period_ns);
+      for (int x = 16; x <= 27; x += 2)
+        retake_trial(p, latency - 9 - x, x % 4 == 0);
+      $display("clk_reg %0.0f ns: %0d trials, %0d reads answered from before rst_n with reg_ack from R+19 on",
+               reg_period_ns, retake_trials[p], retake_exposed[p]);
+      if (retake_exposed[p] == 0 && reg_period_ns >= 12.0)
+        fail($sformatf("clk_reg %0.0f ns: no read was answered from before rst_n with reg_ack from R+19 on",
+                       reg_period_ns));
+    end
+    reg_period_ns = 10.0;
+  endtask
+
+  // ==========================================================================
+  // Register port after scan shift and at power-up
+  // ==========================================================================
+
+  // Edges of both clocks at 100 MHz, clk_reg a quarter period after clk_core.
+  // The generators must be stopped.
+  task automatic shift_edges(input int count);
+    repeat (count) begin
+      #2.5;
+      clk_core = 1'b1;
+      #2.5;
+      clk_reg = 1'b1;
+      #2.5;
+      clk_core = 1'b0;
+      #2.5;
+      clk_reg = 1'b0;
+    end
+  endtask
+
+  // Steps 1 and 2 of the scan test
+  task automatic enter_shift();
+    if (core_clock_on)
+      stop_core_clock();
+    if (reg_clock_on)
+      stop_reg_clock();
+    running = 1'b0;
+    in_reset = 1'b0;
+    master.unchecked = 1'b1;
+    #10;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #10;
+  endtask
+
+  // Steps 6 and 7: with scan_en at 0, rst_n low for two clk_core edges and
+  // one clk_reg edge, the clocks stopped, test_mode off, then rst_n released
+  // and clk_core restarted. R is the first edge after the restart.
+  task automatic leave_shift();
+    scan_en = 1'b0;
+    #5;
+    rst_n = 1'b0;
+    resets++;
+    #5;
+    repeat (2) begin
+      #5;
+      clk_core = 1'b1;
+      #5;
+      clk_core = 1'b0;
+    end
+    #5;
+    clk_reg = 1'b1;
+    #5;
+    clk_reg = 1'b0;
+    #10;
+    test_mode = 1'b0;
+    #10;
+    rst_n = 1'b1;
+    previous_release = -1;
+    release_edge = cycle + 1;
+    phase_zero_from = release_edge;
+    start_epoch();
+    running = 1'b1;
+    master.unchecked = 1'b0;
+    core_clock_on = 1'b1;
+    reg_clock_on = 1'b1;
+  endtask
+
+  // A request raised and given up after eight clk_reg cycles without an
+  // acknowledge, which leaves the port holding it
+  task automatic leave_request(input bit write, input bit [15:0] address, input bit [31:0] data);
+    @(posedge clk_reg);
+    #1;
+    master.hold_request(write, address, data);
+    repeat (8)
+      @(posedge clk_reg);
+    #1;
+    if (reg_ack !== 1'b0)
+      fail($sformatf("request to %h acknowledged while its DSP side could not take it", address));
+    master.drop_request();
+  endtask
+
+  task automatic watch_port_idle(input int cycles, input string when);
+    repeat (cycles) begin
+      @(negedge clk_reg);
+      if (reg_ack !== 1'b0 || reg_req !== 1'b0) begin
+        fail($sformatf("reg_ack %b with reg_req %b %s", reg_ack, reg_req, when));
+        break;
+      end
+    end
+  endtask
+
+  task automatic run_scan_exit_port();
+    bit [31:0] data;
+    bit        done;
+    int        waited;
+
+    // Power-up. The DSP side is held in reset, so a write of 0x104 to
+    // COMB_CTRL stays in the clk_reg side as if it had powered up that way.
+    // Then rst_reg_n for four clk_reg cycles before rst_n is released.
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (5)
+      @(posedge clk_reg);
+    #1;
+    rst_reg_n = 1'b1;
+    wait_port_quiet();
+    leave_request(1'b1, ADDRESS_COMB_CTRL, 32'h0000_0104);
+    stop_reg_clock();
+    #5;
+    rst_reg_n = 1'b0;
+    #20;
+    reg_clock_on = 1'b1;
+    repeat (4)
+      @(posedge clk_reg);
+    #1;
+    rst_reg_n = 1'b1;
+    core_reset(10);
+    watch_port_idle(40, "after power-up");
+    expect_read(ADDRESS_COMB_CTRL, COMB_CTRL_RESET, COMB_CTRL_MASK);
+    expect_read(ADDRESS_ID, id_value(revision), 32'hFFFF_FFFF);
+
+    // A write of 0xDEADBEEF to LANE_CTRL of lane 0 left in the request state
+    // with the port ready. clk_core is stopped so that the DSP side cannot
+    // take it, and rst_n low keeps it from doing so while shifting.
+    wait_port_quiet();
+    stop_core_clock();
+    leave_request(1'b1, lane_address(0, LANE_CTRL), 32'hDEAD_BEEF);
+    enter_shift();
+    rst_n = 1'b0;
+    shift_edges(4);
+    leave_shift();
+    watch_port_idle(40, "after the scan exit left a write pending");
+    reg_write(ADDRESS_COMB_CTRL, 32'h0000_0005);
+    expect_read(ADDRESS_COMB_CTRL, 32'h0000_0005, COMB_CTRL_MASK);
+    expect_read(lane_address(0, LANE_CTRL), LANE_CTRL_RESET, LANE_CTRL_MASK);
+
+    // The done state with reg_ack high after a read of COMB_CTRL. The
+    // firmware's read of ID takes the pins with reg_req still high and is
+    // held through the exit.
+    reg_write(ADDRESS_COMB_CTRL, 32'h0000_0103);
+    @(posedge clk_reg);
+    #1;
+    master.hold_request(1'b0, ADDRESS_COMB_CTRL, 32'd0);
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 40) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail("COMB_CTRL read before the scan test not acknowledged");
+    enter_shift();
+    master.hold_request(1'b0, ADDRESS_ID, 32'd0);
+    rst_n = 1'b0;
+    shift_edges(4);
+    leave_shift();
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack %b on leaving shift with the done state", reg_ack));
+    waited = 0;
+    done = 1'b0;
+    while (waited < 60) begin
+      @(negedge clk_reg);
+      waited++;
+      if (reg_ack === 1'b1) begin
+        done = 1'b1;
+        break;
+      end
+    end
+    data = reg_rdata;
+    @(posedge clk_reg);
+    #1;
+    master.drop_request();
+    if (!done)
+      fail("read of ID held through the scan exit not acknowledged");
+    else if (data !== id_value(revision))
+      fail($sformatf("read of ID held through the scan exit returned %h", data));
+    repeat (2)
+      @(posedge clk_reg);
+    watch_port_idle(20, "after the held read");
+    expect_read(ADDRESS_COMB_CTRL, COMB_CTRL_RESET, COMB_CTRL_MASK);
+  endtask
+
+  // ==========================================================================
+  // Divided clock phase at the boundary
+  // ==========================================================================
+
+  // Checked as a neighbour's clk_core register samples the ports on edge
+  // cycle + 1
+  always @(negedge clk_core)
+    if (phase_checked)
+      check_phase_ports(cycle + 1);
+
+  function automatic void check_phase_ports(longint sampled);
+    bit q_expected;
+    bit h_expected;
+    if (test_mode === 1'b1) begin
+      q_expected = 1'b0;
+      h_expected = 1'b0;
+    end else if (running && sampled >= release_edge + 4) begin
+      q_expected = (sampled - release_edge - 4) % 4 < 2;
+      h_expected = (sampled - release_edge - 4) % 2 == 0;
+    end else if (sampled >= phase_zero_from) begin
+      q_expected = 1'b0;
+      h_expected = 1'b0;
+    end else begin
+      return;
+    end
+    phase_samples++;
+    if (phase_q !== q_expected || phase_h !== h_expected)
+      fail($sformatf("edge R%s%0d%s: phase_q %b phase_h %b, %b and %b expected",
+                     sampled >= release_edge ? "+" : "", sampled - release_edge,
+                     test_mode === 1'b1 ? " in test mode" : "", phase_q, phase_h, q_expected, h_expected));
+  endfunction
+
+  task automatic run_divided_phase();
+    phase_checked = 1'b1;
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (5)
+      @(posedge clk_reg);
+    #1;
+    rst_reg_n = 1'b1;
+    core_reset(10);
+    wait_clk_h(40);
+
+    // rst_n from each clk_q phase, at the minimum length and longer
+    for (int phase = 0; phase < 4; phase++) begin
+      core_reset(8 + 3 * phase, phase, 4);
+      wait_clk_h(30);
+    end
+
+    // scan shift with a capture edge, left by steps 6 and 7 with the clocks
+    // stopped at each clk_q phase
+    for (int phase = 0; phase < 4; phase++) begin
+      while ((cycle - release_edge - 3) % 4 != phase)
+        @(posedge clk_core);
+      enter_shift();
+      shift_edges(3);
+      scan_en = 1'b0;
+      shift_edges(1);
+      scan_en = 1'b1;
+      shift_edges(2);
+      leave_shift();
+      wait_clk_h(30);
+    end
+    $display("phase ports: %0d clk_core edges checked", phase_samples);
+  endtask
+
+  // ==========================================================================
   // Run selection and end of run
   // ==========================================================================
 
@@ -2190,6 +2637,7 @@ module scrx_tb;
              combiner.survivors);
     $display("register port: %0d accesses", master.accesses);
     $display("delay buffer: %0d invalid words held to the last valid word", outputs.held_checked);
+    $display("simulated time: %0.0f ns", $realtime);
     if (outputs.early_words_left() != 0) begin
       errors++;
       $display("BENCH FAIL no lane returned after rst_n, so the words read before could not be placed");
@@ -2224,6 +2672,9 @@ module scrx_tb;
     feeder_busy = 1'b0;
     window_open = 1'b0;
     frame_block_phase = 0;
+    phase_checked = 1'b0;
+    phase_zero_from = longint'(1) << 40;
+    phase_samples = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
@@ -2263,6 +2714,10 @@ module scrx_tb;
       "pilot_rewrite": run_pilot_rewrite();
       "read_clear": run_read_clear();
       "reset_read": run_reset_read();
+      "frame_phase": run_frame_phase();
+      "reset_retake": run_reset_retake();
+      "scan_exit_port": run_scan_exit_port();
+      "divided_phase": run_divided_phase();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -2280,6 +2735,10 @@ module scrx_tb;
       "read_clear":    limit_ns = 80000.0;
       "reset_read":    limit_ns = 150000.0;
       "pilot_rewrite": limit_ns = 50000.0;
+      "frame_phase":   limit_ns = 25000.0;
+      "reset_retake":  limit_ns = 30000.0;
+      "scan_exit_port": limit_ns = 8000.0;
+      "divided_phase": limit_ns = 5000.0;
       default:         limit_ns = 25000.0;
     endcase
     void'($value$plusargs("limit_ns=%f", limit_ns));

@@ -52,3 +52,4 @@ reset-x-selftest:
 -include tests/seeds.mk
 -include tests/mutants.mk
 -include tests/release_equiv.mk
+-include tests/port_cases.mk
