@@ -200,10 +200,11 @@ for the top's own logic. Each is a pair of flops followed by one bypass mux
 per output, and the generated clocks are defined on the mux outputs. clk_q
 rises only with clk_h, and all nine copies start on the same clk_core edge
 after reset and after scan shift. With ``test_mode`` at 1 the muxes pass
-clk_core, so clk_h and clk_q are copies of it. Neither divided clock leaves
-the block, so the front end and the FEC must divide their own from
-clk_core with the phase that the *SCRX Interface Specification*, section
-1.2, gives.
+clk_core, so clk_h and clk_q are copies of it. The front end and the FEC
+divide their own from clk_core with the phase that the *SCRX Interface
+Specification*, section 1.2, gives. ``phase_q`` at the south edge and
+``phase_h`` at the north edge show that phase: each is a copy of its
+divided clock, launched by a clk_core register in the clock generator.
 
 The divider delay from a lane's clk_core pin to its clk_h and clk_q pins
 was measured on the routed top of run top-r2 at 108.3 to 118.7 ps at SS,
@@ -269,8 +270,9 @@ the first clk_core edge at which ``rst_n`` is sampled high, clk_h and clk_q
 rise first on R + 3, and every domain is running from R + 19, where the
 first ``fe_data`` word is captured. The *SCRX Interface Specification*,
 sections 1.2 and 1.3, gives the full sequence and what each reset leaves
-untouched. After ``rst_reg_n`` the register port refuses requests for at
-least six clk_reg cycles (same document, section 5.2).
+untouched, and the order of the two resets at power-up. After
+``rst_reg_n`` the register port refuses requests for at least six clk_reg
+cycles (same document, section 5.2).
 
 5.1 Counter reads and resets since release 1.1
 ----------------------------------------------
@@ -348,6 +350,7 @@ Ports                                  Clock     func (ns)       shift (ns)
 ``fe_data`` in                         clk_q     0.0 to 1.6      0.0 to 1.6
 ``fe_offset`` out                      clk_q     0.0 to 1.6      0.0 to 1.6
 ``fec_*`` out                          clk_h     0.0 to 0.9      0.0 to 0.9
+``phase_q``, ``phase_h`` out           clk_core  0.0 to 0.4      0.0 to 0.4
 ``reg_*`` in and out                   clk_reg   0.0 to 4.0      0.0 to 4.0
 ``rst_n`` in                           clk_core  0.0 to 0.4      0.0 to 0.4
 ``rst_reg_n`` in                       clk_reg   0.0 to 4.0      0.0 to 4.0
@@ -392,10 +395,10 @@ Chains             Partition   Domain    Flops                                Ru
 =================  ==========  ========  ===================================  ========
 
 Each scan flop takes the inverted output of the one before it, so a chain
-of odd length delivers the complement of what entered it. The 79 flops of
-the clock generator (dividers, reset sequencer, start, domain-reset and
-``sync_phase`` registers) and the spare flops (section 10) are on no
-chain. The flops behind clock gates stay on the chains of their clock. The
+of odd length delivers the complement of what entered it. The 81 flops of
+the clock generator (dividers, reset sequencer, start, domain-reset,
+``sync_phase``, ``phase_q`` and ``phase_h`` registers) and the spare flops
+(section 10) are on no chain. The flops behind clock gates stay on the chains of their clock. The
 top's chains take the flops of one clock gate in a row, and the free flops
 by place within groups of about 15 um, so that a chain passes few clock
 leaves.
@@ -418,10 +421,12 @@ clk_core edge later. A scan test runs as follows:
 4. Capture: set ``scan_en`` to 0 for one or more edges. With ``rst_n``
    high the domains capture out of reset and the gates' enables are
    tested. With ``rst_n`` low from the last shift edge on, the flops load
-   their reset values.
+   their reset values. The register port's clk_reg side loads its reset
+   state on every clk_reg edge of capture.
 5. Unload with ``scan_en`` at 1 as in step 3, and load the next pattern.
 6. Exit: with ``scan_en`` at 0, hold ``rst_n`` low for at least two
-   ``clk_core`` edges, stop the clocks low, and set ``test_mode`` to 0.
+   ``clk_core`` edges and give ``clk_reg`` at least one edge, stop the
+   clocks low, and set ``test_mode`` to 0.
 7. Raise ``rst_n`` and restart ``clk_core`` at 1.125 GHz. With R the first
    rising edge after that, the dividers restart on R + 3 and every domain
    is reset again and running from R + 19.
@@ -429,7 +434,10 @@ clk_core edge later. A scan test runs as follows:
 ``scan_en`` is timed in shift mode against the ``clk_core`` port with an
 input delay of up to 4 ns, at SS and FF, so it may also change between
 edges at 100 MHz. Without step 6 the domains would run on the scan data
-for one edge after ``test_mode`` falls. The scan-shift simulation of the
+for one edge after ``test_mode`` falls, and the register port's clk_reg
+side would keep the request or acknowledge that shift left in it. Scan
+shift and capture can write the pilot memory, so PILOT is loaded again
+after a scan test. The scan-shift simulation of the
 routed netlists shifted all 266 top chains and all 32 lane chains with
 this procedure, and the netlist clock-phase simulation left scan by steps
 6 and 7 from every divider phase. A capture simulation on the routed top

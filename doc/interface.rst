@@ -57,8 +57,17 @@ First ``fe_data`` word captured (symbol 0)      R + 19
 All nine copies of clk_h and clk_q start on the same edge. The
 dividers run while ``rst_n`` is low, are held low on R + 2, and restart
 on R + 3. From then on clk_h rises on R + 3 + 2i and clk_q on
-R + 3 + 4i. The front end and the FEC must release their own dividers so
+R + 3 + 4i. The front end and the FEC must run their own dividers so
 that their clk_h and clk_q rise on these edges.
+
+``phase_q`` and ``phase_h`` give these edges at the boundary. Each is a
+copy of its divided clock launched by a clk_core register: ``phase_q`` is
+1 in the two clk_core cycles that begin on R + 3 + 4i and R + 4 + 4i, and
+``phase_h`` in the cycle that begins on R + 3 + 2i. Both are 0 from the
+first clk_core edge with ``test_mode`` at 1 until R + 3. Sampled on clk_core, ``phase_q`` reads
+1 on edges R + 4 + 4i and R + 5 + 4i, so a neighbour's clk_q must rise on
+the third edge after each edge at which the sample turns to 1.
+``phase_h`` reads 0 on edges R + 5 + 2i, on which clk_h rises.
 
 The minimum ``rst_n`` pulse is 8 clk_core cycles, so that every register on
 clk_h and clk_q sees its reset before release. The minimum ``rst_reg_n``
@@ -87,6 +96,15 @@ not touch the DSP side or the configuration registers. In revision 1 it
 does not touch the counters either. In revision 2 a read of LOCK_CNT or
 SLIP_CNT that ``rst_reg_n`` cuts after the port has accepted it still
 clears its counter (section 5.2).
+
+The clk_reg side keeps its state until a clk_reg edge resets it. At
+power-up, ``rst_reg_n`` must therefore be asserted for at least 4 clk_reg
+cycles, with clk_reg running, before ``rst_n`` is released. Otherwise a
+request in the power-up state is performed once the DSP side leaves reset.
+Under ``test_mode`` every clk_reg edge with ``scan_en`` at 0 also loads
+the clk_reg side's reset state, so leaving shift by the exit steps of the
+integration notes (SCRX Integration Notes, section 7.2) leaves it reset,
+and ``rst_reg_n`` is not needed after a scan test.
 
 1.4 Modes
 ---------
@@ -134,9 +152,11 @@ clk_reg         in     1       --        register port clock, 100 MHz           
 rst_reg_n       in     1       clk_reg   register port reset, active low            west
 fe_data         in     1280    clk_q     samples, lane k on 160k+159 to 160k        south
 fe_offset       out    24      clk_q     coarse frequency correction                south
+phase_q         out    1       clk_core  copy of clk_q (section 1.2)                south
 fec_data        out    512     clk_h     LLRs, lane k on 64k+63 to 64k              north
 fec_valid       out    8       clk_h     word valid, bit k for lane k               north
 fec_sof         out    1       clk_h     frame start in bits 31:0 of every lane     north
+phase_h         out    1       clk_core  copy of clk_h (section 1.2)                north
 reg_req         in     1       clk_reg   access request                             west
 reg_we          in     1       clk_reg   1 for a write                              west
 reg_addr        in     16      clk_reg   word address                               west
@@ -168,6 +188,7 @@ Ports         Clock     Input delay (ns)  Output delay (ns)
 fe_data       clk_q     0.0 to 1.6        --
 fe_offset     clk_q     --                0.0 to 1.6
 fec_*         clk_h     --                0.0 to 0.9
+phase_*       clk_core  --                0.0 to 0.4
 reg_*         clk_reg   0.0 to 4.0        0.0 to 4.0
 ============  ========  ================  ================
 
@@ -200,9 +221,9 @@ is sampled on every clk_q edge from R + 19 on. Words sampled earlier are
 discarded.
 
 ``fe_offset`` is the absolute coarse frequency correction that the front
-end applies, in two's complement units of 2^-24 turn per symbol. A value C
-means that the front end multiplies lane samples by exp(-j 2 pi C n / 2^24)
-at symbol n. It changes at most once per pilot block (32 symbols, 8 clk_q
+end applies, in two's complement units of 2^-24 turn per symbol. The front
+end adds C / 2^24 turn to the phase of its correction at every symbol, so
+a change of C changes the frequency without a phase step. It changes at most once per pilot block (32 symbols, 8 clk_q
 cycles). The combiner samples the lanes on the clk_q edges R + 19 + 32j,
 and ``fe_offset`` takes the result three clk_q edges later, on
 R + 31 + 32j. The update rule is given in the block specification (SCRX
@@ -241,9 +262,9 @@ are not disturbed.
 
 A lane's word at frame position a is read when the reference reaches a.
 Its delay through the delay buffer therefore lies between 1 and 128 clk_h
-cycles. A lane whose write and read of one address would fall on the same
-clk_h cycle is out of range. Its ``fec_valid`` bit stays low, and its
-out-of-range status bit is set until it writes at another phase.
+cycles. A word written on the clk_h cycle in which the reference reads its
+address is read 128 clk_h cycles later, with its valid flag, so every
+frame phase is within range.
 
 5 Register Port
 ===============
@@ -306,6 +327,9 @@ request is taken again after reset and returns the count since reset
 that the master has already received can also be taken a second time, with
 its result dropped, which clears the count since reset. ``rst_n`` clears
 every counter, so no count from before the reset is kept in either case.
+The port gives each access a tag that alternates from one access to the
+next, and the DSP side acknowledges with the tag of the access that it
+answers, so an access taken a second time never completes a later one.
 
 The earliest access after each reset is as follows, for a request that the
 master already holds high. After ``rst_n`` the DSP side takes it on clk_q
@@ -319,7 +343,7 @@ which ``rst_reg_n`` is sampled high.
 ----------------
 
 Addresses are word addresses. Unmapped addresses read as 0 and ignore
-writes. The map has two revisions, which ID tells apart. Revision 1 is
+writes. Bits that the tables do not list read as 0 and ignore writes. The map has two revisions, which ID tells apart. Revision 1 is
 release 1.0. Revision 2 is release 1.1, in which a read of LOCK_CNT or
 SLIP_CNT also clears the counter that it reads. The following table gives
 the map, with the revision that each entry holds for.
@@ -331,7 +355,7 @@ Address         Name       Type  Contents
                                  revision 2
 0x0001          COMB_CTRL  RW    3:0 comb_shift (8), 8 comb_hold (0)
 0x0002          COARSE     RO    23:0 current ``fe_offset``
-0x0003          ALIGN      RO    7:0 ``fec_valid`` by lane, 15:8 out of range
+0x0003          ALIGN      RO    7:0 ``fec_valid`` by lane
 0x0004          CLEAR      WO    7:0 clear lock counter k, 15:8 clear slip
                                  counter k, reads as 0
 0x0100 + 16k    LANE_CTRL  RW    lane k configuration, table below
@@ -374,9 +398,10 @@ Bits     Field           Meaning
 1:0      state           0 position search, 1 sequence search,
                          2 locked
 2        valid           ``fec_valid[k]`` of the last word read
-3        out_of_range    lane k is out of the delay buffer's range
-12:8     pilot_position  symbol position of pilots in a block
-23:16    pilot_index     sequence index of the next pilot
+12:8     pilot_position  symbol position of pilots in a block,
+                         kept through position search
+23:16    pilot_index     sequence index of the next pilot, kept
+                         through position search
 =======  ==============  ==========================================
 
 5.4 Requests that meet
@@ -416,8 +441,9 @@ Write to COMB_CTRL during a combiner step   The step uses the old value.
 ==========================================  ====================================
 
 A lane requests at most one pilot word per 8 clk_q cycles, so every
-prefetch is served within 8 clk_q cycles, and a register access to PILOT
-within 9.
+prefetch is served within 8 clk_q cycles. A register access to PILOT can
+wait for two words from every lane, 16 clk_q cycles, and is performed
+within 18 clk_q cycles of its take.
 
 6 Lane Partition Ports
 ======================

@@ -419,7 +419,8 @@ been seen, words pair the symbols n0 and n0+1 with n0 of the frame start's
 parity, so that a frame start always lies in bits 31:0. A word is valid if
 both its symbols are, and ``out_sof`` marks the valid word whose first
 symbol is a frame start. When the pairing changes, the one unpaired symbol
-is dropped in an invalid word.
+is dropped in an invalid word. The pilot that completes the lock does not
+count as a frame start for this rule.
 
 4.12 Loop budgets
 -----------------
@@ -449,7 +450,7 @@ search starts at symbol 544. Each miss in sequence search brings the lane
 1 pilot closer to the transmitter's alignment, and the lane locks at the
 fourth pilot after reaching it. An alignment that passes while the
 frequency word is still far off is met again only after a full cycle of
-the index, about 10,000 symbols later.
+the index, 256 misses and the chance matches among them.
 
 The figures below hold for the testbench's channel. The carrier, common
 to both polarizations, has Wiener phase noise of 0.001 turn rms per symbol
@@ -493,10 +494,9 @@ offsets is the same.
 In pilot_collision and pilot_rewrite the lanes receive their sequence
 words later, so the search starts later. In coarse_offset the first
 alignment passes while f is still halving its way to the 100 MHz offset,
-so each lane locks one cycle of the index later. The lane therefore
-guarantees lock within 1,000 symbols of reset for offsets from -0.2 to
-1.28 MHz and an index lead of at most 8 pilots, and within 11,776 symbols
-for offsets near 100 MHz.
+so each lane locks one cycle of the index later. Each chance match of a
+wrong alignment (k_X = k_Y, about one pilot in four) costs one more pilot,
+so no lock time is guaranteed. The table gives the measured ones.
 
 5 Top Units
 ===========
@@ -506,7 +506,9 @@ for offsets near 100 MHz.
 
 The clock generator holds the reset sequencer, the generator's own
 divider, the eight lane dividers at the lane clock entries, the bypass
-muxes and the ``sync_phase`` counter (section 2).
+muxes, the ``sync_phase`` counter (section 2) and the registers of
+``phase_q`` and ``phase_h``, which copy clk_q and clk_h on clk_core one
+stage from the counter.
 
 5.2 Register port
 -----------------
@@ -550,8 +552,9 @@ Each lane writes its valid words into its own fakeregfile_128x64 at the
 word's position in the frame. A reference counter on clk_h reads the same
 position from all eight buffers, and ``fec_sof`` marks position 0. A
 128-bit valid map per lane, written and read with the words, gives
-``fec_valid``. The rules for a lane that loses or regains lock are given
-in the interface specification (SCRX Interface Specification, section 4).
+``fec_valid``. The delay through the buffer and the rules for a lane that
+loses or regains lock are given in the interface specification (SCRX
+Interface Specification, section 4).
 
 5.6 Counters
 ------------
@@ -687,5 +690,5 @@ add. For IR analysis each delay buffer draws 1.5 mW and the pilot memory
 Scan shift runs every clock at 100 MHz with the dividers bypassed. Each
 chain stays within one partition and one clock domain and holds at most
 300 flops. A lane has 32 chains and the top 10. The divider flops, the
-reset sequencer, the start registers and the ``sync_phase`` counter are not
-scanned.
+reset sequencer, the start registers, the ``sync_phase`` counter and the
+registers of ``phase_q`` and ``phase_h`` are not scanned.
