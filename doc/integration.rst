@@ -127,8 +127,8 @@ Three bumps lie above it (VSS at (4.864, 10) and (26.464, 10), VDD at
 
 Every signal pin is placed on the edge that its neighbour faces, and the
 east edge has none. The following table gives the pins of the final DEF of
-run top-r18 by edge and layer, which are those of release 1.1. M4 pins
-are 0.24 x 0.024 um and M5 pins 0.024 x 0.24 um, on the routing tracks.
+run top-r25 by edge and layer. M4 pins are 0.24 x 0.024 um and M5 pins
+0.024 x 0.24 um, on the routing tracks.
 
 =====  =====  =====  ============================================  =======================
 Edge   Layer  Pins   Ports                                         Span (um)
@@ -137,8 +137,9 @@ West   M4     1      ``clk_core``                                  y 45.996
 West   M4     620    ``rst_n``, ``test_mode``, ``scan_en``,        y 47.196 to 169.068
                      ``clk_reg``, ``rst_reg_n``, ``reg_*``,
                      ``scan_in``, ``scan_out``
-South  M5     24     ``fe_offset``                                 x 50.652 to 65.868
+South  M5     25     ``phase_q``, ``fe_offset``                    x 50.652 to 65.916
 South  M5     1280   ``fe_data``                                   x 73.356 to 455.580
+North  M5     1      ``phase_h``                                   x 44.988
 North  M5     520    ``fec_data``, ``fec_valid``                   x 67.212 to 461.724
 North  M5     1      ``fec_sof``                                   x 233.724
 =====  =====  =====  ============================================  =======================
@@ -149,7 +150,9 @@ From south to north the west pins run ``rst_n``, ``test_mode``,
 y 64.524) and ``scan_out`` (from y 116.892), all below the pilot memory. Each
 ``fe_data`` pin stands directly below the lane pin that it feeds. Each
 lane's 64 ``fec_data`` bits and its ``fec_valid`` bit are spread over the
-lane's width. ``fe_offset`` lies between the PLL halo and lane 0.
+lane's width. ``phase_q`` and ``fe_offset`` lie between the PLL halo and
+lane 0, and ``phase_h`` above the west column, nearest the clock generator
+that launches it.
 
 The supplies are pins on M9 only. VDD and VSS each have 22 straps of
 1.6 um that run the height of the die (y 1.071 to 225.729) at a pitch of
@@ -388,10 +391,10 @@ Chains             Partition   Domain    Flops                                Ru
 32k+19             lane k      clk_h     66                                   lane-r5
 32k+20 to 32k+31   lane k      clk_q     91 in chains 22, 24, 27, 29 and      lane-r5
                                          31 of the lane, 90 in the others
-256 to 261         top         clk_h     273, 260, 279, 278, 263 and 272      top-r22
-262                top         clk_q     227                                  top-r22
-263, 264           top         clk_q     228                                  top-r22
-265                top         clk_reg   93                                   top-r22
+256 to 261         top         clk_h     269, 274, 265, 277, 265 and 267      top-r25
+262, 263           top         clk_q     228                                  top-r25
+264                top         clk_q     229                                  top-r25
+265                top         clk_reg   96                                   top-r25
 =================  ==========  ========  ===================================  ========
 
 Each scan flop takes the inverted output of the one before it, so a chain
