@@ -37,8 +37,9 @@ Larger estimates keep the full step, so a large offset is still pulled in.
 The change is a 16-bit select on the step register of the block estimator,
 driven by the settled comparison that already existed, and the same change
 in the lane model (commit 4eee78f). Commit 0076922 gave the rule and the
-acquisition that the lane guarantees in the block specification (SCRX
-Receiver Block Specification, sections 4.7 and 4.13).
+measured acquisition in the block specification (SCRX Receiver Block
+Specification, sections 4.7 and 4.13), which gives no lock time as a
+guarantee, since each chance match of a wrong alignment costs a pilot.
 
 Two other changes were measured and dropped. Holding the frequency word in
 sequence search failed coarse_offset at every seed, since the pull-in from
@@ -81,6 +82,6 @@ closure runs (Top Closure).
 The group estimate still measures what the loop leaves, so the frequency
 word keeps a smaller random walk while the lane is unlocked. A noise value
 at or above 1024 would still take a full step, and none appeared in the
-2,372 groups. The guarantee of the block specification (section 4.13) rests
-on the bench's channel.
+2,372 groups. The lock times of the block specification (section 4.13)
+are measured on the bench's channel.
 Offsets between 1.28 and 98.8 MHz and above 101 MHz were not run.

@@ -90,6 +90,16 @@ scan_exit_port  ``reg_ack 1 with reg_req 0 after the scan exit left a write
 divided_phase   the bench does not build: ``scrx has no port phase_q``
 ==============  ===========================================================
 
+The function check of the top's working build (top-p5) passed with the
+bars met, but its draw left mutant 0 alive: bit 0 of the valid-map write
+in group 1 of lane 1's buffer inverted. That entry then holds the wrong
+value for an odd delay under 16 clk_h cycles, and lane 1 runs at a delay
+of 2 in frame_phase. A fifth run, frame_phase_late, places every lane one
+clk_h cycle later, so that each lane's delay takes the other parity (lane
+1 at 1). On a copy of the RTL with that entry inverted in every lane,
+frame_phase failed on lanes 2 and 3 only and frame_phase_late on lanes 0
+and 1.
+
 The runs are weaker than the cases in three ways. reset_retake depends on
 the bench's fixed clock alignment: on release 1.3 it fails from 12 to
 16 ns but not at 11 ns, where the case was first seen, and never at 10 ns,

@@ -2195,21 +2195,24 @@ module scrx_tb;
   // Frame phase against the alignment reference
   // ==========================================================================
 
-  // Lane k has its pilots at block position 16 + k and slot 0 in blocks 7
-  // modulo 8, so its frame starts fall on symbol 240 + k of every 256. Among
+  // Lane k has its pilots at block position 16 + shift + k and slot 0 in
+  // blocks 7 modulo 8, so its frame starts fall on symbol 240 + shift + k
+  // of every 256. Among
   // the even lanes, and among the odd ones, each writes its frame start one
   // clk_h cycle after the one before, across the read of frame position 0.
   // A lane that writes on or after that read has its frame start read in
   // the next pass, so the first such lane of each parity writes on the very
   // edge that reads the address, and its delay through the buffer is 128
-  // cycles. The meeting phase is found from the port, not assumed.
-  task automatic run_frame_phase();
+  // cycles. The meeting phase is found from the port, not assumed. A shift
+  // of 2 symbols moves every lane one clk_h cycle later, so each lane's
+  // delay through the buffer takes the other parity.
+  task automatic run_frame_phase(input int shift);
     longint earliest;
     bit     placed;
     bit     late [8];
     int     meeting [2];
     for (int k = 0; k < 8; k++)
-      setup_lane(k, 0.2 + 0.03 * k, 0.001, 16 + k);
+      setup_lane(k, 0.2 + 0.03 * k, 0.001, 16 + shift + k);
     frame_block_phase = 1;
     bring_up(12, 8'hFF);
     start_traffic(8'hFF);
@@ -2229,7 +2232,7 @@ module scrx_tb;
         continue;
       late[k] = outputs.offset[k] - earliest > 64;
       $display("lane %0d: frame start on symbol %0d of 256, slot-to-port offset %0d clk_h, %s pass",
-               k, 240 + k, outputs.offset[k], late[k] ? "later" : "first");
+               k, 240 + shift + k, outputs.offset[k], late[k] ? "later" : "first");
       if (late[k] && meeting[k % 2] < 0)
         meeting[k % 2] = k;
       if (!late[k] && meeting[k % 2] >= 0)
@@ -2714,7 +2717,8 @@ module scrx_tb;
       "pilot_rewrite": run_pilot_rewrite();
       "read_clear": run_read_clear();
       "reset_read": run_reset_read();
-      "frame_phase": run_frame_phase();
+      "frame_phase": run_frame_phase(0);
+      "frame_phase_late": run_frame_phase(2);
       "reset_retake": run_reset_retake();
       "scan_exit_port": run_scan_exit_port();
       "divided_phase": run_divided_phase();
@@ -2736,6 +2740,7 @@ module scrx_tb;
       "reset_read":    limit_ns = 150000.0;
       "pilot_rewrite": limit_ns = 50000.0;
       "frame_phase":   limit_ns = 25000.0;
+      "frame_phase_late": limit_ns = 25000.0;
       "reset_retake":  limit_ns = 30000.0;
       "scan_exit_port": limit_ns = 8000.0;
       "divided_phase": limit_ns = 5000.0;
