@@ -64,10 +64,11 @@ that their clk_h and clk_q rise on these edges.
 copy of its divided clock launched by a clk_core register: ``phase_q`` is
 1 in the two clk_core cycles that begin on R + 3 + 4i and R + 4 + 4i, and
 ``phase_h`` in the cycle that begins on R + 3 + 2i. Both are 0 from the
-first clk_core edge with ``test_mode`` at 1 until R + 3. Sampled on clk_core, ``phase_q`` reads
-1 on edges R + 4 + 4i and R + 5 + 4i, so a neighbour's clk_q must rise on
-the third edge after each edge at which the sample turns to 1.
-``phase_h`` reads 0 on edges R + 5 + 2i, on which clk_h rises.
+first clk_core edge with ``test_mode`` at 1 until R + 3. Sampled on
+clk_core, ``phase_q`` reads 1 on edges R + 4 + 4i and R + 5 + 4i, so a
+neighbour's clk_q must rise on the third edge after each edge at which the
+sample turns to 1. ``phase_h`` reads 0 on edges R + 5 + 2i, on which clk_h
+rises.
 
 The minimum ``rst_n`` pulse is 8 clk_core cycles, so that every register on
 clk_h and clk_q sees its reset before release. The minimum ``rst_reg_n``
@@ -343,10 +344,11 @@ which ``rst_reg_n`` is sampled high.
 ----------------
 
 Addresses are word addresses. Unmapped addresses read as 0 and ignore
-writes. Bits that the tables do not list read as 0 and ignore writes. The map has two revisions, which ID tells apart. Revision 1 is
-release 1.0. Revision 2 is release 1.1, in which a read of LOCK_CNT or
-SLIP_CNT also clears the counter that it reads. The following table gives
-the map, with the revision that each entry holds for.
+writes. Bits that the tables do not list read as 0 and ignore writes. The
+map has two revisions, which ID tells apart. Revision 1 is release 1.0.
+Revision 2 is release 1.1, in which a read of LOCK_CNT or SLIP_CNT also
+clears the counter that it reads. The following table gives the map, with
+the revision that each entry holds for.
 
 ==============  =========  ====  ===========================================
 Address         Name       Type  Contents
