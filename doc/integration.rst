@@ -43,21 +43,29 @@ a capture cycle tests the enables, and lets the domain resets follow
 macro place or register. The top's clock trunk is routed with double
 spacing, and the top's chains run by clock leaf.
 
-Every figure below names the run that made it. Release 1.3 is commit
-29db94b. One ``make signoff`` from a clean checkout of it rebuilt both
-levels with the same DEF files as the working build and passed at both
-levels (runs lane-s10 and top-s7), and every project check passed
-(Release Runs, section 9). Run lane-r5 is the lane's flow build and
-lane-s9 its whole sign-off in the working build, and run top-r22 is the
-top's flow build on that lane, with its ECO stage, and top-p2 its partial
-sign-off. "Checks" names the project's own checks of the release run
-(flat timing, clock and crossing reports, floorplan rules, cell report,
-scan shift and capture, clock start and phase, pilot handshake and loop
-budgets).
+Release 1.4 mends four faults at the ports of release 1.3 (*Release 1.4
+Runs*). Every frame phase of a lane now lies within the delay buffer's
+range, so the out-of-range status is gone. The register port ties each
+acknowledge to its access by a tag, and its clk_reg side is reset on
+leaving shift (section 7.2). Two new outputs, ``phase_q`` and
+``phase_h``, give the divided clocks' phase at the south and north edges
+(section 4.2). The lane is unchanged, and the top is built again in the
+same outline with the same macro places.
 
-A figure that names a run of release 1.0, 1.1 or 1.2 (lane-s3 to lane-s8,
-lane-r3, top-r2 to top-r18, top-s2 to top-s5, eco1-p1) was not measured
-again on the build of release 1.3.
+Every figure below names the run that made it. Release 1.4 is commit
+4abe7a5. One ``make signoff`` from a clean checkout of it rebuilt both
+levels and passed at both levels (runs lane-s13 and top-s8), and every
+project check passed (*Release Runs*, section 10). Run lane-r6 is the
+lane's flow build in the working build, which reproduced lane-r5, and run
+top-r25 is the top's flow build on that lane, with its ECO stage, and
+top-p3 to top-p5 its partial sign-offs. "Checks" names the project's own
+checks of the release run (flat timing, clock and crossing reports,
+floorplan rules, cell report, scan shift and capture, clock start and
+phase, pilot handshake and loop budgets).
+
+A figure that names a run of release 1.3 or earlier (lane-s3 to lane-s10,
+lane-r3 to lane-r5, top-r2 to top-r22, top-s2 to top-s7, top-p2,
+eco1-p1) was not measured again on the build of release 1.4.
 
 2 Outline
 =========
@@ -226,15 +234,15 @@ included.
 =========================================  =======  =============  =============  ========
 Figure                                     Limit    SS             FF             Run
 =========================================  =======  =============  =============  ========
-Insertion, clk_core                        595 ps   534.9 ps       336.9 ps       checks
-Insertion, clk_h                           714 ps   625.8 ps       397.9 ps       checks
-Insertion, clk_q                           714 ps   598.1 ps       376.7 ps       checks
-Skew, clk_core                             100 ps   80.8 ps        45.0 ps        checks
-Skew, clk_h                                100 ps   78.4 ps        56.6 ps        checks
-Skew, clk_q                                100 ps   50.2 ps        60.4 ps        checks
-Crossing pairs, every lane                 100 ps   91.0 to        48.6 to        checks
-                                                    98.3 ps        52.8 ps
-Crossing pairs, top's own registers        100 ps   92.1 ps        61.4 ps        checks
+Insertion, clk_core                        595 ps   539.0 ps       350.8 ps       checks
+Insertion, clk_h                           714 ps   632.3 ps       403.5 ps       checks
+Insertion, clk_q                           714 ps   615.7 ps       391.0 ps       checks
+Skew, clk_core                             100 ps   65.1 ps        45.6 ps        checks
+Skew, clk_h                                100 ps   96.6 ps        72.4 ps        checks
+Skew, clk_q                                100 ps   61.6 ps        57.2 ps        checks
+Crossing pairs, every lane                 100 ps   90.4 to        47.2 to        checks
+                                                    97.5 ps        52.5 ps
+Crossing pairs, top's own registers        100 ps   93.3 ps        61.1 ps        checks
 =========================================  =======  =============  =============  ========
 
 A crossing pair is a clk_core register and a clk_h or clk_q register with a
@@ -244,13 +252,13 @@ the table gives the pair of largest magnitude. The crossing report gives
 every pair of every lane at SS and FF. In every lane the worst pair at SS
 is the output pair's valid register, behind its clock gate on clk_core,
 against the clk_h register ``out_valid`` that reads it, and lane 7 has the
-largest. At the top it is the clock cell's ``rst_q_n`` against the
-register file. The least margins are in these pairs (1.7 ps in lane 7 at
-SS) and in the skew of clk_core at SS (19.2 ps), between the sequencer at
-454.2 ps and the top clock cell's ``rst_h_n`` at 534.9 ps. clk_core
-insertion has 60.1 ps of margin at SS. The slowest clock-pin transition at
-TT is 54.6 ps against 60 ps, at the clk_h divider flop of lane 2's clock
-cell (top-s7).
+largest. At the top it is the clock cell's ``rst_h_n`` against a valid-map
+register of the output alignment. The least margins are in the skew of
+clk_h at SS (3.4 ps), between lane 5's delay buffer write clock at
+535.7 ps and a valid-map register of lane 3 at 632.3 ps, and in the lane
+pairs (2.5 ps in lane 7 at SS). clk_core insertion has 56.0 ps of margin
+at SS. The slowest clock-pin transition at TT is 55.5 ps against 60 ps, at the clk_h divider flop of the top's own clock
+cell (top-s8).
 
 5 Resets
 ========
@@ -490,19 +498,19 @@ fakeregfile_128x64   8       1.5 each
 fakeram7_256x32      1       0.5
 ===================  ======  ==========
 
-On the testbench workload at TT the block draws 72.6 mW (top-s7), as the
+On the testbench workload at TT the block draws 72.6 mW (top-s8), as the
 following table gives. The sign-off counts each lane at the 5.228 mW of
-its own run (lane-s10). The activity comes from a simulation without cell
+its own run (lane-s13). The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 =========================================  ==========  ========
 Part                                       Power (mW)  Run
 =========================================  ==========  ========
-Eight lanes, 5.228 mW each                 41.82       lane-s10
-Memories, from their Liberty views         15.07       top-s7
-Memories, figures of the table above       12.50       top-s7
-Top's own cells                            3.23        top-s7
-**Block**                                  **72.63**   top-s7
+Eight lanes, 5.228 mW each                 41.82       lane-s13
+Memories, from their Liberty views         15.07       top-s8
+Memories, figures of the table above       12.50       top-s8
+Top's own cells                            3.22        top-s8
+**Block**                                  **72.61**   top-s8
 =========================================  ==========  ========
 
 Release 1.2 drew 74.1 mW and release 1.1 91.1 mW on the same run (top-s5,
@@ -514,7 +522,7 @@ block would draw about 83 mW. That figure adds back the memory gates'
 gain outside the bench's sustained window, and no power run over that
 window alone was made. Every memory figure rests on the memories' abstract
 Liberty views and is an estimate. The spares leak 0.25 uW in each lane at
-TT (lane-s10).
+TT (lane-s10, a figure of the unchanged lane).
 
 8.3 IR drop
 -----------
@@ -526,10 +534,10 @@ each level at 0.7 V.
 =====  ====  ======  ==================  ===============================  ========
 Level  Rail  Limit   Drop                Worst place                      Run
 =====  ====  ======  ==================  ===============================  ========
-Lane   VDD   1%      0.21% (1.46 mV)     lane logic cell                  lane-s10
-Lane   VSS   1%      0.18% (1.23 mV)     lane clock buffer                lane-s10
-Top    VDD   2%      1.70% (11.9 mV)     top clk_h tree buffer, top row   top-s7
-Top    VSS   2%      1.19% (8.33 mV)     top clk_h tree buffer, top row   top-s7
+Lane   VDD   1%      0.21% (1.46 mV)     lane logic cell                  lane-s13
+Lane   VSS   1%      0.18% (1.23 mV)     lane clock buffer                lane-s13
+Top    VDD   2%      1.30% (9.08 mV)     lane 3's delay buffer            top-s8
+Top    VSS   2%      1.15% (8.08 mV)     lane 4's delay buffer            top-s8
 =====  ====  ======  ==================  ===============================  ========
 
 The sums are 1.91% on VDD and 1.37% on VSS, against 1.52% and 1.42% in
@@ -688,22 +696,22 @@ Before its sessions the check also fails if either netlist holds a clock
 gate cell for which the hand-off carries no Liberty copy (section 9.3).
 
 The following table gives the slacks of the required cases for the build
-of release 1.2. The hand-off was made from the final databases of runs
-lane-r3 and top-r18 and checked against their sign-off reports (lane-s7
-and top-s4). Paths through the memories in the top's figures are
-estimates.
+of release 1.4. The hand-off was made from the final databases of the
+release run (layouts of runs lane-r6 and top-r25) and checked against its
+sign-off reports (lane-s13 and top-s8). Paths through the memories in the
+top's figures are estimates.
 
 =========  =====  ============  ==============  ==============  ===========  ========
 Level      Mode   Check         Hand-off (ps)   Sign-off (ps)   Difference   Run
 =========  =====  ============  ==============  ==============  ===========  ========
-scrx_lane  func   setup at SS   25.383          25.383          0.000        lane-s7
-scrx_lane  func   hold at FF    8.645           8.645           0.000        lane-s7
-scrx_lane  shift  setup at SS   6,585.023       6,585.023       0.000        lane-s7
-scrx_lane  shift  hold at FF    8.645           8.645           0.000        lane-s7
-scrx       func   setup at SS   4.604           4.604           0.000        top-s4
-scrx       func   hold at FF    12.914          12.914          0.000        top-s4
-scrx       shift  setup at SS   4,625.821       4,625.822       -0.001       top-s4
-scrx       shift  hold at FF    12.914          12.914          0.000        top-s4
+scrx_lane  func   setup at SS   19.584          19.584          0.000        lane-s13
+scrx_lane  func   hold at FF    8.867           8.867           0.000        lane-s13
+scrx_lane  shift  setup at SS   6,624.750       6,624.751       -0.001       lane-s13
+scrx_lane  shift  hold at FF    9.469           9.469           0.000        lane-s13
+scrx       func   setup at SS   30.649          30.649          0.000        top-s8
+scrx       func   hold at FF    14.453          14.453          0.000        top-s8
+scrx       shift  setup at SS   3,527.681       3,527.682       -0.001       top-s8
+scrx       shift  hold at FF    14.453          14.453          0.000        top-s8
 =========  =====  ============  ==============  ==============  ===========  ========
 
 The other slacks of these sessions, setup at FF, hold at SS and the worst
@@ -822,27 +830,27 @@ The following were not checked, or checked in part:
 12.1 Sign-off
 -------------
 
-Nothing is pending at either level. Both levels of release 1.3 passed
+Nothing is pending at either level. Both levels of release 1.4 passed
 their whole sign-off with the goals of release 1.3 in the level's
-configuration in the clean ``make signoff`` of commit 29db94b (lane-s10
-and top-s7), and the project's checks passed on that build, so release
-1.3 is the signed-off design (section 1).
+configuration in the clean ``make signoff`` of commit 4abe7a5 (lane-s13
+and top-s8), and the project's checks passed on that build, so release
+1.4 is the signed-off design (section 1).
 
 The following table gives the goals of release 1.3 against the figures of
-its build. Power is sign-off's, at TT on the whole workload run. Cell
-areas count the spares unless the row says otherwise.
+the 1.3 and 1.4 builds. Power is sign-off's, at TT on the whole workload
+run. Cell areas count the spares unless the row says otherwise.
 
-==================================  ============  ==========  ==========  ========
-Figure                              Release 1.2   Goal        1.3 build   Run
-==================================  ============  ==========  ==========  ========
-Lane ``power_mw``                   5.412         5.55        5.228       lane-s10
-Lane ``cell_area_um2``              3,948.6       4,000       3,987.1     lane-s10
-Lane functional cells, um2          3,948.6       3,980       3,951.9     checks
-Block ``power_mw``                  74.108        76.0        72.626      top-s7
-Top ``cell_area_um2``               3,569.9       3,600       3,594.6     top-s7
-Skew per domain, SS and FF, ps      80.5          75 (aim)    80.8        checks
-Crossing pairs, ps                  55.3          80 (aim)    98.3        checks
-==================================  ============  ==========  ==========  ========
+==================================  ==========  ==========  ==========  ========
+Figure                              Goal        1.3 build   1.4 build   Run
+==================================  ==========  ==========  ==========  ========
+Lane ``power_mw``                   5.55        5.228       5.228       lane-s13
+Lane ``cell_area_um2``              4,000       3,987.1     3,987.1     lane-s13
+Lane functional cells, um2          3,980       3,951.9     3,951.9     checks
+Block ``power_mw``                  76.0        72.626      72.614      top-s8
+Top ``cell_area_um2``               3,600       3,594.6     3,516.2     top-s8
+Skew per domain, SS and FF, ps      75 (aim)    80.8        96.6        checks
+Crossing pairs, ps                  80 (aim)    98.3        97.5        checks
+==================================  ==========  ==========  ==========  ========
 
 The skew and crossing aims are not limits of the specification.
 
@@ -854,35 +862,44 @@ The weaknesses in the following table remain, each with its figure.
 ================================  ========================================  ========
 Weakness                          Figure                                    Run
 ================================  ========================================  ========
-Mutants 27, 103 and 105 of the    survive the sign-off's draws              top-s7
-top
-Mutants 104, 107 and 108 of the   survive the sign-off's control draw       lane-s10
-lane
-Lane crossing pairs               up to 98.3 ps at SS, aim 80 ps            checks
-clk_core skew at SS               80.8 ps, aim 75 ps                        checks
-clk_h skew at SS                  78.4 ps, aim 75 ps                        checks
-Flat setup inside the lanes       +8.7 ps at SS, +19.6 ps in the lane's     checks
+Mutants 27 and 105 of the top     survive the sign-off's draws              top-s8
+Mutants 104 and 107 of the lane   survive the sign-off's control draw       lane-s13
+clk_h skew at SS                  96.6 ps, limit 100 ps, aim 75 ps          checks
+Lane crossing pairs               up to 97.5 ps at SS, aim 80 ps            checks
+Flat setup inside the lanes       +9.5 ps at SS, +19.6 ps in the lane's     checks
                                   own sign-off
-Top functional cells              3,497.3 um2, aim about 3,300 um2          checks
-Top hold buffers                  6,889 cells, 437.5 um2                    checks
+Top functional cells              3,419.0 um2, aim about 3,300 um2          checks
+Top hold buffers                  7,000 cells, 435.0 um2                    checks
 Lane clk_q tree                   up to 77 ps later with another placement  lane-r4
-Memory timing and power           typical view only, so an estimate         top-s7
+Power-up order                    the clk_reg side is safe only with        none
+                                  ``rst_reg_n`` before ``rst_n`` is
+                                  released
+Register port in capture          the clk_reg side loads its reset state    none
+                                  on every capture edge, so capture does
+                                  not test its logic
+Port cases at gate level          no netlist run shifts a pending request   none
+                                  into chain 265
+Memory timing and power           typical view only, so an estimate         top-s8
 Lane input hold                   the lane's timing view reads up to        top-r11
                                   6.2 ps more than flat timing
-CI duration                       800 s at the landing of release 1.2, not  CI
-                                  measured again
 ================================  ========================================  ========
 
-The top's draws caught 29 of 30 mutants and 18 of 20 control mutants
-(top-s7), and the lane's 30 of 30 and 17 of 20 (lane-s10), above the
+The top's draws caught 29 of 30 mutants and 19 of 20 control mutants
+(top-s8), and the lane's 30 of 30 and 18 of 20 (lane-s13), above the
 limits of 85% and 70%. Mutant 27 of the top drives lane 0's status
 snapshot gate from the inverted clock of a CORDIC gate, so the snapshot
 loads the same values half a clk_core cycle early and no port shows it.
-Mutant 103 holds the sequencer's ``released`` high under ``test_mode``,
-which no bench run enters. Mutant 105 of the top and mutants 104 and 107
-of the lane change the spacing of a lane's pilot requests. Mutant 108 of
-the lane holds the frequency CORDIC's busy flag in its gate's enable,
-which the equivalence checker did not decide in 900 s in release 1.2.
+Mutant 105 of the top and mutants 104 and 107 of the lane change the
+spacing of a lane's pilot requests, which only delays a request. The
+working build's draw left mutant 0 of the top alive (a valid-map entry
+of lane 1 inverted), which the run frame_phase_late now catches (*Release
+1.4 Runs*, section 3).
+
+The clk_h skew of the release 1.4 build stands between lane 5's delay
+buffer write clock, the earliest pin, and a valid-map register of lane 3.
+It rose from 78.4 ps in release 1.3 with the top's placement, which
+synthesis of the changed RTL moved, and nothing in the flow aims it at
+75 ps.
 
 The lanes' crossing pairs stand between a clk_core register behind the
 output pair gate and the clk_h register that reads it. The lane's root
@@ -896,8 +913,8 @@ gates together and the tree builder balanced a deeper tree. The spare
 groups of lane-r5 brought it back, but nothing in the flow bounds it, and
 the top's insertion limit of 595 ps could not absorb it.
 
-The top's functional cells fell by 73 um2, short of the aim of about
-3,300 um2. The plan took the 3,168 hold buffers of run top-r16 for a
+The top's functional cells are 3,419.0 um2 in release 1.4 (3,497.3 um2 in
+release 1.3), short of the aim of about 3,300 um2. The plan took the 3,168 hold buffers of run top-r16 for a
 result of the heavier trunk stage; the trunk's runs show that the routed
 repair adds about 3,300 hold buffers with or without the late leaf, and
 capture paths timed in shift mode took more (*Release 1.3 Runs*,
@@ -907,4 +924,10 @@ At lane inputs the top reads hold through the lane's timing view, which
 the lane's flow wrote from its own extraction, one corner a session. In
 release 1.0, flat timing read one lane input up to 6.2 ps lower (top-r11).
 The ECO stage's hold margin of 12 ps covers that difference, and flat
-timing of the release 1.3 build passes hold at every lane input (checks).
+timing of the release 1.4 build passes hold at every lane input (checks).
+
+At power-up the clk_reg side of the register port has no clock until
+``clk_reg`` runs, so no reset of the design can clear a request that it
+powers up with. The *SCRX Interface Specification*, section 1.3, orders
+the resets instead, and a system that releases ``rst_n`` first can see an
+access that no master raised.

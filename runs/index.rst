@@ -547,6 +547,105 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 3,595
+   * - lane-r6
+     - lane
+     - GDS, flow (release 1.4 sources, lane unchanged)
+     - +19.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,987
+   * - lane-s11
+     - lane
+     - GDS, whole sign-off of lane-r6, failed: the bench, then being edited, did not build
+     - +19.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,987
+   * - top-r23
+     - top
+     - GDS, ECO judgement (four port mends); flat hold -0.3 ps at phase_q
+     - +130.5
+     - 0
+     - +14.9
+     - 0
+     - n/a
+     - 3,540
+   * - top-r24
+     - top
+     - GDS, ECO stage again, 80 ps of extra hold on clk_core outputs
+     - +130.5
+     - 0
+     - +14.9
+     - 0
+     - n/a
+     - 3,541
+   * - lane-s12
+     - lane
+     - GDS, whole sign-off of lane-r6, stopped: coverage build ran out of memory beside partial top runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-r25
+     - top
+     - GDS, ECO judgement, phase ports clear under test_mode
+     - +30.6
+     - 0
+     - +14.5
+     - 0
+     - n/a
+     - 3,488
+   * - top-p3
+     - top
+     - partial sign-off of top-r25 (logic and timing groups)
+     - +30.6
+     - 0
+     - +14.5
+     - 0
+     - n/a
+     - n/a
+   * - top-p4
+     - top
+     - partial sign-off of top-r25 (layout group)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 3,516
+   * - top-p5
+     - top
+     - partial sign-off of top-r25 (function group); top mutant 0 survived
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - lane-s13
+     - lane
+     - GDS, whole sign-off (clean run of release 1.4)
+     - +19.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,987
+   * - top-s8
+     - top
+     - GDS, whole sign-off (clean run of release 1.4)
+     - +30.6
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 3,516
 
 2 Records
 =========
@@ -572,3 +671,4 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
    recovery
    eco_readiness_plan
    eco_readiness
+   port_faults

@@ -140,3 +140,49 @@ differently: in top-r25 the worst setup path at SS runs from the top
 clock cell's ``rst_q_n`` to a configuration register in clk_q (+32.9 ps
 in the flow's report), where top-r24 had +130.5 ps. The phase ports' own
 setup is +187.2 ps at SS in top-r25.
+
+5 Sign-off
+==========
+
+Two whole sign-offs of lane-r6 in the working build did not finish as
+runs of record. Lane-s11 ran while the bench was being edited and failed
+on its function checks, since the bench did not build; its layout and
+timing groups passed. Lane-s12 ran beside two partial runs of the top, and
+its coverage build ran out of memory (``cc1plus`` killed); it was stopped.
+Partial runs of the top's groups (top-p3 logic and timing, top-p4 layout,
+top-p5 function) passed and gave the figures of runs/signoff.csv.
+
+The release run of commit 4abe7a5 from a clean checkout then passed at
+both levels (lane-s13 and top-s8, *Release Runs*, section 10), with the
+same DEF files as lane-r6 and top-r25. The following table compares the
+main figures with release 1.3.
+
+===================================  ===========  ===========
+Figure                               1.3          1.4
+===================================  ===========  ===========
+Top setup at SS (sign-off)           +40.1 ps     +30.6 ps
+Top hold at FF (sign-off)            +13.9 ps     +14.5 ps
+Flat setup at SS, hold at FF         +8.7, +8.5   +9.5, +7.4
+Top ``cell_area_um2``                3,594.6      3,516.2
+Block ``power_mw``                   72.626       72.614
+Top IR drop, VDD and VSS             1.70, 1.19%  1.30, 1.15%
+Skew at SS, clk_core and clk_h       80.8, 78.4   65.1, 96.6
+Crossing pairs, lanes and top        98.3, 92.1   97.5, 93.3
+Top mutants caught (all, control)    29, 18       29, 19
+===================================  ===========  ===========
+
+clk_h skew rose to 96.6 ps, 3.4 ps inside the limit, between lane 5's
+delay buffer write clock and a valid-map register of lane 3; synthesis of
+the changed RTL moved the top's placement, and the flow does not aim this
+skew. Nothing else of the release run was near a limit that release 1.3
+was not.
+
+6 Not Checked
+=============
+
+No gate-level run shifts a pending request into chain 265 and leaves
+shift, and under ``test_mode`` capture loads the clk_reg side's reset
+state, so capture tests none of its logic. Power-up with ``rst_n``
+released before ``rst_reg_n`` is not safe, and only the specification's
+order of the resets guards it. The phase outputs were timed and simulated
+at the block's ports; no neighbour model aligns its divider to them.

@@ -7,7 +7,8 @@ Release Runs
 =====================================
 
 Sections 1 to 6 record release 1.0 (commit f2cb4fa), section 7 release
-1.1 and section 8 release 1.2.
+1.1, section 8 release 1.2, section 9 release 1.3 and section 10 release
+1.4.
 
 1 Run
 =====
@@ -271,3 +272,62 @@ agreed with the sign-off reports of lane-s10 and top-s7 within 0.05 ps in
 all 33 compared slacks. The manifest lists 32 files, 3 of them marked as
 estimates, and 12 SDC files timed against sign-off. The log of the run holds 311
 rule and bench lines that passed and none that failed.
+
+10 Release 1.4
+==============
+
+Commit 4abe7a5 holds the sources, tests, flow and recorded figures of
+release 1.4. It was cloned into an empty folder, with an empty build/, and
+built with one ``make signoff THREADS=8``. Nothing was fast-forwarded
+during the run, which started at 17:31 UTC and ended at 18:29 UTC on
+2026-12-22 (58 minutes) with exit status 0. A first clean run of commit
+828b7d1 was stopped in the lane build, when the function check of the
+working build had shown top mutant 0 alive, and commit 4abe7a5 added the
+run frame_phase_late.
+
+The final DEF files of both levels equal those of the working build (runs
+lane-r6 and top-r25, by SHA-256), and both record checks passed against
+runs/signoff.csv. The verdicts were the following lines.
+
+::
+
+    SIGNOFF PASS scrx_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are runs lane-s13 and top-s8. The locked limits were not beside the
+clone when the lane's run started ("there is no ../shared/lock, so nothing
+was compared"); they were placed there before the top's run, whose lock
+check passed, and ``signoff run signoff/scrx_lane.toml --only lock`` in
+the same clone then passed too.
+
+The goals of release 1.3 were still met: lane ``power_mw`` 5.228 and
+``cell_area_um2`` 3,987.1 with its spares (3,951.9 without, against 3,980
+in the project's cell report), block ``power_mw`` 72.614 and top
+``cell_area_um2`` 3,516.2. Setup slack at SS is +19.6 ps in the lane and
++30.6 ps at the top, hold slack at FF +8.9 ps and +14.5 ps, and IR drop at
+the top 1.30% on VDD and 1.15% on VSS. Mutants caught were lane 30 of 30
+and 18 of 20, top 29 of 30 and 19 of 20, with the extra benches; by the
+design's own bench alone, which binds at a release, lane 96.7% and 85%
+and top 93.3% and 85%.
+
+The project's checks passed with no failing line: flat setup +9.5 ps at
+SS and hold +7.4 ps at FF (func), +2,858.6 ps and +9.5 ps (shift),
+insertion 539.0, 632.3 and 615.7 ps at SS, skew 65.1, 96.6 and 61.6 ps at
+SS and 45.6, 72.4 and 57.2 ps at FF (clk_core, clk_h, clk_q), crossing
+pairs up to 97.5 ps in the lanes and 93.3 ps at the top, SLVT share 14.7%
+in the lane and 0% at the top, the cell report (the lane's functional
+cells 3,951.9 um2 within 3,980 um2, and both levels' cell areas equal to
+sign-off's), scan shift through 32 of 32 lane chains and 266 of 266 top
+chains, the capture simulation through three gates in all eight lanes and
+its failure case, the clock-start, four-state reset and netlist
+clock-phase runs, the pilot handshake, the loop budgets and the floorplan
+rules of both levels. ``make handoff`` then wrote the hand-off with its
+self-contained constraints, whose timing check agreed with the sign-off
+reports of lane-s13 and top-s8 within 0.05 ps in all 32 compared slacks.
+The manifest lists 32 files, 3 of them marked as estimates, and 12 SDC
+files timed against sign-off. The log of the run holds 312 rule and bench
+lines that passed; its one ``BENCH FAIL`` line is the capture
+simulation's failure case, which must fail. The scan hop report and the
+port cases (``make port-cases port-cases-release-1.3``) are not part of
+``make signoff``; the port cases ran in the working build (*Release 1.4
+Runs*, section 3).

@@ -11,7 +11,7 @@ eight times under a top that holds the clock dividers, the register port,
 the pilot memory, the output alignment buffers and the laser-offset
 combiner.
 
-![Routed top of the release 1.3 build (run top-r22): eight lanes in one row, delay buffers in the north band, the pilot memory at the top of the west column and the PLL keep-out at the south-west corner](doc/img/scrx.png)
+![Routed top of the release 1.4 build (run top-r25): eight lanes in one row, delay buffers in the north band, the pilot memory at the top of the west column and the PLL keep-out at the south-west corner](doc/img/scrx.png)
 
 The RTL was frozen at commit 9a6d34c. Two changes followed before release
 1.0, each with a record: the top's scan ports widened to 266 bits
@@ -21,22 +21,33 @@ which fixed two stimulus seeds on which a lane lost its pilot alignment
 utilization, 44.010 x 161.46 um of core in a 45.09 x 163.62 um die, and the
 top's die of 467.424 x 226.8 um are fixed (doc/plan.rst, section 6.3).
 
-**Status: release 1.3 signed off.** One `make signoff THREADS=8` from a
-clean checkout of commit 29db94b gave `SIGNOFF PASS scrx_lane` and
-`SIGNOFF PASS scrx` with the four goals of release 1.3 met, every project
+**Status: release 1.4 signed off.** One `make signoff THREADS=8` from a
+clean checkout of commit 4abe7a5 gave `SIGNOFF PASS scrx_lane` and
+`SIGNOFF PASS scrx` with the goals of release 1.3 still met, every project
 check passed, and the hand-off was written and checked against sign-off
-(runs/release.rst, section 9). Release 1.3 replaces release 1.2 as the
+(runs/release.rst, section 10). Release 1.4 replaces release 1.3 as the
 signed-off design.
 
-Release 1.3 carries out the Release 1.3 ECO Readiness Plan
-(runs/eco_readiness_plan.rst). Both levels hold spare cells for a fix in
-metal alone: 21 groups of 21 cells in each lane and 58 in the top,
-with a scan flop and two hold buffers in every group. Every clock gate
-takes `scan_en` on its test enable, so a capture cycle tests its enable,
-and under `test_mode` the domain resets follow `rst_n`. The top's clock
-trunk is routed with double spacing, the top clock cell's late leaf no
-longer drives the placement repair, and the top's scan chains run by clock
-leaf. The runs that led to it are recorded in runs/eco_readiness.rst.
+Release 1.4 mends four faults that a simulation of release 1.3 at its
+ports found (runs/port_faults.rst). A lane whose writes fall on the
+reference's read of the same address now reaches the FEC, with a delay of
+128 clk_h cycles, so the out-of-range status is gone. The register port
+acknowledges each access on a level chosen by the access's alternating
+tag, so an access taken again after a short `rst_n` cannot complete the
+next one. Under `test_mode` every `clk_reg` edge with `scan_en` low
+resets the register port's clk_reg side, so leaving shift leaves no
+request behind, and the specification orders the two resets at power-up.
+Two new outputs, `phase_q` at the south edge and `phase_h` at the north
+edge, are copies of clk_q and clk_h launched on clk_core, which give the
+front end and the FEC the divided clocks' phase. The specification also
+drops its lock-time guarantee, gives the PILOT access bound that the
+arbiter gives, and settles six sentences that left behaviour open.
+
+Release 1.3 added spare cells at both levels for a fix in metal alone (21
+groups of 21 cells in each lane and 58 in the top), the test enable of
+every clock gate on `scan_en`, domain resets that follow `rst_n` under
+`test_mode`, a clock trunk routed with double spacing and scan chains by
+clock leaf (runs/eco_readiness.rst).
 
 ## Releases
 
@@ -50,12 +61,17 @@ off (runs/release.rst).
 | 1.1 | e025b98 | 2026-12-21 | ECO 1 on the 1.0 top: a read of LOCK_CNT or SLIP_CNT clears the counter and ID reads 0x5C580002 (register map revision 2); hand-off constraints that load without the project, checked against sign-off; lane unchanged | one `make signoff` from a clean checkout: lane-s6, eco1-s1 |
 | 1.2 | 9c3a82e | 2026-12-21 | Power and area recovery with ECO 1 in the sources: clock gates at both levels, hold repair with the kit's hold buffers, a top clock tree balanced by gate level; block power 91.1 to 74.1 mW, block cell area 36,336 to 35,159 um2 | one `make signoff` from a clean checkout: lane-s8, top-s5 |
 | 1.3 | 29db94b | 2026-12-21 | Spare cells at both levels, clock gates tested by capture (test enable on `scan_en`, domain resets on `rst_n` under `test_mode`), the top's trunk routed with double spacing, chains by clock leaf; block power 74.1 to 72.6 mW | one `make signoff` from a clean checkout: lane-s10, top-s7 |
+| 1.4 | 4abe7a5 | 2026-12-22 | Four port faults of 1.3 mended: every frame phase within the delay buffer's range, tagged register acknowledges, the clk_reg side reset on leaving shift, new outputs `phase_q` and `phase_h`; specification corrections; lane unchanged | one `make signoff` from a clean checkout: lane-s13, top-s8 |
 
-Releases 1.2 and 1.3 rebuild both levels from their sources in the same
-outline, with the same pins and macro places. Release 1.1 keeps the lane
-of 1.0 and the 1.0 top's pins, outline, clock tree and the place of every
-cell. ECO 1 adds 364 cells next to the logic that they join, moves none
-and reroutes 737 nets (runs/eco1.rst).
+Releases 1.2 to 1.4 rebuild both levels from their sources in the same
+outline, with the same macro places and pins; release 1.4 adds the pins of
+`phase_q` and `phase_h`. Release 1.1 keeps the lane of 1.0 and the 1.0
+top's pins, outline, clock tree and the place of every cell. ECO 1 adds
+364 cells next to the logic that they join, moves none and reroutes 737
+nets (runs/eco1.rst). Its patch, edit script, flow settings and sign-off
+configuration are kept in eco/eco1 and its equivalence job in
+tools/eco1, outside the build and CI; they run at commit e025b98. No ECO
+or metal-only change applies to release 1.4.
 
 A release is rebuilt from its own commit: a clean clone of the commit, and
 in it `make signoff THREADS=8` (release 1.0 also by `make signoff-1.0` in
@@ -68,51 +84,51 @@ whole rebuild of those commits was run after the lock changed.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of release 1.3 and the run that measured it (runs/index.rst). Runs
-lane-s10 and top-s7 are the whole sign-offs of the release run, which
-rebuilt the layouts of runs lane-r5 and top-r22. The project's own checks
-ran on the same build, with both levels extracted as sign-off extracts
-them ("release checks").
+figure of release 1.4 and the run that measured it (runs/index.rst). Runs
+lane-s13 and top-s8 are the whole sign-offs of the release run, which
+rebuilt the layouts of runs lane-r6 and top-r25 with equal DEF files. The
+project's own checks ran on the same build, with both levels extracted as
+sign-off extracts them ("release checks").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, all lanes | 9 GBd | 8 symbols per clk_core cycle, 9.0 GBd | lane-s10, top-s7 bench |
-| Setup slack, func, SS | 0 ps | lane +19.6 ps, top +40.1 ps, flat +8.7 ps | lane-s10, top-s7, release checks |
-| Hold slack, FF | 0 ps | lane +8.9 ps, top +13.9 ps, flat +8.5 ps | lane-s10, top-s7, release checks |
-| Setup and hold slack, shift | 0 ps | flat +3,583.0 ps and +9.5 ps | release checks |
-| Insertion from the clk_core port, SS | 595 ps, divided 714 ps | clk_core 534.9 ps, clk_h 625.8 ps, clk_q 598.1 ps | release checks |
-| Skew per domain, block-wide | 100 ps | SS 80.8, 78.4, 50.2 ps; FF 45.0, 56.6, 60.4 ps (clk_core, clk_h, clk_q) | release checks |
-| Crossing-pair arrival difference | 100 ps | lanes up to 98.3 ps at SS, 52.8 ps at FF; top 92.1 ps at SS, 61.4 ps at FF | release checks |
+| Throughput, all lanes | 9 GBd | 8 symbols per clk_core cycle, 9.0 GBd | lane-s13, top-s8 bench |
+| Setup slack, func, SS | 0 ps | lane +19.6 ps, top +30.6 ps, flat +9.5 ps | lane-s13, top-s8, release checks |
+| Hold slack, FF | 0 ps | lane +8.9 ps, top +14.5 ps, flat +7.4 ps | lane-s13, top-s8, release checks |
+| Setup and hold slack, shift | 0 ps | flat +2,858.6 ps and +9.5 ps | release checks |
+| Insertion from the clk_core port, SS | 595 ps, divided 714 ps | clk_core 539.0 ps, clk_h 632.3 ps, clk_q 615.7 ps | release checks |
+| Skew per domain, block-wide | 100 ps | SS 65.1, 96.6, 61.6 ps; FF 45.6, 72.4, 57.2 ps (clk_core, clk_h, clk_q) | release checks |
+| Crossing-pair arrival difference | 100 ps | lanes up to 97.5 ps at SS, 52.5 ps at FF; top 93.3 ps at SS, 61.1 ps at FF | release checks |
 | SLVT share | 32% | lane 14.7%, top 0% | release checks |
 | Lane utilization | 58% | 56.7% | release check-floorplan-final |
 | Plain channels between lanes | 12 um | 5.02 um | release check-floorplan-top |
-| Routing layers | lane M1 to M6, top M1 to M7 | within them | lane-s10, top-s7 |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.21% VDD, 0.18% VSS; top 1.70% VDD, 1.19% VSS | lane-s10, top-s7 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels; clock pins at TT up to 54.6 ps against 60 ps | lane-s10, top-s7 |
-| DRC, LVS, router | 0 | 0, clean, 0 at both levels | lane-s10, top-s7 |
-| Scan chains | 300 flops, one domain | lane 32 chains up to 94, top's own 10 up to 279; 298 chains shift | release scan-shift |
-| Die area | lane 7,378 um2, top 106,012 um2 | 7,377.6 um2 and 106,011.8 um2 | lane-s10, top-s7 |
-| Instances | about 223,000 (doc/plan.rst, section 1) | 214,724 synthesized (219,470 with the spares), 285,294 placed with taps (290,040 with the spares) | release cell report |
-| Mutants caught | 85% and 70% | lane 100% and 85%, top 96.7% and 90% (by the design's own bench alone lane 96.7% and 85%, top 96.7% and 85%) | lane-s10, top-s7 |
-| Coverage | 90% of lines and branches | lane 98.8% and 97.4%, top 97.0% and 96.1% | lane-s10, top-s7 |
+| Routing layers | lane M1 to M6, top M1 to M7 | within them | lane-s13, top-s8 |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.21% VDD, 0.18% VSS; top 1.30% VDD, 1.15% VSS | lane-s13, top-s8 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels; clock pins at TT up to 55.5 ps against 60 ps | lane-s13, top-s8 |
+| DRC, LVS, router | 0 | 0, clean, 0 at both levels | lane-s13, top-s8 |
+| Scan chains | 300 flops, one domain | lane 32 chains up to 94, top's own 10 up to 277; 298 chains shift | release scan-shift |
+| Die area | lane 7,378 um2, top 106,012 um2 | 7,377.6 um2 and 106,011.8 um2 | lane-s13, top-s8 |
+| Instances | about 223,000 (doc/plan.rst, section 1) | 214,297 synthesized (219,043 with the spares), 284,741 placed with taps (289,487 with the spares) | release cell report |
+| Mutants caught | 85% and 70% | lane 100% and 90%, top 96.7% and 95% (by the design's own bench alone lane 96.7% and 85%, top 93.3% and 85%) | lane-s13, top-s8 |
+| Coverage | 90% of lines and branches | lane 98.8% and 97.4%, top 98.3% and 97.0% | lane-s13, top-s8 |
 
-The goals of release 1.3 stand in each level's configuration, and the
-lane's functional cells are held by the project's cell report. Power is
-sign-off's, at TT on the whole workload run, with `power.macro_mw` as in
-release 1.2. Cell areas count the spares unless the row says otherwise.
+The goals of release 1.3 still stand in each level's configuration, and
+the lane's functional cells are held by the project's cell report. Power
+is sign-off's, at TT on the whole workload run, with `power.macro_mw` as
+in release 1.2. Cell areas count the spares unless the row says otherwise.
 
-| Goal or aim | Release 1.2 | Goal | Release 1.3 | Run |
+| Goal or aim | Release 1.3 | Goal | Release 1.4 | Run |
 |---|---|---|---|---|
-| Block `power_mw` | 74.1 mW | 76.0 mW | 72.6 mW | top-s7 |
-| Lane `power_mw` | 5.41 mW | 5.55 mW | 5.23 mW | lane-s10 |
-| Lane `cell_area_um2` | 3,948.6 um2 | 4,000 um2 | 3,987.1 um2 | lane-s10 |
-| Lane functional cells | 3,948.6 um2 | 3,980 um2 | 3,951.9 um2 | release cell report |
-| Top `cell_area_um2` | 3,569.9 um2 | 3,600 um2 | 3,594.6 um2 | top-s7 |
-| Top functional cells (aim) | 3,569.9 um2 | near 3,300 um2 | 3,497.3 um2 | release cell report |
-| clk_core insertion at SS (aim) | 588.8 ps | 575 ps | 534.9 ps | release checks |
-| Top and flat setup at SS (aim) | +4.6, +4.9 ps | +15 ps | +40.1, +8.7 ps | top-s7, release checks |
-| Skew per domain, SS and FF (aim) | 80.5 ps | 75 ps | 80.8 ps (clk_core, SS); the rest 78.4 ps or less | release checks |
-| Crossing pairs (aim) | 55.3 ps | 80 ps | 98.3 ps (lanes 98.3, top 92.1) | release checks |
+| Block `power_mw` | 72.6 mW | 76.0 mW | 72.6 mW | top-s8 |
+| Lane `power_mw` | 5.23 mW | 5.55 mW | 5.23 mW | lane-s13 |
+| Lane `cell_area_um2` | 3,987.1 um2 | 4,000 um2 | 3,987.1 um2 | lane-s13 |
+| Lane functional cells | 3,951.9 um2 | 3,980 um2 | 3,951.9 um2 | release cell report |
+| Top `cell_area_um2` | 3,594.6 um2 | 3,600 um2 | 3,516.2 um2 | top-s8 |
+| Top functional cells (aim) | 3,497.3 um2 | near 3,300 um2 | 3,419.0 um2 | release cell report |
+| clk_core insertion at SS (aim) | 534.9 ps | 575 ps | 539.0 ps | release checks |
+| Top and flat setup at SS (aim) | +40.1, +8.7 ps | +15 ps | +30.6, +9.5 ps | top-s8, release checks |
+| Skew per domain, SS and FF (aim) | 80.8 ps | 75 ps | 96.6 ps (clk_h, SS); the rest 72.4 ps or less | release checks |
+| Crossing pairs (aim) | 98.3 ps | 80 ps | 97.5 ps (lanes 97.5, top 93.3) | release checks |
 
 ## Open items
 
@@ -120,31 +136,41 @@ signoff/pending is empty. The weaknesses that runs found are listed
 with their figures in the integration notes (doc/integration.rst, section
 12.2), in runs/bench.rst and in the release records.
 
-- Aims missed in release 1.3: skew of 80.8 ps (clk_core at SS) and
-  78.4 ps (clk_h at SS) against 75 ps; crossing pairs of 98.3 ps in the
-  lanes and 92.1 ps at the top against 80 ps; flat setup of +8.7 ps
-  against +15 ps, on a path inside lane 7 that the lane's own sign-off
-  reads at +19.6 ps with its budgeted clocks. The lane pairs stand between
-  a gated clk_core register and its clk_h reader inside the lane. The
-  lane's root delays hold clk_core 50 ps short of the divided clocks for
-  the insertion limit, which now has 60 ps of room, and were not changed
-  in this release (doc/integration.rst, section 12.2).
-- The top's functional cells are 3,497.3 um2 against the aim of about
-  3,300 um2. The trunk's hold buffers that the plan meant to remove were
-  not the trunk's: the routed repair adds about 3,300 hold buffers with or
-  without the late leaf (runs/eco_readiness.rst, section 5).
+- Aims missed in release 1.4: clk_h skew of 96.6 ps at SS against the aim
+  of 75 ps and 3.4 ps inside the limit of 100 ps, between lane 5's delay
+  buffer write clock and a valid-map register of lane 3 (78.4 ps in
+  release 1.3; the changed RTL moved the top's placement); crossing pairs
+  of 97.5 ps in the lanes and 93.3 ps at the top against 80 ps; flat setup
+  of +9.5 ps against +15 ps, on a path inside a lane that the lane's own
+  sign-off reads at +19.6 ps. The lane's root delays hold clk_core 50 ps
+  short of the divided clocks for the insertion limit, which has 56 ps of
+  room, and were not changed.
+- The top's functional cells are 3,419.0 um2 against the aim of about
+  3,300 um2; the routed repair adds about 3,300 hold buffers
+  (runs/eco_readiness.rst, section 5).
+- At power-up the register port's clk_reg side is safe only when
+  `rst_reg_n` is asserted with `clk_reg` running before `rst_n` is
+  released, as the SCRX Interface Specification (section 1.3) requires;
+  the design cannot clear that side without its clock.
+- Under `test_mode` the clk_reg side loads its reset state on every
+  capture edge, so capture does not test its logic. No gate-level run
+  shifts a pending request into chain 265 and leaves shift; the bench run
+  scan_exit_port sets that state up through the ports at RTL. The bench
+  run reset_retake shows the re-taken access from a clk_reg period of
+  12 ns on, not at 11 ns, and with counters at 0 (runs/port_faults.rst,
+  section 3).
+- `phase_q` and `phase_h` are clk_core outputs with a budget of 0.0 to
+  0.4 ns, not the 1.6 ns and 0.9 ns of the data ports that they serve,
+  since only a clk_core output resolves the phase to one clk_core cycle.
 - The lane's clk_q tree depends on placement by up to 77 ps (run lane-r4),
   and nothing in the flow bounds it; the top's insertion limit would not
   absorb it.
-- Mutant survivors of the release 1.3 draws: top 27 (the status snapshot
-  gate's clock inverted), 103 (the sequencer's `released` held high under
-  `test_mode`, which no bench run enters) and 105 (lane 7's request
-  spacing after a fast acknowledge); lane 104 and 107 (request spacing
-  that only delays a request) and 108 (the frequency CORDIC's busy flag
-  held in its gate's enable). The extra benches tests/scrx_survivor_tb.sv
-  and tests/scrx_lane_survivor_tb.sv catch top mutant 95 and lane mutant 10
-  of the release 1.2 draws. The bench does not reach SLIP_CNT saturation at
-  0xFFFF with a clearing read.
+- Mutant survivors of the release 1.4 draws: top 27 (the status snapshot
+  gate's clock inverted) and 105 (lane 7's request spacing after a fast
+  acknowledge); lane 104 and 107 (request spacing that only delays a
+  request). Top mutant 0 of the working build's draw is caught by the run
+  frame_phase_late. The bench does not reach SLIP_CNT saturation at 0xFFFF
+  with a clearing read.
 - The capture simulation covers three gates (an LMS gate, the frequency
   word gate and one valid-map group) in all eight lanes. The nine memory
   gates cannot be seen by any capture, no pattern generator was run and no
@@ -160,6 +186,10 @@ with their figures in the integration notes (doc/integration.rst, section
 - The hand-off's Liberty copies change the arcs of the one clock gate cell
   that both levels use (ICGx2); a netlist with another gate cell stops the
   hand-off check.
+- In the release run the lane's lock check found no lock beside the clean
+  checkout (N/A); `signoff run --only lock` in the same checkout with the
+  lock beside it passed afterwards, and the top's whole run passed its
+  lock check.
 
 ## Using the repository
 
@@ -181,6 +211,7 @@ recorded runs), since the results repeat exactly at a fixed count.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and self-contained SDC files of both levels with a manifest, in build/handoff, and the SDC files timed against sign-off's slacks (`make handoff-timing`) |
 | `make scan-shift scan-capture clock-start reset-x clock-phase-netlist` | Shift through every scan chain, capture through three clock gates, and the clock-start, four-state reset and netlist clock-phase simulations |
 | `make cell-report scan-hops CHECK_STAGE=final` | Spare and functional cells and area by kind at both levels, with the instance figure, and the cells on the top's scan hops |
+| `make port-cases port-cases-release-1.3` | The four port cases of release 1.4 on the working tree, where each must pass, and on the RTL of release 1.3 (commit 29db94b), where each must fail |
 | `make pilot-handshake loop-budgets bench-seeds` | The pilot handshake at every lane's ports, the loop budgets, and seeds 1 to 8 of every bench run in both simulators |
 | `make image` | The layout picture above |
 
