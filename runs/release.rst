@@ -331,3 +331,7 @@ simulation's failure case, which must fail. The scan hop report and the
 port cases (``make port-cases port-cases-release-1.3``) are not part of
 ``make signoff``; the port cases ran in the working build (*Release 1.4
 Runs*, section 3).
+
+Continuous integration (``.ci/run`` in a clean clone with an empty
+``HOME``) passed 17 of 17 steps in 654 s on commit abde19f, which holds
+the sources of 4abe7a5 and the records of the run.
