@@ -328,9 +328,9 @@ request is taken again after reset and returns the count since reset
 that the master has already received can also be taken a second time, with
 its result dropped, which clears the count since reset. ``rst_n`` clears
 every counter, so no count from before the reset is kept in either case.
-The port gives each access a tag that alternates from one access to the
-next, and the DSP side acknowledges with the tag of the access that it
-answers, so an access taken a second time never completes a later one.
+The port raises each request, and the DSP side its acknowledge, on one of
+two levels chosen by a tag that alternates from one access to the next. An
+access taken a second time therefore never completes a later one.
 
 The earliest access after each reset is as follows, for a request that the
 master already holds high. After ``rst_n`` the DSP side takes it on clk_q

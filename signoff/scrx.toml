@@ -80,12 +80,12 @@ reason = "acknowledge of each tag and busy into clk_reg through two-flop synchro
 scheme = "synchroniser"
 from = ["u_register_port.request"]
 gated_by = ["u_clock_generator.u_clock_cell_top.rst_q_n"]
-reason = "request into clk_q through a two-flop synchronizer, cleared by the clk_q domain reset"
+reason = "request level of each tag into clk_q through two-flop synchronizers, cleared by the clk_q domain reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.request_address", "u_register_port.request_wdata", "u_register_port.request_write", "u_register_port.request_tag"]
-reason = "address, data, direction and tag held under the request and read by clk_q only while the synchronized request is seen"
+from = ["u_register_port.request_address", "u_register_port.request_wdata", "u_register_port.request_write"]
+reason = "address, data and direction loaded on the clk_reg edge that raises a request level, held under that level, and read by clk_q only on the edge that takes the level from its synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -31,12 +31,13 @@ module scrx_register_port (
   reg  [1:0]  port_state;
   reg         ready;
   reg  [2:0]  quiet_cycles;
-  reg         request;
+  reg  [1:0]  request;
   reg         request_tag;
   reg         request_write;
   reg  [15:0] request_address;
   reg  [31:0] request_wdata;
-  wire        request_sync;
+  wire [1:0]  request_sync;
+  wire        requested;
   wire [1:0]  acknowledge_sync;
   wire        busy_sync;
   wire        answered;
@@ -106,7 +107,7 @@ module scrx_register_port (
   always @(posedge clk_reg) begin
     if (!port_rst_n) begin
       port_state  <= PORT_IDLE;
-      request     <= 1'b0;
+      request     <= 2'b00;
       request_tag <= 1'b0;
       reg_ack     <= 1'b0;
       reg_rdata   <= 32'd0;
@@ -114,14 +115,14 @@ module scrx_register_port (
       case (port_state)
         PORT_IDLE: begin
           if (accept) begin
-            request     <= 1'b1;
+            request     <= request_tag ? 2'b01 : 2'b10;
             request_tag <= !request_tag;
             port_state  <= PORT_REQUEST;
           end
         end
         PORT_REQUEST: begin
           if (answered) begin
-            request    <= 1'b0;
+            request    <= 2'b00;
             reg_ack    <= 1'b1;
             reg_rdata  <= read_data;
             port_state <= PORT_DONE;
@@ -153,18 +154,27 @@ module scrx_register_port (
   // clk_q side
   // ==========================================================================
 
-  scrx_sync2 u_request_sync (
-    .clk      (clk_q),
-    .rst_n    (rst_q_n),
-    .async_in (request),
-    .sync_out (request_sync)
-  );
+  // Request levels
+  // The request, like the acknowledge, comes on one level per tag, and the
+  // clk_q side decides only on these synchronized levels. An access ends
+  // when its own level is seen low, so a request that rst_reg_n clears is
+  // never seen again after its acknowledge ends.
+  generate
+    for (tag = 0; tag < 2; tag = tag + 1) begin : g_request
+      scrx_sync2 u_request_sync (
+        .clk      (clk_q),
+        .rst_n    (rst_q_n),
+        .async_in (request[tag]),
+        .sync_out (request_sync[tag])
+      );
+    end
+  endgenerate
+
+  assign requested = request_sync != 2'b00;
 
   // Take, perform and acknowledge
   // busy rises on the edge that takes the access and falls with the
-  // acknowledge. access_valid starts the access exactly once. An
-  // acknowledge ends when the request falls, or when a request with the
-  // other tag stands, which is the next access after one taken again.
+  // acknowledge. access_valid starts the access exactly once.
   always @(posedge clk_q) begin
     if (!rst_q_n) begin
       busy         <= 1'b0;
@@ -173,14 +183,14 @@ module scrx_register_port (
     end else begin
       access_valid <= 1'b0;
       if (!busy) begin
-        if (request_sync) begin
+        if (requested) begin
           busy         <= 1'b1;
           access_valid <= 1'b1;
         end
       end else if (acknowledge == 2'b00) begin
         if (access_done)
           acknowledge <= access_tag ? 2'b10 : 2'b01;
-      end else if (!request_sync || request_tag != access_tag) begin
+      end else if (!request_sync[access_tag]) begin
         acknowledge <= 2'b00;
         busy        <= 1'b0;
       end
@@ -189,8 +199,8 @@ module scrx_register_port (
 
   // Access fields and read data, held until the next access
   always @(posedge clk_q) begin
-    if (!busy && request_sync) begin
-      access_tag     <= request_tag;
+    if (!busy && requested) begin
+      access_tag     <= request_sync[1];
       access_write   <= request_write;
       access_address <= request_address;
       access_wdata   <= request_wdata;
