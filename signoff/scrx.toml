@@ -52,14 +52,15 @@ lib = { slow = "$lane_views/scrx_lane_slow.lib", fast = "$lane_views/scrx_lane_f
 # reference's read, and every lane one clk_h cycle later, so that each
 # lane's delay through the buffer takes both parities; an access taken
 # again after a short rst_n; the clk_reg side across a scan exit and at
-# power-up; and the divided-clock phase outputs
+# power-up; the divided-clock phase outputs; and a SLIP_CNT read cut by
+# rst_reg_n after the DSP side has acknowledged it
 [[extra_bench]]
 top = "scrx_tb"
 files = ["model/scrx_arith_pkg.sv", "model/scrx_lane_model_pkg.sv", "model/scrx_top_model_pkg.sv",
          "tb/scrx_channel_pkg.sv", "tb/scrx_output_checker_pkg.sv", "tb/scrx_combiner_checker_pkg.sv",
          "tb/scrx_reg_master.sv", "tb/scrx_tb.sv"]
 plusargs = ["+test=frame_phase", "+test=frame_phase_late", "+test=reset_retake", "+test=scan_exit_port",
-            "+test=divided_phase"]
+            "+test=divided_phase", "+test=reset_cut_read"]
 
 # Status and event counts across rst_n in mid-traffic, with the lanes
 # slipping at every pilot

@@ -36,6 +36,9 @@ module scrx_reg_master (
   longint      raise_edge;
   longint      ack_edge;
 
+  // clk_reg period for edges ahead of the last one, set by the bench
+  real         period;
+
   initial begin
     reg_req = 1'b0;
     reg_we = 1'b0;
@@ -54,13 +57,14 @@ module scrx_reg_master (
     edge_count = 0;
     raise_edge = -1;
     ack_edge = -1;
+    period = 10.0;
   end
 
   // time of a clk_reg edge, past or up to a few periods ahead
   function automatic realtime time_of_edge(longint number);
     if (number <= edge_count)
       return edge_time[number % 1024];
-    return edge_time[edge_count % 1024] + 10.0 * real'(number - edge_count);
+    return edge_time[edge_count % 1024] + period * real'(number - edge_count);
   endfunction
 
   // first clk_reg edge after a time

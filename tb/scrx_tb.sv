@@ -191,6 +191,12 @@ module scrx_tb;
   bit [31:0] lane_control [8];
   bit [31:0] comb_control;
 
+  // lanes given a quarter-turn jump after every pilot, and the capture
+  // edges of the words in which the model counts a slip of one lane
+  bit        slip_every_pilot [8];
+  int        slip_lane;
+  longint    slip_edges [$];
+
   // front-end launch
   event           launch;
   logic [1279:0]  pending_word;
@@ -289,6 +295,8 @@ module scrx_tb;
           bit [39:0] samples;
           int        state_before;
           int        slips_before;
+          if (slip_every_pilot[k] && channels[k].symbol % 32 == channels[k].pilot_position)
+            channels[k].pending_jump = 0.25;
           samples = channels[k].next_samples(int'(fe_correction));
           if (!traffic[k])
             samples = quiet_symbol();
@@ -299,8 +307,11 @@ module scrx_tb;
           // A slip is seen only at the next pilot and corrected 8 symbols
           // later, so the block on either side of that pilot is not held to
           // the transmitter.
-          if (models[k].slip_events != slips_before)
+          if (models[k].slip_events != slips_before) begin
             outputs.exclude(k, models[k].symbol - 33, models[k].symbol + 31);
+            if (k == slip_lane)
+              slip_edges.push_back(cycle + 4);
+          end
           if (align_sequence[k] && state_before == STATE_POSITION && models[k].state == STATE_SEQUENCE)
             align_channel(k);
           if (trace && models[k].state != state_before)
@@ -1577,11 +1588,7 @@ module scrx_tb;
 
   // Quiet reads of LANE_CTRL at every phase of clk_q against clk_reg
   task automatic calibrate_port(input int count);
-    int pairs;
-    for (int s = 0; s < 10; s++)
-      for (int n = 0; n < 6; n++)
-        port_fit[s][n] = (s >= TAKE_EDGE && n >= 1);
-    fit_samples = 0;
+    start_port_fit();
     for (int i = 0; i < count; i++) begin
       bit [31:0] data;
       bit        done;
@@ -1592,6 +1599,18 @@ module scrx_tb;
       master.access_now(1'b0, lane_address(i % 8, LANE_CTRL), 32'd0, data, done);
       fit_port(master.raise_edge + 1, master.ack_edge);
     end
+    report_port_fit();
+  endtask
+
+  function automatic void start_port_fit();
+    for (int s = 0; s < 10; s++)
+      for (int n = 0; n < 6; n++)
+        port_fit[s][n] = (s >= TAKE_EDGE && n >= 1);
+    fit_samples = 0;
+  endfunction
+
+  function automatic void report_port_fit();
+    int pairs;
     pairs = 0;
     for (int s = TAKE_EDGE; s < 10; s++)
       for (int n = 1; n < 6; n++)
@@ -1602,7 +1621,7 @@ module scrx_tb;
         end
     if (pairs == 0)
       fail("no port timing model fits the quiet accesses");
-  endtask
+  endfunction
 
   // accepting clk_reg edges among candidates that explain an acknowledge
   function automatic longint accepting_edge(longint from, longint to, longint ack, output int candidates);
@@ -2361,6 +2380,345 @@ module scrx_tb;
   endtask
 
   // ==========================================================================
+  // rst_reg_n after the DSP side has acknowledged a clearing read
+  // ==========================================================================
+
+  localparam int CUT_READ_TRIALS = 40;
+
+  // Phases d (0 to 7) that the quiet reads leave: the slipping lane's
+  // counter rises on clk_core edge s + 4d for each recorded capture edge s.
+  // Slips come every 8 clk_q edges, so d is found modulo 8. Reads are placed
+  // on the PERFORM_EDGE clk_q edge after acceptance, and d takes up any
+  // fixed offset to the edge that actually clears the counter.
+  bit slip_phase [8];
+
+  // acknowledge on clk_q edge cut_ack_clk_q after acceptance, reg_ack on
+  // clk_reg edge cut_ack_reg after that
+  int cut_ack_clk_q;
+  int cut_ack_reg;
+
+  // figures of one clk_reg period
+  int cut_on_edge [6];
+  int cut_outside;
+  int cut_completed;
+  int cut_exposed;
+  int cut_failed;
+
+  // increments from clk_core edge first up to, but not including, edge last
+  function automatic int slips_between(int phase, longint first, longint last);
+    int count;
+    count = 0;
+    foreach (slip_edges[i])
+      if (slip_edges[i] + 4 * phase >= first && slip_edges[i] + 4 * phase < last)
+        count++;
+    return count;
+  endfunction
+
+  // Count range of a read performed on edge last after one performed on
+  // edge first. A slip within margin clk_q edges of either perform is
+  // accepted on either side of it, because a perform near a clk_reg edge,
+  // or an increment in the perform's own cycle, can move the slip into the
+  // other read.
+  function automatic void expected_slips(longint first, int first_margin, longint last, int last_margin,
+                                         output int low, output int high);
+    low = -1;
+    high = -1;
+    for (int d = 0; d < 8; d++)
+      if (slip_phase[d]) begin
+        int sure;
+        int unsure;
+        sure = 0;
+        unsure = 0;
+        foreach (slip_edges[i]) begin
+          longint increment;
+          increment = slip_edges[i] + 4 * d;
+          if ((increment >= first - 4 * first_margin && increment <= first + 4 * first_margin)
+              || (increment >= last - 4 * last_margin && increment <= last + 4 * last_margin))
+            unsure++;
+          else if (increment > first && increment < last)
+            sure++;
+        end
+        if (low < 0 || sure < low)
+          low = sure;
+        if (sure + unsure > high)
+          high = sure + unsure;
+      end
+  endfunction
+
+  // Quiet SLIP_CNT reads at varied gaps, which also feed the port timing
+  // fit. Each returns the increments since the read before, which rules out
+  // every phase that predicts another count.
+  task automatic fit_slip_phase(input int k, input int count);
+    longint previous;
+    bit     previous_near;
+    previous = -1;
+    previous_near = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      bit [31:0] data;
+      bit        done;
+      bit        near;
+      longint    perform;
+      wait_port_quiet();
+      reach_reg_edge(master.edge_count + (3 * i) % 7);
+      master.access_fast(1'b0, lane_address(k, SLIP_CNT), 32'd0, 40, data, done);
+      if (!done) begin
+        fail($sformatf("clk_reg %0.0f ns: quiet SLIP_CNT read not acknowledged", reg_period_ns));
+        return;
+      end
+      fit_port(master.raise_edge + 1, master.ack_edge);
+      near = 1'b0;
+      perform = clk_q_after(master.time_of_edge(master.raise_edge + 1), PERFORM_EDGE, near);
+      if (!near && !previous_near)
+        for (int d = 0; d < 8; d++)
+          if (slips_between(d, previous, perform) != int'(data[15:0]))
+            slip_phase[d] = 1'b0;
+      previous = perform;
+      previous_near = near;
+    end
+  endtask
+
+  // A SLIP_CNT read of lane k from a port idle for more than ten clk_reg
+  // cycles, after an ID read if other_tag is set, so that the cut read
+  // takes either tag. rst_reg_n is sampled low on clk_reg edge offset + 1
+  // after the acknowledge leaves the DSP side, and held low for length
+  // edges. The master drops the read, raises the repeated read as rst_reg_n
+  // rises and holds it until the port takes it.
+  task automatic cut_read_trial(input int k, input int trial, input bit other_tag, input int offset,
+                                input int length, output bit answered);
+    bit [15:0] address;
+    bit [31:0] cut_data;
+    bit [31:0] data;
+    bit        cut_done;
+    bit        completed;
+    bit        near;
+    bit        cut_near;
+    longint    raise;
+    longint    cut_edge;
+    longint    perform;
+    longint    acknowledge;
+    longint    ready_edge;
+    int        placed;
+    int        candidates;
+    int        low;
+    int        high;
+    int        value;
+    string     expected;
+    string     where;
+
+    address = lane_address(k, SLIP_CNT);
+    while (slip_edges.size() > 0 && slip_edges[0] < cycle - 6000)
+      void'(slip_edges.pop_front());
+    if (other_tag) begin
+      master.access_fast(1'b0, ADDRESS_ID, 32'd0, 60, data, answered);
+      if (!answered || data !== id_value(revision)) begin
+        cut_failed++;
+        fail($sformatf("reset_cut_read trial %0d, clk_reg %0.0f ns: ID read gave %h, acknowledged %0d", trial,
+                       reg_period_ns, data, answered));
+        return;
+      end
+    end
+    reach_reg_edge(master.edge_count + 10);
+    completed = 1'b0;
+    fork
+      master.access(1'b0, address, 32'd0, 1'b1, cut_data, cut_done);
+      begin
+        wait (reg_req === 1'b1);
+        raise = master.edge_count;
+        near = 1'b0;
+        acknowledge = clk_q_after(master.time_of_edge(raise + 1), cut_ack_clk_q, near);
+        cut_edge = master.edge_after(core_edge_time(acknowledge)) + offset;
+        reach_reg_edge(cut_edge - 1);
+        completed = (reg_ack === 1'b1);
+        resets++;
+        rst_reg_n = 1'b0;
+        master.cut = 1'b1;
+      end
+    join
+    reach_reg_edge(cut_edge + length - 1);
+    rst_reg_n = 1'b1;
+    master.cut = 1'b0;
+    master.access_fast(1'b0, address, 32'd0, 60, data, answered);
+    if (!answered) begin
+      cut_failed++;
+      fail($sformatf("reset_cut_read trial %0d, clk_reg %0.0f ns: no reg_ack within 60 clk_reg cycles for the SLIP_CNT read raised as rst_reg_n rose",
+                     trial, reg_period_ns));
+      return;
+    end
+
+    // where the reset fell, from the recorded edges
+    cut_near = 1'b0;
+    perform = clk_q_after(master.time_of_edge(raise + 1), PERFORM_EDGE, cut_near);
+    acknowledge = clk_q_after(master.time_of_edge(raise + 1), cut_ack_clk_q, cut_near);
+    placed = int'(cut_edge - ack_edge_for(acknowledge, 1, cut_near));
+    completed = completed || cut_done;
+    if (completed) begin
+      cut_completed++;
+      where = "after reg_ack";
+    end else if (placed >= 0 && placed <= cut_ack_reg - 2) begin
+      cut_on_edge[placed]++;
+      where = $sformatf("clk_reg edge %0d after the acknowledge", placed + 1);
+    end else begin
+      cut_outside++;
+      where = $sformatf("clk_reg edge %0d after the acknowledge, outside the window", placed + 1);
+    end
+    for (int d = 0; d < 8; d++)
+      if (slip_phase[d]) begin
+        if (slips_between(d, perform + 4 * (cut_near ? 3 : 2), perform + 24) > 0)
+          cut_exposed++;
+        break;
+      end
+
+    // The repeated read is taken on the edge, from G = cut_edge + length on,
+    // that explains its reg_ack. A reg_ack that no such edge explains
+    // answers an access that the master did not raise.
+    ready_edge = cut_edge + length;
+    candidates = 0;
+    low = -1;
+    high = -1;
+    for (longint accept = ready_edge; accept <= master.ack_edge; accept++) begin
+      bit     accept_near;
+      longint repeat_perform;
+      accept_near = 1'b0;
+      repeat_perform = clk_q_after(master.time_of_edge(accept), PERFORM_EDGE, accept_near);
+      if (ack_edge_for(clk_q_after(master.time_of_edge(accept), cut_ack_clk_q, accept_near), cut_ack_reg,
+                       accept_near) == master.ack_edge) begin
+        int accept_low;
+        int accept_high;
+        expected_slips(perform, cut_near ? 2 : 1, repeat_perform, accept_near ? 2 : 1, accept_low, accept_high);
+        if (low < 0 || accept_low < low)
+          low = accept_low;
+        if (accept_high > high)
+          high = accept_high;
+        candidates++;
+      end
+    end
+    if (candidates == 0) begin
+      cut_failed++;
+      fail($sformatf("reset_cut_read trial %0d, clk_reg %0.0f ns: reg_ack %0d clk_reg edges after G answers no read that the port could have taken after rst_reg_n",
+                     trial, reg_period_ns, master.ack_edge - ready_edge));
+      return;
+    end
+
+    value = int'(data[15:0]);
+    if (trace)
+      $display("trace: clk_reg %0.0f ns trial %0d: rst_reg_n on %s for %0d edges, SLIP_CNT %0d, %0d to %0d expected",
+               reg_period_ns, trial, where, length, value, low, high);
+    if (value < low || value > high) begin
+      cut_failed++;
+      if (low == high)
+        expected = $sformatf("%0d", low);
+      else if (high == low + 1)
+        expected = $sformatf("%0d or %0d", low, high);
+      else
+        expected = $sformatf("%0d to %0d", low, high);
+      if (value < low)
+        expected = {expected, " expected, fewer"};
+      else
+        expected = {expected, " expected, more"};
+      fail($sformatf("reset_cut_read trial %0d, clk_reg %0.0f ns: lane %0d SLIP_CNT read %0d after rst_reg_n on %s, %s than the slips since the cut read was performed",
+                     trial, reg_period_ns, k, value, where, expected));
+    end
+  endtask
+
+  // Lane 3 locked and slipping at every pilot, and clearing reads of its
+  // SLIP_CNT cut by rst_reg_n at clk_reg periods from 10 to 40 ns
+  task automatic run_reset_cut_read();
+    real periods [5];
+    int  k;
+    int  fits;
+    int  phases;
+    bit  answered;
+    k = 3;
+    periods = '{10.0, 14.0, 19.0, 27.0, 40.0};
+    for (int j = 0; j < 8; j++)
+      setup_lane(j, 0.2 + 0.05 * j, 0.0005, 5 + 3 * j);
+    bring_up(32, 8'h08);
+    configure_lanes(NO_LMS_CONTROL, 8'h08);
+    start_traffic(8'h08);
+    wait_locked(8'h08, 6000);
+    pause_feeder();
+
+    // a quarter-turn jump after every pilot, so that every later pilot slips
+    outputs.exclude(k, 0, longint'(1) << 40);
+    slip_lane = k;
+    slip_every_pilot[k] = 1'b1;
+    foreach (slip_phase[d])
+      slip_phase[d] = 1'b1;
+    wait_clk_h(100);
+
+    // Quiet reads at every period. The acknowledge edge and the reg_ack
+    // edge after it do not depend on the clk_reg period, and the periods
+    // together leave one pair.
+    start_port_fit();
+    foreach (periods[p]) begin
+      reg_period_ns = periods[p];
+      master.period = periods[p];
+      fit_slip_phase(k, 8);
+    end
+    report_port_fit();
+    fits = 0;
+    for (int s = TAKE_EDGE; s < 10; s++)
+      for (int n = 1; n < 6; n++)
+        if (port_fit[s][n]) begin
+          fits++;
+          cut_ack_clk_q = s;
+          cut_ack_reg = n;
+        end
+    phases = 0;
+    foreach (slip_phase[d])
+      if (slip_phase[d])
+        phases++;
+    if (fits != 1 || cut_ack_reg < 2) begin
+      fail($sformatf("%0d port timings fit the quiet SLIP_CNT reads, one with reg_ack two or more clk_reg edges after the acknowledge expected",
+                     fits));
+      return;
+    end
+    if (phases == 0) begin
+      fail("no slip phase fits the quiet SLIP_CNT reads");
+      return;
+    end
+
+    answered = 1'b1;
+    foreach (periods[p]) begin
+      int    slips_before;
+      int    in_window;
+      string spread;
+      reg_period_ns = periods[p];
+      master.period = periods[p];
+      wait_port_quiet();
+      foreach (cut_on_edge[i])
+        cut_on_edge[i] = 0;
+      cut_outside = 0;
+      cut_completed = 0;
+      cut_exposed = 0;
+      cut_failed = 0;
+      slips_before = models[k].slip_events;
+      for (int trial = 0; trial < CUT_READ_TRIALS && answered; trial++)
+        cut_read_trial(k, trial, trial / 2 % 2, trial % (cut_ack_reg - 1), 4 + trial % 3, answered);
+
+      in_window = 0;
+      spread = "";
+      for (int i = 0; i < cut_ack_reg - 1; i++) begin
+        in_window += cut_on_edge[i];
+        if (i > 0)
+          spread = {spread, ", "};
+        spread = {spread, $sformatf("%0d on edge %0d", cut_on_edge[i], i + 1)};
+      end
+      $display("clk_reg %0.0f ns: %0d trials, rst_reg_n in the window in %0d (%s), %0d outside, %0d after reg_ack, %0d with a slip 2 to 5 clk_q edges after the perform, %0d slips, %0d failed",
+               reg_period_ns, CUT_READ_TRIALS, in_window, spread, cut_outside, cut_completed, cut_exposed,
+               models[k].slip_events - slips_before, cut_failed);
+      if (!answered)
+        break;
+      if (in_window == 0)
+        fail($sformatf("clk_reg %0.0f ns: no rst_reg_n fell between the acknowledge and reg_ack", reg_period_ns));
+      if (models[k].state != STATE_LOCKED)
+        fail($sformatf("clk_reg %0.0f ns: lane %0d lost lock", reg_period_ns, k));
+    end
+    reg_period_ns = 10.0;
+    master.period = 10.0;
+  endtask
+
+  // ==========================================================================
   // Register port after scan shift and at power-up
   // ==========================================================================
 
@@ -2678,6 +3036,7 @@ module scrx_tb;
     phase_checked = 1'b0;
     phase_zero_from = longint'(1) << 40;
     phase_samples = 0;
+    slip_lane = -1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
@@ -2698,6 +3057,7 @@ module scrx_tb;
       outputs.channels[k] = channels[k];
       combiner.models[k] = models[k];
       align_sequence[k] = 1'b0;
+      slip_every_pilot[k] = 1'b0;
       sequence_lead[k] = 0;
       feeder_limit[k] = 0;
       written_words[k] = 0;
@@ -2722,6 +3082,7 @@ module scrx_tb;
       "reset_retake": run_reset_retake();
       "scan_exit_port": run_scan_exit_port();
       "divided_phase": run_divided_phase();
+      "reset_cut_read": run_reset_cut_read();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -2744,6 +3105,7 @@ module scrx_tb;
       "reset_retake":  limit_ns = 30000.0;
       "scan_exit_port": limit_ns = 8000.0;
       "divided_phase": limit_ns = 5000.0;
+      "reset_cut_read": limit_ns = 400000.0;
       default:         limit_ns = 25000.0;
     endcase
     void'($value$plusargs("limit_ns=%f", limit_ns));
