@@ -164,7 +164,9 @@ foreach clock {clk_core clk_h clk_q} {
 # until its mean arrival is within one buffer below its target. Rounded to
 # the nearest buffer, the lane clock cells' leaves ended 8 ps past their
 # target, and their latest register reached 601 ps at the slow corner,
-# against the insertion limit of 595 ps.
+# against the insertion limit of 595 ps. A lane clock cell's delay line
+# joins the cell's clock window, which holds its leaf buffer, so that the
+# legalizer keeps the line beside it.
 proc delay_leaf {net target} {
   set block    [ord::get_db_block]
   set dbu      [$block getDbUnitsPerMicron]
@@ -172,6 +174,7 @@ proc delay_leaf {net target} {
   set added    {}
   set step     20.0
   set driver   [[$net getFirstOutput] getInst]
+  set window   [$driver getGroup]
   lassign [centre [$driver getBBox]] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   $driver setDoNotTouch 0
@@ -187,6 +190,9 @@ proc delay_leaf {net target} {
       set buffer [insert_buffer -buffer_cell $::delay_master -net [$tail getName] -location $location \
                     -buffer_name [$net getName]_delay -net_name [$net getName]_delayed]
       set inst [$block findInst [get_full_name $buffer]]
+      if {$window ne "NULL" && [string match lane_clock_* [$window getName]]} {
+        $window addInst $inst
+      }
       lappend added $inst
       set tail [[$inst findITerm Y] getNet]
     }

@@ -234,11 +234,32 @@ set tap_nets {}
 branch clock_branch $trunk_end $middle_x $trunk_y [lsearch -all $lanes *] 0
 
 # Lane taps: the divider and the lane pin directly, the clock cell's
-# registers behind a buffer that starts their delay line
+# registers behind a buffer that starts their delay line. The tap buffer and
+# that buffer join the lane's clock window and stand 3 um below the lane
+# pin, so that the strip-to-lane leg is on the branch net, whose only load
+# is the tap. Left on the strip's line, the legalizer put each tap at the
+# window's edge, 7 um east of the pin, and 12 um of M5 and 6 um of M6 after
+# it gave the divider up to 60.1 ps of clock slew at TT in run top-r26,
+# against the limit of 60.
+set tap_y [expr {$lane_bottom - 3.0}]
 dict for {index net} $tap_nets {
+  set window "NULL"
+  foreach iterm [dict get $taps $index] {
+    if {[[$iterm getInst] getGroup] ne "NULL"} {
+      set window [[$iterm getInst] getGroup]
+    }
+  }
+  if {$window eq "NULL"} {
+    utl::error FLW 402 "lane tap $index: no divider in a clock window"
+  }
+  dict set windows $index $window
+  set x   [lindex $tap_xs $index]
+  set tap [[$net getFirstOutput] getInst]
+  $tap setLocation [expr {round($x * $dbu)}] [expr {round($tap_y * $dbu)}]
+  $window addInst $tap
   move_sinks [dict get $taps $index] $net
-  set x [lindex $tap_xs $index]
-  set leaf [clock_buffer clock_lane_registers_$index $delay_master $net $x [expr {$strip_y - 4.32}]]
+  set leaf [clock_buffer clock_lane_registers_$index $delay_master $net [expr {$x + 2.0}] $tap_y]
+  $window addInst [[$leaf getFirstOutput] getInst]
   move_sinks [dict get $lane_registers $index] $leaf
 }
 
@@ -248,10 +269,18 @@ dict for {index net} $tap_nets {
 # from the root, as in release 1.1, their leaf needed 24 delay buffers,
 # whose delay scales with the corner while wire does not: 89.3 ps of skew
 # at FF against 61.8 ps at SS.
+#
+# The feed starts with a buffer beside lane 0's tap, so that the tap drives
+# one buffer input more than the others and no wire. With the feed's first
+# 115 um of wire on the tap, lane 0's clk_core pin stood 5.5 ps after the
+# other lanes' in the estimates of run top-r28.
+set feed_start [clock_buffer clock_generator_tap $trunk_master [dict get $tap_nets 0] \
+  [expr {[lindex $tap_xs 0] + 4.0}] $tap_y]
+[dict get $windows 0] addInst [[$feed_start getFirstOutput] getInst]
 set feed_y [expr {$strip_y - 6.48}]
-set feed [buffer_path clock_generator_feed [dict get $tap_nets 0] \
-  [list [list [lindex $tap_xs 0] $feed_y] [list [expr {$channel_x - 2.16}] $feed_y] \
-        [list [expr {$channel_x - 2.16}] $root_y] [list $root_x $root_y]]]
+set feed [buffer_path clock_generator_feed $feed_start \
+  [list [list [expr {[lindex $tap_xs 0] + 4.0}] $tap_y] [list [expr {[lindex $tap_xs 0] + 4.0}] $feed_y] \
+        [list [expr {$channel_x - 2.16}] $feed_y] [list [expr {$channel_x - 2.16}] $root_y] [list $root_x $root_y]]]
 set generator_leaf [clock_buffer clock_generator_registers $delay_master $feed $root_x [expr {$root_y + 2.0}]]
 move_sinks $registers $generator_leaf
 $generator_group addInst [[$generator_leaf getFirstOutput] getInst]
