@@ -646,6 +646,123 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 3,516
+   * - top-r26
+     - top
+     - GDS, ECO judgement, register port mend
+     - +104.0
+     - 0
+     - +12.7
+     - 0
+     - n/a
+     - 3,333
+   * - top-p6
+     - top
+     - partial sign-off of top-r26 (logic and timing groups); clock slew 60.06 ps at TT failed
+     - +104.0
+     - 0
+     - +12.7
+     - n/a
+     - n/a
+     - n/a
+   * - top-r27
+     - top
+     - GDS, ECO judgement, lane taps under the lanes; crossing pairs 101.2 ps failed in the checks
+     - +121.9
+     - 0
+     - +13.8
+     - 0
+     - n/a
+     - 3,267
+   * - top-p7
+     - top
+     - partial sign-off of top-r27 (logic and timing groups)
+     - +121.9
+     - 0
+     - +13.8
+     - n/a
+     - n/a
+     - n/a
+   * - top-p8
+     - top
+     - partial sign-off of top-r27 (layout group)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 3,295
+   * - top-r28
+     - top
+     - GDS, ECO judgement, taps out of length matching; lane 0's tap 5.5 ps late in estimates
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 3,444
+   * - top-p9
+     - top
+     - partial sign-off of top-r28, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-r29
+     - top
+     - GDS, ECO judgement, generator feed from its own buffer
+     - +101.9
+     - 0
+     - +12.2
+     - 0
+     - n/a
+     - 3,214
+   * - top-p10
+     - top
+     - partial sign-off of top-r29 (logic and timing groups)
+     - +101.9
+     - 0
+     - +12.2
+     - n/a
+     - n/a
+     - n/a
+   * - top-p11
+     - top
+     - partial sign-off of top-r29 (layout group)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 3,242
+   * - top-p12
+     - top
+     - partial sign-off of top-r29 (function group)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - lane-s14
+     - lane
+     - GDS, whole sign-off (clean run of release 1.5)
+     - +19.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,987
+   * - top-s9
+     - top
+     - GDS, whole sign-off (clean run of release 1.5)
+     - +101.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 3,242
 
 2 Records
 =========
@@ -672,3 +789,4 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
    eco_readiness_plan
    eco_readiness
    port_faults
+   register_port_retake

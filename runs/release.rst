@@ -7,8 +7,8 @@ Release Runs
 =====================================
 
 Sections 1 to 6 record release 1.0 (commit f2cb4fa), section 7 release
-1.1, section 8 release 1.2, section 9 release 1.3 and section 10 release
-1.4.
+1.1, section 8 release 1.2, section 9 release 1.3, section 10 release 1.4
+and section 11 release 1.5.
 
 1 Run
 =====
@@ -335,3 +335,55 @@ Runs*, section 3).
 Continuous integration (``.ci/run`` in a clean clone with an empty
 ``HOME``) passed 17 of 17 steps in 654 s on commit abde19f, which holds
 the sources of 4abe7a5 and the records of the run.
+
+11 Release 1.5
+==============
+
+Commit b0ea927 holds the sources, tests, flow and recorded figures of
+release 1.5. It was cloned into an empty folder, with an empty build/ and
+the locked limits beside the clone, and built with one ``make signoff
+THREADS=8``. Nothing was fast-forwarded during the run, which started at
+22:38 UTC and ended at 23:34 UTC on 2026-12-22 (56 minutes) with exit
+status 0.
+
+The final DEF files of both levels equal those of the working build (runs
+lane-r6 and top-r29, by SHA-256), and both record checks passed against
+runs/signoff.csv. Both lock checks passed. The verdicts were the following
+lines.
+
+::
+
+    SIGNOFF PASS scrx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are runs lane-s14 and top-s9. The goals of release 1.3 were still
+met: lane ``power_mw`` 5.228 and ``cell_area_um2`` 3,987.1 with its spares
+(3,951.9 without, against 3,980 in the project's cell report), block
+``power_mw`` 72.534 and top ``cell_area_um2`` 3,241.6. Setup slack at SS
+is +19.6 ps in the lane and +101.9 ps at the top, hold slack at FF +8.9 ps
+and +12.2 ps, and IR drop at the top 1.86% on VDD and 1.90% on VSS, 0.10%
+inside the limit of 2%. Mutants caught were lane 30 of 30 and 18 of 20,
+top 29 of 30 and 19 of 20, with the extra benches; by the design's own
+bench alone, which binds at a release, lane 96.7% and 85% and top 93.3%
+and 85%.
+
+The project's checks passed with no failing line: flat setup +11.2 ps at
+SS and hold +5.0 ps at FF (func), +4,088.6 ps and +9.5 ps (shift),
+insertion 534.9, 624.6 and 594.8 ps at SS, skew 63.9, 66.9 and 31.9 ps at
+SS and 37.6, 54.8 and 42.3 ps at FF (clk_core, clk_h, clk_q), crossing
+pairs up to 94.6 ps in the lanes and 89.7 ps at the top, SLVT share 14.7%
+in the lane and 0% at the top, the cell report (the lane's functional
+cells 3,951.9 um2 within 3,980 um2, and both levels' cell areas equal to
+sign-off's), scan shift through 32 of 32 lane chains and 266 of 266 top
+chains, the capture simulation through three gates in all eight lanes and
+its failure case, the clock-start, four-state reset and netlist
+clock-phase runs, the pilot handshake, the loop budgets and the floorplan
+rules of both levels. ``make handoff`` then wrote the hand-off with its
+self-contained constraints, whose timing check agreed with the sign-off
+reports of lane-s14 and top-s9 within 0.05 ps in all 32 compared slacks.
+The manifest lists 32 files, 3 of them marked as estimates, and 12 SDC
+files timed against sign-off. The log of the run holds 329 lines that
+begin with ``PASS`` or report ``BENCH PASS``; its one ``BENCH FAIL`` line
+is the capture simulation's failure case, which must fail. The scan hop
+report and the port cases are not part of ``make signoff``; the port
+cases ran in the working build (*Release 1.5 Runs*, section 3).

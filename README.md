@@ -11,7 +11,7 @@ eight times under a top that holds the clock dividers, the register port,
 the pilot memory, the output alignment buffers and the laser-offset
 combiner.
 
-![Routed top of the release 1.4 build (run top-r25): eight lanes in one row, delay buffers in the north band, the pilot memory at the top of the west column and the PLL keep-out at the south-west corner](doc/img/scrx.png)
+![Routed top of the release 1.5 build (run top-r29): eight lanes in one row, delay buffers in the north band, the pilot memory at the top of the west column and the PLL keep-out at the south-west corner](doc/img/scrx.png)
 
 The RTL was frozen at commit 9a6d34c. Two changes followed before release
 1.0, each with a record: the top's scan ports widened to 266 bits
@@ -21,14 +21,24 @@ which fixed two stimulus seeds on which a lane lost its pilot alignment
 utilization, 44.010 x 161.46 um of core in a 45.09 x 163.62 um die, and the
 top's die of 467.424 x 226.8 um are fixed (doc/plan.rst, section 6.3).
 
-**Status: release 1.4 signed off.** One `make signoff THREADS=8` from a
-clean checkout of commit 4abe7a5 gave `SIGNOFF PASS scrx_lane` and
+**Status: release 1.5 signed off.** One `make signoff THREADS=8` from a
+clean checkout of commit b0ea927 gave `SIGNOFF PASS scrx_lane` and
 `SIGNOFF PASS scrx` with the goals of release 1.3 still met, every project
 check passed, and the hand-off was written and checked against sign-off
-(runs/release.rst, section 10). Release 1.4 replaces release 1.3 as the
+(runs/release.rst, section 11). Release 1.5 replaces release 1.4 as the
 signed-off design.
 
-Release 1.4 mends four faults that a simulation of release 1.3 at its
+Release 1.5 mends a fault of release 1.4's register port
+(runs/register_port_retake.rst). `rst_reg_n` asserted after the DSP side
+had acknowledged an access, and before the port completed it, made the
+DSP side take the access a second time, so a cut counter read cleared its
+counter twice and a cut write was performed twice. The request now comes,
+like the acknowledge, on one of two levels chosen by the access's tag, and
+the DSP side decides only on the synchronized levels. The lane is
+unchanged. The top is built again in the same outline, with the lanes'
+clock taps moved under the lanes.
+
+Release 1.4 mended four faults that a simulation of release 1.3 at its
 ports found (runs/port_faults.rst). A lane whose writes fall on the
 reference's read of the same address now reaches the FEC, with a delay of
 128 clk_h cycles, so the out-of-range status is gone. The register port
@@ -62,8 +72,9 @@ off (runs/release.rst).
 | 1.2 | 9c3a82e | 2026-12-21 | Power and area recovery with ECO 1 in the sources: clock gates at both levels, hold repair with the kit's hold buffers, a top clock tree balanced by gate level; block power 91.1 to 74.1 mW, block cell area 36,336 to 35,159 um2 | one `make signoff` from a clean checkout: lane-s8, top-s5 |
 | 1.3 | 29db94b | 2026-12-21 | Spare cells at both levels, clock gates tested by capture (test enable on `scan_en`, domain resets on `rst_n` under `test_mode`), the top's trunk routed with double spacing, chains by clock leaf; block power 74.1 to 72.6 mW | one `make signoff` from a clean checkout: lane-s10, top-s7 |
 | 1.4 | 4abe7a5 | 2026-12-22 | Four port faults of 1.3 mended: every frame phase within the delay buffer's range, tagged register acknowledges, the clk_reg side reset on leaving shift, new outputs `phase_q` and `phase_h`; specification corrections; lane unchanged | one `make signoff` from a clean checkout: lane-s13, top-s8 |
+| 1.5 | b0ea927 | 2026-12-22 | Register port: the request on one level per tag, so `rst_reg_n` cannot make the DSP side take an access twice; the top's lane clock taps under the lanes; lane unchanged | one `make signoff` from a clean checkout: lane-s14, top-s9 |
 
-Releases 1.2 to 1.4 rebuild both levels from their sources in the same
+Releases 1.2 to 1.5 rebuild both levels from their sources in the same
 outline, with the same macro places and pins; release 1.4 adds the pins of
 `phase_q` and `phase_h`. Release 1.1 keeps the lane of 1.0 and the 1.0
 top's pins, outline, clock tree and the place of every cell. ECO 1 adds
@@ -71,7 +82,7 @@ top's pins, outline, clock tree and the place of every cell. ECO 1 adds
 nets (runs/eco1.rst). Its patch, edit script, flow settings and sign-off
 configuration are kept in eco/eco1 and its equivalence job in
 tools/eco1, outside the build and CI; they run at commit e025b98. No ECO
-or metal-only change applies to release 1.4.
+or metal-only change applies to release 1.5.
 
 A release is rebuilt from its own commit: a clean clone of the commit, and
 in it `make signoff THREADS=8` (release 1.0 also by `make signoff-1.0` in
@@ -84,51 +95,51 @@ whole rebuild of those commits was run after the lock changed.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of release 1.4 and the run that measured it (runs/index.rst). Runs
-lane-s13 and top-s8 are the whole sign-offs of the release run, which
-rebuilt the layouts of runs lane-r6 and top-r25 with equal DEF files. The
+figure of release 1.5 and the run that measured it (runs/index.rst). Runs
+lane-s14 and top-s9 are the whole sign-offs of the release run, which
+rebuilt the layouts of runs lane-r6 and top-r29 with equal DEF files. The
 project's own checks ran on the same build, with both levels extracted as
 sign-off extracts them ("release checks").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, all lanes | 9 GBd | 8 symbols per clk_core cycle, 9.0 GBd | lane-s13, top-s8 bench |
-| Setup slack, func, SS | 0 ps | lane +19.6 ps, top +30.6 ps, flat +9.5 ps | lane-s13, top-s8, release checks |
-| Hold slack, FF | 0 ps | lane +8.9 ps, top +14.5 ps, flat +7.4 ps | lane-s13, top-s8, release checks |
-| Setup and hold slack, shift | 0 ps | flat +2,858.6 ps and +9.5 ps | release checks |
-| Insertion from the clk_core port, SS | 595 ps, divided 714 ps | clk_core 539.0 ps, clk_h 632.3 ps, clk_q 615.7 ps | release checks |
-| Skew per domain, block-wide | 100 ps | SS 65.1, 96.6, 61.6 ps; FF 45.6, 72.4, 57.2 ps (clk_core, clk_h, clk_q) | release checks |
-| Crossing-pair arrival difference | 100 ps | lanes up to 97.5 ps at SS, 52.5 ps at FF; top 93.3 ps at SS, 61.1 ps at FF | release checks |
+| Throughput, all lanes | 9 GBd | 8 symbols per clk_core cycle, 9.0 GBd | lane-s14, top-s9 bench |
+| Setup slack, func, SS | 0 ps | lane +19.6 ps, top +101.9 ps, flat +11.2 ps | lane-s14, top-s9, release checks |
+| Hold slack, FF | 0 ps | lane +8.9 ps, top +12.2 ps, flat +5.0 ps | lane-s14, top-s9, release checks |
+| Setup and hold slack, shift | 0 ps | flat +4,088.6 ps and +9.5 ps | release checks |
+| Insertion from the clk_core port, SS | 595 ps, divided 714 ps | clk_core 534.9 ps, clk_h 624.6 ps, clk_q 594.8 ps | release checks |
+| Skew per domain, block-wide | 100 ps | SS 63.9, 66.9, 31.9 ps; FF 37.6, 54.8, 42.3 ps (clk_core, clk_h, clk_q) | release checks |
+| Crossing-pair arrival difference | 100 ps | lanes up to 94.6 ps at SS, 49.7 ps at FF; top 89.7 ps at SS, 62.5 ps at FF | release checks |
 | SLVT share | 32% | lane 14.7%, top 0% | release checks |
 | Lane utilization | 58% | 56.7% | release check-floorplan-final |
 | Plain channels between lanes | 12 um | 5.02 um | release check-floorplan-top |
-| Routing layers | lane M1 to M6, top M1 to M7 | within them | lane-s13, top-s8 |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.21% VDD, 0.18% VSS; top 1.30% VDD, 1.15% VSS | lane-s13, top-s8 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels; clock pins at TT up to 55.5 ps against 60 ps | lane-s13, top-s8 |
-| DRC, LVS, router | 0 | 0, clean, 0 at both levels | lane-s13, top-s8 |
+| Routing layers | lane M1 to M6, top M1 to M7 | within them | lane-s14, top-s9 |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.21% VDD, 0.18% VSS; top 1.86% VDD, 1.90% VSS | lane-s14, top-s9 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels; clock pins at TT up to 53.7 ps against 60 ps | lane-s14, top-s9 |
+| DRC, LVS, router | 0 | 0, clean, 0 at both levels | lane-s14, top-s9 |
 | Scan chains | 300 flops, one domain | lane 32 chains up to 94, top's own 10 up to 277; 298 chains shift | release scan-shift |
-| Die area | lane 7,378 um2, top 106,012 um2 | 7,377.6 um2 and 106,011.8 um2 | lane-s13, top-s8 |
-| Instances | about 223,000 (doc/plan.rst, section 1) | 214,297 synthesized (219,043 with the spares), 284,741 placed with taps (289,487 with the spares) | release cell report |
-| Mutants caught | 85% and 70% | lane 100% and 90%, top 96.7% and 95% (by the design's own bench alone lane 96.7% and 85%, top 93.3% and 85%) | lane-s13, top-s8 |
-| Coverage | 90% of lines and branches | lane 98.8% and 97.4%, top 98.3% and 97.0% | lane-s13, top-s8 |
+| Die area | lane 7,378 um2, top 106,012 um2 | 7,377.6 um2 and 106,011.8 um2 | lane-s14, top-s9 |
+| Instances | about 223,000 (doc/plan.rst, section 1) | 214,356 synthesized (219,102 with the spares), 280,104 placed with taps (284,850 with the spares) | release cell report |
+| Mutants caught | 85% and 70% | lane 100% and 90%, top 96.7% and 95% (by the design's own bench alone lane 96.7% and 85%, top 93.3% and 85%) | lane-s14, top-s9 |
+| Coverage | 90% of lines and branches | lane 98.8% and 97.4%, top 98.3% and 97.0% | lane-s14, top-s9 |
 
 The goals of release 1.3 still stand in each level's configuration, and
 the lane's functional cells are held by the project's cell report. Power
 is sign-off's, at TT on the whole workload run, with `power.macro_mw` as
 in release 1.2. Cell areas count the spares unless the row says otherwise.
 
-| Goal or aim | Release 1.3 | Goal | Release 1.4 | Run |
+| Goal or aim | Release 1.4 | Goal | Release 1.5 | Run |
 |---|---|---|---|---|
-| Block `power_mw` | 72.6 mW | 76.0 mW | 72.6 mW | top-s8 |
-| Lane `power_mw` | 5.23 mW | 5.55 mW | 5.23 mW | lane-s13 |
-| Lane `cell_area_um2` | 3,987.1 um2 | 4,000 um2 | 3,987.1 um2 | lane-s13 |
+| Block `power_mw` | 72.6 mW | 76.0 mW | 72.5 mW | top-s9 |
+| Lane `power_mw` | 5.23 mW | 5.55 mW | 5.23 mW | lane-s14 |
+| Lane `cell_area_um2` | 3,987.1 um2 | 4,000 um2 | 3,987.1 um2 | lane-s14 |
 | Lane functional cells | 3,951.9 um2 | 3,980 um2 | 3,951.9 um2 | release cell report |
-| Top `cell_area_um2` | 3,594.6 um2 | 3,600 um2 | 3,516.2 um2 | top-s8 |
-| Top functional cells (aim) | 3,497.3 um2 | near 3,300 um2 | 3,419.0 um2 | release cell report |
-| clk_core insertion at SS (aim) | 534.9 ps | 575 ps | 539.0 ps | release checks |
-| Top and flat setup at SS (aim) | +40.1, +8.7 ps | +15 ps | +30.6, +9.5 ps | top-s8, release checks |
-| Skew per domain, SS and FF (aim) | 80.8 ps | 75 ps | 96.6 ps (clk_h, SS); the rest 72.4 ps or less | release checks |
-| Crossing pairs (aim) | 98.3 ps | 80 ps | 97.5 ps (lanes 97.5, top 93.3) | release checks |
+| Top `cell_area_um2` | 3,516.2 um2 | 3,600 um2 | 3,241.6 um2 | top-s9 |
+| Top functional cells (aim) | 3,419.0 um2 | near 3,300 um2 | 3,144.3 um2 | release cell report |
+| clk_core insertion at SS (aim) | 539.0 ps | 575 ps | 534.9 ps | release checks |
+| Top and flat setup at SS (aim) | +30.6, +9.5 ps | +15 ps | +101.9, +11.2 ps | top-s9, release checks |
+| Skew per domain, SS and FF (aim) | 96.6 ps | 75 ps | 66.9 ps (clk_h, SS) | release checks |
+| Crossing pairs (aim) | 97.5 ps | 80 ps | 94.6 ps (lanes 94.6, top 89.7) | release checks |
 
 ## Open items
 
@@ -136,18 +147,28 @@ signoff/pending is empty. The weaknesses that runs found are listed
 with their figures in the integration notes (doc/integration.rst, section
 12.2), in runs/bench.rst and in the release records.
 
-- Aims missed in release 1.4: clk_h skew of 96.6 ps at SS against the aim
-  of 75 ps and 3.4 ps inside the limit of 100 ps, between lane 5's delay
-  buffer write clock and a valid-map register of lane 3 (78.4 ps in
-  release 1.3; the changed RTL moved the top's placement); crossing pairs
-  of 97.5 ps in the lanes and 93.3 ps at the top against 80 ps; flat setup
-  of +9.5 ps against +15 ps, on a path inside a lane that the lane's own
+- Aims missed in release 1.5: crossing pairs of 94.6 ps in the lanes (lane
+  7's output pair) and 89.7 ps at the top against 80 ps; flat setup of
+  +11.2 ps against +15 ps, on a path inside a lane that the lane's own
   sign-off reads at +19.6 ps. The lane's root delays hold clk_core 50 ps
-  short of the divided clocks for the insertion limit, which has 56 ps of
-  room, and were not changed.
-- The top's functional cells are 3,419.0 um2 against the aim of about
-  3,300 um2; the routed repair adds about 3,300 hold buffers
-  (runs/eco_readiness.rst, section 5).
+  short of the divided clocks for the insertion limit, which has 60 ps of
+  room, and were not changed. The skew aim of 75 ps and the top's
+  functional-cell aim are met in release 1.5 (66.9 ps and 3,144.3 um2),
+  but both moved by about 30 ps and 275 um2 between the builds of 1.4 and
+  1.5 with the placement, and nothing in the flow holds them.
+- The top's IR drop is 1.86% on VDD and 1.90% on VSS against the limit of
+  2% (1.30% and 1.15% in release 1.4), at a clk_h tree buffer that the
+  tree builder placed at the west end of a row segment beside lane 5's
+  delay buffer. Nothing in the flow keeps such buffers off row ends beside
+  the memories.
+- Flat hold is +5.0 ps at FF, at lane 0's input gearbox, against +7.4 ps
+  in release 1.4.
+- No gate-level run cuts an access with `rst_reg_n`, and the case of the
+  register port's busy level resolving high while its acknowledge cleared
+  in release 1.4 was found by reading the RTL and not simulated. The bench
+  run reset_cut_read does not try a reset on the edge that raises
+  `reg_ack`, a reset before the acknowledge, LOCK_CNT, or a CLEAR write
+  cut after its acknowledge (runs/register_port_retake.rst, section 3).
 - At power-up the register port's clk_reg side is safe only when
   `rst_reg_n` is asserted with `clk_reg` running before `rst_n` is
   released, as the SCRX Interface Specification (section 1.3) requires;
@@ -165,7 +186,7 @@ with their figures in the integration notes (doc/integration.rst, section
 - The lane's clk_q tree depends on placement by up to 77 ps (run lane-r4),
   and nothing in the flow bounds it; the top's insertion limit would not
   absorb it.
-- Mutant survivors of the release 1.4 draws: top 27 (the status snapshot
+- Mutant survivors of the release 1.5 draws: top 27 (the status snapshot
   gate's clock inverted) and 105 (lane 7's request spacing after a fast
   acknowledge); lane 104 and 107 (request spacing that only delays a
   request). Top mutant 0 of the working build's draw is caught by the run
@@ -186,10 +207,6 @@ with their figures in the integration notes (doc/integration.rst, section
 - The hand-off's Liberty copies change the arcs of the one clock gate cell
   that both levels use (ICGx2); a netlist with another gate cell stops the
   hand-off check.
-- In the release run the lane's lock check found no lock beside the clean
-  checkout (N/A); `signoff run --only lock` in the same checkout with the
-  lock beside it passed afterwards, and the top's whole run passed its
-  lock check.
 
 ## Using the repository
 
@@ -211,7 +228,7 @@ recorded runs), since the results repeat exactly at a fixed count.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and self-contained SDC files of both levels with a manifest, in build/handoff, and the SDC files timed against sign-off's slacks (`make handoff-timing`) |
 | `make scan-shift scan-capture clock-start reset-x clock-phase-netlist` | Shift through every scan chain, capture through three clock gates, and the clock-start, four-state reset and netlist clock-phase simulations |
 | `make cell-report scan-hops CHECK_STAGE=final` | Spare and functional cells and area by kind at both levels, with the instance figure, and the cells on the top's scan hops |
-| `make port-cases port-cases-release-1.3` | The four port cases of release 1.4 on the working tree, where each must pass, and on the RTL of release 1.3 (commit 29db94b), where each must fail |
+| `make port-cases port-cases-release-1.3 port-cases-release-1.4` | The four port cases of release 1.4 and the one of release 1.5 on the working tree, where each must pass, and on the RTL of the release before (commits 29db94b and 4abe7a5), where each must fail |
 | `make pilot-handshake loop-budgets bench-seeds` | The pilot handshake at every lane's ports, the loop budgets, and seeds 1 to 8 of every bench run in both simulators |
 | `make image` | The layout picture above |
 
