@@ -97,6 +97,74 @@ foreach entry $memory_clock_pins {
 
 
 # ============================================================================
+# Tree buffers beside the memories
+# ============================================================================
+
+# The tree builder puts its upper buffers where their loads centre, often
+# over a memory. The alignment regions fill the band between the memories
+# but for a column of about 1.5 um at each memory's side, so legalizing
+# leaves such a buffer at the end of a row beside the memory, where the
+# rails are fed from one end. In run top-r29 the clk_h tree's BUFx16f there,
+# beside lane 5's delay buffer, read 13.0 mV of drop at TT (1.86%, top-s9),
+# against about 5.5 mV 10 um further along the row. Every upper tree buffer
+# of BUFx12f or more moves 10.8 um, two strap pitches, clear of a memory's
+# side, joins the region that it then stands in, and the detailed placement
+# below legalizes it. Moved without joining, as in run top-r30, the
+# legalizer put each one back beside the memory.
+set large_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clearance     [expr {round(10.8 * $dbu)}]
+set memory_boxes  {}
+foreach inst [$block getInsts] {
+  if {[string match fake* [[$inst getMaster] getName]]} {
+    lappend memory_boxes [$inst getBBox]
+  }
+}
+
+# Group of the region that holds a point, if any
+proc region_group {x y} {
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return "NULL"
+}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]] ||
+      [[$inst getMaster] getName] ni $large_buffers} {
+    continue
+  }
+  foreach memory $memory_boxes {
+    set box [$inst getBBox]
+    if {[$box yMax] <= [$memory yMin] || [$box yMin] >= [$memory yMax]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set east_gap [expr {[$box xMin] - [$memory xMax]}]
+    set west_gap [expr {[$memory xMin] - [$box xMax]}]
+    if {$east_gap >= 0 && $east_gap < $clearance} {
+      $inst setLocation [expr {$x + $clearance - $east_gap}] $y
+    } elseif {$west_gap >= 0 && $west_gap < $clearance} {
+      $inst setLocation [expr {$x - $clearance + $west_gap}] $y
+    } else {
+      continue
+    }
+    set box   [$inst getBBox]
+    set group [region_group [$box xMin] [$box yMin]]
+    if {$group ne "NULL" && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+    utl::info FLW 411 "[$inst getName] moved [format %.2f [expr {double([lindex [$inst getLocation] 0] - $x) / $dbu}]] um from a memory's side"
+  }
+}
+
+# ============================================================================
 # Arrivals
 # ============================================================================
 
