@@ -1,19 +1,19 @@
 name,figure,value
 scrx,bench_symbols_per_cycle,8
-scrx,cell_area_um2,3241.59
+scrx,cell_area_um2,3278.01
 scrx,core_area_um2,104614
 scrx,die_area_um2,106012
 scrx,excepted_endpoints,876
 scrx,exceptions,13
-scrx,hold_slack_ns,0.012200
+scrx,hold_slack_ns,0.012767
 scrx,max_delays_ns,13.5556
 scrx,period_ns,0.888889
-scrx,power_mw,72.5339
-scrx,setup_slack_ns,0.101924
+scrx,power_mw,72.5552
+scrx,setup_slack_ns,0.157310
 scrx,synth_cells,8956
 scrx,throughput_gbd,9
 scrx,timed_endpoints,18807
-scrx,wire_length_um,540955
+scrx,wire_length_um,544639
 scrx_lane,bench_symbols_per_cycle,8
 scrx_lane,cell_area_um2,3987.06
 scrx_lane,core_area_um2,7105.85
