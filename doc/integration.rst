@@ -59,20 +59,25 @@ access's tag, like the acknowledge. The lane is unchanged. The top is
 built again in the same outline, with each lane's clock tap under its
 lane (section 4.3).
 
-Every figure below names the run that made it. Release 1.5 is commit
-b0ea927. One ``make signoff`` from a clean checkout of it rebuilt both
-levels and passed at both levels (runs lane-s14 and top-s9), and every
-project check passed (*Release Runs*, section 11). Run lane-r6 is the
+Release 1.6 keeps the top's upper clock-tree buffers clear of the
+memories' sides, where the top's IR drop of release 1.5 stood (section
+8.3, *Release 1.6 Runs*). Its RTL, constraints and lane are those of
+release 1.5.
+
+Every figure below names the run that made it. Release 1.6 is commit
+be5f466. One ``make signoff`` from a clean checkout of it rebuilt both
+levels and passed at both levels (runs lane-s15 and top-s10), and every
+project check passed (*Release Runs*, section 12). Run lane-r6 is the
 lane's flow build of release 1.4, which the release run reproduced, and
-run top-r29 is the top's flow build on that lane, with its ECO stage, and
-top-p10 to top-p12 its partial sign-offs. "Checks" names the project's
+run top-r31 is the top's flow build on that lane, with its ECO stage, and
+top-p15 and top-p16 its partial sign-offs. "Checks" names the project's
 own checks of the release run (flat timing, clock and crossing reports,
 floorplan rules, cell report, scan shift and capture, clock start and
 phase, pilot handshake and loop budgets).
 
-A figure that names a run of release 1.4 or earlier (lane-s3 to lane-s13,
-lane-r3 to lane-r5, top-r2 to top-r25, top-s2 to top-s8, top-p2 to
-top-p5, eco1-p1) was not measured again on the build of release 1.5.
+A figure that names a run of release 1.5 or earlier (lane-s3 to lane-s14,
+lane-r3 to lane-r5, top-r2 to top-r29, top-s2 to top-s9, top-p2 to
+top-p12, eco1-p1) was not measured again on the build of release 1.6.
 
 2 Outline
 =========
@@ -241,15 +246,15 @@ included.
 =========================================  =======  =============  =============  ========
 Figure                                     Limit    SS             FF             Run
 =========================================  =======  =============  =============  ========
-Insertion, clk_core                        595 ps   534.9 ps       339.7 ps       checks
-Insertion, clk_h                           714 ps   624.6 ps       402.3 ps       checks
-Insertion, clk_q                           714 ps   594.8 ps       369.9 ps       checks
-Skew, clk_core                             100 ps   63.9 ps        37.6 ps        checks
-Skew, clk_h                                100 ps   66.9 ps        54.8 ps        checks
-Skew, clk_q                                100 ps   31.9 ps        42.3 ps        checks
+Insertion, clk_core                        595 ps   537.5 ps       342.4 ps       checks
+Insertion, clk_h                           714 ps   629.6 ps       405.9 ps       checks
+Insertion, clk_q                           714 ps   592.9 ps       370.7 ps       checks
+Skew, clk_core                             100 ps   63.9 ps        39.3 ps        checks
+Skew, clk_h                                100 ps   72.7 ps        60.4 ps        checks
+Skew, clk_q                                100 ps   35.0 ps        47.2 ps        checks
 Crossing pairs, every lane                 100 ps   88.6 to        46.4 to        checks
-                                                    94.6 ps        49.7 ps
-Crossing pairs, top's own registers        100 ps   89.7 ps        62.5 ps        checks
+                                                    94.5 ps        49.7 ps
+Crossing pairs, top's own registers        100 ps   92.1 ps        63.6 ps        checks
 =========================================  =======  =============  =============  ========
 
 A crossing pair is a clk_core register and a clk_h or clk_q register with a
@@ -258,12 +263,12 @@ clk_core's, so it is negative where the divided clock arrives first, and
 the table gives the pair of largest magnitude. The crossing report gives
 every pair of every lane at SS and FF. In every lane the worst pair at SS
 is the output pair's valid register, behind its clock gate on clk_core,
-against the clk_h register ``out_valid`` that reads it, and lane 7 has the
-largest. At the top it is the clock cell's ``rst_h_n`` against a valid-map
+against the clk_h register ``out_valid`` that reads it, and lanes 0 and 7
+have the largest. At the top it is the clock cell's ``rst_h_n`` against a valid-map
 register of the output alignment. The least margin is in the lane pairs
-(5.4 ps in lane 7 at SS), and clk_core insertion has 60.1 ps of margin at
-SS. The slowest clock-pin transition at TT is 53.7 ps against 60 ps, at
-the clk_h divider flop of the top's own clock cell (top-s9).
+(5.5 ps in lane 0 at SS), and clk_core insertion has 57.5 ps of margin at
+SS. The slowest clock-pin transition at TT is 54.6 ps against 60 ps, at
+the clk_h divider flop of the top's own clock cell (top-s10).
 
 Each lane's clk_core tap buffer stands in the lane's clock window, 3 um
 below the lane's clock pins, and drives the lane's ``clk_core`` pin, the
@@ -411,9 +416,9 @@ Chains             Partition   Domain    Flops                                Ru
 32k+19             lane k      clk_h     66                                   lane-r5
 32k+20 to 32k+31   lane k      clk_q     91 in chains 22, 24, 27, 29 and      lane-r5
                                          31 of the lane, 90 in the others
-256 to 261         top         clk_h     263, 276, 269, 270, 262 and 277      top-r29
-262 to 264         top         clk_q     229                                  top-r29
-265                top         clk_reg   97                                   top-r29
+256 to 261         top         clk_h     263, 276, 269, 270, 262 and 277      top-r31
+262 to 264         top         clk_q     229                                  top-r31
+265                top         clk_reg   97                                   top-r31
 =================  ==========  ========  ===================================  ========
 
 Each scan flop takes the inverted output of the one before it, so a chain
@@ -509,19 +514,19 @@ fakeregfile_128x64   8       1.5 each
 fakeram7_256x32      1       0.5
 ===================  ======  ==========
 
-On the testbench workload at TT the block draws 72.5 mW (top-s9), as the
+On the testbench workload at TT the block draws 72.6 mW (top-s10), as the
 following table gives. The sign-off counts each lane at the 5.228 mW of
-its own run (lane-s14). The activity comes from a simulation without cell
+its own run (lane-s15). The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 =========================================  ==========  ========
 Part                                       Power (mW)  Run
 =========================================  ==========  ========
-Eight lanes, 5.228 mW each                 41.82       lane-s14
-Memories, from their Liberty views         15.07       top-s9
-Memories, figures of the table above       12.50       top-s9
-Top's own cells                            3.14        top-s9
-**Block**                                  **72.53**   top-s9
+Eight lanes, 5.228 mW each                 41.82       lane-s15
+Memories, from their Liberty views         15.07       top-s10
+Memories, figures of the table above       12.50       top-s10
+Top's own cells                            3.16        top-s10
+**Block**                                  **72.56**   top-s10
 =========================================  ==========  ========
 
 Release 1.2 drew 74.1 mW and release 1.1 91.1 mW on the same run (top-s5,
@@ -545,22 +550,21 @@ each level at 0.7 V.
 =====  ====  ======  ==================  ===============================  ========
 Level  Rail  Limit   Drop                Worst place                      Run
 =====  ====  ======  ==================  ===============================  ========
-Lane   VDD   1%      0.21% (1.46 mV)     lane logic cell                  lane-s14
-Lane   VSS   1%      0.18% (1.23 mV)     lane clock buffer                lane-s14
-Top    VDD   2%      1.86% (13.0 mV)     a clk_h tree buffer beside lane  top-s9
-                                         5's delay buffer
-Top    VSS   2%      1.90% (13.3 mV)     the same buffer                  top-s9
+Lane   VDD   1%      0.21% (1.46 mV)     lane logic cell                  lane-s15
+Lane   VSS   1%      0.18% (1.23 mV)     lane clock buffer                lane-s15
+Top    VDD   2%      1.30% (9.10 mV)     lane 3's delay buffer            top-s10
+Top    VSS   2%      1.16% (8.09 mV)     lane 4's delay buffer            top-s10
 =====  ====  ======  ==================  ===============================  ========
 
-The sums are 2.07% on VDD and 2.08% on VSS, against 1.51% and 1.33% in
-release 1.4 (lane-s13 and top-s8). The top's worst place is a clk_h tree
-buffer with 40 loads, which the tree builder placed at the west end of a
-row segment beside lane 5's delay buffer. Release 1.4 read its worst drop
-at the delay buffers themselves. In run top-r21 a buffer of the same tree
-stood on a row stub of 3 um beside the same memory, and the drop reached
-2.03% (top-s6). Nothing in the flow keeps large tree buffers off the row
-ends beside the memories. Each level is analysed with ideal supplies at
-its own pins, so the drop in the chip's bumps and package comes on top.
+The sums are 1.51% on VDD and 1.34% on VSS. The alignment regions leave
+only a column of about 1.5 um beside each memory's side, where a row is
+fed from one end. The tree builder's upper buffers, which stand where
+their loads centre and often over a memory, are moved 10.8 um clear of
+the memories' sides into the regions after the tree is built. In release
+1.5 they stood in those columns, and the top read 1.86% on VDD and 1.90%
+on VSS at a clk_h tree buffer beside lane 5's delay buffer (top-s9). Each
+level is analysed with ideal supplies at its own pins, so the drop in the
+chip's bumps and package comes on top.
 
 9 Views and Corners
 ===================
@@ -710,22 +714,22 @@ Before its sessions the check also fails if either netlist holds a clock
 gate cell for which the hand-off carries no Liberty copy (section 9.3).
 
 The following table gives the slacks of the required cases for the build
-of release 1.5. The hand-off was made from the final databases of the
-release run (layouts of runs lane-r6 and top-r29) and checked against its
-sign-off reports (lane-s14 and top-s9). Paths through the memories in the
+of release 1.6. The hand-off was made from the final databases of the
+release run (layouts of runs lane-r6 and top-r31) and checked against its
+sign-off reports (lane-s15 and top-s10). Paths through the memories in the
 top's figures are estimates.
 
 =========  =====  ============  ==============  ==============  ===========  ========
 Level      Mode   Check         Hand-off (ps)   Sign-off (ps)   Difference   Run
 =========  =====  ============  ==============  ==============  ===========  ========
-scrx_lane  func   setup at SS   19.584          19.584          0.000        lane-s14
-scrx_lane  func   hold at FF    8.867           8.867           0.000        lane-s14
-scrx_lane  shift  setup at SS   6,624.750       6,624.751       -0.001       lane-s14
-scrx_lane  shift  hold at FF    9.469           9.469           0.000        lane-s14
-scrx       func   setup at SS   101.924         101.924         0.000        top-s9
-scrx       func   hold at FF    12.200          12.200          0.000        top-s9
-scrx       shift  setup at SS   4,681.312       4,681.312       0.000        top-s9
-scrx       shift  hold at FF    12.200          12.200          0.000        top-s9
+scrx_lane  func   setup at SS   19.584          19.584          0.000        lane-s15
+scrx_lane  func   hold at FF    8.867           8.867           0.000        lane-s15
+scrx_lane  shift  setup at SS   6,624.750       6,624.751       -0.001       lane-s15
+scrx_lane  shift  hold at FF    9.469           9.469           0.000        lane-s15
+scrx       func   setup at SS   157.306         157.306         0.000        top-s10
+scrx       func   hold at FF    12.767          12.767          0.000        top-s10
+scrx       shift  setup at SS   4,665.086       4,665.087       -0.001       top-s10
+scrx       shift  hold at FF    12.767          12.767          0.000        top-s10
 =========  =====  ============  ==============  ==============  ===========  ========
 
 The other slacks of these sessions, setup at FF, hold at SS and the worst
@@ -844,26 +848,26 @@ The following were not checked, or checked in part:
 12.1 Sign-off
 -------------
 
-Nothing is pending at either level. Both levels of release 1.5 passed
+Nothing is pending at either level. Both levels of release 1.6 passed
 their whole sign-off with the goals of release 1.3 in the level's
-configuration in the clean ``make signoff`` of commit b0ea927 (lane-s14
-and top-s9), and the project's checks passed on that build, so release
-1.5 is the signed-off design (section 1).
+configuration in the clean ``make signoff`` of commit be5f466 (lane-s15
+and top-s10), and the project's checks passed on that build, so release
+1.6 is the signed-off design (section 1).
 
 The following table gives the goals of release 1.3 against the figures of
-the 1.4 and 1.5 builds. Power is sign-off's, at TT on the whole workload
+the 1.5 and 1.6 builds. Power is sign-off's, at TT on the whole workload
 run. Cell areas count the spares unless the row says otherwise.
 
 ==================================  ==========  ==========  ==========  ========
-Figure                              Goal        1.4 build   1.5 build   Run
+Figure                              Goal        1.5 build   1.6 build   Run
 ==================================  ==========  ==========  ==========  ========
-Lane ``power_mw``                   5.55        5.228       5.228       lane-s14
-Lane ``cell_area_um2``              4,000       3,987.1     3,987.1     lane-s14
+Lane ``power_mw``                   5.55        5.228       5.228       lane-s15
+Lane ``cell_area_um2``              4,000       3,987.1     3,987.1     lane-s15
 Lane functional cells, um2          3,980       3,951.9     3,951.9     checks
-Block ``power_mw``                  76.0        72.614      72.534      top-s9
-Top ``cell_area_um2``               3,600       3,516.2     3,241.6     top-s9
-Skew per domain, SS and FF, ps      75 (aim)    96.6        66.9        checks
-Crossing pairs, ps                  80 (aim)    97.5        94.6        checks
+Block ``power_mw``                  76.0        72.534      72.555      top-s10
+Top ``cell_area_um2``               3,600       3,241.6     3,278.0     top-s10
+Skew per domain, SS and FF, ps      75 (aim)    66.9        72.7        checks
+Crossing pairs, ps                  80 (aim)    94.6        94.5        checks
 ==================================  ==========  ==========  ==========  ========
 
 The skew and crossing aims are not limits of the specification.
@@ -876,17 +880,18 @@ The weaknesses in the following table remain, each with its figure.
 ================================  ========================================  ========
 Weakness                          Figure                                    Run
 ================================  ========================================  ========
-Mutants 27 and 105 of the top     survive the sign-off's draws              top-s9
-Mutants 104 and 107 of the lane   survive the sign-off's control draw       lane-s14
-Lane crossing pairs               up to 94.6 ps at SS, aim 80 ps            checks
-Flat setup inside the lanes       +11.2 ps at SS, +19.6 ps in the lane's    checks
+Mutants 27 and 105 of the top     survive the sign-off's draws              top-s10
+Mutants 104 and 107 of the lane   survive the sign-off's control draw       lane-s15
+Lane crossing pairs               up to 94.5 ps at SS, aim 80 ps            checks
+Flat setup inside the lanes       +11.8 ps at SS, +19.6 ps in the lane's    checks
                                   own sign-off
 Flat hold                         +5.0 ps at FF, at lane 0's input gearbox  checks
-Top IR drop                       1.86% on VDD and 1.90% on VSS, limit 2%,  top-s9
-                                  at a clk_h tree buffer (section 8.3)
-Skew and top cells by placement   clk_h skew 96.6 to 66.9 ps and top        checks
-                                  functional cells 3,419.0 to 3,144.3 um2
-                                  between the 1.4 and 1.5 builds
+Row ends beside the memories      only upper tree buffers are kept off      top-r31
+                                  them (section 8.3)
+Skew and top cells by placement   clk_h skew 96.6, 66.9 and 72.7 ps and     checks
+                                  top functional cells 3,419.0, 3,144.3
+                                  and 3,180.8 um2 in the 1.4, 1.5 and 1.6
+                                  builds
 Lane clk_q tree                   up to 77 ps later with another placement  lane-r4
 Power-up order                    the clk_reg side is safe only with        none
                                   ``rst_reg_n`` before ``rst_n`` is
@@ -897,13 +902,13 @@ Register port in capture          the clk_reg side loads its reset state    none
 Port cases at gate level          no netlist run shifts a pending request   none
                                   into chain 265, and none cuts an access
                                   with ``rst_reg_n``
-Memory timing and power           typical view only, so an estimate         top-s9
+Memory timing and power           typical view only, so an estimate         top-s10
 Lane input hold                   the lane's timing view reads up to        top-r11
                                   6.2 ps more than flat timing
 ================================  ========================================  ========
 
 The top's draws caught 29 of 30 mutants and 19 of 20 control mutants
-(top-s9), and the lane's 30 of 30 and 18 of 20 (lane-s14), above the
+(top-s10), and the lane's 30 of 30 and 18 of 20 (lane-s15), above the
 limits of 85% and 70%. Mutant 27 of the top drives lane 0's status
 snapshot gate from the inverted clock of a CORDIC gate, so the snapshot
 loads the same values half a clk_core cycle early and no port shows it.
@@ -914,13 +919,13 @@ of lane 1 inverted), which the run frame_phase_late now catches (*Release
 1.4 Runs*, section 3).
 
 The clk_h skew and the top's functional cells meet their aims in release
-1.5 (66.9 ps and 3,144.3 um2), but they read 96.6 ps and 3,419.0 um2 in
+1.6 (72.7 ps and 3,180.8 um2), but they read 96.6 ps and 3,419.0 um2 in
 release 1.4, and the top's first build of release 1.5 (run top-r26, before
 the change of the lane taps) already read 64.6 ps, and 3,333 um2 of
-standard cells in the flow's own count (3,214 um2 in top-r29). Both follow
+standard cells in the flow's own count (3,250 um2 in top-r31). Both follow
 the top's placement, which synthesis of changed RTL moves, and nothing in
 the flow aims them. The top's hold buffers fell from 7,000 cells
-(435.0 um2) to 2,445 (145.0 um2) in the same way.
+(435.0 um2) in release 1.4 to 2,500 (150.2 um2) in the same way.
 
 The lanes' crossing pairs stand between a clk_core register behind the
 output pair gate and the clk_h register that reads it. The lane's root

@@ -763,6 +763,78 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 3,242
+   * - top-r30
+     - top
+     - GDS, ECO judgement, upper tree buffers moved off the memories' sides, legalized back
+     - +145.5
+     - 0
+     - +12.6
+     - 0
+     - n/a
+     - 3,219
+   * - top-p13
+     - top
+     - partial sign-off of top-r30 (layout group)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 3,247
+   * - top-p14
+     - top
+     - partial sign-off of top-r30 (logic and timing groups)
+     - +145.5
+     - 0
+     - +12.6
+     - n/a
+     - n/a
+     - n/a
+   * - top-r31
+     - top
+     - GDS, ECO judgement, moved buffers join their regions
+     - +157.3
+     - 0
+     - +12.8
+     - 0
+     - n/a
+     - 3,250
+   * - top-p15
+     - top
+     - partial sign-off of top-r31 (layout group)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 3,278
+   * - top-p16
+     - top
+     - partial sign-off of top-r31 (logic and timing groups)
+     - +157.3
+     - 0
+     - +12.8
+     - n/a
+     - n/a
+     - n/a
+   * - lane-s15
+     - lane
+     - GDS, whole sign-off (clean run of release 1.6)
+     - +19.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,987
+   * - top-s10
+     - top
+     - GDS, whole sign-off (clean run of release 1.6)
+     - +157.3
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 3,278
 
 2 Records
 =========
@@ -790,3 +862,4 @@ hold slack. Placement rows use ideal clocks and estimated parasitics.
    eco_readiness
    port_faults
    register_port_retake
+   tree_buffer_ir

@@ -7,8 +7,8 @@ Release Runs
 =====================================
 
 Sections 1 to 6 record release 1.0 (commit f2cb4fa), section 7 release
-1.1, section 8 release 1.2, section 9 release 1.3, section 10 release 1.4
-and section 11 release 1.5.
+1.1, section 8 release 1.2, section 9 release 1.3, section 10 release
+1.4, section 11 release 1.5 and section 12 release 1.6.
 
 1 Run
 =====
@@ -391,3 +391,54 @@ cases ran in the working build (*Release 1.5 Runs*, section 3).
 Continuous integration (``.ci/run`` in a clean clone with an empty
 ``HOME``) passed 17 of 17 steps in 693 s on commit acd107c, which holds
 the sources of b0ea927 and the records of the run.
+
+12 Release 1.6
+==============
+
+Commit be5f466 holds the sources, tests, flow and recorded figures of
+release 1.6. It was cloned into an empty folder, with an empty build/ and
+the locked limits beside the clone, and built with one ``make signoff
+THREADS=8``. Nothing was fast-forwarded during the run, which started at
+00:28 UTC and ended at 01:25 UTC on 2026-12-23 (57 minutes) with exit
+status 0.
+
+The final DEF files of both levels equal those of the working build (runs
+lane-r6 and top-r31, by SHA-256), and both record checks and both lock
+checks passed. The verdicts were the following lines.
+
+::
+
+    SIGNOFF PASS scrx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are runs lane-s15 and top-s10. The goals of release 1.3 were still
+met: lane ``power_mw`` 5.228 and ``cell_area_um2`` 3,987.1 with its spares
+(3,951.9 without, against 3,980 in the project's cell report), block
+``power_mw`` 72.555 and top ``cell_area_um2`` 3,278.0. Setup slack at SS
+is +19.6 ps in the lane and +157.3 ps at the top, hold slack at FF +8.9 ps
+and +12.8 ps, and IR drop at the top 1.30% on VDD and 1.16% on VSS (1.86%
+and 1.90% in release 1.5). Mutants caught were lane 30 of 30 and 18 of
+20, top 29 of 30 and 19 of 20, with the extra benches; by the design's own
+bench alone, which binds at a release, lane 96.7% and 85% and top 93.3%
+and 85%.
+
+The project's checks passed with no failing line: flat setup +11.8 ps at
+SS and hold +5.0 ps at FF (func), +4,082.5 ps and +9.5 ps (shift),
+insertion 537.5, 629.6 and 592.9 ps at SS, skew 63.9, 72.7 and 35.0 ps at
+SS and 39.3, 60.4 and 47.2 ps at FF (clk_core, clk_h, clk_q), crossing
+pairs up to 94.5 ps in the lanes and 92.1 ps at the top, SLVT share 14.7%
+in the lane and 0% at the top, the cell report (the lane's functional
+cells 3,951.9 um2 within 3,980 um2, and both levels' cell areas equal to
+sign-off's), scan shift through 32 of 32 lane chains and 266 of 266 top
+chains, the capture simulation through three gates in all eight lanes and
+its failure case, the clock-start, four-state reset and netlist
+clock-phase runs, the pilot handshake, the loop budgets and the floorplan
+rules of both levels. ``make handoff`` then wrote the hand-off with its
+self-contained constraints, whose timing check agreed with the sign-off
+reports of lane-s15 and top-s10 within 0.05 ps in all 32 compared slacks.
+The manifest lists 32 files, 3 of them marked as estimates, and 12 SDC
+files timed against sign-off. The log of the run holds 334 lines that
+begin with ``PASS`` or report ``BENCH PASS``; its one ``BENCH FAIL`` line
+is the capture simulation's failure case, which must fail. The scan hop
+report and the port cases are not part of ``make signoff``; the port
+cases ran in the working build (*Release 1.5 Runs*, section 3).

@@ -11,7 +11,7 @@ eight times under a top that holds the clock dividers, the register port,
 the pilot memory, the output alignment buffers and the laser-offset
 combiner.
 
-![Routed top of the release 1.5 build (run top-r29): eight lanes in one row, delay buffers in the north band, the pilot memory at the top of the west column and the PLL keep-out at the south-west corner](doc/img/scrx.png)
+![Routed top of the release 1.6 build (run top-r31): eight lanes in one row, delay buffers in the north band, the pilot memory at the top of the west column and the PLL keep-out at the south-west corner](doc/img/scrx.png)
 
 The RTL was frozen at commit 9a6d34c. Two changes followed before release
 1.0, each with a record: the top's scan ports widened to 266 bits
@@ -21,14 +21,21 @@ which fixed two stimulus seeds on which a lane lost its pilot alignment
 utilization, 44.010 x 161.46 um of core in a 45.09 x 163.62 um die, and the
 top's die of 467.424 x 226.8 um are fixed (doc/plan.rst, section 6.3).
 
-**Status: release 1.5 signed off.** One `make signoff THREADS=8` from a
-clean checkout of commit b0ea927 gave `SIGNOFF PASS scrx_lane` and
+**Status: release 1.6 signed off.** One `make signoff THREADS=8` from a
+clean checkout of commit be5f466 gave `SIGNOFF PASS scrx_lane` and
 `SIGNOFF PASS scrx` with the goals of release 1.3 still met, every project
 check passed, and the hand-off was written and checked against sign-off
-(runs/release.rst, section 11). Release 1.5 replaces release 1.4 as the
+(runs/release.rst, section 12). Release 1.6 replaces release 1.5 as the
 signed-off design.
 
-Release 1.5 mends a fault of release 1.4's register port
+Release 1.6 is release 1.5 with the top's upper clock-tree buffers moved
+clear of the memories' sides (runs/tree_buffer_ir.rst). In release 1.5
+they stood at row ends beside the delay buffers, and the top's IR drop was
+1.86% on VDD and 1.90% on VSS against the limit of 2%; release 1.6 reads
+1.30% and 1.16%. Its RTL, constraints and lane are those of release
+1.5.
+
+Release 1.5 mended a fault of release 1.4's register port
 (runs/register_port_retake.rst). `rst_reg_n` asserted after the DSP side
 had acknowledged an access, and before the port completed it, made the
 DSP side take the access a second time, so a cut counter read cleared its
@@ -73,8 +80,9 @@ off (runs/release.rst).
 | 1.3 | 29db94b | 2026-12-21 | Spare cells at both levels, clock gates tested by capture (test enable on `scan_en`, domain resets on `rst_n` under `test_mode`), the top's trunk routed with double spacing, chains by clock leaf; block power 74.1 to 72.6 mW | one `make signoff` from a clean checkout: lane-s10, top-s7 |
 | 1.4 | 4abe7a5 | 2026-12-22 | Four port faults of 1.3 mended: every frame phase within the delay buffer's range, tagged register acknowledges, the clk_reg side reset on leaving shift, new outputs `phase_q` and `phase_h`; specification corrections; lane unchanged | one `make signoff` from a clean checkout: lane-s13, top-s8 |
 | 1.5 | b0ea927 | 2026-12-22 | Register port: the request on one level per tag, so `rst_reg_n` cannot make the DSP side take an access twice; the top's lane clock taps under the lanes; lane unchanged | one `make signoff` from a clean checkout: lane-s14, top-s9 |
+| 1.6 | be5f466 | 2026-12-23 | The top's upper clock-tree buffers clear of the memories' sides: top IR drop 1.86% and 1.90% to 1.30% and 1.16%; RTL and lane unchanged | one `make signoff` from a clean checkout: lane-s15, top-s10 |
 
-Releases 1.2 to 1.5 rebuild both levels from their sources in the same
+Releases 1.2 to 1.6 rebuild both levels from their sources in the same
 outline, with the same macro places and pins; release 1.4 adds the pins of
 `phase_q` and `phase_h`. Release 1.1 keeps the lane of 1.0 and the 1.0
 top's pins, outline, clock tree and the place of every cell. ECO 1 adds
@@ -82,7 +90,7 @@ top's pins, outline, clock tree and the place of every cell. ECO 1 adds
 nets (runs/eco1.rst). Its patch, edit script, flow settings and sign-off
 configuration are kept in eco/eco1 and its equivalence job in
 tools/eco1, outside the build and CI; they run at commit e025b98. No ECO
-or metal-only change applies to release 1.5.
+or metal-only change applies to release 1.6.
 
 A release is rebuilt from its own commit: a clean clone of the commit, and
 in it `make signoff THREADS=8` (release 1.0 also by `make signoff-1.0` in
@@ -95,51 +103,51 @@ whole rebuild of those commits was run after the lock changed.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of release 1.5 and the run that measured it (runs/index.rst). Runs
-lane-s14 and top-s9 are the whole sign-offs of the release run, which
-rebuilt the layouts of runs lane-r6 and top-r29 with equal DEF files. The
+figure of release 1.6 and the run that measured it (runs/index.rst). Runs
+lane-s15 and top-s10 are the whole sign-offs of the release run, which
+rebuilt the layouts of runs lane-r6 and top-r31 with equal DEF files. The
 project's own checks ran on the same build, with both levels extracted as
 sign-off extracts them ("release checks").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, all lanes | 9 GBd | 8 symbols per clk_core cycle, 9.0 GBd | lane-s14, top-s9 bench |
-| Setup slack, func, SS | 0 ps | lane +19.6 ps, top +101.9 ps, flat +11.2 ps | lane-s14, top-s9, release checks |
-| Hold slack, FF | 0 ps | lane +8.9 ps, top +12.2 ps, flat +5.0 ps | lane-s14, top-s9, release checks |
-| Setup and hold slack, shift | 0 ps | flat +4,088.6 ps and +9.5 ps | release checks |
-| Insertion from the clk_core port, SS | 595 ps, divided 714 ps | clk_core 534.9 ps, clk_h 624.6 ps, clk_q 594.8 ps | release checks |
-| Skew per domain, block-wide | 100 ps | SS 63.9, 66.9, 31.9 ps; FF 37.6, 54.8, 42.3 ps (clk_core, clk_h, clk_q) | release checks |
-| Crossing-pair arrival difference | 100 ps | lanes up to 94.6 ps at SS, 49.7 ps at FF; top 89.7 ps at SS, 62.5 ps at FF | release checks |
+| Throughput, all lanes | 9 GBd | 8 symbols per clk_core cycle, 9.0 GBd | lane-s15, top-s10 bench |
+| Setup slack, func, SS | 0 ps | lane +19.6 ps, top +157.3 ps, flat +11.8 ps | lane-s15, top-s10, release checks |
+| Hold slack, FF | 0 ps | lane +8.9 ps, top +12.8 ps, flat +5.0 ps | lane-s15, top-s10, release checks |
+| Setup and hold slack, shift | 0 ps | flat +4,082.5 ps and +9.5 ps | release checks |
+| Insertion from the clk_core port, SS | 595 ps, divided 714 ps | clk_core 537.5 ps, clk_h 629.6 ps, clk_q 592.9 ps | release checks |
+| Skew per domain, block-wide | 100 ps | SS 63.9, 72.7, 35.0 ps; FF 39.3, 60.4, 47.2 ps (clk_core, clk_h, clk_q) | release checks |
+| Crossing-pair arrival difference | 100 ps | lanes up to 94.5 ps at SS, 49.7 ps at FF; top 92.1 ps at SS, 63.6 ps at FF | release checks |
 | SLVT share | 32% | lane 14.7%, top 0% | release checks |
 | Lane utilization | 58% | 56.7% | release check-floorplan-final |
 | Plain channels between lanes | 12 um | 5.02 um | release check-floorplan-top |
-| Routing layers | lane M1 to M6, top M1 to M7 | within them | lane-s14, top-s9 |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.21% VDD, 0.18% VSS; top 1.86% VDD, 1.90% VSS | lane-s14, top-s9 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels; clock pins at TT up to 53.7 ps against 60 ps | lane-s14, top-s9 |
-| DRC, LVS, router | 0 | 0, clean, 0 at both levels | lane-s14, top-s9 |
+| Routing layers | lane M1 to M6, top M1 to M7 | within them | lane-s15, top-s10 |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.21% VDD, 0.18% VSS; top 1.30% VDD, 1.16% VSS | lane-s15, top-s10 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at both levels; clock pins at TT up to 54.6 ps against 60 ps | lane-s15, top-s10 |
+| DRC, LVS, router | 0 | 0, clean, 0 at both levels | lane-s15, top-s10 |
 | Scan chains | 300 flops, one domain | lane 32 chains up to 94, top's own 10 up to 277; 298 chains shift | release scan-shift |
-| Die area | lane 7,378 um2, top 106,012 um2 | 7,377.6 um2 and 106,011.8 um2 | lane-s14, top-s9 |
-| Instances | about 223,000 (doc/plan.rst, section 1) | 214,356 synthesized (219,102 with the spares), 280,104 placed with taps (284,850 with the spares) | release cell report |
-| Mutants caught | 85% and 70% | lane 100% and 90%, top 96.7% and 95% (by the design's own bench alone lane 96.7% and 85%, top 93.3% and 85%) | lane-s14, top-s9 |
-| Coverage | 90% of lines and branches | lane 98.8% and 97.4%, top 98.3% and 97.0% | lane-s14, top-s9 |
+| Die area | lane 7,378 um2, top 106,012 um2 | 7,377.6 um2 and 106,011.8 um2 | lane-s15, top-s10 |
+| Instances | about 223,000 (doc/plan.rst, section 1) | 214,356 synthesized (219,102 with the spares), 280,571 placed with taps (285,317 with the spares) | release cell report |
+| Mutants caught | 85% and 70% | lane 100% and 90%, top 96.7% and 95% (by the design's own bench alone lane 96.7% and 85%, top 93.3% and 85%) | lane-s15, top-s10 |
+| Coverage | 90% of lines and branches | lane 98.8% and 97.4%, top 98.3% and 97.0% | lane-s15, top-s10 |
 
 The goals of release 1.3 still stand in each level's configuration, and
 the lane's functional cells are held by the project's cell report. Power
 is sign-off's, at TT on the whole workload run, with `power.macro_mw` as
 in release 1.2. Cell areas count the spares unless the row says otherwise.
 
-| Goal or aim | Release 1.4 | Goal | Release 1.5 | Run |
+| Goal or aim | Release 1.5 | Goal | Release 1.6 | Run |
 |---|---|---|---|---|
-| Block `power_mw` | 72.6 mW | 76.0 mW | 72.5 mW | top-s9 |
-| Lane `power_mw` | 5.23 mW | 5.55 mW | 5.23 mW | lane-s14 |
-| Lane `cell_area_um2` | 3,987.1 um2 | 4,000 um2 | 3,987.1 um2 | lane-s14 |
+| Block `power_mw` | 72.5 mW | 76.0 mW | 72.6 mW | top-s10 |
+| Lane `power_mw` | 5.23 mW | 5.55 mW | 5.23 mW | lane-s15 |
+| Lane `cell_area_um2` | 3,987.1 um2 | 4,000 um2 | 3,987.1 um2 | lane-s15 |
 | Lane functional cells | 3,951.9 um2 | 3,980 um2 | 3,951.9 um2 | release cell report |
-| Top `cell_area_um2` | 3,516.2 um2 | 3,600 um2 | 3,241.6 um2 | top-s9 |
-| Top functional cells (aim) | 3,419.0 um2 | near 3,300 um2 | 3,144.3 um2 | release cell report |
-| clk_core insertion at SS (aim) | 539.0 ps | 575 ps | 534.9 ps | release checks |
-| Top and flat setup at SS (aim) | +30.6, +9.5 ps | +15 ps | +101.9, +11.2 ps | top-s9, release checks |
-| Skew per domain, SS and FF (aim) | 96.6 ps | 75 ps | 66.9 ps (clk_h, SS) | release checks |
-| Crossing pairs (aim) | 97.5 ps | 80 ps | 94.6 ps (lanes 94.6, top 89.7) | release checks |
+| Top `cell_area_um2` | 3,241.6 um2 | 3,600 um2 | 3,278.0 um2 | top-s10 |
+| Top functional cells (aim) | 3,144.3 um2 | near 3,300 um2 | 3,180.8 um2 | release cell report |
+| clk_core insertion at SS (aim) | 534.9 ps | 575 ps | 537.5 ps | release checks |
+| Top and flat setup at SS (aim) | +101.9, +11.2 ps | +15 ps | +157.3, +11.8 ps | top-s10, release checks |
+| Skew per domain, SS and FF (aim) | 66.9 ps | 75 ps | 72.7 ps (clk_h, SS) | release checks |
+| Crossing pairs (aim) | 94.6 ps | 80 ps | 94.5 ps (lanes 94.5, top 92.1) | release checks |
 
 ## Open items
 
@@ -147,20 +155,19 @@ signoff/pending is empty. The weaknesses that runs found are listed
 with their figures in the integration notes (doc/integration.rst, section
 12.2), in runs/bench.rst and in the release records.
 
-- Aims missed in release 1.5: crossing pairs of 94.6 ps in the lanes (lane
-  7's output pair) and 89.7 ps at the top against 80 ps; flat setup of
-  +11.2 ps against +15 ps, on a path inside a lane that the lane's own
+- Aims missed in release 1.6: crossing pairs of 94.5 ps in the lanes (lane
+  0's output pair) and 92.1 ps at the top against 80 ps; flat setup of
+  +11.8 ps against +15 ps, on a path inside a lane that the lane's own
   sign-off reads at +19.6 ps. The lane's root delays hold clk_core 50 ps
-  short of the divided clocks for the insertion limit, which has 60 ps of
-  room, and were not changed. The skew aim of 75 ps and the top's
-  functional-cell aim are met in release 1.5 (66.9 ps and 3,144.3 um2),
-  but both moved by about 30 ps and 275 um2 between the builds of 1.4 and
-  1.5 with the placement, and nothing in the flow holds them.
-- The top's IR drop is 1.86% on VDD and 1.90% on VSS against the limit of
-  2% (1.30% and 1.15% in release 1.4), at a clk_h tree buffer that the
-  tree builder placed at the west end of a row segment beside lane 5's
-  delay buffer. Nothing in the flow keeps such buffers off row ends beside
-  the memories.
+  short of the divided clocks for the insertion limit, which has 57.5 ps
+  of room, and were not changed. The skew aim of 75 ps and the top's
+  functional-cell aim are met (72.7 ps and 3,180.8 um2), but clk_h skew
+  read 96.6 ps in release 1.4 and the top's functional cells 3,419.0 um2,
+  and both follow the placement, which nothing in the flow holds.
+- Only the top's upper clock-tree buffers are kept off the memories'
+  sides. Leaf buffers and the memories' own clock drivers still stand
+  beside them, and no rule bounds the drop at a row end
+  (runs/tree_buffer_ir.rst, section 5).
 - Flat hold is +5.0 ps at FF, at lane 0's input gearbox, against +7.4 ps
   in release 1.4.
 - No gate-level run cuts an access with `rst_reg_n`, and the case of the
@@ -186,7 +193,7 @@ with their figures in the integration notes (doc/integration.rst, section
 - The lane's clk_q tree depends on placement by up to 77 ps (run lane-r4),
   and nothing in the flow bounds it; the top's insertion limit would not
   absorb it.
-- Mutant survivors of the release 1.5 draws: top 27 (the status snapshot
+- Mutant survivors of the release 1.6 draws: top 27 (the status snapshot
   gate's clock inverted) and 105 (lane 7's request spacing after a fast
   acknowledge); lane 104 and 107 (request spacing that only delays a
   request). Top mutant 0 of the working build's draw is caught by the run
