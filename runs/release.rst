@@ -442,3 +442,7 @@ begin with ``PASS`` or report ``BENCH PASS``; its one ``BENCH FAIL`` line
 is the capture simulation's failure case, which must fail. The scan hop
 report and the port cases are not part of ``make signoff``; the port
 cases ran in the working build (*Release 1.5 Runs*, section 3).
+
+Continuous integration (``.ci/run`` in a clean clone with an empty
+``HOME``) passed 17 of 17 steps in 691 s on commit 798debc, which holds
+the sources of be5f466 and the records of the run.
